@@ -1,0 +1,655 @@
+Interface
+=========
+
+This page specifies what you see at the ports and registers of the cluster
+top (``mxs_top``) and of the port slice (``mxs_slice``). It is complete
+enough to verify from. Timing figures are in cycles of ``clk`` unless stated
+otherwise.
+
+Cell format
+-----------
+
+A cell is 128 bytes and moves as eight 128-bit beats, beat 0 first. Byte
+*i* of a cell is in beat *i*/16 at bits [8(*i* mod 16)+7 : 8(*i* mod 16)].
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bytes
+     - Content
+   * - 0
+     - Destination bitmap. Bit *o* set means the cell goes to output *o*.
+   * - 1 to 123
+     - Payload
+   * - 124 to 127
+     - CRC-32 of bytes 0 to 123, least significant byte in byte 124
+
+The CRC is the one of IEEE 802.3: polynomial 0x04C11DB7, reflected input and
+output, initial value 0xFFFFFFFF and final XOR 0xFFFFFFFF. In Python it is
+``zlib.crc32(cell[0:124])`` compared with
+``int.from_bytes(cell[124:128], "little")``.
+
+Top ports
+---------
+
+Port *p* of a bus is bits [128\ *p*\ +127 : 128\ *p*] of a data bus, or bit *p*
+of a control bus.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - Core clock, 900 MHz in ``func``, 100 MHz in ``scan_shift``
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - Core reset, active low
+   * - ``ingress_valid``
+     - in
+     - 8
+     - ``clk``
+     - Beat valid, one bit per input port
+   * - ``ingress_last``
+     - in
+     - 8
+     - ``clk``
+     - Last beat of a cell
+   * - ``ingress_data``
+     - in
+     - 1024
+     - ``clk``
+     - Beat data, 128 bits per input port
+   * - ``ingress_ready``
+     - out
+     - 8
+     - ``clk``
+     - The input port takes the beat in this cycle if ``ingress_valid`` is high
+   * - ``egress_valid``
+     - out
+     - 8
+     - ``clk``
+     - Beat valid, one bit per output port
+   * - ``egress_last``
+     - out
+     - 8
+     - ``clk``
+     - Last beat of a cell
+   * - ``egress_data``
+     - out
+     - 1024
+     - ``clk``
+     - Beat data
+   * - ``egress_credit``
+     - in
+     - 8
+     - ``clk``
+     - One credit returned per cycle high
+   * - ``pclk``
+     - in
+     - 1
+     -
+     - APB clock, 100 MHz, asynchronous to ``clk``
+   * - ``presetn``
+     - in
+     - 1
+     - async
+     - APB reset, active low
+   * - ``apb_paddr``
+     - in
+     - 12
+     - ``pclk``
+     - Byte address, bits [1:0] are ignored
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1 each
+     - ``pclk``
+     - APB3 controls
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - ``pclk``
+     - Write data
+   * - ``apb_prdata``
+     - out
+     - 32
+     - ``pclk``
+     - Read data, valid with ``apb_pready``
+   * - ``apb_pready``
+     - out
+     - 1
+     - ``pclk``
+     - Transfer complete
+   * - ``apb_pslverr``
+     - out
+     - 1
+     - ``pclk``
+     - Transfer failed and had no effect, valid with ``apb_pready``
+   * - ``scan_en``
+     - in
+     - 1
+     - ``clk``
+     - Scan shift enable, also the test enable of every clock gate
+   * - ``scan_in``
+     - in
+     - 19
+     - ``clk``, ``pclk``
+     - Scan chain inputs
+   * - ``scan_out``
+     - out
+     - 19
+     - ``clk``, ``pclk``
+     - Scan chain outputs
+
+Scan chains 2\ *p* and 2\ *p*\ +1 run through slice *p*. Chains 16 and 17 run
+through the spine on ``clk``, and chain 18 through the APB slave on ``pclk``.
+In functional mode you must hold ``scan_en`` low.
+
+Ingress
+-------
+
+Each input port is a valid/ready stream. A beat is transferred in a cycle in
+which ``ingress_valid`` and ``ingress_ready`` are both high.
+``ingress_ready`` is driven by a flip-flop and never depends combinationally
+on an ingress input in the same cycle, so you may make ``ingress_valid``
+depend on ``ingress_ready``. The source may insert idle cycles anywhere. Once
+``ingress_valid`` is high, the source must hold it and the beat until the
+beat is taken.
+
+The slice frames cells on ``ingress_last``. A cell is the run of transferred
+beats from the first beat after a beat with ``ingress_last`` (or after a core
+reset) up to and including the next beat with ``ingress_last``. A cell is
+stored and forwarded only if all of the following hold:
+
+- it has exactly eight beats,
+- its bitmap is not zero,
+- its CRC is correct.
+
+Otherwise it is dropped and counted. A run of beats longer than eight is
+taken at full rate and discarded up to its last beat. A short cell ends at its
+last beat. Because framing follows ``ingress_last``, a source that resumes in
+the middle of a cell after a core reset loses that one cell and is in step
+again from the next one.
+
+``ingress_ready`` behaves as follows:
+
+- Before beat 0 it is high when the slice has a free buffer cell, is not
+  stopped and is not in reset.
+- After beat 0 it stays high if every virtual output queue (VOQ) of the slice
+  had an unreserved entry when beat 0 was taken. The slice then reserves one
+  entry in each destination VOQ. If some VOQ had none, ``ingress_ready`` is low
+  from beat 1 until an entry is reserved in every destination VOQ.
+- After the last beat it is high again once the next buffer cell is ready. At
+  line rate this costs no cycle. A cell of one beat can cost one idle cycle.
+- During a core reset and until the slice leaves reset it is low.
+
+A source that keeps ``ingress_valid`` high therefore moves one cell every
+eight cycles, unless the buffer or a destination VOQ is full.
+
+Egress
+------
+
+Each output port is a credit-controlled stream with no ready. A cell leaves as
+eight beats on eight consecutive cycles, with ``egress_last`` on the eighth.
+A multicast cell leaves every one of its outputs in the same cycles or in
+different slots, with the same beats.
+
+The cluster holds a credit counter for each output. A power-on reset sets it
+to zero. Each cycle in which ``egress_credit[o]`` is high adds one credit to
+output *o*, so the downstream buffer gives its initial credits by pulsing
+``egress_credit`` once for each cell it can hold. A counter holds at most 63
+credits, and a credit returned beyond that is lost. The scheduler takes a
+credit when it grants the output a cell. The downstream buffer must return one
+credit for every cell whose first beat it received, including a cell cut
+short.
+
+A cell is cut short only by a core reset. Its beats stop with
+``egress_valid`` low before ``egress_last``. Because the eight beats of a cell
+are always on consecutive cycles, the receiver sees a cycle with
+``egress_valid`` low inside a cell, discards the cell and returns its credit.
+
+Clock reference of the port budgets
+-----------------------------------
+
+The budgets outside the ports (ingress 550 ps, egress 500 ps, APB 4 ns) count
+from the mean arrival of ``clk`` (or ``pclk``) at the port registers inside
+the cluster, not from the ``clk`` pin. The insertion delay from ``clk`` to
+those registers is at most 595 ps at the slow corner, and the as-built value is
+given in the integration notes. The registers outside that drive or take the
+ingress and egress ports must be clocked within 30 ps of that arrival. If you
+clock them from the same point as the ``clk`` pin instead, the ingress and
+egress paths lose the insertion delay and do not close at 900 MHz.
+
+Scheduling and latency
+----------------------
+
+The cluster works in slots of eight cycles, numbered by phase 0 to 7. In each
+slot every input sends at most one cell, to one or more outputs, and every
+output takes at most one cell. An output is free for a slot if it has at least
+one credit. An input requests outputs only if they are enabled in
+``EGRESS_ENABLE``.
+
+In each of four iterations (phases 0 and 1, 2 and 3, 4 and 5, 6 and 7), every
+input that is not yet matched in the slot requests every free, enabled and
+unmatched output whose VOQ head holds the input's oldest address cell among
+those outputs. Each output grants the oldest request. Age is the current slot
+number minus the address cell's timestamp, modulo 4096, so the order is exact
+for address cells younger than 4096 slots. Between requests of equal age an
+output grants the first input at or after its rotating pointer, and then moves
+the pointer to one past the granted input. A matched input sends its cell in
+the next slot to every output that granted it. An output that did not grant
+it keeps the address cell at its VOQ head for a later slot.
+
+On an idle switch with credits, the first beat of a cell leaves every output
+between 13 and 20 cycles after the cell's last beat was taken, depending on
+the slot phase. The specification's limit is 25 cycles.
+
+With every input at line rate and destinations that form a permutation, each
+input and each output moves one cell per slot.
+
+Ordering rules
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests that meet
+     - Outcome
+   * - Two cells of one input to one output
+     - They leave in the order in which their last beats were taken.
+   * - Cells of different inputs to one output
+     - The older timestamp goes first. Cells with equal timestamps go in the
+       order of the output's rotating pointer.
+   * - A credit return in the cycle of a grant of the same output
+     - Both count. The counter ends at its old value.
+   * - A read of a buffer bank and an ingress write to the same bank in one
+       cycle
+     - The read goes first. The write waits in the slice's two-entry write
+       buffer and is done in a later cycle, always before the cell can be read.
+   * - A push and a pop of one VOQ in one cycle
+     - Both take effect. The pop removes the head and the push appends at the
+       tail.
+   * - Two decrements of one fanout counter in one cycle
+     - Cannot happen. The counter array takes one decrement request a cycle.
+   * - A counter event in the cycle of a write that clears that counter
+     - The counter is cleared and the event is not counted.
+   * - An APB access while the core is in reset
+     - It ends with ``apb_pslverr`` high and has no effect.
+   * - An APB access that spans the start or end of a core reset
+     - It ends with ``apb_pslverr`` high and has no effect, because a core
+       reset clears every register that a write can set.
+   * - An APB access to a register other than ``CONTROL``, ``STATUS`` or
+       ``CREDIT_o`` while the cluster clock is stopped or stopping
+     - It ends with ``apb_pslverr`` high and has no effect.
+
+APB
+---
+
+The APB slave follows APB3. Every transfer takes at least one wait state,
+because the registers are in the core domain and each access is carried over
+a four-phase request and acknowledge handshake. A transfer takes about six
+``pclk`` cycles. ``apb_prdata`` is zero except when ``apb_pready`` is high on
+a read. ``apb_pslverr`` is high only with ``apb_pready``, and only when the
+access had no effect. An address with no register reads as zero and ignores
+writes, without an error.
+
+Registers
+---------
+
+Global registers are held in the spine. ``CONTROL``, ``STATUS`` and
+``CREDIT_o`` are on the ungated core clock and can be accessed while the
+cluster clock is stopped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Bits
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x4D585301
+     - Identification
+   * - 0x004
+     - ``CONTROL``
+     - RW
+     - 0x1
+     - [0] ``CLOCK_ENABLE``. Clearing it stops the cluster and closes the root
+       clock gate. Setting it opens the gate and restarts the cluster.
+   * - 0x008
+     - ``STATUS``
+     - RO
+     - 0x1
+     - [0] ``CLOCK_RUNNING``, [1] ``STOPPING``. ``STOPPING`` is high from the
+       clearing of ``CLOCK_ENABLE`` until the gate has closed.
+   * - 0x00C
+     - ``EGRESS_ENABLE``
+     - RW
+     - 0xFF
+     - [7:0] one bit per output. A cleared bit stops new requests to that
+       output.
+   * - 0x010
+     - ``VOQ_BUSY_LOW``
+     - RO
+     - 0x0
+     - Bit 8\ *p*\ +\ *o* is high while VOQ *o* of slice *p* holds an address cell,
+       for slices 0 to 3
+   * - 0x014
+     - ``VOQ_BUSY_HIGH``
+     - RO
+     - 0x0
+     - The same for slices 4 to 7, bit 8(\ *p*-4)+\ *o*
+   * - 0x020 + 4\ *o*
+     - ``CREDIT_o``
+     - RO
+     - 0x0 at power-on
+     - [5:0] credits of output *o*
+
+Each slice *p* has its own registers at 0x100 + 0x40\ *p*. Counters are 32
+bits wide and wrap. Writing any value to a counter clears it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Counts
+   * - 0x00
+     - ``CELLS_ACCEPTED``
+     - RW, clear
+     - 0
+     - Cells whose address cells were written to the VOQs
+   * - 0x04
+     - ``CELLS_SENT``
+     - RW, clear
+     - 0
+     - Slots in which the slice sent a cell
+   * - 0x08
+     - ``DROPS_CRC``
+     - RW, clear
+     - 0
+     - Cells of eight beats with a nonzero bitmap and a wrong CRC
+   * - 0x0C
+     - ``DROPS_FORMAT``
+     - RW, clear
+     - 0
+     - Cells with other than eight beats, or with an empty bitmap
+   * - 0x10
+     - ``PARITY_ERRORS``
+     - RW, clear
+     - 0
+     - Address cells whose parity was wrong when they reached a VOQ head
+   * - 0x14
+     - ``BUFFER_FREE``
+     - RO
+     - ``CELLS_PER_INPUT``
+     - [7:0] free buffer cells
+
+An address cell with a parity error is still scheduled as read, because the
+fault cannot be placed in a field. It is only counted.
+
+Resets
+------
+
+``rst_n`` and ``presetn`` are asynchronous and active low. Each is
+synchronized inside the cluster, and every flip-flop resets synchronously, so
+the clock of the domain must run while its reset is asserted. Hold a reset for
+at least three cycles of its clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - ``rst_n`` alone (core reset)
+     - Empties every buffer, VOQ and pipeline, clears every core register
+       (``CONTROL``, ``EGRESS_ENABLE`` and the counters) and holds
+       ``ingress_ready`` and ``egress_valid`` low. The root clock gate is held
+       open. Credit counters keep counting, and the credits of cells that were
+       granted but whose first beat had not reached the egress port are given
+       back. A cell that had started to leave is cut short, and the downstream
+       buffer returns its credit. APB accesses end with ``apb_pslverr``.
+   * - ``presetn`` alone (APB reset)
+     - Resets the APB slave. An access in progress is abandoned. The core, its
+       registers and the credits are unchanged, and traffic goes on.
+   * - both (power-on reset)
+     - As a core reset, and the credit counters are set to zero.
+
+The cluster leaves a core reset in a few cycles. ``ingress_ready`` rises once
+the slice is ready, and a beat offered in the first cycle after the reset ends
+is taken as soon as ``ingress_ready`` is high. After an APB reset the slave
+takes a transfer in the first ``pclk`` cycle after ``presetn`` rises.
+
+The core-reset status that the APB slave sees is stretched to at least three
+``pclk`` cycles, and the core acts on a request only after it has seen the
+request low since its reset ended. So an access that spans a core reset ends
+with ``apb_pslverr`` and no effect however short the reset.
+
+Cluster clock gate
+------------------
+
+A root clock gate stops the whole cluster except the reset synchronizers,
+the gate control, the credit counters and the core side of the APB bridge.
+Clearing ``CONTROL.CLOCK_ENABLE`` starts this sequence:
+
+#. Every input port finishes the cell in progress and then holds
+   ``ingress_ready`` low.
+#. Once no input is inside a cell and every accepted cell has reached its
+   VOQs, the scheduler grants nothing from the next slot on.
+#. Once the last scheduled cell has left every egress port and no register
+   access is in progress, the gate closes. ``STATUS.CLOCK_RUNNING`` falls and
+   ``STATUS.STOPPING`` falls with it.
+
+Cells left in the VOQs stay there. Setting ``CLOCK_ENABLE`` opens the gate,
+and scheduling and ingress resume from the next slot. Setting it while the
+sequence is still running ends the sequence at once. The gate is held open
+during a core reset.
+
+Slice ports
+-----------
+
+The slice's ports are listed in its own R0 frame, spine edge west and outer
+edge east. The top connects them to the spine as named. The scheduler and
+crossbar signals follow the slot phase, which the slice takes from
+``sched_slot_start``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Port
+     - Direction
+     - Width
+     - Function
+   * - East
+     - ``ingress_valid``, ``ingress_last``, ``ingress_data``
+     - in
+     - 1, 1, 128
+     - As at the top
+   * - East
+     - ``ingress_ready``
+     - out
+     - 1
+     - As at the top
+   * - East
+     - ``egress_valid``, ``egress_last``, ``egress_data``
+     - out
+     - 1, 1, 128
+     - As at the top, for the output that this slice owns
+   * - West
+     - ``xbar_tx_valid``, ``xbar_tx_last``, ``xbar_tx_data``
+     - out
+     - 1, 1, 128
+     - Cell beats read from this slice's buffer, to the crossbar
+   * - West
+     - ``xbar_rx_valid``, ``xbar_rx_last``, ``xbar_rx_data``
+     - in
+     - 1, 1, 128
+     - Cell beats from the crossbar, for this slice's egress port
+   * - West
+     - ``req_valid``
+     - out
+     - 8
+     - Requests, one bit per output, valid in phases 0, 2, 4 and 6
+   * - West
+     - ``req_stamp``
+     - out
+     - 12
+     - Timestamp of the requested address cell
+   * - West
+     - ``grant``
+     - in
+     - 8
+     - Grants to this input, one bit per output, valid in phases 1, 3, 5 and 7
+   * - West
+     - ``sched_free``
+     - in
+     - 8
+     - Free outputs, valid in odd phases
+   * - West
+     - ``sched_slot_start``
+     - in
+     - 1
+     - High in phase 7, so that the next cycle is phase 0
+   * - West
+     - ``cfg_egress_enable``
+     - in
+     - 8
+     - ``EGRESS_ENABLE``
+   * - West
+     - ``cfg_stop``
+     - in
+     - 1
+     - Finish the cell in progress, then hold ``ingress_ready`` low
+   * - West
+     - ``reg_valid``, ``reg_write``, ``reg_addr``
+     - in
+     - 1, 1, 4
+     - Register access, one cycle, word address
+   * - West
+     - ``reg_rdata``
+     - out
+     - 32
+     - Read data
+   * - West
+     - ``stat_voq_busy``
+     - out
+     - 8
+     - VOQ *o* holds an address cell
+   * - West
+     - ``stat_ingress_busy``
+     - out
+     - 1
+     - A cell is in progress or not yet written to its VOQs
+   * - West
+     - ``clk``, ``rst_n``
+     - in
+     - 1, 1
+     - Cluster clock after the root gate, and a synchronous active-low reset
+       from a spine register
+   * - West
+     - ``scan_en``, ``scan_in``
+     - in
+     - 1, 2
+     - Scan
+   * - West
+     - ``scan_out``
+     - out
+     - 2
+     - Scan
+
+Every slice output is driven by a flip-flop except ``req_valid`` and
+``req_stamp``, which are the request half of the scheduler loop. Every slice
+input goes to a flip-flop, through at most a few gates, except
+``sched_free`` and ``grant``, which also go straight to flip-flops. The
+request half (slice registers to spine registers) and the grant half (spine
+registers to slice registers) are each one cycle.
+
+The slice registers ``rst_n`` once before it acts on it. Its logic therefore
+enters and leaves reset one cycle after the spine's slice reset register and
+two cycles after the spine's own logic. The spine relies on this when it gives
+back credits in a core reset. A first beat that was in the spine's output
+register in the last cycle before the spine's logic was reset still leaves the
+egress port.
+
+Slot interface timing
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Slice drives
+     - Spine drives
+   * - 0, 2, 4, 6
+     - ``req_valid`` and ``req_stamp``, taken by the spine at the end of the
+       phase. Outputs granted in the phase before are not requested.
+     -
+   * - 1, 3, 5
+     -
+     - ``grant`` for this iteration, and ``sched_free``, the outputs still free
+       in this slot after these grants
+   * - 7
+     -
+     - ``grant`` for this iteration, ``sched_slot_start`` high, and
+       ``sched_free``, the outputs that will have a credit in the next slot
+       after all of this slot's grants
+
+A slice requests only when it has seen ``sched_slot_start`` since it left
+reset. It pops each granted VOQ head at the end of the phase after the grant
+and decrements the matched cell's fanout counter at the end of phase 0 of the
+next slot by the number of grants it received in the slot. In that slot it
+reads beat *b* of the cell in phase *b*.
+
+Crossbar timing
+~~~~~~~~~~~~~~~
+
+Beat *b* of a cell matched in slot *n* is read in phase *b* of slot *n*\ +1.
+It then moves one register a cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Phase in which it holds beat *b*
+   * - Slice transmit register (``xbar_tx_*``)
+     - *b* + 2
+   * - Spine input register
+     - *b* + 3
+   * - Spine output register (``xbar_rx_*``)
+     - *b* + 4
+   * - Slice egress input register
+     - *b* + 5
+   * - Slice egress output register (``egress_*``)
+     - *b* + 6
+
+Slice registers
+~~~~~~~~~~~~~~~
+
+The spine drives ``reg_valid``, ``reg_write`` and ``reg_addr`` from
+flip-flops for one cycle. The slice takes them at the end of that cycle,
+performs the access in the next cycle and drives ``reg_rdata`` from a
+flip-flop from the cycle after, holding it until the next access. The spine
+takes ``reg_rdata`` three cycles after it drove ``reg_valid``. ``reg_addr`` is
+the word offset, so ``BUFFER_FREE`` is word 5.
+
+Clock gating and scan inside the slice
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every register group wider than about eight bits is clocked through a leaf
+clock gate enabled by its load condition or by the reset. Every clock gate's
+test enable is ``scan_en``. In the RTL ``scan_out`` is tied low and
+``scan_in`` is unused. Scan flip-flops and chains are inserted by the flow.

@@ -1,0 +1,18 @@
+// Clock gate wrapper
+
+module mxs_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clk
+);
+
+  // Use the kit's latch-based gate so the tree builder sees a gate cell
+  ICGx2_ASAP7_75t_R u_icg (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (test_enable),
+    .GCLK (gated_clk)
+  );
+
+endmodule
