@@ -205,7 +205,10 @@ different slots, with the same beats.
 The cluster holds a credit counter for each output. A power-on reset sets it
 to zero. Each cycle in which ``egress_credit[o]`` is high adds one credit to
 output *o*, so the downstream buffer gives its initial credits by pulsing
-``egress_credit`` once for each cell it can hold. A counter holds at most 63
+``egress_credit`` once for each cell it can hold. Pulses are lost while the
+power-on reset is still asserted inside the cluster, which lasts up to four
+cycles after ``rst_n`` and ``presetn`` rise, so send the initial credits after
+``ingress_ready`` has first risen. A counter holds at most 63
 credits, and a credit returned beyond that is lost. The scheduler takes a
 credit when it grants the output a cell. The downstream buffer must return one
 credit for every cell whose first beat it received, including a cell cut
@@ -243,8 +246,9 @@ unmatched output whose VOQ head holds the input's oldest address cell among
 those outputs. Each output grants the oldest request. Age is the current slot
 number minus the address cell's timestamp, modulo 4096, so the order is exact
 for address cells younger than 4096 slots. Between requests of equal age an
-output grants the first input at or after its rotating pointer, and then moves
-the pointer to one past the granted input. A matched input sends its cell in
+output grants the first input at or after its rotating pointer. After every
+grant, whether it was decided by age or by the pointer, the output moves its
+pointer to one past the granted input. A matched input sends its cell in
 the next slot to every output that granted it. An output that did not grant
 it keeps the address cell at its VOQ head for a later slot.
 
@@ -606,7 +610,9 @@ Slot interface timing
      -
      - ``grant`` for this iteration, ``sched_slot_start`` high, and
        ``sched_free``, the outputs that will have a credit in the next slot
-       after all of this slot's grants
+       after all of this slot's grants. It is built from the credit counters
+       as they stand at the start of phase 7, so a credit returned in phase 7
+       counts from the slot after the next.
 
 A slice requests only when it has seen ``sched_slot_start`` since it left
 reset. It pops each granted VOQ head at the end of the phase after the grant

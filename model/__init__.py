@@ -1,0 +1,1 @@
+# Saltator-MXS reference model
