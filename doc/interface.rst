@@ -245,7 +245,10 @@ input that is not yet matched in the slot requests every free, enabled and
 unmatched output whose VOQ head holds the input's oldest address cell among
 those outputs. Each output grants the oldest request. Age is the current slot
 number minus the address cell's timestamp, modulo 4096, so the order is exact
-for address cells younger than 4096 slots. Between requests of equal age an
+for address cells younger than 4096 slots. The slot number counts from 0 at
+the end of a core reset and advances at every phase 0. Two heads of one input
+can hold equal timestamps for different cells only once a cell is 4096 slots
+old, and the input then treats the lower buffer pointer as the older cell. Between requests of equal age an
 output grants the first input at or after its rotating pointer. After every
 grant, whether it was decided by age or by the pointer, the output moves its
 pointer to one past the granted input. A matched input sends its cell in
@@ -276,8 +279,9 @@ Ordering rules
      - Both count. The counter ends at its old value.
    * - A read of a buffer bank and an ingress write to the same bank in one
        cycle
-     - The read goes first. The write waits in the slice's two-entry write
-       buffer and is done in a later cycle, always before the cell can be read.
+     - The read goes first. The write waits in the slice's write buffer and is
+       done in the next cycle, because the read moves to the next bank every
+       cycle. It always lands before the cell can be read.
    * - A push and a pop of one VOQ in one cycle
      - Both take effect. The pop removes the head and the push appends at the
        tail.
@@ -512,7 +516,8 @@ crossbar signals follow the slot phase, which the slice takes from
      - ``req_stamp``
      - out
      - 12
-     - Timestamp of the requested address cell
+     - Timestamp of the requested address cell, undefined where
+       ``req_valid`` is zero
    * - West
      - ``grant``
      - in
@@ -557,7 +562,10 @@ crossbar signals follow the slot phase, which the slice takes from
      - ``stat_ingress_busy``
      - out
      - 1
-     - A cell is in progress or not yet written to its VOQs
+     - A cell is in progress or not yet written to its VOQs. A beat 0 taken
+       in the first cycle of ``cfg_stop`` shows here one cycle later, so the
+       spine waits two cycles after raising ``cfg_stop`` before it trusts a
+       low value.
    * - West
      - ``clk``, ``rst_n``
      - in
@@ -649,13 +657,16 @@ The spine drives ``reg_valid``, ``reg_write`` and ``reg_addr`` from
 flip-flops for one cycle. The slice takes them at the end of that cycle,
 performs the access in the next cycle and drives ``reg_rdata`` from a
 flip-flop from the cycle after, holding it until the next access. The spine
-takes ``reg_rdata`` three cycles after it drove ``reg_valid``. ``reg_addr`` is
+takes ``reg_rdata`` three cycles after it drove ``reg_valid``. After a write
+``reg_rdata`` keeps the last value read. ``reg_addr`` is
 the word offset, so ``BUFFER_FREE`` is word 5.
 
 Clock gating and scan inside the slice
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every register group wider than about eight bits is clocked through a leaf
-clock gate enabled by its load condition or by the reset. Every clock gate's
+clock gate enabled by its load condition, or by the reset where the group has
+a reset value. Data registers whose contents are always loaded before use have
+no reset. Every clock gate's
 test enable is ``scan_en``. In the RTL ``scan_out`` is tied low and
 ``scan_in`` is unused. Scan flip-flops and chains are inserted by the flow.

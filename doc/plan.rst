@@ -138,7 +138,9 @@ The port slice
        after the last beat is taken.
    * - Buffer write
      - Beat *b* of cell *c* goes to bank *b* mod 4 at word 2\ *c* + *b*/4.
-       A beat whose bank is being read waits in a two-entry write buffer.
+       A beat whose bank is being read waits one cycle in a one-entry write
+       buffer. The read has moved to the next bank by then, so the entry
+       always drains in the next cycle and a second entry would never fill.
    * - Free list
      - A bitmap of ``CELLS_PER_INPUT`` bits with a registered lowest-free
        pointer, ready again two cycles after an allocation
@@ -153,7 +155,7 @@ The port slice
        ``ingress_ready`` needs. Parity is checked when an entry becomes head.
    * - Request
      - A registered snapshot of the heads (valid bits, the pairwise age
-       order and a same-pointer matrix) feeds a few gate levels that drive
+       order, with the lower pointer older between equal stamps) feeds a few gate levels that drive
        ``req_valid`` and ``req_stamp`` in even phases
    * - Match and read
      - Grants, the matched pointer and the matched outputs, the phase 0
