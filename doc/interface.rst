@@ -291,12 +291,18 @@ Ordering rules
      - The counter is cleared and the event is not counted.
    * - An APB access while the core is in reset
      - It ends with ``apb_pslverr`` high and has no effect.
-   * - An APB access that spans the start or end of a core reset
-     - It ends with ``apb_pslverr`` high and has no effect, because a core
-       reset clears every register that a write can set.
-   * - An APB access to a register other than ``CONTROL``, ``STATUS`` or
-       ``CREDIT_o`` while the cluster clock is stopped or stopping
+   * - An APB access that spans the end of a core reset
      - It ends with ``apb_pslverr`` high and has no effect.
+   * - An APB access that spans the start of a core reset
+     - Either it ends with ``apb_pslverr`` high and has no effect, or the core
+       had completed it before the reset and it ends without an error. A write
+       that completed so is then cleared by the reset like every other core
+       register.
+   * - An APB access to a register other than ``CONTROL``, ``STATUS`` or
+       ``CREDIT_o``, or to any address from 0x100 up, while the cluster clock
+       is stopped or stopping
+     - It ends with ``apb_pslverr`` high and has no effect. An unused global
+       address below 0x100 still reads as zero without an error.
 
 APB
 ---
@@ -439,12 +445,20 @@ at least three cycles of its clock.
 The cluster leaves a core reset in a few cycles. ``ingress_ready`` rises once
 the slice is ready, and a beat offered in the first cycle after the reset ends
 is taken as soon as ``ingress_ready`` is high. After an APB reset the slave
-takes a transfer in the first ``pclk`` cycle after ``presetn`` rises.
+accepts a transfer that starts in the first ``pclk`` cycle after ``presetn``
+rises and completes it with the usual wait states.
 
-The core-reset status that the APB slave sees is stretched to at least three
-``pclk`` cycles, and the core acts on a request only after it has seen the
-request low since its reset ended. So an access that spans a core reset ends
-with ``apb_pslverr`` and no effect however short the reset.
+The core-reset status that the APB slave sees is held for 64 ``clk`` cycles
+after the core reset ends, which is more than three ``pclk`` cycles, and the
+core acts on a request only after that status has ended and it has seen the
+request low. So an access that spans the end of a core reset ends with
+``apb_pslverr`` and no effect however short the reset. Accesses end with
+``apb_pslverr`` until about 100 ns after ``rst_n`` rises (64 cycles and the
+synchronizers).
+
+The first reset after power-up must assert ``rst_n`` and ``presetn`` together
+for at least three cycles of each clock, because only that sets the credit
+counters.
 
 Cluster clock gate
 ------------------
@@ -459,7 +473,8 @@ Clearing ``CONTROL.CLOCK_ENABLE`` starts this sequence:
    VOQs, the scheduler grants nothing from the next slot on.
 #. Once the last scheduled cell has left every egress port and no register
    access is in progress, the gate closes. ``STATUS.CLOCK_RUNNING`` falls and
-   ``STATUS.STOPPING`` falls with it.
+   ``STATUS.STOPPING`` falls with it. This is within 40 cycles after the last
+   input has finished its cell.
 
 Cells left in the VOQs stay there. Setting ``CLOCK_ENABLE`` opens the gate,
 and scheduling and ingress resume from the next slot. Setting it while the

@@ -1,0 +1,105 @@
+{
+  "top": "mxs_top",
+  "files": [
+    "rtl/common/mxs_cell_ram.sv",
+    "rtl/common/mxs_clock_gate.sv",
+    "rtl/common/mxs_sync.sv",
+    "rtl/common/mxs_voq_ram.sv",
+    "rtl/slice/mxs_slice.sv",
+    "rtl/slice/mxs_slice_buffer.sv",
+    "rtl/slice/mxs_slice_counter.sv",
+    "rtl/slice/mxs_slice_crc.sv",
+    "rtl/slice/mxs_slice_egress.sv",
+    "rtl/slice/mxs_slice_fanout.sv",
+    "rtl/slice/mxs_slice_free_list.sv",
+    "rtl/slice/mxs_slice_ingress.sv",
+    "rtl/slice/mxs_slice_regs.sv",
+    "rtl/slice/mxs_slice_scheduler.sv",
+    "rtl/slice/mxs_slice_voq.sv",
+    "rtl/spine/mxs_age_order.sv",
+    "rtl/spine/mxs_apb_slave.sv",
+    "rtl/spine/mxs_clock_control.sv",
+    "rtl/spine/mxs_credit_counter.sv",
+    "rtl/spine/mxs_crossbar.sv",
+    "rtl/spine/mxs_output_arbiter.sv",
+    "rtl/spine/mxs_register_bridge.sv",
+    "rtl/spine/mxs_reset_control.sv",
+    "rtl/spine/mxs_scheduler.sv",
+    "rtl/spine/mxs_slot_timer.sv",
+    "rtl/spine/mxs_spine.sv",
+    "rtl/mxs_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "mxs_tb",
+    "files": [
+      "tb/mxs_tb_pkg.sv",
+      "tb/mxs_tb.sv",
+      "tb/mxs_tb_apb.sv",
+      "tb/mxs_tb_receiver.sv",
+      "tb/mxs_tb_scoreboard.sv",
+      "tb/mxs_tb_source.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=idle_latency",
+      "+test=multicast",
+      "+test=credits",
+      "+test=full",
+      "+test=errors",
+      "+test=egress_disable",
+      "+test=apb",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=clock_gate"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/cluster.py",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_64x21"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/mxs_top/config.mk",
+    "sdc": [
+      "constraints/mxs_top.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_throughput_pct",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
