@@ -600,10 +600,39 @@ crossbar signals follow the slot phase, which the slice takes from
 
 Every slice output is driven by a flip-flop except ``req_valid`` and
 ``req_stamp``, which are the request half of the scheduler loop. Every slice
-input goes to a flip-flop, through at most a few gates, except
-``sched_free`` and ``grant``, which also go straight to flip-flops. The
-request half (slice registers to spine registers) and the grant half (spine
-registers to slice registers) are each one cycle.
+input goes to a flip-flop through at most a few gates, and ``sched_free`` and
+``grant`` go straight to flip-flops. The request half (slice registers to
+spine registers) and the grant half (spine registers to slice registers) are
+each one cycle.
+
+The slice is closed against these budgets outside its ports, counted from the
+mean clock arrival at its port registers in ``func`` mode. In ``scan_shift``
+mode every port has 4.5 ns outside.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Outside, ps
+     - Taken by
+   * - ``ingress_*`` in and out
+     - 600
+     - The cluster's 550 ps, the strip buffer and 20 ps of skew
+   * - ``egress_*``
+     - 550
+     - The cluster's 500 ps and the same
+   * - ``req_valid``, ``req_stamp``
+     - 630
+     - Wire to the spine centre, the spine's setup and the skew
+   * - ``grant``, ``sched_free``, ``sched_slot_start``
+     - 700
+     - The spine's arbiters (about 400 ps) and the wire
+   * - ``xbar_tx_*``, ``xbar_rx_*``
+     - 700
+     - The wire and the spine's register
+   * - ``cfg_*``, ``reg_*``, ``stat_*``, ``rst_n``, scan
+     - 700
+     - Up to 490 ps of wire to the spine's south end
 
 The slice registers ``rst_n`` once before it acts on it. Its logic therefore
 enters and leaves reset one cycle after the spine's slice reset register and
