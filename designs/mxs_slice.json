@@ -66,7 +66,8 @@
       "+test=apb",
       "+test=core_reset",
       "+test=apb_reset",
-      "+test=clock_gate"
+      "+test=clock_gate",
+      "+test=order"
     ],
     "instance": "dut.u_slice_0"
   },

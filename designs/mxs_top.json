@@ -78,7 +78,8 @@
       "+test=apb",
       "+test=core_reset",
       "+test=apb_reset",
-      "+test=clock_gate"
+      "+test=clock_gate",
+      "+test=order"
     ]
   },
   "spec": "doc/interface.rst",

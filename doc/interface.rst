@@ -206,9 +206,9 @@ The cluster holds a credit counter for each output. A power-on reset sets it
 to zero. Each cycle in which ``egress_credit[o]`` is high adds one credit to
 output *o*, so the downstream buffer gives its initial credits by pulsing
 ``egress_credit`` once for each cell it can hold. Pulses are lost while the
-power-on reset is still asserted inside the cluster, which lasts up to four
-cycles after ``rst_n`` and ``presetn`` rise, so send the initial credits after
-``ingress_ready`` has first risen. A counter holds at most 63
+power-on reset is still asserted inside the cluster, so send the initial
+credits no earlier than 32 cycles after ``rst_n`` and ``presetn`` have both
+risen. A counter holds at most 63
 credits, and a credit returned beyond that is lost. The scheduler takes a
 credit when it grants the output a cell. The downstream buffer must return one
 credit for every cell whose first beat it received, including a cell cut
@@ -251,7 +251,8 @@ can hold equal timestamps for different cells only once a cell is 4096 slots
 old, and the input then treats the lower buffer pointer as the older cell. Between requests of equal age an
 output grants the first input at or after its rotating pointer. After every
 grant, whether it was decided by age or by the pointer, the output moves its
-pointer to one past the granted input. A matched input sends its cell in
+pointer to one past the granted input. A core reset sets every pointer to
+input 0. A matched input sends its cell in
 the next slot to every output that granted it. An output that did not grant
 it keeps the address cell at its VOQ head for a later slot.
 
@@ -313,7 +314,8 @@ a four-phase request and acknowledge handshake. A transfer takes about six
 ``pclk`` cycles. ``apb_prdata`` is zero except when ``apb_pready`` is high on
 a read. ``apb_pslverr`` is high only with ``apb_pready``, and only when the
 access had no effect. An address with no register reads as zero and ignores
-writes, without an error.
+writes, without an error. Unused bits read as zero, and a write to a
+read-only register is ignored without an error.
 
 Registers
 ---------
@@ -421,7 +423,10 @@ Resets
 ``rst_n`` and ``presetn`` are asynchronous and active low. Each is
 synchronized inside the cluster, and every flip-flop resets synchronously, so
 the clock of the domain must run while its reset is asserted. Hold a reset for
-at least three cycles of its clock.
+at least three cycles of its clock. A shorter core reset may or may not take
+effect, and every APB access still ends as the ordering rules say.
+``ingress_ready`` and ``egress_valid`` are low within eight cycles after
+``rst_n`` falls.
 
 .. list-table::
    :header-rows: 1
@@ -437,8 +442,9 @@ at least three cycles of its clock.
        back. A cell that had started to leave is cut short, and the downstream
        buffer returns its credit. APB accesses end with ``apb_pslverr``.
    * - ``presetn`` alone (APB reset)
-     - Resets the APB slave. An access in progress is abandoned. The core, its
-       registers and the credits are unchanged, and traffic goes on.
+     - Resets the APB slave. An access in progress is abandoned, and a write
+       so abandoned may or may not take effect. The core, its registers and
+       the credits are otherwise unchanged, and traffic goes on.
    * - both (power-on reset)
      - As a core reset, and the credit counters are set to zero.
 
@@ -453,8 +459,9 @@ after the core reset ends, which is more than three ``pclk`` cycles, and the
 core acts on a request only after that status has ended and it has seen the
 request low. So an access that spans the end of a core reset ends with
 ``apb_pslverr`` and no effect however short the reset. Accesses end with
-``apb_pslverr`` until about 100 ns after ``rst_n`` rises (64 cycles and the
-synchronizers).
+``apb_pslverr`` until up to 200 ns after ``rst_n`` rises (64 cycles, the
+synchronizers and the handshake). An access that starts later completes
+normally.
 
 The first reset after power-up must assert ``rst_n`` and ``presetn`` together
 for at least three cycles of each clock, because only that sets the credit
