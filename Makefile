@@ -14,6 +14,7 @@ SLICE = $(ORFS) DESIGN_CONFIG=flow/mxs_slice/config.mk WORK_HOME=$(CURDIR)/build
 SLICE_RESULTS = build/flow/slice/results/asap7/mxs_slice/base
 
 .PHONY: slice-synth slice-floorplan slice-place slice-timing slice-image slice-check slice-early slice-clean
+.PHONY: slice-cts slice-grt slice-route slice-final slice-report slice-picture slice-signoff
 
 # Port slice. Each stage target reruns its stage, so that a change to its
 # hooks takes effect. Synthesis follows the RTL by itself.
@@ -43,5 +44,80 @@ slice-check:
 slice-early:
 	signoff run signoff/mxs_slice.toml --early $(SLICE_RESULTS)/3_place.odb --out build/signoff_early_slice
 
+# From the clock tree on, each target runs its stage from the database that
+# the stage before it wrote, without make's dependency check, so that a
+# change to a hook reruns only its own stage and those after it. The stock
+# metrics reports are skipped, since the clock tree's would show the tree
+# before its top is built; slice-report covers them.
+SLICE_LATE = $(SLICE) SKIP_REPORT_METRICS=1
+
+slice-cts:
+	$(SLICE_LATE) clean_cts
+	$(SLICE_LATE) do-cts
+
+slice-grt:
+	$(SLICE_LATE) clean_route
+	$(SLICE_LATE) do-5_1_grt
+
+slice-route:
+	$(SLICE_LATE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+slice-final:
+	$(SLICE_LATE) clean_finish
+	$(SLICE_LATE) do-finish
+	$(SLICE_LATE) do-gds
+
+# Timing, clock and size report of a stage: REPORT_STAGE=4_cts, 5_1_grt or 6_final
+REPORT_STAGE ?= 6_final
+slice-report:
+	$(SLICE) run RUN_SCRIPT=flow/mxs_slice/report_stage.tcl REPORT_STAGE=$(REPORT_STAGE) \
+		RUN_LOG_NAME_STEM=report_$(REPORT_STAGE)
+
+slice-picture:
+	SLICE_DATABASE=$(SLICE_RESULTS)/6_final.odb SLICE_PICTURE=build/flow/slice_final.png \
+		QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/mxs_slice/picture.tcl
+
+slice-signoff:
+	signoff run signoff/mxs_slice.toml --out build/signoff_slice
+
 slice-clean:
 	$(SLICE) clean_all
+
+include flow/mxs_top/top.mk
+
+# Checks on every landing: both levels' function checks, the slice through
+# placement with its floorplan check and early sign-off, and the top's
+# early sign-off on its synthesized netlist
+.PHONY: ci ci-slice-place ci-slice-check
+
+ci:
+	scripts/ci.sh
+
+ci-slice-place:
+	$(SLICE) synth
+	$(SLICE) floorplan
+	$(SLICE) place
+	touch build/ci/slice_place.ok
+
+# The check must pass on the placed slice and fail on a bad settings file
+ci-slice-check: slice-check
+	@echo "Expecting the check to fail on tests/cases/slice_settings_m7.mk"
+	@if openroad -python -no_splash scripts/check_slice_floorplan.py \
+		--floorplan $(SLICE_RESULTS)/2_floorplan.odb \
+		--placed $(SLICE_RESULTS)/3_place.odb \
+		--settings tests/cases/slice_settings_m7.mk; then \
+		echo "The check passed a bad input"; exit 1; \
+	else \
+		echo "The check failed on the bad input, as it should"; \
+	fi
+
+# Top synthesis for the early check, on views of the placed slice
+.PHONY: ci-top-synth ci-top-early
+
+ci-top-synth:
+	$(MAKE) --no-print-directory top-abstract TOP_SLICE_DB=$(CURDIR)/$(SLICE_RESULTS)/3_place.odb
+	$(MAKE) --no-print-directory top-synth
+	touch build/ci/top_synth.ok
+
+ci-top-early:
+	signoff run signoff/mxs_top.toml --early build/top/results/asap7/mxs_top/base/1_2_yosys.v --out build/ci/early_top

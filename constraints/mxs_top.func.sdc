@@ -30,11 +30,13 @@ set_input_delay {*}$apb_outside -min 0 [get_ports {apb_paddr* apb_psel apb_penab
 set_output_delay {*}$apb_outside -max 4000 [get_ports {apb_prdata* apb_pready apb_pslverr}]
 set_output_delay {*}$apb_outside -min 0 [get_ports {apb_prdata* apb_pready apb_pslverr}]
 
-# Scan ports, idle in this mode. Chains 0 to 17 are on clk and get the
-# ingress budget. Chain 18 runs through the APB slave on pclk.
-set_input_delay {*}$outside -max 550 [get_ports [concat scan_en $core_scan_in]]
+# Scan ports, idle in this mode. Chains 0 to 17 are on clk. Their pins are at
+# the spine's south end, up to 490 um of wire from the row 3 slices, so they
+# get 350 ps outside rather than the ingress budget. Chain 18 runs through the
+# APB slave on pclk.
+set_input_delay {*}$outside -max 350 [get_ports [concat scan_en $core_scan_in]]
 set_input_delay {*}$outside -min 0 [get_ports [concat scan_en $core_scan_in]]
-set_output_delay {*}$outside -max 550 [get_ports $core_scan_out]
+set_output_delay {*}$outside -max 350 [get_ports $core_scan_out]
 set_output_delay {*}$outside -min 0 [get_ports $core_scan_out]
 set_input_delay {*}$apb_outside -max 4000 [get_ports {scan_in[18]}]
 set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[18]}]

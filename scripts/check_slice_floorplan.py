@@ -309,6 +309,44 @@ def check_scan(block):
            + (f", broken: {'; '.join(broken)}" if broken else ""))
 
 
+def check_macros_legal(block):
+    dbu = block.getDbUnitsPerMicron()
+    core = box_um(block.getCoreArea(), dbu)
+    grid = block.getTech().getManufacturingGrid()
+    macros = [inst for inst in block.getInsts() if is_macro(inst)]
+    problems = []
+    for inst in macros:
+        box = box_um(inst.getBBox(), dbu)
+        x, y = inst.getLocation()
+        if inst.getPlacementStatus() not in ("FIRM", "LOCKED", "PLACED"):
+            problems.append(f"{inst.getName()} not placed")
+        if box[0] < core[0] or box[1] < core[1] or box[2] > core[2] or box[3] > core[3]:
+            problems.append(f"{inst.getName()} outside the core")
+        if grid and (x % grid or y % grid):
+            problems.append(f"{inst.getName()} off the manufacturing grid")
+    for index, first in enumerate(macros):
+        for second in macros[index + 1:]:
+            if overlaps(box_um(first.getBBox(), dbu), box_um(second.getBBox(), dbu)):
+                problems.append(f"{first.getName()} overlaps {second.getName()}")
+    report("macros_legal", bool(macros) and not problems,
+           f"{len(macros)} macros" + (f", {'; '.join(problems[:5])}" if problems else ""))
+
+
+def check_supplies(block):
+    unconnected = []
+    for inst in block.getInsts():
+        for iterm in inst.getITerms():
+            kind = iterm.getSigType()
+            if kind not in ("POWER", "GROUND"):
+                continue
+            net = iterm.getNet()
+            if net is None or net.getSigType() != kind:
+                unconnected.append(f"{inst.getName()}/{iterm.getMTerm().getName()}")
+    report("supplies_connected", not unconnected,
+           f"{len(unconnected)} supply pins off their nets"
+           + (f", e.g. {', '.join(unconnected[:5])}" if unconnected else ""))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--floorplan", required=True)
@@ -336,6 +374,8 @@ def main():
     check_orientation(placed, cells)
     check_channels(placed, cells)
     check_scan(placed)
+    check_macros_legal(placed)
+    check_supplies(placed)
 
     failed = results.count(False)
     print(f"{len(results) - failed} passed, {failed} failed", flush=True)

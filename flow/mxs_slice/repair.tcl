@@ -6,3 +6,6 @@ report_worst_slack -max -digits 1
 repair_timing -setup -setup_margin 20 -repair_tns 100 -skip_last_gasp -verbose
 report_worst_slack -max -digits 1
 report_tns -digits 1
+
+# Tie the buffers that placement and repair added to the supplies
+global_connect

@@ -145,3 +145,6 @@ set chain1 [concat \
 
 stitch $block 0 $chain0
 stitch $block 1 $chain1
+
+# Tie the buffers that timing-driven placement added to the supplies
+global_connect

@@ -1,0 +1,67 @@
+# Cluster top flow settings
+
+export DESIGN_NAME = mxs_top
+export DESIGN_NICKNAME = mxs_top
+export PLATFORM = asap7
+
+TOP_FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+TOP_ROOT := $(abspath $(TOP_FLOW_DIR)/../..)
+
+# Slice views written by top-abstract, one corner a session
+export TOP_SLICE_VIEWS ?= $(TOP_ROOT)/build/top/slice
+
+# Sources and constraints. The slices come in as their Liberty view, which
+# also checks its ports against the top's instances.
+export VERILOG_FILES = $(TOP_ROOT)/rtl/common/mxs_clock_gate.sv \
+                       $(TOP_ROOT)/rtl/common/mxs_sync.sv \
+                       $(sort $(wildcard $(TOP_ROOT)/rtl/spine/*.sv)) \
+                       $(TOP_ROOT)/rtl/mxs_top.sv
+export SDC_FILE ?= $(TOP_ROOT)/constraints/mxs_top.func.sdc
+
+# Leave scan_en free, so that shift paths get hold repair too
+export MXS_SCAN_EN_FREE = 1
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ABC_CLOCK_PERIOD_IN_PS = 1111
+
+# Slice abstract and timing views
+export ADDITIONAL_LEFS = $(TOP_SLICE_VIEWS)/mxs_slice.lef
+export ADDITIONAL_LIBS = $(TOP_SLICE_VIEWS)/mxs_slice_slow.lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TOP_SLICE_VIEWS)/mxs_slice_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TOP_SLICE_VIEWS)/mxs_slice_fast.lib
+
+# Floorplan
+export TOP_STRIP_WIDTH = 8
+export TOP_SPINE_WIDTH = 40
+export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/outline.tcl
+export FOOTPRINT_TCL = $(TOP_FLOW_DIR)/footprint.tcl
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/guides.tcl
+export TOP_SOUTH_HEIGHT = 40
+export TOP_CENTRE_HEIGHT = 160
+
+# Power grid
+export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(TOP_FLOW_DIR)/bumps.tcl
+export TOP_BUMP_PITCH = 20
+export TOP_BUMP_PAD = 12
+
+# Placement
+export PLACE_DENSITY = 0.40
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/release_guides.tcl
+export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/place_repair.tcl
+export TOP_PLACE_SETUP_MARGIN = 10
+export TNS_END_PERCENT = 100
+
+# Routing layers: signals to M7, M8 and M9 carry the mesh alone
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,80 @@
+Runs
+====
+
+One row per run that decided something. Slack is at the slow corner with
+5% OCV and 30 ps setup uncertainty unless a column says otherwise, with
+ideal clocks before the clock tree stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS, SS / FF (ps)
+     - Overflow
+     - DRC
+     - Area (um\ :sup:`2`)
+     - Record
+   * - First synthesis
+     - slice, spine
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 2,079 (slice cells)
+     - first_synthesis.rst
+   * - Slice placement, no repair hook
+     - slice
+     - detailed placement
+     - -10.2
+     -
+     -
+     -
+     -
+     - 15,930 core
+     - slice_place_1.rst
+   * - Slice placement
+     - slice
+     - detailed placement
+     - +28.0
+     - 0
+     - -5.3 / -8.6
+     -
+     -
+     - 15,930 core, 53.0%
+     - slice_place_1.rst
+   * - Top placement a
+     - top
+     - detailed placement
+     - -148.5
+     - -606.7
+     -
+     -
+     -
+     - 163,260 die
+     - top_place_1.rst
+   * - Top placement b
+     - top
+     - detailed placement
+     - -136.0
+     - -780.5
+     -
+     -
+     -
+     - 163,260 die
+     - top_place_1.rst
+   * - Top placement c
+     - top
+     - detailed placement
+     - -21.4
+     - -39.7
+     - +12.2 / -7.8
+     -
+     -
+     - 163,260 die
+     - top_place_1.rst

@@ -1,0 +1,73 @@
+# Saltator-MXS
+
+Saltator-MXS is an 8-port multicast cell scheduler and ingress buffer for
+ASAP7 at 900 MHz. Each input port has a hardened port slice (`mxs_slice`)
+that checks arriving 128-byte cells, stores each once in four 256 x 128
+SRAM banks and queues an address cell in one of eight virtual output queues
+per destination. A central spine (`mxs_spine`, flat in `mxs_top`) grants
+outputs by the FIFO multicast rule (oldest timestamp first, four
+request-grant iterations per 8-cycle slot) and copies each cell through an
+8 x 8, 128-bit crossbar to every granted output. The cluster has eight
+slices of about 16,000 cells and 12 SRAMs each, around a spine of about
+12,500 cells.
+
+![Cluster top after placement](runs/top_place.png)
+
+The design is not signed off. Both levels are placed at 1.111 ns; clock
+trees, routing, GDS and the full sign-off runs are the next work.
+
+## Targets
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Workload throughput (lowest of 16 ports) | at least 99% | 100.00% | bench `workload`, commit 2143eda |
+| Idle latency, last ingress beat to first egress beat | at most 25 cycles | 20 (13 to 20 by slot phase) | bench `idle_latency`, commit 2143eda |
+| Setup at 900 MHz, slice, SS with 5% OCV | slack at least 0 | +28 ps after placement, ideal clocks | runs/slice_place_1.rst |
+| Setup at 900 MHz, top, SS with 5% OCV | slack at least 0 | see runs/top_place_1.rst | runs/top_place_1.rst |
+| Hold at 900 MHz, SS and FF | slack at least 0 | not measured (clock trees not built) | |
+| Starting slice utilization | 53% | 53.0% | runs/slice_place_1.rst |
+| Widest plain channel in the slice | at most 10 um | 9.7 um | runs/slice_place_1.rst |
+| SLVT share of cells | at most 25% | 9.9% in the placed slice | runs/slice_place_1.rst |
+| Insertion delay, `clk` to registers, SS with OCV | at most 595 ps | not measured | |
+| Idle standard-cell power, share of full load | at most 15% | not measured | |
+| Static IR drop, per rail | at most 3% (slice 0.6%, top 2.4%) | not measured | |
+
+## Using the repository
+
+You need the installed tools only: OpenROAD-flow-scripts in `$FLOW_HOME`
+with its ASAP7 platform, Yosys with `read_slang`, OpenROAD, Verilator,
+Icarus Verilog, Python 3 and the `signoff` command, which is the project's
+sign-off and whose checks are not duplicated here.
+
+The test command, which CI runs through `.ci/run`, is
+
+    make ci
+
+It runs `signoff run --only lock,design,bench,mutants` on both levels, the
+reference model's self-checks, the slice flow through placement with the
+floorplan and scan check (`scripts/check_slice_floorplan.py`, which must
+also fail on `tests/cases/slice_settings_m7.mk`) and `signoff run --early`
+on the placed slice, and the top's synthesis with `signoff run --early` on
+its netlist. It takes about 25 minutes on 15 cores.
+
+| Command | Does |
+|---|---|
+| `make slice-synth slice-floorplan slice-place` | Port slice through detailed placement, in `build/flow/slice` |
+| `make slice-timing slice-check slice-early` | Its timing report, floorplan check and early sign-off |
+| `make top-abstract top-synth top-floorplan top-place` | Slice views, then the top through placement, in `build/top` |
+| `python3 -m model.figures` | Expected figures from the reference model |
+
+## Layout of the repository
+
+| Path | Holds |
+|---|---|
+| `rtl/` | SystemVerilog: `common/` wrappers, `slice/`, `spine/`, `mxs_top.sv` |
+| `tb/` | Self-checking testbench of `mxs_top`, and simulation models of the SRAM macros and the clock gate cell |
+| `model/` | Python reference model |
+| `constraints/` | SDC of each level and mode (`func`, `scan_shift`) |
+| `flow/` | OpenROAD-flow-scripts settings and Tcl hooks of both levels |
+| `signoff/` | Sign-off configurations and the specification's locked limits |
+| `designs/` | Design descriptions that the sign-off reads |
+| `doc/` | Plan and specification, interface, review table, integration notes |
+| `runs/` | Run records and the pictures they show |
+| `scripts/` | CI and the project's own checks |
