@@ -86,7 +86,8 @@
   "model": "model/cluster.py",
   "macros": [
     "fakeram_256x128",
-    "fakeram7_64x21"
+    "fakeram7_64x21",
+    "mxs_slice"
   ],
   "platform": "asap7",
   "flow": {

@@ -192,7 +192,9 @@ again from the next one.
 - During a core reset and until the slice leaves reset it is low.
 
 A source that keeps ``ingress_valid`` high therefore moves one cell every
-eight cycles, unless the buffer or a destination VOQ is full.
+eight cycles, unless the buffer or a destination VOQ is full. Each slice holds
+``CELLS_PER_INPUT`` cells (128), and each of its VOQs holds 64 address cells,
+counting those reserved for cells still arriving.
 
 Egress
 ------

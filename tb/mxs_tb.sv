@@ -120,7 +120,8 @@ module mxs_tb;
 
   class sequencer;
 
-    real apb_ready_ns = 0;
+    real    apb_ready_ns = 0;
+    longint rise_cycle = 0;
 
     // Traffic
     task automatic wait_cycles(int count);
@@ -214,6 +215,7 @@ module mxs_tb;
       #(clk_period * 0.4);
       rst_n = 1;
       rise_time = $realtime;
+      rise_cycle = cycle;
       egress_enable = 8'hFF;
 
       // Give credits once both resets have passed the synchronizers, because
@@ -248,6 +250,17 @@ module mxs_tb;
       delay = $realtime - start;
     endtask
 
+    // Slot number as the bench counts it, from the last rise of rst_n. The
+    // cluster starts its count a few cycles later.
+    function automatic longint slot_now();
+      return (cycle - rise_cycle) / 8;
+    endfunction
+
+    task automatic wait_slot(longint slot);
+      while (slot_now() < slot)
+        @(posedge clk);
+    endtask
+
     // Pulse rst_n low across the given number of clk edges
     task automatic core_reset(int cycles);
       note($sformatf("core reset for %0d cycles", cycles));
@@ -257,19 +270,14 @@ module mxs_tb;
       repeat (cycles) @(posedge clk);
       #(clk_period * (0.2 + 0.006 * $urandom_range(100)));
       rst_n = 1;
+      rise_cycle = cycle;
       egress_enable = 8'hFF;
     endtask
 
-    // Take the buffer size from the reset value of BUFFER_FREE
-    task automatic read_buffer_size();
-      logic [31:0] value;
-      bit error;
-      reg_read(slice_address(0, BUFFER_FREE), value, error);
-      if (error || value < 96 || value > 128) begin
-        fail($sformatf("BUFFER_FREE of slice 0 reads 0x%08x after reset, not a size from 96 to 128", value));
-        value = 128;
-      end
-      cells_per_input = int'(value);
+    // Require the whole buffer of every slice to be free
+    task automatic expect_buffers_free(string when);
+      for (int p = 0; p < PORTS; p++)
+        expect_reg(slice_address(p, BUFFER_FREE), CELLS_PER_INPUT, $sformatf("BUFFER_FREE of slice %0d %s", p, when));
     endtask
 
     // Wait until every cell has left and every credit is back
@@ -345,7 +353,7 @@ module mxs_tb;
         expect_reg(slice_address(p, DROPS_FORMAT), u_scoreboard.count(p, DROPS_FORMAT),
                    $sformatf("DROPS_FORMAT of slice %0d", p));
         expect_reg(slice_address(p, PARITY_ERRORS), 0, $sformatf("PARITY_ERRORS of slice %0d", p));
-        expect_reg(slice_address(p, BUFFER_FREE), cells_per_input - u_scoreboard.live[p],
+        expect_reg(slice_address(p, BUFFER_FREE), CELLS_PER_INPUT - u_scoreboard.live[p],
                    $sformatf("BUFFER_FREE of slice %0d", p));
       end
     endtask
@@ -354,6 +362,11 @@ module mxs_tb;
     task automatic check_end(int limit);
       note("draining");
       wait_drained(limit);
+
+      // Every buffer is empty again, so BUFFER_FREE must read the full size
+      for (int p = 0; p < PORTS; p++)
+        if (u_scoreboard.live[p] != 0)
+          fail($sformatf("input %0d: %0d cells still in the buffer after draining", p, u_scoreboard.live[p]));
       note("checking registers");
       check_counters();
       expect_reg(ADDR_VOQ_BUSY_LOW, 0, "VOQ_BUSY_LOW");
@@ -399,7 +412,7 @@ module mxs_tb;
 
       set_delays(4, 12);
       power_on(16);
-      read_buffer_size();
+      expect_buffers_free("after reset");
 
       // Queue a rotating permutation at line rate
       note($sformatf("%0d cells per input at line rate, destinations rotating", CELLS));
@@ -479,7 +492,7 @@ module mxs_tb;
 
       set_delays(2, 6);
       power_on(8);
-      read_buffer_size();
+      expect_buffers_free("after reset");
       u_scoreboard.log_deliveries = 1;
       phase_worst = '{default: -1};
       phases = 0;
@@ -560,7 +573,7 @@ module mxs_tb;
     task automatic run_multicast();
       set_delays(5, 30);
       power_on(2);
-      read_buffer_size();
+      expect_buffers_free("after reset");
 
       // Mixed fanouts on two credits, so that copies split over slots
       note("random multicast and broadcast cells on two credits per output");
@@ -586,7 +599,7 @@ module mxs_tb;
       if (u_scoreboard.pending(0, 5) != 4 || u_scoreboard.outstanding() != 4)
         fail($sformatf("%0d cells expected at output 5 and %0d in all, not 4 and 4", u_scoreboard.pending(0, 5),
                        u_scoreboard.outstanding()));
-      expect_reg(slice_address(0, BUFFER_FREE), cells_per_input - 4, "BUFFER_FREE of slice 0 with 4 copies left");
+      expect_reg(slice_address(0, BUFFER_FREE), CELLS_PER_INPUT - 4, "BUFFER_FREE of slice 0 with 4 copies left");
       check_voq_busy();
       receiver_hold[5] = 0;
 
@@ -600,7 +613,7 @@ module mxs_tb;
 
       set_delays(1, 4);
       power_on(1);
-      read_buffer_size();
+      expect_buffers_free("after reset");
 
       // One credit per output under a rotating permutation
       note("one credit per output, rotating permutation at line rate");
@@ -649,10 +662,11 @@ module mxs_tb;
     // A full VOQ, then a full buffer
     task automatic run_full();
       int head;
+      logic [7:0] bitmap;
 
       set_delays(4, 12);
       power_on(4);
-      read_buffer_size();
+      expect_buffers_free("after reset");
 
       // Fill the VOQ of output 3 in slice 0 while the others run
       note("input 0 fills its VOQ for output 3, other inputs keep going");
@@ -682,20 +696,78 @@ module mxs_tb;
       note("input 2 fills its whole buffer");
       for (int o = 4; o < PORTS; o++)
         receiver_hold[o] = 1;
-      for (int k = 0; k < cells_per_input + 40; k++)
+      for (int k = 0; k < CELLS_PER_INPUT + 40; k++)
         send(2, 8'(1 << (4 + k % 4)));
       wait_stalled(300, 4000);
       head = source_stream[2].size() != 0 ? int'(source_stream[2][0].index) : -1;
       if (!(head == 0 && ingress_valid[2] && !ingress_ready[2]))
         fail($sformatf("input 2 with a full buffer waits at beat %0d, not before beat 0", head));
-      if (u_scoreboard.live[2] != cells_per_input)
+      if (u_scoreboard.live[2] != CELLS_PER_INPUT)
         fail($sformatf("slice 2 holds %0d cells when it stops taking them, not %0d", u_scoreboard.live[2],
-                       cells_per_input));
+                       CELLS_PER_INPUT));
       expect_reg(slice_address(2, BUFFER_FREE), 0, "BUFFER_FREE of slice 2 when full");
       for (int o = 4; o < PORTS; o++)
         receiver_hold[o] = 0;
+      wait_drained(4000);
 
-      check_end(4000);
+      // Drop one frame of each kind in every slice with nothing else moving,
+      // so that no buffer cell is taken or freed in the cycle of a drop
+      note("every input drops frames of each kind on an idle switch");
+      for (int kind = 0; kind < 4; kind++) begin
+        for (int p = 0; p < PORTS; p++)
+          case (kind)
+            0: queue_cell(p, next_cell(p, 8'(1 << p)) ^ (1024'h1 << 700));
+            1: queue_cell(p, next_cell(p, 8'h00));
+            2: queue_frame(p, next_cell(p, 8'(1 << p)), 3);
+            default: queue_frame(p, next_cell(p, 8'(1 << p)), 11);
+          endcase
+        wait_cycles(40);
+      end
+
+      // Fill every buffer with cells split over slots. Copies to outputs 4
+      // to 7 leave at once, and those to outputs 0 to 3 wait for credits, so
+      // every pointer ends up in a cell that takes two or more decrements.
+      // The gaps keep the inputs below what outputs 4 to 7 can carry.
+      note("every input fills its buffer with multicast cells split over slots");
+      set_delays(1, 4);
+      for (int o = 0; o < 4; o++)
+        receiver_hold[o] = 1;
+      for (int p = 0; p < PORTS; p++) begin
+        source_gap_percent[p] = 60;
+        for (int k = 0; k < CELLS_PER_INPUT + 24; k++) begin
+          bitmap = 8'(1 << (4 + (p + k) % 4)) | 8'(1 << ((p + k / 4) % 4));
+          if ((k + p) % 3 == 0)
+            bitmap = bitmap | 8'(1 << ((p + k / 4 + 1) % 4));
+          send(p, bitmap);
+        end
+      end
+      wait_stalled(300, 8000);
+      for (int waited = 0; waited < 2000; waited++) begin
+        if (u_scoreboard.outstanding() == u_scoreboard.outstanding_at(0) + u_scoreboard.outstanding_at(1) +
+                                          u_scoreboard.outstanding_at(2) + u_scoreboard.outstanding_at(3))
+          break;
+        @(posedge clk);
+      end
+      for (int o = 4; o < PORTS; o++)
+        if (u_scoreboard.outstanding_at(o) != 0)
+          fail($sformatf("output %0d: %0d cells stuck beside the held outputs", o, u_scoreboard.outstanding_at(o)));
+      for (int p = 0; p < PORTS; p++) begin
+        head = source_stream[p].size() != 0 ? int'(source_stream[p][0].index) : -1;
+        if (!(head == 0 && ingress_valid[p] && !ingress_ready[p]))
+          fail($sformatf("input %0d with a full buffer waits at beat %0d, not before beat 0", p, head));
+        if (u_scoreboard.live[p] != CELLS_PER_INPUT)
+          fail($sformatf("slice %0d holds %0d cells when it stops taking them, not %0d", p, u_scoreboard.live[p],
+                         CELLS_PER_INPUT));
+        expect_reg(slice_address(p, BUFFER_FREE), 0, $sformatf("BUFFER_FREE of full slice %0d", p));
+      end
+
+      // Send the held copies, which frees every cell
+      for (int o = 0; o < 4; o++)
+        receiver_hold[o] = 0;
+      for (int p = 0; p < PORTS; p++)
+        source_gap_percent[p] = 0;
+
+      check_end(8000);
     endtask
 
     // Bad frames of every kind among good cells
@@ -705,7 +777,7 @@ module mxs_tb;
 
       set_delays(4, 12);
       power_on(8);
-      read_buffer_size();
+      expect_buffers_free("after reset");
 
       // Mix bad frames of every kind among good cells
       note("CRC errors, empty bitmaps, short and long cells among good ones");
@@ -749,7 +821,7 @@ module mxs_tb;
 
       set_delays(4, 12);
       power_on(8);
-      read_buffer_size();
+      expect_buffers_free("after reset");
 
       note($sformatf("traffic on every input, output %0d disabled part way", PORT));
       for (int p = 0; p < PORTS; p++)
@@ -780,7 +852,7 @@ module mxs_tb;
       // The queued cells stay, as VOQ_BUSY and BUFFER_FREE show
       check_voq_busy();
       for (int p = 0; p < PORTS; p++)
-        expect_reg(slice_address(p, BUFFER_FREE), cells_per_input - u_scoreboard.live[p],
+        expect_reg(slice_address(p, BUFFER_FREE), CELLS_PER_INPUT - u_scoreboard.live[p],
                    $sformatf("BUFFER_FREE of slice %0d", p));
 
       note($sformatf("output %0d enabled again", PORT));
@@ -877,7 +949,7 @@ module mxs_tb;
       expect_reg(ADDR_VOQ_BUSY_HIGH, 0, "VOQ_BUSY_HIGH");
       for (int o = 0; o < PORTS; o++)
         expect_reg(credit_address(o), 0, $sformatf("CREDIT_%0d at power-on", o));
-      read_buffer_size();
+      expect_buffers_free("after reset");
       check_counters();
 
       // Credits, with output 7 given more than a counter holds
@@ -917,7 +989,7 @@ module mxs_tb;
       expect_reg(ADDR_VOQ_BUSY_LOW, 0, "VOQ_BUSY_LOW after a write");
       expect_reg(ADDR_VOQ_BUSY_HIGH, 0, "VOQ_BUSY_HIGH after a write");
       expect_reg(credit_address(3), 4, "CREDIT_3 after a write");
-      expect_reg(slice_address(4, BUFFER_FREE), cells_per_input, "BUFFER_FREE of slice 4 after a write");
+      expect_reg(slice_address(4, BUFFER_FREE), CELLS_PER_INPUT, "BUFFER_FREE of slice 4 after a write");
 
       // Unmapped addresses read zero and take writes without error
       note("unmapped addresses");
@@ -959,17 +1031,17 @@ module mxs_tb;
       for (int o = 0; o < PORTS; o++)
         expect_reg(credit_address(o), receiver_capacity[o], $sformatf("CREDIT_%0d after core resets", o));
 
-      // Counters count after the resets, and a write clears them
+      // Counters count after the resets, and a write clears them. Every
+      // counter of every slice counts something first, so that each clear shows.
       note("counters");
       for (int p = 0; p < PORTS; p++) begin
         for (int k = 0; k <= p; k++)
           send(p, random_bitmap(50));
-        if (p % 2 == 0) begin
-          queue_cell(p, next_cell(p, 8'h00));
+        for (int k = 0; k <= p % 2; k++)
+          queue_cell(p, next_cell(p, 8'h01) ^ (1024'h1 << (600 + k)));
+        queue_cell(p, next_cell(p, 8'h00));
+        if (p % 3 != 0)
           queue_frame(p, next_cell(p, 8'h01), 3);
-        end else begin
-          queue_cell(p, next_cell(p, 8'h01) ^ (1024'h1 << 600));
-        end
       end
       wait_drained(3000);
       check_counters();
@@ -988,7 +1060,6 @@ module mxs_tb;
 
     // Core resets alone in mid-traffic
     task automatic run_core_reset();
-      longint rise_cycle;
       int     head;
       bit     stalled;
       int     cut_cells;
@@ -999,7 +1070,7 @@ module mxs_tb;
         receiver_capacity[o] = 1 + o % 2;
         receiver_grant[o] = 1 + o % 2;
       end
-      read_buffer_size();
+      expect_buffers_free("after reset");
 
       note("traffic on one or two credits per output");
       for (int p = 0; p < PORTS; p++)
@@ -1063,14 +1134,14 @@ module mxs_tb;
       for (int o = 0; o < PORTS; o++)
         receiver_hold[o] = 1;
       for (int p = 0; p < PORTS; p++)
-        for (int k = 0; k < cells_per_input + 16; k++)
+        for (int k = 0; k < CELLS_PER_INPUT + 16; k++)
           send(p, 8'(1 << ((k + p) % PORTS)));
       wait_stalled(300, 6000);
       for (int p = 0; p < PORTS; p++) begin
         head = source_stream[p].size() != 0 ? int'(source_stream[p][0].index) : -1;
-        if (head != 0 || u_scoreboard.live[p] != cells_per_input)
+        if (head != 0 || u_scoreboard.live[p] != CELLS_PER_INPUT)
           fail($sformatf("slice %0d stops at %0d cells (beat %0d waiting), not at %0d", p, u_scoreboard.live[p], head,
-                         cells_per_input));
+                         CELLS_PER_INPUT));
       end
       for (int p = 0; p < PORTS; p++)
         expect_reg(slice_address(p, BUFFER_FREE), 0, $sformatf("BUFFER_FREE of full slice %0d", p));
@@ -1091,7 +1162,7 @@ module mxs_tb;
 
       set_delays(4, 12);
       power_on(8);
-      read_buffer_size();
+      expect_buffers_free("after reset");
       set_egress_enable(8'hBF);
 
       note("traffic on every input, output 6 disabled");
@@ -1217,7 +1288,7 @@ module mxs_tb;
 
       set_delays(4, 16);
       power_on(4);
-      read_buffer_size();
+      expect_buffers_free("after reset");
 
       note("traffic on every input");
       for (int p = 0; p < PORTS; p++) begin
@@ -1336,8 +1407,76 @@ module mxs_tb;
       return text;
     endfunction
 
+    // The old cell of input 3 leaves output 7 first. Input 3 requests only
+    // its oldest cell, so its young cell to output 6 leaves a slot later.
+    task automatic check_aged_order();
+      delivery_t record;
+      longint first [3];
+      longint grant_slot;
+      first = '{default: -1};
+      while (u_scoreboard.deliveries.size() != 0) begin
+        record = u_scoreboard.deliveries.pop_front();
+        if (record.key >> 32 == 3 && record.port == 7)
+          first[0] = record.first;
+        else if (record.key >> 32 == 5 && record.port == 7)
+          first[1] = record.first;
+        else if (record.key >> 32 == 3 && record.port == 6)
+          first[2] = record.first;
+      end
+      if (first[0] < 0 || first[1] < 0 || first[2] < 0) begin
+        fail("a cell of the age check did not leave");
+        return;
+      end
+
+      // The first beat leaves in phase 6 of the slot after the grant
+      grant_slot = (first[0] - rise_cycle) / 8 - 1;
+      note($sformatf("old cell granted near slot %0d", grant_slot));
+      if (grant_slot % 512 < 452 || grant_slot % 512 > 507)
+        fail($sformatf("the age check granted near slot %0d, outside the planned window", grant_slot));
+      if (first[1] <= first[0])
+        fail("output 7: a cell a few slots old left before one over 256 slots old");
+      if (first[2] < first[0] + 8)
+        fail("input 3 sent its young cell to output 6 before its old one to output 7");
+    endtask
+
+    // Inputs 2k and 2k+1 send to two outputs from stamps one slot apart, in
+    // an order in which each input holds the older stamp at every slot
+    // number modulo 4. The outputs open once all are queued.
+    task automatic stamp_round(int round);
+      localparam bit SECOND [10] = '{0, 1, 0, 1, 0, 0, 1, 0, 1, 0};
+      delivery_t record;
+      int order [PORTS][$];
+      int want [$];
+      int output_of;
+
+      set_egress_enable(8'h00);
+      for (int slot = 0; slot < 10; slot++) begin
+        for (int k = 0; k < 4; k++)
+          send(2 * k + int'(SECOND[slot]), 8'h03 << ((2 * k + 2 * round) % PORTS));
+        wait_cycles(8);
+      end
+      wait_cycles(16);
+      set_egress_enable(8'hFF);
+      wait_drained(1000);
+
+      // Compare the inputs seen at every output with the stamp order
+      while (u_scoreboard.deliveries.size() != 0) begin
+        record = u_scoreboard.deliveries.pop_front();
+        order[record.port].push_back(int'(record.key >> 32));
+      end
+      for (int o = 0; o < PORTS; o++) begin
+        output_of = ((o - 2 * round) % PORTS + PORTS) % PORTS / 2;
+        want.delete();
+        foreach (SECOND[slot])
+          want.push_back(2 * output_of + int'(SECOND[slot]));
+        if (!same_order(order[o], want))
+          fail($sformatf("output %0d sends inputs %s, stamp order is %s", o, order_text(order[o]), order_text(want)));
+      end
+    endtask
+
     // Age order and the rotating pointer at one output
     task automatic run_order();
+      localparam longint AGED_SLOT = 498;
       int     order [$];
       int     want [$];
       delivery_t record;
@@ -1345,8 +1484,23 @@ module mxs_tb;
 
       set_delays(2, 6);
       power_on(4);
-      read_buffer_size();
+      expect_buffers_free("after reset");
       u_scoreboard.log_deliveries = 1;
+
+      // A cell more than 256 slots old meets cells a few slots old. The
+      // grant falls near slot 495, where bits 5 to 8 of the slot number are
+      // set, so that an inverted bit among them would make the young cells
+      // look older than the old one.
+      note("age order across 400 slots at outputs 6 and 7");
+      set_egress_enable(8'h3F);
+      send(3, 8'h80);
+      wait_slot(AGED_SLOT - 10);
+      send(5, 8'h80);
+      send(3, 8'h40);
+      wait_cycles(16);
+      set_egress_enable(8'hFF);
+      wait_drained(1000);
+      check_aged_order();
 
       // Cells of different inputs leave output 0 oldest first
       note("age order at output 0");
@@ -1401,6 +1555,11 @@ module mxs_tb;
         fail("the bench could not end two cells in one cycle");
       if (!same_order(order, want))
         fail($sformatf("output 0 sends inputs %s, the rotating pointer gives %s", order_text(order), order_text(want)));
+
+      // Timestamps one slot apart at every slot number modulo 4
+      note("age order of timestamps one slot apart");
+      for (int round = 0; round < 4; round++)
+        stamp_round(round);
       u_scoreboard.log_deliveries = 0;
 
       check_end(1000);
@@ -1415,14 +1574,14 @@ module mxs_tb;
         "idle_latency": return 20_000;
         "multicast": return 40_000;
         "credits": return 40_000;
-        "full": return 50_000;
+        "full": return 55_000;
         "errors": return 30_000;
         "egress_disable": return 30_000;
         "apb": return 80_000;
         "core_reset": return 80_000;
         "apb_reset": return 30_000;
         "clock_gate": return 60_000;
-        "order": return 20_000;
+        "order": return 40_000;
         default: return 10_000;
       endcase
     endfunction

@@ -25,6 +25,9 @@ package mxs_tb_pkg;
 
   localparam logic [31:0] ID_VALUE = 32'h4D58_5301;
 
+  // Buffer cells of each slice, the reset value of BUFFER_FREE
+  localparam int CELLS_PER_INPUT = 128;
+
   // Cycles after rst_n falls by which every slice must be in reset. This
   // covers the two-stage synchronizer and the spine and slice reset registers,
   // with a few cycles to spare.
@@ -51,7 +54,7 @@ package mxs_tb_pkg;
 
   // Run state shared by the agents
   longint cycle = 0;
-  int     cells_per_input = 128;
+  int     cells_per_input = CELLS_PER_INPUT;
   int     error_count = 0;
   bit     checks_on = 0;
   bit     apb_checks_on = 0;

@@ -281,7 +281,7 @@ module mxs_tb_scoreboard (
 
     // Between cells the input is ready while its slice has a free cell
     if (checks_on && !ready && frame_beats[source] == 0 && quiet[source] >= 4 && since_rise >= 64 &&
-        since_release >= 100 && live[source] < cells_per_input)
+        since_release >= 100 && live[source] < CELLS_PER_INPUT)
       fail($sformatf("input %0d: ingress_ready low between cells with %0d buffer cells in use", source, live[source]));
     quiet[source] = valid && ready ? 0 : quiet[source] + 1;
 
