@@ -36,10 +36,11 @@ set_output_delay {*}$outside -min 0 [get_ports {egress_valid egress_last egress_
 set_output_delay {*}$outside -max 630 [get_ports {req_valid* req_stamp*}]
 set_output_delay {*}$outside -min 0 [get_ports {req_valid* req_stamp*}]
 
-# Grant half. The spine's arbiters take about 400 ps and the wire 230 ps, so
-# grants and the free vector arrive late. The slice keeps 381 ps to take them
-# straight into flip-flops.
-set_input_delay {*}$outside -max 700 [get_ports {grant* sched_free* sched_slot_start}]
+# Grant half. The spine's age compare and arbiters take about 550 ps and the
+# wire to row 3 about 250 ps, so grants and the free vector arrive about
+# 900 ps after the clock. The slice takes them straight into flip-flops in
+# the 181 ps left.
+set_input_delay {*}$outside -max 900 [get_ports {grant* sched_free* sched_slot_start}]
 set_input_delay {*}$outside -min 0 [get_ports {grant* sched_free* sched_slot_start}]
 
 # Crossbar. Register to pin and pin to register. Outside are 230 ps of wire

@@ -634,8 +634,9 @@ mode every port has 4.5 ns outside.
      - 630
      - Wire to the spine centre, the spine's setup and the skew
    * - ``grant``, ``sched_free``, ``sched_slot_start``
-     - 700
-     - The spine's arbiters (about 400 ps) and the wire
+     - 900
+     - The spine's age compare and arbiters (about 550 ps) and the wire to
+       row 3 (about 250 ps)
    * - ``xbar_tx_*``, ``xbar_rx_*``
      - 700
      - The wire and the spine's register

@@ -76,14 +76,14 @@ load_ff = 5.0
 [[timing.port]]
 name = "grant"
 modes = ["func"]
-input_ns = [0.0, 0.70]
+input_ns = [0.0, 0.90]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = "sched_*"
 modes = ["func"]
-input_ns = [0.0, 0.70]
+input_ns = [0.0, 0.90]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
