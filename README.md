@@ -20,17 +20,17 @@ trees, routing, GDS and the full sign-off runs are the next work.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Workload throughput (lowest of 16 ports) | at least 99% | 100.00% | bench `workload`, commit 2143eda |
-| Idle latency, last ingress beat to first egress beat | at most 25 cycles | 20 (13 to 20 by slot phase) | bench `idle_latency`, commit 2143eda |
+| Workload throughput (lowest of 16 ports) | at least 99% | 100.00% | bench `workload`, commit 35b4b40, CI trial |
+| Idle latency, last ingress beat to first egress beat | at most 25 cycles | 20 (13 to 20 by slot phase) | bench `idle_latency`, commit 35b4b40, CI trial |
 | Setup at 900 MHz, slice, SS with 5% OCV | slack at least 0 | +28 ps after placement, ideal clocks | runs/slice_place_1.rst |
-| Setup at 900 MHz, top, SS with 5% OCV | slack at least 0 | see runs/top_place_1.rst | runs/top_place_1.rst |
-| Hold at 900 MHz, SS and FF | slack at least 0 | not measured (clock trees not built) | |
+| Setup at 900 MHz, top, SS with 5% OCV | slack at least 0 | -21.4 ps after placement, ideal clocks, on two idle scan outputs; every functional path met | runs/top_place_1.rst, run c |
+| Hold at 900 MHz, SS and FF | slack at least 0 | not measured with clock trees; before them slice -5.3 / -8.6 ps, top +12.2 / -7.8 ps | runs/slice_place_1.rst, runs/top_place_1.rst |
 | Starting slice utilization | 53% | 53.0% | runs/slice_place_1.rst |
 | Widest plain channel in the slice | at most 10 um | 9.7 um | runs/slice_place_1.rst |
-| SLVT share of cells | at most 25% | 9.9% in the placed slice | runs/slice_place_1.rst |
-| Insertion delay, `clk` to registers, SS with OCV | at most 595 ps | not measured | |
-| Idle standard-cell power, share of full load | at most 15% | not measured | |
-| Static IR drop, per rail | at most 3% (slice 0.6%, top 2.4%) | not measured | |
+| SLVT share of cells | at most 25% | 9.9% in the placed slice, 0.2% in the placed top | runs/slice_place_1.rst, runs/top_place_1.rst |
+| Insertion delay, `clk` to registers, SS with OCV | at most 595 ps | not measured (clock trees not built) | |
+| Idle standard-cell power, share of full load | at most 15% | not measured (needs the routed netlists) | |
+| Static IR drop, per rail | at most 3% (slice 0.6%, top 2.4%) | not measured (needs routed grids) | |
 
 ## Using the repository
 
@@ -48,7 +48,9 @@ reference model's self-checks, the slice flow through placement with the
 floorplan and scan check (`scripts/check_slice_floorplan.py`, which must
 also fail on `tests/cases/slice_settings_m7.mk`) and `signoff run --early`
 on the placed slice, and the top's synthesis with `signoff run --early` on
-its netlist. It takes about 25 minutes on 15 cores.
+its netlist. It took 16 minutes on 15 cores from a clean clone (8 passed,
+0 failed). Mutant survivors and the reasons that no port reaches them are in
+`runs/mutants_1.rst`.
 
 | Command | Does |
 |---|---|
