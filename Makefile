@@ -121,3 +121,34 @@ ci-top-synth:
 
 ci-top-early:
 	signoff run signoff/mxs_top.toml --early build/top/results/asap7/mxs_top/base/1_2_yosys.v --out build/ci/early_top
+
+# Project checks outside the signoff command. Each must pass on the design
+# and fail on its bad case in tests/cases/, with status 1 for a finding,
+# since status 2 means the check could not run.
+.PHONY: check-four-state check-slvt
+
+FOUR_STATE_FILES = $(wildcard rtl/common/*.sv rtl/slice/*.sv rtl/spine/*.sv) rtl/mxs_top.sv \
+	$(wildcard tb/models/*.v)
+
+check-four-state:
+	scripts/four_state_sim.sh mxs_top $(FOUR_STATE_FILES)
+	@echo "Expecting the check to fail on tests/cases/four_state_unreset.sv"
+	@scripts/four_state_sim.sh mxs_top_unreset tests/cases/four_state_unreset.sv; \
+	status=$$?; \
+	if [ $$status -eq 1 ]; then \
+		echo "The check failed on the bad input, as it should"; \
+	else \
+		echo "The check gave status $$status on the bad input, not 1"; exit 1; \
+	fi
+
+check-slvt:
+	openroad -python -no_splash scripts/slvt_share.py $(SLICE_RESULTS)/3_place.odb \
+		build/top/results/asap7/mxs_top/base/3_place.odb
+	@echo "Expecting the check to fail on tests/cases/slvt_share_heavy.v"
+	@python3 scripts/slvt_share.py tests/cases/slvt_share_heavy.v; \
+	status=$$?; \
+	if [ $$status -eq 1 ]; then \
+		echo "The check failed on the bad input, as it should"; \
+	else \
+		echo "The check gave status $$status on the bad input, not 1"; exit 1; \
+	fi

@@ -37,7 +37,9 @@ start function_top signoff run signoff/mxs_top.toml --only lock,design,bench,mut
 start function_slice signoff run signoff/mxs_slice.toml --only lock,design,bench,mutants --out build/ci/signoff_slice
 start slice_place make --no-print-directory ci-slice-place
 start model python3 -m model.selftest
+start four_state make --no-print-directory check-four-state
 finish model
+finish four_state
 
 # Check the placed slice, and synthesize the top on its views
 finish slice_place
