@@ -40,8 +40,13 @@ set_output_delay {*}$outside -min 0 [get_ports {req_valid* req_stamp*}]
 # wire to row 3 about 250 ps, so grants and the free vector arrive about
 # 900 ps after the clock. The slice takes them straight into flip-flops in
 # the 181 ps left.
-set_input_delay {*}$outside -max 900 [get_ports {grant* sched_free* sched_slot_start}]
-set_input_delay {*}$outside -min 0 [get_ports {grant* sched_free* sched_slot_start}]
+set_input_delay {*}$outside -max 900 [get_ports {grant* sched_free*}]
+set_input_delay {*}$outside -min 0 [get_ports {grant* sched_free*}]
+
+# Slot start comes from a register of the spine's slot timer, so only the
+# wire is outside. The slice decodes it into its clock gate enables.
+set_input_delay {*}$outside -max 700 [get_ports sched_slot_start]
+set_input_delay {*}$outside -min 0 [get_ports sched_slot_start]
 
 # Crossbar. Register to pin and pin to register. Outside are 230 ps of wire
 # and the spine's register, and the slice keeps 381 ps.

@@ -633,10 +633,13 @@ mode every port has 4.5 ns outside.
    * - ``req_valid``, ``req_stamp``
      - 630
      - Wire to the spine centre, the spine's setup and the skew
-   * - ``grant``, ``sched_free``, ``sched_slot_start``
+   * - ``grant``, ``sched_free``
      - 900
      - The spine's age compare and arbiters (about 550 ps) and the wire to
        row 3 (about 250 ps)
+   * - ``sched_slot_start``
+     - 700
+     - A spine register and the wire
    * - ``xbar_tx_*``, ``xbar_rx_*``
      - 700
      - The wire and the spine's register

@@ -758,11 +758,15 @@ from the registers at the spine's south end. Repeated wire costs about
      - 630
      - 451
      - 230 ps of wire, the spine's setup and the skew
-   * - ``grant``, ``sched_free``, ``sched_slot_start``
+   * - ``grant``, ``sched_free``
      - 900
      - 181
      - The spine's age compare and arbiters (about 550 ps) and about 250 ps
        of wire to row 3
+   * - ``sched_slot_start``
+     - 700
+     - 381
+     - A spine register and the wire
    * - ``xbar_tx_*``, ``xbar_rx_*``
      - 700
      - 381

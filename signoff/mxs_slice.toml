@@ -81,9 +81,16 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
-name = "sched_*"
+name = "sched_free"
 modes = ["func"]
 input_ns = [0.0, 0.90]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "sched_slot_start"
+modes = ["func"]
+input_ns = [0.0, 0.70]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
