@@ -56,9 +56,21 @@ export IO_PLACER_V = M5
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_chains.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/repair.tcl
 
-# Clock tree and repair. The margins cover the gap between the flow's
-# estimated parasitics and extracted ones.
-export SETUP_SLACK_MARGIN = 20
-export HOLD_SLACK_MARGIN = 20
+# Clock tree. The tree builder makes the trees under the gates only; the top,
+# free groups and memory clocks are built by the hooks so that gated and
+# ungated branches arrive together.
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_branches.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+
+# Repair after the tree and at global route. The margins cover the gap
+# between the flow's estimated parasitics and extracted ones.
+export SETUP_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 20
+
+# Global route
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+
+# Routing and finish. Decap cells placed after routing can crowd the wires,
+# so the rows are filled with plain fillers.
+export FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R

@@ -1,5 +1,22 @@
 # Timing repair after the clock tree
 
+# Build the top of the tree over the gates' trees
+source $::env(FLOW_DIR)/clock_top.tcl
+
+# Buffer the scan enable, which reaches every scan flip-flop straight from its
+# pin. Placement's port buffers skip it because each mode holds it constant,
+# but it switches when the mode changes, so it needs a tree within the
+# library's slew and load limits like any other net.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+lassign [[$block findBTerm scan_en] getFirstPinLocation] found pin_x pin_y
+unset_case_analysis [get_ports scan_en]
+insert_buffer -net scan_en -buffer_cell BUFx4f_ASAP7_75t_L \
+  -location [list [expr {$pin_x / double($dbu) + 1.0}] [expr {$pin_y / double($dbu)}]] \
+  -buffer_name scan_enable_buffer -net_name scan_enable
+estimate_parasitics -placement
+repair_design -verbose
+
 # Read the constraints again, so that port budgets count from the built tree
 set ::clock_tree_built 1
 read_sdc $::env(MXS_SDC)

@@ -1,0 +1,265 @@
+# Clock tree top
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set ::tap_cell BUFx24_ASAP7_75t_L
+set ::pad_cell BUFx4f_ASAP7_75t_L
+set memory_cell BUFx12f_ASAP7_75t_L
+
+# Registers' clock pins in the tree below an instance
+proc registers_below {inst} {
+  set found {}
+  set pending [list $inst]
+  while {[llength $pending]} {
+    set inst [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach output [$inst getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+      foreach load [[$output getNet] getITerms] {
+        if {![$load isInputSignal]} continue
+        set master [[$load getInst] getMaster]
+        if {[$master findMTerm GCLK] eq "NULL" && [$master findMTerm CLK] ne "NULL"} {
+          lappend found [get_pins "[[$load getInst] getName]/CLK"]
+        } elseif {![$master isBlock]} {
+          lappend pending [$load getInst]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Mean late arrival at the slow corner, in ps
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# Place of an instance, in um
+proc place_of {inst} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [$inst getLocation] x y
+  return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
+# Place of an instance pin, in um
+proc pin_place {iterm} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [$iterm getAvgXY] found x y
+  return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
+# STA pin of an instance pin
+proc pin_of {iterm} {
+  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+# Put one pad buffer in front of the early members on each net. Members are
+# named in inputs (their input pins) and sinks (the clock pins they time by).
+# A member is early when it is more than 18 ps short of the target, which is
+# most of a pad, so that padding leaves the branches just under the target
+# rather than over it. A pad that several members share stands at the net's
+# driver and takes over its wires, so it is as strong as a tap.
+proc pad_early {inputs sinks target} {
+  set early {}
+  dict for {name pins} $sinks {
+    if {$target - [mean_arrival $pins] > 18.0} {
+      dict lappend early [[[dict get $inputs $name] getNet] getName] $name
+    }
+  }
+  dict for {net names} $early {
+    set pins [lmap name $names { pin_of [dict get $inputs $name] }]
+    if {[llength $names] > 1} {
+      set driver ""
+      foreach iterm [[[ord::get_db_block] findNet $net] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      insert_buffer -net $net -load_pins $pins -buffer_cell $::tap_cell \
+        -location [place_of $driver] -buffer_name clock_pad -net_name clock_pad
+    } else {
+      insert_buffer -load_pins $pins -buffer_cell $::pad_cell \
+        -location [pin_place [dict get $inputs $names]] -buffer_name clock_pad -net_name clock_pad
+    }
+  }
+  return [dict size $early]
+}
+
+# Legalize new buffers and bring the estimates up to date
+proc settle {} {
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# Branches: the gates and free groups, all on the clock net for now
+set clock_net [$block findNet clk]
+set branch_sinks {}
+set branch_inputs {}
+foreach iterm [$clock_net getITerms] {
+  if {![$iterm isInputSignal]} continue
+  set inst [$iterm getInst]
+  dict set branch_sinks [$inst getName] [registers_below $inst]
+  dict set branch_inputs [$inst getName] $iterm
+}
+utl::info FLW 950 "Clock top: [dict size $branch_inputs] branches"
+
+# Group the branches by place, one group to a tap, with k-means seeded along
+# the list
+set tap_count 4
+set points {}
+dict for {name iterm} $branch_inputs {
+  lappend points [list $name {*}[place_of [$iterm getInst]]]
+}
+set centres {}
+for {set index 0} {$index < $tap_count} {incr index} {
+  lappend centres [lrange [lindex $points [expr {$index * [llength $points] / $tap_count}]] 1 2]
+}
+for {set round 0} {$round < 20} {incr round} {
+  set members [lrepeat $tap_count {}]
+  foreach point $points {
+    lassign $point name x y
+    set best 0
+    set best_distance inf
+    set index 0
+    foreach centre $centres {
+      set distance [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}]
+      if {$distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    lset members $best [concat [lindex $members $best] [list $point]]
+  }
+  set centres {}
+  foreach group $members {
+    set count [expr {max(1, [llength $group])}]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach point $group {
+      set sum_x [expr {$sum_x + [lindex $point 1]}]
+      set sum_y [expr {$sum_y + [lindex $point 2]}]
+    }
+    lappend centres [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+  }
+}
+
+# Put the root buffer at the clock pin. The pin's driver outside is weak, so
+# the root takes the long trunk wires instead.
+lassign [[$block findBTerm clk] getFirstPinLocation] found pin_x pin_y
+set root [sta::sta_to_db_inst [insert_buffer -net clk -buffer_cell $::tap_cell \
+  -location [list [expr {$pin_x / double($dbu) + 1.0}] [expr {$pin_y / double($dbu)}]] \
+  -buffer_name clock_root -net_name clock_root]]
+set root_net [[$root findITerm Y] getNet]
+
+# Insert a tap buffer at the centre of each group
+set taps {}
+foreach group $members centre $centres {
+  if {[llength $group] == 0} continue
+  set pins [lmap point $group { pin_of [dict get $branch_inputs [lindex $point 0]] }]
+  set tap [sta::sta_to_db_inst [insert_buffer -net [$root_net getName] -load_pins $pins \
+    -buffer_cell $::tap_cell -location $centre -buffer_name clock_tap -net_name clock_tap]]
+  lappend taps $tap
+  utl::info FLW 952 [format "Clock tap %s: %d branches at (%.1f, %.1f)" [$tap getName] \
+    [llength $group] {*}$centre]
+}
+set_propagated_clock [all_clocks]
+settle
+
+# Pad the early branches up to the latest
+set arrivals [lmap pins [dict values $branch_sinks] { mean_arrival $pins }]
+set target [tcl::mathfunc::max {*}$arrivals]
+for {set round 0} {$round < 10} {incr round} {
+  set padded [pad_early $branch_inputs $branch_sinks $target]
+  if {$padded == 0} break
+  settle
+  set arrivals [lmap pins [dict values $branch_sinks] { mean_arrival $pins }]
+  utl::info FLW 953 [format "Branch pads, round %d: %d, arrivals %.1f to %.1f ps, target %.1f" \
+    $round $padded [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $target]
+}
+
+# Pad the early leaves inside the gates' trees the same way, so that a wide
+# tree does not spread its registers around the branch's mean
+set leaf_sinks {}
+set leaf_inputs {}
+dict for {name iterm} $branch_inputs {
+  set pending [list [$block findInst $name]]
+  while {[llength $pending]} {
+    set inst [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set output [[$inst findITerm [expr {[$inst findITerm GCLK] ne "NULL" ? "GCLK" : "Y"}]] getNet]
+    set registers 0
+    foreach load [$output getITerms] {
+      if {![$load isInputSignal]} continue
+      set master [[$load getInst] getMaster]
+      if {[$master findMTerm GCLK] eq "NULL" && [$master findMTerm CLK] ne "NULL"} {
+        incr registers
+      } elseif {[$master findMTerm A] ne "NULL"} {
+        lappend pending [$load getInst]
+      }
+    }
+    if {$registers > 0 && [$inst findITerm A] ne "NULL" && ![string match clock_free* [$inst getName]]} {
+      dict set leaf_sinks [$inst getName] [registers_below $inst]
+      dict set leaf_inputs [$inst getName] [$inst findITerm A]
+    }
+  }
+}
+for {set round 0} {$round < 4} {incr round} {
+  set padded [pad_early $leaf_inputs $leaf_sinks $target]
+  if {$padded == 0} break
+  settle
+  utl::info FLW 954 "Leaf pads, round $round: $padded"
+}
+
+# Clock the memories from a tap of their own on the root, through a buffer
+# each, well ahead of the registers. The memories need 50 ps of hold at every
+# corner, and an early clock gives it back at no cost, since the paths into a
+# memory have over 400 ps of setup slack at the slow corner.
+set memory_sinks {}
+set memory_inputs {}
+set memory_pins {}
+set sum_x 0.0
+set sum_y 0.0
+foreach memory $::memory_clocks {
+  set clock_pin [$memory findITerm clk]
+  $clock_pin connect $root_net
+  lappend memory_pins [pin_of $clock_pin]
+  dict set memory_sinks [$memory getName] [list [pin_of $clock_pin]]
+  lassign [pin_place $clock_pin] x y
+  set sum_x [expr {$sum_x + $x / [llength $::memory_clocks]}]
+  set sum_y [expr {$sum_y + $y / [llength $::memory_clocks]}]
+}
+estimate_parasitics -placement
+set memory_tap [sta::sta_to_db_inst [insert_buffer -net [$root_net getName] -load_pins $memory_pins \
+  -buffer_cell $::tap_cell -location [list $sum_x $sum_y] -buffer_name clock_memory_tap \
+  -net_name clock_memory_tap]]
+foreach memory $::memory_clocks {
+  insert_buffer -load_pins [pin_of [$memory findITerm clk]] -buffer_cell $memory_cell \
+    -location [pin_place [$memory findITerm clk]] -buffer_name clock_memory -net_name clock_memory
+  dict set memory_inputs [$memory getName] [$memory findITerm clk]
+}
+settle
+for {set round 0} {$round < 6} {incr round} {
+  if {[pad_early $memory_inputs $memory_sinks [expr {$target - 100.0}]] == 0} break
+  settle
+}
+
+# Report the arrivals
+dict for {name pins} $branch_sinks {
+  utl::info FLW 955 [format "Branch %-44s %4d registers, %.1f ps" $name [llength $pins] [mean_arrival $pins]]
+}
+dict for {name pins} $memory_sinks {
+  utl::info FLW 956 [format "Memory %-44s %.1f ps" $name [mean_arrival $pins]]
+}
+set arrivals {}
+dict for {name pins} $branch_sinks {
+  foreach pin $pins {
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+}
+utl::info FLW 957 [format "Register arrivals %.1f to %.1f ps at the slow corner, target %.1f" \
+  [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $target]
