@@ -78,3 +78,23 @@ ideal clocks before the clock tree stage.
      -
      - 163,260 die
      - top_place_1.rst
+   * - Slice clock tree
+     - slice
+     - clock tree
+     - -73.3
+     - -141.9
+     - +6.0 / -6.5
+     -
+     -
+     - 8,829 cells, 55%
+     - slice_cts_1.rst
+   * - Slice global route
+     - slice
+     - global route
+     - -86.6
+     - -165.2
+     - +7.6 / -0.3
+     - 0
+     -
+     -
+     - slice_cts_1.rst
