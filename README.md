@@ -13,8 +13,9 @@ slices of about 16,000 cells and 12 SRAMs each, around a spine of about
 
 ![Cluster top after placement](runs/top_place.png)
 
-The design is not signed off. Both levels are placed at 1.111 ns; clock
-trees, routing, GDS and the full sign-off runs are the next work.
+The design is not signed off. Both levels are placed at 1.111 ns, and the
+slice has its clock tree and global route. Detailed routing, GDS, the top's
+clock tree and the full sign-off runs are the next work.
 
 ## Targets
 
@@ -24,11 +25,11 @@ trees, routing, GDS and the full sign-off runs are the next work.
 | Idle latency, last ingress beat to first egress beat | at most 25 cycles | 20 (13 to 20 by slot phase) | bench `idle_latency`, commit 35b4b40, CI trial |
 | Setup at 900 MHz, slice, SS with 5% OCV | slack at least 0 | +28 ps after placement, ideal clocks | runs/slice_place_1.rst |
 | Setup at 900 MHz, top, SS with 5% OCV | slack at least 0 | -21.4 ps after placement, ideal clocks, on two idle scan outputs; every functional path met | runs/top_place_1.rst, run c |
-| Hold at 900 MHz, SS and FF | slack at least 0 | not measured with clock trees; before them slice -5.3 / -8.6 ps, top +12.2 / -7.8 ps | runs/slice_place_1.rst, runs/top_place_1.rst |
+| Hold at 900 MHz, SS and FF | slack at least 0 | slice +7.6 / -0.3 ps at global route; top not measured with its tree (+12.2 / -7.8 ps before it) | runs/slice_cts_1.rst, runs/top_place_1.rst |
 | Starting slice utilization | 53% | 53.0% | runs/slice_place_1.rst |
 | Widest plain channel in the slice | at most 10 um | 9.7 um | runs/slice_place_1.rst |
-| SLVT share of cells | at most 25% | 9.9% in the placed slice, 0.2% in the placed top | runs/slice_place_1.rst, runs/top_place_1.rst |
-| Insertion delay, `clk` to registers, SS with OCV | at most 595 ps | not measured (clock trees not built) | |
+| SLVT share of cells | at most 25% | 11.6% slice, 0.2% top, 10.0% in all, at placement (`make check-slvt`) | runs/top_place_1.rst |
+| Insertion delay, `clk` to registers, SS with OCV | at most 595 ps | slice tree alone 258 ps mean at the tree stage, 286 ps at global route (its share is 260 ps); top tree not built | runs/slice_cts_1.rst |
 | Idle standard-cell power, share of full load | at most 15% | not measured (needs the routed netlists) | |
 | Static IR drop, per rail | at most 3% (slice 0.6%, top 2.4%) | not measured (needs routed grids) | |
 
