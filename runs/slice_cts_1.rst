@@ -42,6 +42,17 @@ slice's 260 ps share, but it grew to 286 ps and the skew to 64 ps at
 global route. The tree's top needs to be rebuilt with the routed wire in
 view before the slice can keep its share of the 595 ps limit.
 
-Not finished in this run: detailed routing was under way (4,481 violations
-at the end of its first pass), and fill, GDS and the full sign-off run had
-not started.
+Detailed routing of the same database fell from 8,044 violations after the
+first pass to 348 after the sixth, and then stopped falling::
+
+  Viol/Layer          M2     V2     M3     V3     M4     V4     M5
+  CutSpcTbl            0      0      0      5      0     17      0
+  EOL                 10      0     12      0     12      0      2
+  Metal Spacing        9      0     31      0     11      0      3
+  Short               35      2     36      0     19      0      4
+  eolKeepOut          42      0     42      0     50      0      6
+
+It was still running when this record was written, so fill, GDS and the
+full sign-off run have not started. The markers spread over M2 to M4 rather
+than gathering at one place, and where they lie (channel mouths, macro pins
+or the read strip) is the next thing to read before another routing run.
