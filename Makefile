@@ -101,15 +101,10 @@ ci-slice-place:
 
 # The check must pass on the placed slice and fail on a bad settings file
 ci-slice-check: slice-check
-	@echo "Expecting the check to fail on tests/cases/slice_settings_m7.mk"
-	@if openroad -python -no_splash scripts/check_slice_floorplan.py \
+	scripts/expect_finding.sh openroad -python -no_splash scripts/check_slice_floorplan.py \
 		--floorplan $(SLICE_RESULTS)/2_floorplan.odb \
 		--placed $(SLICE_RESULTS)/3_place.odb \
-		--settings tests/cases/slice_settings_m7.mk; then \
-		echo "The check passed a bad input"; exit 1; \
-	else \
-		echo "The check failed on the bad input, as it should"; \
-	fi
+		--settings tests/cases/slice_settings_m7.mk
 
 # Top synthesis for the early check, on views of the placed slice
 .PHONY: ci-top-synth ci-top-early
@@ -132,23 +127,11 @@ FOUR_STATE_FILES = $(wildcard rtl/common/*.sv rtl/slice/*.sv rtl/spine/*.sv) rtl
 
 check-four-state:
 	scripts/four_state_sim.sh mxs_top $(FOUR_STATE_FILES)
-	@echo "Expecting the check to fail on tests/cases/four_state_unreset.sv"
-	@scripts/four_state_sim.sh mxs_top_unreset tests/cases/four_state_unreset.sv; \
-	status=$$?; \
-	if [ $$status -eq 1 ]; then \
-		echo "The check failed on the bad input, as it should"; \
-	else \
-		echo "The check gave status $$status on the bad input, not 1"; exit 1; \
-	fi
+	scripts/expect_finding.sh scripts/four_state_sim.sh mxs_top_unreset tests/cases/four_state_unreset.sv
 
+# SLVT share of the cells at a stage: SLVT_STAGE=3_place or 6_final
+SLVT_STAGE ?= 3_place
 check-slvt:
-	openroad -python -no_splash scripts/slvt_share.py $(SLICE_RESULTS)/3_place.odb \
-		build/top/results/asap7/mxs_top/base/3_place.odb
-	@echo "Expecting the check to fail on tests/cases/slvt_share_heavy.v"
-	@python3 scripts/slvt_share.py tests/cases/slvt_share_heavy.v; \
-	status=$$?; \
-	if [ $$status -eq 1 ]; then \
-		echo "The check failed on the bad input, as it should"; \
-	else \
-		echo "The check gave status $$status on the bad input, not 1"; exit 1; \
-	fi
+	openroad -python -no_splash scripts/slvt_share.py $(SLICE_RESULTS)/$(SLVT_STAGE).odb \
+		build/top/results/asap7/mxs_top/base/$(SLVT_STAGE).odb
+	scripts/expect_finding.sh python3 scripts/slvt_share.py tests/cases/slvt_share_heavy.v

@@ -386,7 +386,7 @@ if __name__ == "__main__":
     try:
         status = main()
     except Exception as error:
-        print(f"FAIL check: {type(error).__name__}: {error}", flush=True)
-        status = 1
+        print(f"ERROR check could not run: {type(error).__name__}: {error}", flush=True)
+        status = 2
     sys.stdout.flush()
     os._exit(status)

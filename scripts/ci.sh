@@ -33,8 +33,8 @@ finish() {
 declare -A pids
 
 # Start the function checks of both levels beside the slice flow
-start function_top signoff run signoff/mxs_top.toml --only lock,design,bench,mutants --out build/ci/signoff_top
-start function_slice signoff run signoff/mxs_slice.toml --only lock,design,bench,mutants --out build/ci/signoff_slice
+start function_top signoff run signoff/mxs_top.toml --only lock,design,bench,mutants,coverage --out build/ci/signoff_top
+start function_slice signoff run signoff/mxs_slice.toml --only lock,design,bench,mutants,coverage --out build/ci/signoff_slice
 start slice_place make --no-print-directory ci-slice-place
 start model python3 -m model.selftest
 start four_state make --no-print-directory check-four-state

@@ -2,10 +2,14 @@
 include = "signoff/mxs_slice.limits.toml"
 design = "designs/mxs_slice.json"
 
+# The flow's work folder; -D flow=... judges another run of it
+[vars]
+flow = "build/flow/slice"
+
 [files]
-synth = "build/flow/slice/results/asap7/mxs_slice/base/1_2_yosys.v"
-odb = "build/flow/slice/results/asap7/mxs_slice/base/6_final.odb"
-gds = "build/flow/slice/results/asap7/mxs_slice/base/6_final.gds"
+synth = "$flow/results/asap7/mxs_slice/base/1_2_yosys.v"
+odb = "$flow/results/asap7/mxs_slice/base/6_final.odb"
+gds = "$flow/results/asap7/mxs_slice/base/6_final.gds"
 
 [[mode]]
 name = "func"

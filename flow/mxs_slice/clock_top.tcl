@@ -6,95 +6,6 @@ set ::tap_cell BUFx24_ASAP7_75t_L
 set ::pad_cell BUFx4f_ASAP7_75t_L
 set memory_cell BUFx12f_ASAP7_75t_L
 
-# Registers' clock pins in the tree below an instance
-proc registers_below {inst} {
-  set found {}
-  set pending [list $inst]
-  while {[llength $pending]} {
-    set inst [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    foreach output [$inst getITerms] {
-      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
-      foreach load [[$output getNet] getITerms] {
-        if {![$load isInputSignal]} continue
-        set master [[$load getInst] getMaster]
-        if {[$master findMTerm GCLK] eq "NULL" && [$master findMTerm CLK] ne "NULL"} {
-          lappend found [get_pins "[[$load getInst] getName]/CLK"]
-        } elseif {![$master isBlock]} {
-          lappend pending [$load getInst]
-        }
-      }
-    }
-  }
-  return $found
-}
-
-# Mean late arrival at the slow corner, in ps
-proc mean_arrival {pins} {
-  set sum 0.0
-  foreach pin $pins {
-    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-  }
-  return [expr {$sum / [llength $pins]}]
-}
-
-# Place of an instance, in um
-proc place_of {inst} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  lassign [$inst getLocation] x y
-  return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-}
-
-# Place of an instance pin, in um
-proc pin_place {iterm} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  lassign [$iterm getAvgXY] found x y
-  return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-}
-
-# STA pin of an instance pin
-proc pin_of {iterm} {
-  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-}
-
-# Put one pad buffer in front of the early members on each net. Members are
-# named in inputs (their input pins) and sinks (the clock pins they time by).
-# A member is early when it is more than 18 ps short of the target, which is
-# most of a pad, so that padding leaves the branches just under the target
-# rather than over it. A pad that several members share stands at the net's
-# driver and takes over its wires, so it is as strong as a tap.
-proc pad_early {inputs sinks target} {
-  set early {}
-  dict for {name pins} $sinks {
-    if {$target - [mean_arrival $pins] > 18.0} {
-      dict lappend early [[[dict get $inputs $name] getNet] getName] $name
-    }
-  }
-  dict for {net names} $early {
-    set pins [lmap name $names { pin_of [dict get $inputs $name] }]
-    if {[llength $names] > 1} {
-      set driver ""
-      foreach iterm [[[ord::get_db_block] findNet $net] getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set driver [$iterm getInst]
-        }
-      }
-      insert_buffer -net $net -load_pins $pins -buffer_cell $::tap_cell \
-        -location [place_of $driver] -buffer_name clock_pad -net_name clock_pad
-    } else {
-      insert_buffer -load_pins $pins -buffer_cell $::pad_cell \
-        -location [pin_place [dict get $inputs $names]] -buffer_name clock_pad -net_name clock_pad
-    }
-  }
-  return [dict size $early]
-}
-
-# Legalize new buffers and bring the estimates up to date
-proc settle {} {
-  detailed_placement
-  estimate_parasitics -placement
-}
-
 # Branches: the gates and free groups, all on the clock net for now
 set clock_net [$block findNet clk]
 set branch_sinks {}
@@ -246,6 +157,28 @@ settle
 for {set round 0} {$round < 6} {incr round} {
   if {[pad_early $memory_inputs $memory_sinks [expr {$target - 100.0}]] == 0} break
   settle
+}
+
+# Route globally and pad again by the routed wires. The trunk and the gates'
+# trees detour around the banks and the memory column, which the placement
+# estimate does not see. Routed arrivals came out 30 ps later on average and
+# up to 60 ps later on the long branches.
+source $::env(FLOW_DIR)/global_route.tcl
+global_route -congestion_iterations 30 -allow_congestion
+estimate_parasitics -global_routing
+set arrivals [lmap pins [dict values $branch_sinks] { mean_arrival $pins }]
+set target [tcl::mathfunc::max {*}$arrivals]
+utl::info FLW 958 [format "Routed branch arrivals %.1f to %.1f ps" [tcl::mathfunc::min {*}$arrivals] $target]
+foreach {kind inputs sinks} [list branch $branch_inputs $branch_sinks leaf $leaf_inputs $leaf_sinks] {
+  for {set round 0} {$round < 6} {incr round} {
+    global_route -start_incremental
+    set padded [pad_early $inputs $sinks $target]
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    if {$padded == 0} break
+    utl::info FLW 959 "Routed $kind pads, round $round: $padded"
+  }
 }
 
 # Report the arrivals

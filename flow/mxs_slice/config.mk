@@ -37,7 +37,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export DIE_AREA = 0 0 118.53 139.05
 export CORE_AREA = 1.08 1.08 117.45 137.97
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
-export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export POST_FLOORPLAN_TCL = flow/common/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 # A 1 um row halo lets hold buffers sit at the memory pins, and leaves the
 # 2 um gaps between stacked memories without rows
@@ -53,7 +53,8 @@ export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 
 # Placement
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_chains.tcl
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/mouths.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/repair.tcl
 
 # Clock tree. The tree builder makes the trees under the gates only; the top,
@@ -71,6 +72,11 @@ export HOLD_SLACK_MARGIN = 20
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 
-# Routing and finish. Decap cells placed after routing can crowd the wires,
-# so the rows are filled with plain fillers.
+# Detailed route. The mouths of the bank channels need every M3 to M5
+# track, and the router's last iterations there run on one thread at about
+# 10 minutes each, so the run stops after 16 and reports what is left.
+export DETAILED_ROUTE_END_ITERATION = 16
+
+# Fill. Decap cells placed after routing can crowd the wires, so the rows
+# are filled with plain fillers.
 export FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R

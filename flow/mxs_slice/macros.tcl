@@ -38,3 +38,4 @@ foreach voq $voqs {
 foreach inst [concat $banks $voqs] {
   [$block findInst $inst] setPlacementStatus FIRM
 }
+
