@@ -80,6 +80,17 @@ slice-picture:
 slice-signoff:
 	signoff run signoff/mxs_slice.toml --out build/signoff_slice
 
+# The whole slice from the RTL to GDS
+.PHONY: slice-all
+slice-all:
+	$(SLICE) synth
+	$(SLICE) floorplan
+	$(SLICE) place
+	$(MAKE) --no-print-directory slice-cts
+	$(MAKE) --no-print-directory slice-grt
+	$(MAKE) --no-print-directory slice-route
+	$(MAKE) --no-print-directory slice-final
+
 slice-clean:
 	$(SLICE) clean_all
 
@@ -135,3 +146,61 @@ check-slvt:
 	openroad -python -no_splash scripts/slvt_share.py $(SLICE_RESULTS)/$(SLVT_STAGE).odb \
 		build/top/results/asap7/mxs_top/base/$(SLVT_STAGE).odb
 	scripts/expect_finding.sh python3 scripts/slvt_share.py tests/cases/slvt_share_heavy.v
+
+# Scan shift through every chain of both levels, on the final netlists
+SCAN_SLICE_NETLIST ?= $(SLICE_RESULTS)/6_final.v
+SCAN_TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
+.PHONY: check-scan-shift
+check-scan-shift:
+	scripts/scan_shift.py --level mxs_slice $(SCAN_SLICE_NETLIST) $(SLICE_RESULTS)/scan_chains.txt
+	scripts/scan_shift.py --level mxs_top $(SCAN_TOP_NETLIST) $(TOP_RESULTS)/scan_chains.txt \
+		--level mxs_slice $(SCAN_SLICE_NETLIST) $(SLICE_RESULTS)/scan_chains.txt
+	scripts/expect_finding.sh scripts/scan_shift.py --level scan_small tests/cases/scan_small.v \
+		tests/cases/scan_small_swapped.txt --work build/scan_shift/scan_small_swapped
+	scripts/expect_finding.sh scripts/scan_shift.py --level scan_small tests/cases/scan_small_open.v \
+		tests/cases/scan_small_chains.txt --work build/scan_shift/scan_small_open
+	scripts/expect_finding.sh scripts/scan_shift.py --level scan_small tests/cases/scan_small_open.v \
+		tests/cases/scan_small_chains.txt --simulator icarus --work build/scan_shift/scan_small_open_icarus
+
+# Flat timing of both levels from each level's sign-off output, every mode
+# and corner, with the insertion delay at the slow corner
+FLAT_TOP_OUT ?= build/signoff_top
+FLAT_SLICE_OUT ?= build/signoff_slice
+FLAT_ARGS = --top-netlist $(FLAT_TOP_OUT)/layout/final.v --slice-netlist $(FLAT_SLICE_OUT)/layout/final.v \
+	$(foreach corner,slow fast typical,--top-spef $(corner)=$(FLAT_TOP_OUT)/parasitics/$(corner).spef \
+	--slice-spef $(corner)=$(FLAT_SLICE_OUT)/parasitics/$(corner).spef)
+FLAT_BAD = --modes func --corners slow $(FLAT_ARGS)
+.PHONY: check-flat
+check-flat:
+	scripts/flat_timing.sh --out build/flat/design $(FLAT_ARGS)
+	scripts/expect_finding.sh --status 2 scripts/flat_timing.sh --out build/flat/bad_missing $(FLAT_BAD) \
+		--slice-spef slow=build/flat/absent.spef
+	scripts/expect_finding.sh --status 2 scripts/flat_timing.sh --out build/flat/bad_unextracted $(FLAT_BAD) \
+		--slice-spef slow=tests/cases/flat_slice_unextracted.spef
+	scripts/expect_finding.sh scripts/flat_timing.sh --out build/flat/bad_insertion $(FLAT_BAD) \
+		--extra-sdc tests/cases/insertion_source_latency.sdc
+
+# Every level from the RTL to GDS, the sign-off command at each level, and
+# the project's own checks. A failing check does not stop the ones after it;
+# the summary at the end lists each step's status.
+.PHONY: signoff
+SIGNOFF_STEPS = slice-all slice-signoff top-all top-signoff check-slice check-slvt-final \
+	check-four-state check-scan-shift check-flat check-idle-power
+signoff:
+	@rm -f build/signoff_steps.txt
+	@for step in $(SIGNOFF_STEPS); do \
+		echo "signoff: $$step"; \
+		$(MAKE) --no-print-directory $$step; \
+		echo "$$step $$?" >> build/signoff_steps.txt; \
+	done
+	@cat build/signoff_steps.txt
+	@if awk '$$2 != 0 { failed = 1 } END { exit failed }' build/signoff_steps.txt; then \
+		echo "make signoff: every step passed"; \
+	else \
+		echo "make signoff: some steps failed, see above"; exit 1; \
+	fi
+
+.PHONY: check-slice check-slvt-final
+check-slice: ci-slice-check
+check-slvt-final:
+	$(MAKE) --no-print-directory check-slvt SLVT_STAGE=6_final

@@ -136,7 +136,7 @@ of a control bus.
    * - ``scan_en``
      - in
      - 1
-     - ``clk``
+     - ``clk``, ``pclk``
      - Scan shift enable, also the test enable of every clock gate
    * - ``scan_in``
      - in
@@ -152,6 +152,14 @@ of a control bus.
 Scan chains 2\ *p* and 2\ *p*\ +1 run through slice *p*. Chains 16 and 17 run
 through the spine on ``clk``, and chain 18 through the APB slave on ``pclk``.
 In functional mode you must hold ``scan_en`` low.
+
+To shift, hold ``scan_en`` high and run both ``clk`` and ``pclk`` at up to
+100 MHz, since chain 18 moves only on ``pclk``. The resets may stay at
+either level. The scan flip-flops have only an inverted output, so a chain
+returns its input inverted when its length is odd. The flow writes each
+level's chain order and lengths to ``scan_chains.txt`` beside its results,
+from ``scan_in`` to ``scan_out``; the top's file names the slice chain that
+each of chains 0 to 15 passes through.
 
 Ingress
 -------

@@ -1,5 +1,5 @@
 # Saltator-MXS cluster top sign-off
-include = "signoff/mxs_top.limits.toml"
+include = ["signoff/mxs_top.limits.toml", "signoff/mxs_top.power.toml"]
 design = "designs/mxs_top.json"
 patience = 4
 
@@ -19,7 +19,8 @@ sdc = ["constraints/mxs_top.scan_shift.sdc"]
 [[macro]]
 name = "mxs_slice"
 lef = "build/top/slice/mxs_slice.lef"
-gds = "build/flow/slice/results/asap7/mxs_slice/base/6_final.gds"
+gds = "build/top/slice/mxs_slice.gds"
+report = "build/signoff_slice/report.json"
 lib = { slow = "build/top/slice/mxs_slice_slow.lib", typical = "build/top/slice/mxs_slice_typical.lib", fast = "build/top/slice/mxs_slice_fast.lib" }
 
 [[macro]]
@@ -73,3 +74,8 @@ input_ns = [0.0, 0.35]
 output_ns = [0.0, 0.35]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
+
+# The bump feed points are generated with the floorplan and committed
+[[rebuilt]]
+committed = "signoff/mxs_top.power.toml"
+built = "build/top/results/asap7/mxs_top/base/power_sources.toml"

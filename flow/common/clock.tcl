@@ -73,7 +73,7 @@ proc drive_groups {net_name groups name} {
     set pins [lmap entry $members { get_pins "[[[lindex $entry 0] getInst] getName]/[[[lindex $entry 0] getMTerm] getName]" }]
     insert_buffer -net $net_name -load_pins $pins -buffer_cell BUFx12f_ASAP7_75t_L \
       -location [list [expr {[lindex $centre 0] / $dbu}] [expr {[lindex $centre 1] / $dbu}]] \
-      -buffer_name $name -net_name $name
+      -buffer_name $name -net_name ${name}_net
   }
 }
 
@@ -151,10 +151,10 @@ proc pad_early {inputs sinks target} {
         }
       }
       insert_buffer -net $net -load_pins $pins -buffer_cell $::tap_cell \
-        -location [place_of $driver] -buffer_name clock_pad -net_name clock_pad
+        -location [place_of $driver] -buffer_name clock_pad -net_name clock_pad_net
     } else {
       insert_buffer -load_pins $pins -buffer_cell $::pad_cell \
-        -location [pin_place [dict get $inputs [lindex $names 0]]] -buffer_name clock_pad -net_name clock_pad
+        -location [pin_place [dict get $inputs [lindex $names 0]]] -buffer_name clock_pad -net_name clock_pad_net
     }
   }
   return [dict size $early]

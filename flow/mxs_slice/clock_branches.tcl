@@ -58,7 +58,7 @@ foreach gate $gates {
     lassign [$gate getLocation] x y
     set root [sta::sta_to_db_inst [insert_buffer -net [$gated_net getName] -buffer_cell BUFx24_ASAP7_75t_L \
       -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-      -buffer_name clock_gate_root -net_name clock_gate_root]]
+      -buffer_name clock_gate_root -net_name clock_gate_root_net]]
     set groups [group_by_place $registers 16]
     drive_groups [[[$root findITerm Y] getNet] getName] $groups clock_gate_leaf
     utl::info FLW 942 [format "Gate %s: registers %.0f um apart, %d leaf groups" \

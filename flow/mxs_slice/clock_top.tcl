@@ -64,7 +64,7 @@ for {set round 0} {$round < 20} {incr round} {
 lassign [[$block findBTerm clk] getFirstPinLocation] found pin_x pin_y
 set root [sta::sta_to_db_inst [insert_buffer -net clk -buffer_cell $::tap_cell \
   -location [list [expr {$pin_x / double($dbu) + 1.0}] [expr {$pin_y / double($dbu)}]] \
-  -buffer_name clock_root -net_name clock_root]]
+  -buffer_name clock_root -net_name clock_root_net]]
 set root_net [[$root findITerm Y] getNet]
 
 # Insert a tap buffer at the centre of each group
@@ -73,7 +73,7 @@ foreach group $members centre $centres {
   if {[llength $group] == 0} continue
   set pins [lmap point $group { pin_of [dict get $branch_inputs [lindex $point 0]] }]
   set tap [sta::sta_to_db_inst [insert_buffer -net [$root_net getName] -load_pins $pins \
-    -buffer_cell $::tap_cell -location $centre -buffer_name clock_tap -net_name clock_tap]]
+    -buffer_cell $::tap_cell -location $centre -buffer_name clock_tap -net_name clock_tap_net]]
   lappend taps $tap
   utl::info FLW 952 [format "Clock tap %s: %d branches at (%.1f, %.1f)" [$tap getName] \
     [llength $group] {*}$centre]
@@ -147,10 +147,10 @@ foreach memory $::memory_clocks {
 estimate_parasitics -placement
 set memory_tap [sta::sta_to_db_inst [insert_buffer -net [$root_net getName] -load_pins $memory_pins \
   -buffer_cell $::tap_cell -location [list $sum_x $sum_y] -buffer_name clock_memory_tap \
-  -net_name clock_memory_tap]]
+  -net_name clock_memory_tap_net]]
 foreach memory $::memory_clocks {
   insert_buffer -load_pins [pin_of [$memory findITerm clk]] -buffer_cell $memory_cell \
-    -location [pin_place [$memory findITerm clk]] -buffer_name clock_memory -net_name clock_memory
+    -location [pin_place [$memory findITerm clk]] -buffer_name clock_memory -net_name clock_memory_net
   dict set memory_inputs [$memory getName] [$memory findITerm clk]
 }
 settle

@@ -1,8 +1,5 @@
 # Timing repair after the clock tree
 
-# Build the top of the tree over the gates' trees
-source $::env(FLOW_DIR)/clock_top.tcl
-
 # Buffer the scan enable, which reaches every scan flip-flop straight from its
 # pin. Placement's port buffers skip it because each mode holds it constant,
 # but it switches when the mode changes, so it needs a tree within the
@@ -16,6 +13,9 @@ insert_buffer -net scan_en -buffer_cell BUFx4f_ASAP7_75t_L \
   -buffer_name scan_enable_buffer -net_name scan_enable
 estimate_parasitics -placement
 repair_design -verbose
+
+# Build the top of the tree over the gates' trees
+source $::env(FLOW_DIR)/clock_top.tcl
 
 # Read the constraints again, so that port budgets count from the built tree
 set ::clock_tree_built 1

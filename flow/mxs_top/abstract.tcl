@@ -60,6 +60,25 @@ if { $stage >= 4 } {
   set_propagated_clock [all_clocks]
 }
 
+# Record the mean clock latency of the slice's registers, memories aside,
+# which the top's tree adds to its own arrival at the clock pin
+set latency_sum 0.0
+set registers 0
+foreach pin [get_pins */CLK] {
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival ne "" && [get_property $pin is_register_clock]} {
+    set latency_sum [expr {$latency_sum + $arrival}]
+    incr registers
+  }
+}
+if { $registers == 0 } {
+  error "No register clock pins in $database"
+}
+set latency_file [open $views/mxs_slice_${corner}_clock.txt w]
+puts $latency_file [format "mean_register_latency_ps %.1f %d" [expr {$latency_sum / $registers}] $registers]
+close $latency_file
+puts [format "Mean register clock latency %.1f ps over %d registers" [expr {$latency_sum / $registers}] $registers]
+
 # Zero the source latency, which write_timing_model would fold into every arc
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name mxs_slice_$corner -cell_name mxs_slice $views/mxs_slice_$corner.lib

@@ -33,6 +33,7 @@ export ABC_CLOCK_PERIOD_IN_PS = 1111
 
 # Slice abstract and timing views
 export ADDITIONAL_LEFS = $(TOP_SLICE_VIEWS)/mxs_slice.lef
+export ADDITIONAL_GDS = $(TOP_SLICE_VIEWS)/mxs_slice.gds
 export ADDITIONAL_LIBS = $(TOP_SLICE_VIEWS)/mxs_slice_slow.lib
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TOP_SLICE_VIEWS)/mxs_slice_slow.lib
@@ -45,7 +46,7 @@ export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/outline.tcl
 export FOOTPRINT_TCL = $(TOP_FLOW_DIR)/footprint.tcl
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
-export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/guides.tcl
+export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/post_floorplan.tcl
 export TOP_SOUTH_HEIGHT = 40
 export TOP_CENTRE_HEIGHT = 160
 
@@ -57,11 +58,36 @@ export TOP_BUMP_PAD = 12
 
 # Placement
 export PLACE_DENSITY = 0.40
-export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/release_guides.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/place_repair.tcl
 export TOP_PLACE_SETUP_MARGIN = 10
 export TNS_END_PERCENT = 100
 
-# Routing layers: signals to M7, M8 and M9 carry the mesh alone
+# Clock tree. The builder makes the trees under the spine's gates and the
+# APB clock; the hooks build the slices' H-tree and pad the spine's branches
+# to the slices' registers.
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/clock_branches.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
+export MXS_SDC = $(SDC_FILE)
+export SETUP_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 20
+
+# Routing layers: signals to M7, M8 and M9 carry the mesh alone. Clock wires
+# start on M5, above the crowded spine rows.
 export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M5
 export MAX_ROUTING_LAYER = M7
+
+# Global route. The first global route of the placed top still had
+# overflow after 8 of its 30 rounds, at about 90 s a round on one thread,
+# so the stage takes 10 rounds and leaves what remains to the detailed
+# router (runs/top_cts_1.rst).
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+
+# Detailed route and fill
+export FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
+
+# The platform gives M8 and M9 no resistance, which stops the final report's
+# drop analysis, so they take the extraction rules' figures
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_rc.tcl

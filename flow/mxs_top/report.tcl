@@ -1,15 +1,36 @@
-# Timing of the placed top in functional mode
+# Top stage timing report
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(REPORT_STAGE).odb
 
-# Time the functional mode as sign-off does, with scan_en held low
-unset -nocomplain ::env(MXS_SCAN_EN_FREE)
-read_sdc $::env(TOP_SDC)
+set stage $::env(REPORT_STAGE)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+
+# Take parasitics as the stage knows them: extracted once routed, from the
+# global routes before that, from placement before that
+proc stage_parasitics {stage} {
+  if {$stage eq "6_final"} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+  } elseif {[string match 5_* $stage]} {
+    estimate_parasitics -global_routing
+  } else {
+    estimate_parasitics -placement
+  }
+}
+if {$stage eq "6_final"} {
+  define_process_corner -ext_model_index 0 X
+}
+
+# Time the functional mode as sign-off does, with scan_en held low, and
+# with propagated clocks once the tree is built
+unset -nocomplain ::env(MXS_SCAN_EN_FREE)
+if {![string match {[123]_*} $stage]} {
+  set ::clock_tree_built 1
+}
+read_sdc $::env(TOP_SDC)
+stage_parasitics $stage
 
 # Summary at each corner
 foreach corner $::env(CORNERS) {

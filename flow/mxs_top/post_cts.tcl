@@ -1,0 +1,25 @@
+# Top timing repair after the clock tree
+
+# Buffer the scan enable, which the case analysis of each mode holds but
+# which switches between modes
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+lassign [[$block findBTerm scan_en] getFirstPinLocation] found pin_x pin_y
+unset_case_analysis [get_ports scan_en]
+insert_buffer -net scan_en -buffer_cell BUFx4f_ASAP7_75t_L \
+  -location [list [expr {$pin_x / double($dbu) + 1.0}] [expr {$pin_y / double($dbu)}]] \
+  -buffer_name scan_enable_buffer -net_name scan_enable
+estimate_parasitics -placement
+repair_design -verbose
+
+# Build the top of the tree over the spine's gates and the slices
+source [file dirname [info script]]/clock_top.tcl
+
+# Read the constraints again, so that port budgets count from the built tree
+set ::clock_tree_built 1
+read_sdc $::env(MXS_SDC)
+estimate_parasitics -placement
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose
