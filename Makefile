@@ -204,3 +204,9 @@ signoff:
 check-slice: ci-slice-check
 check-slvt-final:
 	$(MAKE) --no-print-directory check-slvt SLVT_STAGE=6_final
+
+# Idle standard-cell power against full load, from the workload's windows
+.PHONY: check-idle-power
+check-idle-power:
+	scripts/idle_power.py
+	scripts/expect_finding.sh scripts/idle_power.py --windows tests/cases/idle_power_busy_idle.txt

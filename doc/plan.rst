@@ -835,34 +835,45 @@ would recover most of the crossbar's margin.
 Clock plan
 ~~~~~~~~~~
 
-The top's clock tree has not been built, and no clock tree run of the
-slice has a record yet, so this section is a plan and none of its figures
-has been measured. The clock tree stage of each level must meet it.
-
-===================================================  ==========
-Segment                                              At SS, OCV
-===================================================  ==========
-Top: ``clk`` port through the root gate to a slice   300 ps
-Slice: clock pin to its registers                    260 ps
-Total                                                560 ps
+===================================================  ==========  ===========================
+Segment                                              Plan, SS    Built (see below)
+===================================================  ==========  ===========================
+Top: ``clk`` port through the root gate to a slice   300 ps      317.6 ps, placement RC
+Slice: clock pin to its registers                    260 ps      276 ps (v2), 307 ps (v3)
+Total                                                560 ps      594 to 625 ps
 Limit                                                595 ps
-Margin                                               35 ps
-===================================================  ==========
+===================================================  ==========  ===========================
 
-In the top placement the root gate is at the spine's south end, about 41 um
-from the ``clk`` pin, and the slice clock pins are 50 um (slice 0) to 475 um
-(slice 7) of wire beyond it (``runs/top_place_1.rst``). A balanced trunk up
-the spine is needed, so that all slice clock pins see the same delay.
-The spine's registers are balanced to the slices' registers within 30 ps,
-so that both halves of the scheduler loop see the same skew, and the
-spine's own tree therefore carries about 260 ps more delay than the path to
-a slice clock pin. The trunk to slice 7 is about 516 um long. At the 1 ps/um
-that the constraints assume for repeated signal wire, that alone would use
-more than the 300 ps, so the trunk must be built faster than a signal wire,
-with wide M7 wire and strong buffers. This is the main risk of the clock
-plan, and the first clock tree run of the top must show whether it holds.
-The port budgets count from the mean clock arrival at the port registers,
-which are inside the slices for the ingress and egress ports.
+Both levels build the top of their own tree and leave only the trees under
+the leaf gates to the tree builder. In the slice, the ungated registers are
+driven in groups of about 16 from leaf buffers, four ``BUFx24`` taps feed
+the gates and groups from a root buffer at the clock pin, and every branch
+is padded up to the latest one, first on placement estimates and then on
+routed wires. The memory clock pins hang on their own tap about 100 ps
+ahead of the registers, since the paths into a memory have over 400 ps of
+setup slack and the memories need hold (``runs/slice_cts_1.rst``,
+``runs/slice_route_1.rst``).
+
+In the top, the slice clock pins take an H-tree of SLVT ``BUFx24``
+buffers up the middle of the spine: the trunk from the root gate to the
+seam between rows 1 and 2, a node at the seam of each half and one buffer
+per row for the pair of slice pins. Each slice pin is about 450 um of wire
+from the root gate, the shortest route to rows 0 and 3, and the trunk
+costs about 0.55 ps/um at SS. The spine's registers hang on one tap on
+each of the gated and ungated nets, delayed in steps and padded per branch
+to the slices' mean register arrival, which the top reads from the slice's
+abstract (``runs/top_cts_1.rst``).
+
+The spine's registers therefore carry about 290 ps more delay than a slice
+clock pin. The delay is made of small buffers, whose delay at FF is about
+a third of that at SS, while the slice's own tree is mostly wire and large
+buffers and keeps about 0.6 of its delay. Balanced at SS, the spine's
+registers are early at FF, so a hold check at a slice input pin, which
+counts from the spine's mean arrival, fails there. The first top run's
+hold repair ran out of buffers on those pins. The delay must be built so
+that it scales with the corner as the slice's tree does (wire and large
+buffers rather than chains of small ones), or the slices' inputs must be
+given hold margin inside the slice.
 
 Power grid and IR drop
 ----------------------

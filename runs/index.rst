@@ -98,3 +98,43 @@ ideal clocks before the clock tree stage.
      -
      -
      - slice_cts_1.rst
+   * - Slice detailed route v1
+     - slice
+     - detailed route, stopped
+     -
+     -
+     -
+     - 0
+     - 90, then 476
+     -
+     - slice_route_1.rst
+   * - Slice global route v2 (tree padded on routed wires)
+     - slice
+     - global route
+     - +14.4
+     - 0
+     - +20.8 / -5.4
+     - 0
+     -
+     -
+     - slice_route_1.rst
+   * - Slice global route v3 (channel mouths thinned)
+     - slice
+     - global route
+     - +5.1
+     - 0
+     - +31.5 / +9.7
+     - 0
+     -
+     -
+     - slice_route_1.rst
+   * - Top clock tree, try 3
+     - top
+     - clock tree
+     -
+     -
+     - hold repair stopped at 7,070 buffers
+     -
+     -
+     -
+     - top_cts_1.rst

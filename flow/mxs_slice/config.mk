@@ -78,5 +78,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 export DETAILED_ROUTE_END_ITERATION = 16
 
 # Fill. Decap cells placed after routing can crowd the wires, so the rows
-# are filled with plain fillers.
-export FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
+# are filled with plain fillers, of each threshold voltage's implant.
+export FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L \
+  FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL
+
+# Final report
+export PRE_FINAL_REPORT_TCL = flow/common/rename_clock_nets.tcl

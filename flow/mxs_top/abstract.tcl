@@ -62,6 +62,7 @@ if { $stage >= 4 } {
 
 # Record the mean clock latency of the slice's registers, memories aside,
 # which the top's tree adds to its own arrival at the clock pin
+report_worst_slack -max
 set latency_sum 0.0
 set registers 0
 foreach pin [get_pins */CLK] {

@@ -20,6 +20,13 @@ set ::clock_tree_built 1
 read_sdc $::env(MXS_SDC)
 estimate_parasitics -placement
 
-repair_timing_helper
+# Repair setup, then hold within a buffer budget. Hold repair at the slice
+# pins ran out of buffers in the first run (7,070 inserted, RSZ-0060, worst
+# -31.6 ps at u_slice_4/ingress_last), so a miss left over is reported by
+# sign-off rather than stopping the flow.
+repair_timing_helper -setup
+if {[catch {repair_timing_helper -hold -max_buffer_percent 5} message]} {
+  utl::warn FLW 995 "Hold repair stopped: $message"
+}
 detailed_placement
 check_placement -verbose

@@ -1,0 +1,14 @@
+# Top global route settings
+
+# Take the tree builder's wide-spacing rule off its root nets. With the
+# rule, the global router met the spine's congestion by dropping it from one
+# net at a time and starting its rounds again, three times in 40 minutes.
+set block [ord::get_db_block]
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr cleared
+  }
+}
+utl::info FLW 996 "Cleared the non-default rule of $cleared clock nets"

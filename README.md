@@ -44,21 +44,50 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs `signoff run --only lock,design,bench,mutants` on both levels, the
-reference model's self-checks, the slice flow through placement with the
-floorplan and scan check (`scripts/check_slice_floorplan.py`, which must
-also fail on `tests/cases/slice_settings_m7.mk`) and `signoff run --early`
-on the placed slice, and the top's synthesis with `signoff run --early` on
-its netlist. It took 16 minutes on 15 cores from a clean clone (8 passed,
-0 failed). Mutant survivors and the reasons that no port reaches them are in
+It runs `signoff run --only lock,design,bench,mutants,coverage` on both
+levels, the reference model's self-checks, the four-state check, the slice
+flow through placement with the floorplan and scan check
+(`scripts/check_slice_floorplan.py`, which must also fail on
+`tests/cases/slice_settings_m7.mk`) and `signoff run --early` on the
+placed slice, and the top's synthesis with `signoff run --early` on its
+netlist. Mutant survivors and the reasons that no port reaches them are in
 `runs/mutants_1.rst`.
+
+    make signoff
+
+rebuilds both levels from the RTL to GDS, runs the sign-off command on
+each (`build/signoff_slice`, `build/signoff_top`) and then the project's
+own checks below, and prints each step's status. It takes several hours.
+A step that fails does not stop the ones after it.
 
 | Command | Does |
 |---|---|
-| `make slice-synth slice-floorplan slice-place` | Port slice through detailed placement, in `build/flow/slice` |
-| `make slice-timing slice-check slice-early` | Its timing report, floorplan check and early sign-off |
-| `make top-abstract top-synth top-floorplan top-place` | Slice views, then the top through placement, in `build/top` |
+| `make slice-all` | Port slice from the RTL to GDS, in `build/flow/slice`; `slice-synth` to `slice-final` run one stage each |
+| `make top-all` | Slice views from the routed slice, then the top from the RTL to GDS, in `build/top`; `top-cts` to `top-final` run one stage each |
+| `make slice-signoff top-signoff` | The sign-off command at each level |
+| `make slice-report REPORT_STAGE=...`, `make top-stage-report TOP_STAGE=...` | Timing, clock and size report of a stage |
 | `python3 -m model.figures` | Expected figures from the reference model |
+
+The project's own checks cover what the sign-off command does not
+measure. Each ends with status 0 on a pass, 1 on a finding and 2 when it
+cannot run, and each make target also runs it on a bad input in
+`tests/cases/` and requires the finding there.
+
+| Command | Checks | Bad input |
+|---|---|---|
+| `make check-slice` | Starting utilization (53%), widest plain channel (10 um), keep-outs, pin sides, macro orientation, chains, routing layers of the placed slice | `slice_settings_m7.mk` |
+| `make check-slvt SLVT_STAGE=6_final` | SLVT share of the cells per level and in total (25%) | `slvt_share_heavy.v` |
+| `make check-four-state` | No control output unknown after reset, in Icarus | `four_state_unreset.sv` |
+| `make check-scan-shift` | A shift through every chain of both levels' final netlists, against `scan_chains.txt` | `scan_small_swapped.txt`, `scan_small_open.v` |
+| `make check-flat` | Flat timing of the top with all eight slices from the sign-off runs' netlists and parasitics, every mode and corner, and the insertion delay from `clk` (595 ps) | `flat_slice_unextracted.spef`, `insertion_source_latency.sdc` |
+| `make check-idle-power` | Idle standard-cell power as a share of full load, from the workload's two windows (15%) | `idle_power_busy_idle.txt` |
+
+## RTL freeze
+
+The RTL is frozen at commit 35b4b40 (`rtl/`, with the testbench and the
+design descriptions that match it). After it, an RTL change needs a
+reason from a report, a review finding or a failing test, named in its
+commit.
 
 ## Layout of the repository
 
