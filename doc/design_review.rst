@@ -11,9 +11,9 @@ been run and passed.
 
 A bench run is a run of the testbench (``tb/mxs_tb.sv`` with
 ``+test=NAME``), and all twelve of them pass. A flow run has its record in
-``runs/``. Both levels have been placed, but no clock tree, routing or
-sign-off run has been recorded, so the rows that rest on sign-off are open.
-The scan shift simulation is a project script still to be written.
+``runs/``. The slice has a full sign-off run; the top reached global route
+only (``runs/first_full_pass.rst``), so the rows that rest on the top's
+sign-off are open.
 
 .. list-table::
    :header-rows: 1
@@ -48,7 +48,8 @@ The scan shift simulation is a project script still to be written.
        the top placement and the timing of the ``mxs_top`` sign-off run
        (``ingress_ready`` against its budget)
      - ``full`` passes. The top placement meets the port with ideal clocks
-       (``runs/top_place_1.rst``, run c). Sign-off not yet run.
+       (``runs/top_place_1.rst``, run c). The top's sign-off has not run,
+       since the top has no detailed route yet.
    * - R3
      - Under permutation traffic the phase 7 free vector was zero, so phase
        0 requested nothing and only three iterations ran. With a next-slot
@@ -125,7 +126,7 @@ The scan shift simulation is a project script still to be written.
      - The top placement, and the electrical checks of the ``mxs_top``
        sign-off run (to come)
      - Placement only. All 2,088 port buffers stand in the strips
-       (``runs/top_place_1.rst``). Sign-off not yet run.
+       (``runs/top_place_1.rst``). The top's sign-off has not run.
    * - R10
      - The size ceiling of twice the estimate (40,000 and 32,000 cells) lets
        a netlist three times too large pass.
@@ -189,4 +190,7 @@ The scan shift simulation is a project script still to be written.
        within 30 ps of it.
      - The timing of the ``mxs_top`` sign-off run (port budgets and port
        skew, to come)
-     - Not yet run. No clock tree has been built at the top.
+     - Not yet run. The top's clock tree balances the spine's registers
+       to the slices' within 22 ps at SS on placement parasitics
+       (``runs/top_cts_1.rst``), but they are early at FF, and the top has
+       no routed sign-off run.

@@ -138,3 +138,33 @@ ideal clocks before the clock tree stage.
      -
      -
      - top_cts_1.rst
+   * - Slice v2 routed, signed off
+     - slice
+     - GDS, full sign-off (OPEN)
+     - setup met
+     -
+     - hold -5.2 at FF
+     - 0
+     - 44 router, 2 deck
+     - 20,306 cells (v3)
+     - first_full_pass.rst
+   * - Slice v3 routed
+     - slice
+     - GDS
+     -
+     -
+     -
+     - 0
+     - 1 router
+     -
+     - first_full_pass.rst
+   * - Top global route
+     - top
+     - global route, stopped at GRT-0116
+     -
+     -
+     -
+     - 26,145
+     -
+     - 163,260 die
+     - first_full_pass.rst

@@ -11,27 +11,28 @@ request-grant iterations per 8-cycle slot) and copies each cell through an
 slices of about 16,000 cells and 12 SRAMs each, around a spine of about
 12,500 cells.
 
-![Cluster top after placement](runs/top_place.png)
+![Routed port slice](runs/slice_final.png)
 
-The design is not signed off. Both levels are placed at 1.111 ns, and the
-slice has its clock tree and global route. Detailed routing, GDS, the top's
-clock tree and the full sign-off runs are the next work.
+The design is not signed off. The slice is routed to GDS and has a full
+sign-off run, whose open items are listed in `signoff/pending`. The top
+has its scan chains and clock tree and reached global route, where the
+crossbar in the spine's centre overflowed, so it has no detailed route,
+GDS or sign-off run yet (`runs/first_full_pass.rst`).
 
 ## Targets
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Workload throughput (lowest of 16 ports) | at least 99% | 100.00% | bench `workload`, commit 35b4b40, CI trial |
-| Idle latency, last ingress beat to first egress beat | at most 25 cycles | 20 (13 to 20 by slot phase) | bench `idle_latency`, commit 35b4b40, CI trial |
-| Setup at 900 MHz, slice, SS with 5% OCV | slack at least 0 | +28 ps after placement, ideal clocks | runs/slice_place_1.rst |
-| Setup at 900 MHz, top, SS with 5% OCV | slack at least 0 | -21.4 ps after placement, ideal clocks, on two idle scan outputs; every functional path met | runs/top_place_1.rst, run c |
-| Hold at 900 MHz, SS and FF | slack at least 0 | slice +7.6 / -0.3 ps at global route; top not measured with its tree (+12.2 / -7.8 ps before it) | runs/slice_cts_1.rst, runs/top_place_1.rst |
-| Starting slice utilization | 53% | 53.0% | runs/slice_place_1.rst |
-| Widest plain channel in the slice | at most 10 um | 9.7 um | runs/slice_place_1.rst |
-| SLVT share of cells | at most 25% | 11.6% slice, 0.2% top, 10.0% in all, at placement (`make check-slvt`) | runs/top_place_1.rst |
-| Insertion delay, `clk` to registers, SS with OCV | at most 595 ps | slice tree alone 258 ps mean at the tree stage, 286 ps at global route (its share is 260 ps); top tree not built | runs/slice_cts_1.rst |
-| Idle standard-cell power, share of full load | at most 15% | not measured (needs the routed netlists) | |
-| Static IR drop, per rail | at most 3% (slice 0.6%, top 2.4%) | not measured (needs routed grids) | |
+| Workload throughput (lowest of 16 ports) | at least 99% | 100.00% | bench `workload`, slice sign-off of run v3 |
+| Idle latency, last ingress beat to first egress beat | at most 25 cycles | 20 (13 to 20 by slot phase) | bench `idle_latency`, slice sign-off of run v3 |
+| Setup at 900 MHz, SS with 5% OCV | slack at least 0 | slice +9.2 ps (run v3 sign-off, func); top not routed | runs/first_full_pass.rst |
+| Hold, SS and FF | slack at least 0 | slice +0.9 ps at FF (run v3 sign-off); top not routed (hold repair ran out of buffers at the slice pins) | runs/first_full_pass.rst, runs/top_cts_1.rst |
+| Starting slice utilization | 53% | 53.0% | `make check-slice`, run v3 |
+| Widest plain channel in the slice | at most 10 um | 9.7 um | `make check-slice`, run v3 |
+| SLVT share of cells | at most 25% | 9.3% slice (routed), 0.8% top (clock tree stage), 8.2% in all | `scripts/slvt_share.py`, run v3 and the top's clock tree run |
+| Insertion delay, `clk` to registers, SS with OCV | at most 595 ps | not measured flat; about 590 ps from the top's tree on placement parasitics (317.6 ps) and the routed slice (272.2 ps mean register latency in the abstract of run v2; the sign-off of run v3 gives 286.9 ps) | runs/top_cts_1.rst |
+| Idle standard-cell power, share of full load | at most 15% | 17.16% on the slice at global route and the placed top | `scripts/idle_power.py`, runs/first_full_pass.rst |
+| Static IR drop, per rail | at most 3% (slice 0.6%, top 2.4%) | slice 0.654% (run v3 sign-off); top not routed | runs/first_full_pass.rst |
 
 ## Using the repository
 
