@@ -109,6 +109,17 @@ only. The next top floorplan must spread the crossbar over a taller
 centre region or steer its vertical wires onto M7 over the inner slice
 edges, as the plan allows.
 
+A trial global route of the same database with only 5% taken off M6 and
+M7 (in place of the platform's 25%, which is meant for pin access) halved
+the overflow, and the top's flow now uses it::
+
+  M3             1148512        488430           42.53%             0 /  5 / 4117
+  M5              840960        326409           38.81%             1 /  5 / 2490
+  M7             3455465        404333           11.70%             1 /  4 / 2579
+  Total          8803979       1643042           18.66%            13 / 17 / 12266
+
+The rest needs the floorplan change.
+
 What did not run
 ----------------
 

@@ -12,3 +12,8 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 996 "Cleared the non-default rule of $cleared clock nets"
+
+# Take only a twentieth off M6 and M7, which carry no pin access in the
+# spine and run over the slices. With the platform's quarter, the crossbar
+# overflowed by 26,145; with a twentieth, by 12,266 (runs/first_full_pass.rst).
+set_global_routing_layer_adjustment M6-M7 0.05
