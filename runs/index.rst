@@ -168,3 +168,13 @@ ideal clocks before the clock tree stage.
      -
      - 163,260 die
      - first_full_pass.rst
+   * - Top global route trial, 5% off M6 and M7
+     - top
+     - global route
+     -
+     -
+     -
+     - 12,266
+     -
+     - 163,260 die
+     - first_full_pass.rst
