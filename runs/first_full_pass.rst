@@ -118,7 +118,18 @@ the overflow, and the top's flow now uses it::
   M7             3455465        404333           11.70%             1 /  4 / 2579
   Total          8803979       1643042           18.66%            13 / 17 / 12266
 
-The rest needs the floorplan change.
+The rest needs the floorplan change. Global routes of the placed top
+(before the clock tree, with the same 5% on M6 and M7) then compared the
+region that steers the arbiters and the crossbar during global placement,
+160 um tall as before and 300 um tall::
+
+  centre 160 um:  M3 ... 3851   M5 ... 2308   M7 ... 2362   Total 11358 overflow, 18 min 42 s
+  centre 300 um:  Total  8803929  1093250  12.42%  0 / 0 / 0, 50 s
+
+In 300 um the crossbar's demand fell by a third as well, since it no
+longer detours, and the placement repair found no setup violation. The
+top's flow now steers them to 300 um; its clock tree, routing and
+sign-off on that placement are the next runs.
 
 What did not run
 ----------------

@@ -178,3 +178,13 @@ ideal clocks before the clock tree stage.
      -
      - 163,260 die
      - first_full_pass.rst
+   * - Top placement d, centre region 300 um
+     - top
+     - global route, no clock tree
+     - met (no setup violation at placement)
+     -
+     -
+     - 0
+     -
+     - 163,260 die
+     - first_full_pass.rst

@@ -48,7 +48,11 @@ export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
 export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/post_floorplan.tcl
 export TOP_SOUTH_HEIGHT = 40
-export TOP_CENTRE_HEIGHT = 160
+# The arbiters and the crossbar are steered to 300 um astride the seam
+# between rows 1 and 2. Packed into 160 um, the crossbar's vertical wiring
+# overflowed the global route by 11,358; in 300 um the placed top routed
+# globally with none, and met setup at placement (runs/first_full_pass.rst).
+export TOP_CENTRE_HEIGHT = 300
 
 # Power grid
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
