@@ -697,11 +697,14 @@ in it steer global placement and are released before repair:
        ``mxs_apb_slave``, ``mxs_register_bridge``
      - 1,310
    * - Centre
-     - 38 x 160 um from y = 198.4 um, across the seam of rows 1 and 2
+     - 38 x 300 um from y = 128.4 um, across the seam of rows 1 and 2
      - ``mxs_scheduler`` and ``mxs_crossbar``
      - 14,118
 
-The credit counters and the slot timer are left to the placer. In
+The credit counters and the slot timer are left to the placer. The centre
+region was 160 um tall at first, and the crossbar's vertical wiring then
+overflowed the global route by 11,358; at 300 um it routes globally with
+no overflow (``runs/first_full_pass.rst``). In
 ``runs/top_place_1.rst`` all 2,088 ingress, egress and credit buffers stand in
 the strips, and the root clock gate is placed about 41 um from the ``clk``
 pin.
@@ -828,7 +831,7 @@ about 250 ps on the wire to row 3 (``runs/top_place_1.rst``). The first
 slice constraints left only 700 ps outside its grant pins. They now leave
 900 ps, because the slice takes ``grant`` and ``sched_free`` straight into
 flip-flops and needs about 120 ps of the 181 ps that remain. The crossbar's
-select register drives 130 bits spread over the 160 um centre region
+select register drives 130 bits spread over the centre region
 through about 530 ps of buffers, so splitting that register in the RTL
 would recover most of the crossbar's margin.
 
