@@ -8,11 +8,26 @@ set trunk_cell BUFx24_ASAP7_75t_SL
 set gated_net [$block findNet $::top_gated_net]
 set root_gate [$block findInst $::top_root_gate]
 
-# Read the slices' mean register latency behind their clock pin
-set latency_file [open $::env(TOP_SLICE_VIEWS)/mxs_slice_slow_clock.txt r]
-lassign [gets $latency_file] key slice_latency
-close $latency_file
-utl::info FLW 983 "Slice register latency behind the clock pin: $slice_latency ps"
+# Read the slices' mean register latency behind their clock pin, at the
+# slow and the fast corner
+proc read_slice_latency {corner} {
+  set latency_file [open $::env(TOP_SLICE_VIEWS)/mxs_slice_${corner}_clock.txt r]
+  lassign [gets $latency_file] key latency
+  close $latency_file
+  return $latency
+}
+set slice_latency [read_slice_latency slow]
+set slice_latency_fast [read_slice_latency fast]
+utl::info FLW 983 "Slice register latency behind the clock pin: $slice_latency ps at SS, $slice_latency_fast ps at FF"
+
+# Mean early arrival over both corners, which is the fast corner's
+proc mean_arrival_fast {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_min_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
 
 # Repeat the wire into an instance's input every 120 um, back towards x y
 proc repeat_towards {inst x y cell} {
@@ -97,6 +112,7 @@ if {[llength $row_ys] != 4} {
   utl::error FLW 985 "Slice clock pins lie in [llength $row_ys] rows, not 4"
 }
 set spine_x [expr {([[$block getCoreArea] xMin] + [[$block getCoreArea] xMax]) / 2.0 / $dbu}]
+set spine_y_mid [expr {([[$block getCoreArea] yMin] + [[$block getCoreArea] yMax]) / 2.0 / $dbu}]
 set row_taps {}
 foreach y $row_ys {
   set pins [lmap iterm [dict get $rows $y] { pin_of $iterm }]
@@ -141,26 +157,46 @@ foreach inst [concat [list $root_gate] [lreverse $trunk] [list $centre] $seams $
     [get_property [get_pins "[$inst getName]/$output"] arrival_max_rise]]
 }
 
-# The slices' registers set the target for the spine's own
+# The slices' registers set the target for the spine's own, at both corners
 set slice_pins [lmap slice $::slice_clocks { pin_of [$slice findITerm clk] }]
 set pin_arrival [mean_arrival $slice_pins]
 set target [expr {$pin_arrival + $slice_latency}]
-utl::info FLW 986 [format "Slice clock pins at %.1f ps, their registers at %.1f ps" $pin_arrival $target]
+set target_fast [expr {[mean_arrival_fast $slice_pins] + $slice_latency_fast}]
+utl::info FLW 986 [format "Slice clock pins at %.1f ps, their registers at %.1f ps (FF %.1f ps)" \
+  $pin_arrival $target $target_fast]
 
 # Delay each spine tap in steps until its branches come within a pad of
-# the target
+# the target. A slice's tree is mostly wire and large buffers, and keeps
+# about 0.6 of its SS delay at FF, while a small buffer beside the tap keeps
+# about a third. So a step is either a large buffer 120 um away, whose wire
+# scales like the slice's tree, or a small buffer beside the tap, and the
+# step taken is the one that keeps the gaps to both corners' targets in
+# proportion.
 dict for {net_name entry} $spine_taps {
   lassign $entry tap names
   set sinks [concat {*}[lmap name $names { dict get $branch_sinks $name }]]
-  for {set step 0} {$step < 16} {incr step} {
-    set arrival [mean_arrival $sinks]
-    if {$target - $arrival < 40.0} break
+  lassign [place_of $tap] home_x home_y
+  set away 0
+  set wire_steps 0
+  for {set step 0} {$step < 24} {incr step} {
+    set gap [expr {$target - [mean_arrival $sinks]}]
+    set gap_fast [expr {$target_fast - [mean_arrival_fast $sinks]}]
+    if {$gap < 40.0} break
+    if {$gap_fast > 0.45 * $gap && $gap > 70.0} {
+      set away [expr {!$away}]
+      set cell $::tap_cell
+      set location [list $home_x [expr {$home_y + ($away ? 120.0 : 0.0) * ($home_y > $spine_y_mid ? -1 : 1)}]]
+      incr wire_steps
+    } else {
+      set cell $::pad_cell
+      set location [place_of $tap]
+    }
     set tap [sta::sta_to_db_inst [insert_buffer -load_pins [list [pin_of [$tap findITerm A]]] \
-      -buffer_cell $::pad_cell -location [place_of $tap] -buffer_name clock_delay -net_name clock_delay_net]]
+      -buffer_cell $cell -location $location -buffer_name clock_delay -net_name clock_delay_net]]
     settle
   }
-  utl::info FLW 987 [format "Net %s: %d branches at %.1f ps after %d delay steps" \
-    $net_name [llength $names] [mean_arrival $sinks] $step]
+  utl::info FLW 987 [format "Net %s: %d branches at %.1f ps (FF %.1f ps) after %d delay steps, %d of them wire" \
+    $net_name [llength $names] [mean_arrival $sinks] [mean_arrival_fast $sinks] $step $wire_steps]
 }
 
 # Pad the early branches up to the target
@@ -186,3 +222,6 @@ dict for {name pins} $branch_sinks {
 }
 utl::info FLW 993 [format "Spine register arrivals %.1f to %.1f ps at the slow corner, target %.1f" \
   [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $target]
+set all_sinks [concat {*}[dict values $branch_sinks]]
+utl::info FLW 997 [format "Fast corner: slice pins at %.1f ps, their registers at %.1f ps, spine registers at %.1f ps" \
+  [mean_arrival_fast $slice_pins] $target_fast [mean_arrival_fast $all_sinks]]

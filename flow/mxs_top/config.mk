@@ -84,16 +84,17 @@ export MIN_CLK_ROUTING_LAYER = M5
 export MAX_ROUTING_LAYER = M7
 
 # Global route. The first global route of the placed top still had
-# overflow after 8 of its 30 rounds, at about 90 s a round on one thread,
-# so the stage takes 10 rounds and leaves what remains to the detailed
-# router (runs/top_cts_1.rst). Repair is left to the clock tree stage.
-export SKIP_INCREMENTAL_REPAIR = 1
+# overflow after 8 of its 30 rounds, so the stage takes 10 rounds and
+# leaves what remains to the detailed router (runs/top_cts_1.rst). The
+# clock tree stage balances on estimated clock wires, and the global
+# routes move the spine's registers and the slice pins by 20 to 30 ps
+# against each other, so setup and hold are repaired again here.
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
 
-# Detailed route and fill. The router stops after 4 rounds and reports what
-# is left, since the global route leaves overflow in the spine.
-export DETAILED_ROUTE_END_ITERATION = 4
+# Detailed route and fill. With the crossbar in its 300 um region the
+# global route has no overflow, so the router gets the rounds it needs.
+export DETAILED_ROUTE_END_ITERATION = 20
 export FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L \
   FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL
 
