@@ -77,8 +77,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 # 10 minutes each, so the run stops after 16 and reports what is left.
 export DETAILED_ROUTE_END_ITERATION = 16
 
-# Fill. Decap cells placed after routing can crowd the wires, so the rows
-# are filled with plain fillers, of each threshold voltage's implant.
+# Fill, with the fillers of each threshold voltage's implant. The platform
+# appends the other threshold voltages' fillers and decap cells to this
+# list, so the rows take decap cells too (about 10,700 in run v3).
 export FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L \
   FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL
 

@@ -1,0 +1,188 @@
+# Slice post-route ECO
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(PLATFORM_TCL)
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source [file dirname [info script]]/../common/clock.tcl
+source [file dirname [info script]]/eco_procs.tcl
+
+# Load the routed slice
+set source_dir $::env(ECO_SOURCE)
+read_db $source_dir/6_final.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+set spef $source_dir/6_final.spef
+load_timing $spef
+summarize before
+
+# Walk the clock tree from the clock pin through buffers and gates, down to
+# the registers and memories
+set clock_cells {}
+set clock_nets [dict create]
+set pending [list [$block findNet clk]]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  dict set clock_nets [$net getName] 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock] || $inst in $clock_cells} continue
+    if {[$master findMTerm GCLK] ne "NULL"} {
+      set output GCLK
+    } elseif {[$master findMTerm A] ne "NULL" && [$master findMTerm Y] ne "NULL"} {
+      set output Y
+    } else {
+      continue
+    }
+    lappend clock_cells $inst
+    lappend pending [[$inst findITerm $output] getNet]
+  }
+}
+
+# Swap the tree's buffers and pads to their SLVT twins, which have the same
+# footprint and pins, so the routing stands. Two groups take LVT instead.
+# The gates do because SLVT gates clock the gated branches early against the
+# padded ungated ones, which cut setup at SS from 10.8 to 7.4 ps. The memory
+# branch, which the register latency leaves out, does because SLVT raised the
+# static drop at the memory tap from 4.0 to 5.0 mV, above the VOQ memories'.
+set db [ord::get_db]
+set swapped [dict create]
+foreach inst $clock_cells {
+  if {[[$inst getMaster] findMTerm GCLK] ne "NULL" || [llength [registers_below $inst]] == 0} {
+    set flavor L
+  } else {
+    set flavor SL
+  }
+  set twin [$db findMaster [twin_name [[$inst getMaster] getName] $flavor]]
+  if {$twin eq "NULL"} {
+    utl::error FLW 1201 "No $flavor twin of [[$inst getMaster] getName] for [$inst getName]"
+  }
+  if {$twin ne [$inst getMaster]} {
+    dict incr swapped "[[$inst getMaster] getName] to [$twin getName]"
+    $inst swapMaster $twin
+  }
+}
+dict for {change count} $swapped {
+  utl::info FLW 1202 "Clock tree: $count cells $change"
+}
+
+# Read the constraints again, so that the port budgets count from the faster
+# tree's mean arrival
+load_timing $spef
+summarize "clock swap"
+
+# Take out the fillers and start incremental global routing, which follows
+# the nets that change from here on
+remove_fillers
+set placed [dict create]
+foreach inst [$block getInsts] {
+  dict set placed [$inst getName] [footprint $inst]
+}
+source $::env(FASTROUTE_TCL)
+source $::env(FLOW_DIR)/global_route.tcl
+global_route -start_incremental
+
+# Size up the drivers of nets whose slew is within a tenth of the limit at
+# either corner. The extracted wires stay as they are, so each size is
+# judged on real parasitics. The limit is the library's 320 ps.
+set slew_target [expr {0.9 * 320.0}]
+for {set round 0} {$round < 3} {incr round} {
+  set unsized {}
+  set slow_nets [nets_over $slew_target $clock_nets]
+  if {[llength $slow_nets] == 0} break
+  set resized 0
+  foreach net $slow_nets {
+    if {[size_driver $net $slew_target]} {
+      incr resized
+    } else {
+      lappend unsized $net
+    }
+  }
+  utl::info FLW 1203 "Slew round $round: [llength $slow_nets] nets over [format %.0f $slew_target] ps, $resized drivers sized up"
+  if {$resized == 0} break
+}
+
+# Split the loads of nets that no driver size serves into groups of about
+# 16 by place, each behind a buffer at its centre
+foreach net $unsized {
+  split_loads $net 16
+}
+
+# Repair hold at the fast corner. The margin covers the new wires, which are
+# not extracted yet.
+repair_timing -hold -hold_margin 10 -verbose
+summarize "sizing and hold repair"
+
+# Legalize new and resized cells around the rest, which stay locked
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $placed $name] && [dict get $placed $name] eq [footprint $inst]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Take the wires off every net whose pins changed or moved, and off the nets
+# that the router left a marker on
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $placed $name] && [dict get $placed $name] eq [footprint $inst]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] 1
+    }
+  }
+}
+foreach name [marker_nets $::env(ECO_SOURCE_DRC)] {
+  dict set touched $name 1
+}
+set destroyed 0
+foreach name [dict keys $touched] {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+utl::info FLW 1204 "Wires removed from $destroyed of [dict size $touched] changed nets"
+
+# Route the changed nets
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+if {![design_is_routed]} {
+  utl::error FLW 1205 "Nets left unrouted after the ECO route"
+}
+
+# Fill the rows again and connect the new cells to the supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# Write the stage that the finish step starts from. Extraction drops the
+# router's patches from the wires, so the database goes first.
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+
+# Extract the result and time it with both corners
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set eco_spef $::env(OBJECTS_DIR)/eco.spef
+write_spef $eco_spef
+load_timing $eco_spef
+summarize after
+
+# Write the constraints as read on the new tree
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+file copy -force $::env(RESULTS_DIR)/6_1_fill.sdc $::env(RESULTS_DIR)/6_final.sdc

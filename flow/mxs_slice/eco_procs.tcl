@@ -1,0 +1,187 @@
+# Slice ECO procedures
+
+# Read the committed constraints with the tree built, and the parasitics for
+# each corner on its own, since one read for both leaves the fast corner's
+# hold off sign-off's. Both are read twice, so that the port budgets count
+# from the mean arrival on these parasitics and the port loads are timed
+# with them.
+proc load_timing {spef} {
+  set ::clock_tree_built 1
+  for {set pass 0} {$pass < 2} {incr pass} {
+    read_sdc $::env(MXS_SDC)
+    foreach corner $::env(CORNERS) {
+      read_spef -corner $corner $spef
+    }
+  }
+}
+
+# Master name of the same cell in another threshold voltage
+proc twin_name {name flavor} {
+  regsub {_ASAP7_75t_[A-Z]+$} $name _ASAP7_75t_$flavor twin
+  return $twin
+}
+
+# Cell size and place of an instance, without its threshold voltage
+proc footprint {inst} {
+  regsub {_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] "" cell
+  return [list $cell {*}[$inst getLocation] [$inst getOrient]]
+}
+
+# Worst slew on a net's pins at any corner, in ps
+proc net_slew {net} {
+  set worst 0.0
+  foreach pin [get_pins -of_objects $net] {
+    foreach property {slew_max_rise slew_max_fall} {
+      set slew [get_property $pin $property]
+      if {$slew ne "" && $slew > $worst} {
+        set worst $slew
+      }
+    }
+  }
+  return $worst
+}
+
+# Signal nets with a pin slew over the target, clock nets aside
+proc nets_over {target clock_nets} {
+  set found {}
+  foreach net [get_nets *] {
+    if {[dict exists $clock_nets [get_full_name $net]]} continue
+    if {[net_slew $net] > $target} {
+      lappend found $net
+    }
+  }
+  return $found
+}
+
+# Larger cells of the same family and flavour, smallest first
+proc stronger_masters {master} {
+  set name [$master getName]
+  if {![regexp {^(.+?)x[0-9][0-9a-z]*_ASAP7_75t_([A-Z]+)$} $name -> family flavor]} {
+    return {}
+  }
+  set pins [lsort [lmap mterm [$master getMTerms] { $mterm getName }]]
+  set area [expr {[$master getWidth] * [$master getHeight]}]
+  set found {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach candidate [$lib getMasters] {
+      set candidate_name [$candidate getName]
+      if {![regexp "^${family}x\[0-9\]\[0-9a-z\]*_ASAP7_75t_${flavor}\$" $candidate_name]} continue
+      if {[lsort [lmap mterm [$candidate getMTerms] { $mterm getName }]] ne $pins} continue
+      set barred 0
+      foreach pattern $::env(DONT_USE_CELLS) {
+        if {[string match $pattern $candidate_name]} {
+          set barred 1
+        }
+      }
+      set candidate_area [expr {[$candidate getWidth] * [$candidate getHeight]}]
+      if {!$barred && $candidate_area > $area} {
+        lappend found [list $candidate_area $candidate_name $candidate]
+      }
+    }
+  }
+  return [lmap entry [lsort -real -index 0 [lsort -index 1 $found]] { lindex $entry 2 }]
+}
+
+# Give a net's driver the smallest larger size that brings the net under the
+# target, on its present parasitics. Returns 0 if no size does.
+proc size_driver {net target} {
+  set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+  if {[llength $driver] != 1 || [$driver is_top_level_port]} {
+    return 0
+  }
+  set inst [sta::sta_to_db_inst [$driver instance]]
+  set original [$inst getMaster]
+  foreach candidate [stronger_masters $original] {
+    $inst swapMaster $candidate
+    if {[net_slew $net] <= $target} {
+      utl::info FLW 1210 [format "Sized %s from %s to %s for net %s" [$inst getName] \
+        [$original getName] [$candidate getName] [get_full_name $net]]
+      return 1
+    }
+  }
+  $inst swapMaster $original
+  return 0
+}
+
+# Drive a net's loads in groups by place, each group from a buffer of the
+# driver's flavour at its centre
+proc split_loads {net size} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set db_net [sta::sta_to_db_net $net]
+  set flavor R
+  set entries {}
+  foreach iterm [$db_net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {[$iterm isOutputSignal]} {
+      regexp {_ASAP7_75t_([A-Z]+)$} [[[$iterm getInst] getMaster] getName] -> flavor
+    } elseif {[$iterm isInputSignal]} {
+      lappend entries [list $iterm $x $y]
+    }
+  }
+  set groups [group_by_place $entries $size]
+  foreach group $groups {
+    lassign $group centre members
+    set pins [lmap entry $members { pin_of [lindex $entry 0] }]
+    insert_buffer -net [$db_net getName] -load_pins $pins -buffer_cell BUFx4f_ASAP7_75t_$flavor \
+      -location [list [expr {[lindex $centre 0] / $dbu}] [expr {[lindex $centre 1] / $dbu}]] \
+      -buffer_name slew_split -net_name slew_split_net
+  }
+  utl::info FLW 1211 "Split the [llength $entries] loads of net [$db_net getName] into [llength $groups] groups"
+}
+
+# Nets named in a detailed route report's markers
+proc marker_nets {report} {
+  set found {}
+  set channel [open $report r]
+  while {[gets $channel line] >= 0} {
+    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+      set name [string map {\\ ""} $name]
+      if {$name ni $found} {
+        lappend found $name
+      }
+    }
+  }
+  close $channel
+  return $found
+}
+
+# Slack, slew, clock arrival and threshold voltage share of the design as
+# it stands
+proc summarize {label} {
+  foreach corner $::env(CORNERS) {
+    set scene [sta::find_scene $corner]
+    foreach check {max min} {
+      utl::info FLW 1220 [format "%s, %s %s: worst slack %.1f ps, total negative slack %.1f ps" \
+        $label $corner [expr {$check eq "max" ? "setup" : "hold"}] \
+        [sta::time_sta_ui [sta::worst_slack_scene $scene $check]] \
+        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $check]]]
+    }
+  }
+  utl::info FLW 1221 [format "%s: %d pins over the slew limit" $label [sta::max_slew_violation_count]]
+  set sum 0.0
+  set count 0
+  foreach pin [get_pins */CLK] {
+    if {![get_property $pin is_register_clock]} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne ""} {
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+  }
+  utl::info FLW 1222 [format "%s: mean register clock arrival %.1f ps over %d registers, with the port driver" \
+    $label [expr {$sum / $count}] $count]
+  set flavors [dict create]
+  set cells 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} $name]} continue
+    if {[regexp {_ASAP7_75t_([A-Z]+)$} $name -> flavor]} {
+      dict incr flavors $flavor
+      incr cells
+    }
+  }
+  dict for {flavor count} $flavors {
+    utl::info FLW 1223 [format "%s: %s %d cells, %.1f%%" $label $flavor $count [expr {100.0 * $count / $cells}]]
+  }
+}
