@@ -1644,6 +1644,15 @@ module mxs_tb;
     seq.finish_run();
   end
 
+  // Hold the design's own assertions off until the power-on reset has
+  // passed the spine's synchronizer. A gate-level spine starts from a
+  // random state, so the slices see no reset for the first edges.
+  initial begin
+    $assertoff(0, dut);
+    repeat (6) @(posedge pclk);
+    $asserton(0, dut);
+  end
+
   // Core clock from +period_ns, APB clock at 100 MHz with its own phase
   initial begin
     #(0.01);
