@@ -167,9 +167,13 @@ check-scan-shift:
 # and corner, with the insertion delay at the slow corner
 FLAT_TOP_OUT ?= build/signoff_top
 FLAT_SLICE_OUT ?= build/signoff_slice
+# Sign-off names each corner's SPEF by its kit corner
+FLAT_SPEF_slow = SS
+FLAT_SPEF_fast = FF
+FLAT_SPEF_typical = TT
 FLAT_ARGS = --top-netlist $(FLAT_TOP_OUT)/layout/final.v --slice-netlist $(FLAT_SLICE_OUT)/layout/final.v \
-	$(foreach corner,slow fast typical,--top-spef $(corner)=$(FLAT_TOP_OUT)/parasitics/$(corner).spef \
-	--slice-spef $(corner)=$(FLAT_SLICE_OUT)/parasitics/$(corner).spef)
+	$(foreach corner,slow fast typical,--top-spef $(corner)=$(FLAT_TOP_OUT)/parasitics/$(FLAT_SPEF_$(corner)).spef \
+	--slice-spef $(corner)=$(FLAT_SLICE_OUT)/parasitics/$(FLAT_SPEF_$(corner)).spef)
 FLAT_BAD = --modes func --corners slow $(FLAT_ARGS)
 .PHONY: check-flat
 check-flat:

@@ -182,7 +182,7 @@ dict for {net_name entry} $spine_taps {
     set gap [expr {$target - [mean_arrival $sinks]}]
     set gap_fast [expr {$target_fast - [mean_arrival_fast $sinks]}]
     if {$gap < 40.0} break
-    if {$gap_fast > 0.45 * $gap && $gap > 70.0} {
+    if {$gap_fast > 0.45 * $gap} {
       set away [expr {!$away}]
       set cell $::tap_cell
       set location [list $home_x [expr {$home_y + ($away ? 120.0 : 0.0) * ($home_y > $spine_y_mid ? -1 : 1)}]]
