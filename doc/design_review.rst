@@ -11,9 +11,8 @@ been run and passed.
 
 A bench run is a run of the testbench (``tb/mxs_tb.sv`` with
 ``+test=NAME``), and all twelve of them pass. A flow run has its record in
-``runs/``. The slice has a full sign-off run; the top reached global route
-only (``runs/first_full_pass.rst``), so the rows that rest on the top's
-sign-off are open.
+``runs/``. Both levels have a full sign-off run (slice v3 and top run 2,
+``runs/first_full_pass.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -190,7 +189,7 @@ sign-off are open.
        within 30 ps of it.
      - The timing of the ``mxs_top`` sign-off run (port budgets and port
        skew, to come)
-     - Not yet run. The top's clock tree balances the spine's registers
-       to the slices' within 22 ps at SS on placement parasitics
-       (``runs/top_cts_1.rst``), but they are early at FF, and the top has
-       no routed sign-off run.
+     - Fails. In the sign-off of top run 2 the grant half misses setup by
+       102.7 ps and the crossbar's inputs miss hold by 38.3 ps at FF,
+       because on extracted parasitics the spine's registers are about
+       80 ps later than the slices' (flat timing, ``runs/top_route_1.rst``).

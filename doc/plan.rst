@@ -838,14 +838,15 @@ would recover most of the crossbar's margin.
 Clock plan
 ~~~~~~~~~~
 
-===================================================  ==========  ===========================
-Segment                                              Plan, SS    Built (see below)
-===================================================  ==========  ===========================
-Top: ``clk`` port through the root gate to a slice   300 ps      317.6 ps, placement RC
-Slice: clock pin to its registers                    260 ps      276 ps (v2), 307 ps (v3)
-Total                                                560 ps      594 to 625 ps
+===================================================  ==========  ==================================
+Segment                                              Plan, SS    Built, top run 2 on slice v3
+===================================================  ==========  ==================================
+Top: ``clk`` port through the root gate to a slice   300 ps      278 ps extracted, no OCV
+Slice: clock pin to its registers                    260 ps      297.9 ps mean (255.3 after ECO)
+Total, flat with 5% OCV                              560 ps      517.5 to 644.1 ps (slices),
+                                                                 663.6 to 776.8 ps (spine)
 Limit                                                595 ps
-===================================================  ==========  ===========================
+===================================================  ==========  ==================================
 
 Both levels build the top of their own tree and leave only the trees under
 the leaf gates to the tree builder. In the slice, the ungated registers are
@@ -868,15 +869,24 @@ to the slices' mean register arrival, which the top reads from the slice's
 abstract (``runs/top_cts_1.rst``).
 
 The spine's registers therefore carry about 290 ps more delay than a slice
-clock pin. The delay is made of small buffers, whose delay at FF is about
-a third of that at SS, while the slice's own tree is mostly wire and large
-buffers and keeps about 0.6 of its delay. Balanced at SS, the spine's
-registers are early at FF, so a hold check at a slice input pin, which
-counts from the spine's mean arrival, fails there. The first top run's
-hold repair ran out of buffers on those pins. The delay must be built so
-that it scales with the corner as the slice's tree does (wire and large
-buffers rather than chains of small ones), or the slices' inputs must be
-given hold margin inside the slice.
+clock pin. Built from small buffers, whose delay at FF is about a third of
+that at SS, that delay left the spine's registers about 85 ps early at FF
+in the first run, while a slice's tree, mostly wire and large buffers,
+keeps about 0.6 of its delay. The delay is now built in steps of two
+kinds: a ``BUFx24`` 120 um away, whose delay is mostly wire, or a small
+buffer beside the tap, chosen so that the gaps to the SS and FF targets
+stay in proportion. On global-route parasitics this left the spine 17 ps
+early at FF and 22 ps late at SS (``runs/top_route_1.rst``).
+
+Every estimate that the tree is balanced on differs from the extracted
+tree. The slice pins come to 317 ps on placement parasitics, 334 ps at
+global route and 278 ps extracted, and a wire step takes about 55 ps at
+global route against 90 to 100 ps extracted. Top run 2 ended with the
+spine's registers about 80 ps later than the slices' in flat timing with
+OCV, which costs the grant half its setup and the crossbar's input
+registers their hold. The spine's delay must therefore be set from
+extracted parasitics, by measuring the routed top and taking delay steps
+off the spine's taps in a post-route ECO.
 
 Power grid and IR drop
 ----------------------

@@ -2,9 +2,9 @@ First full pass
 ===============
 
 This pass took both levels from the placed netlists of the first session
-towards GDS and sign-off. The slice reached GDS and a complete sign-off
-run; the top reached global route, where the spine's centre overflowed,
-and has no detailed route, GDS or sign-off run yet.
+to GDS and a complete sign-off run. The slice reached them in run v3, the
+top in its second run (``top_route_1.rst``), after its first run had
+stopped at global route, where the spine's centre overflowed.
 
 Slice
 -----
@@ -131,15 +131,56 @@ longer detours, and the placement repair found no setup violation. The
 top's flow now steers them to 300 um; its clock tree, routing and
 sign-off on that placement are the next runs.
 
+Top, run 2
+----------
+
+With the arbiters and the crossbar in the 300 um centre region, top run 2
+went from the placement to GDS on the views of slice v3, and through a
+complete sign-off run (``top_route_1.rst``). Global route had no
+overflow, and detailed routing ended with no marker after 7 rounds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (top, SS unless noted)
+     - Run 1
+     - Run 2
+   * - Global route overflow
+     - 26,145, stopped at GRT-0116
+     - 0
+   * - Setup / hold FF at global route, after repair
+     - not reached
+     - +20.3 / +9.9 ps
+   * - Router markers left
+     - not reached
+     - 0
+   * - Setup, sign-off
+     - not reached
+     - -102.7 ps (53 endpoints)
+   * - Hold FF / TT, sign-off
+     - not reached
+     - -38.3 ps (803) / -8.8 ps (62)
+   * - Slew, sign-off
+     - not reached
+     - 244 pins, up to 0.526 ns
+   * - IR drop VDD / VSS, sign-off
+     - not reached
+     - 3.65% / 3.75%
+
+Flat timing of the routed top with eight routed v3 slices (``make
+check-flat``, sign-off's netlists and SPEF) misses setup by 87.4 ps at SS
+and hold by 39.8, 57.3 and 50.6 ps at SS, FF and TT in ``func``, and
+passes ``scan_shift`` at every corner. The flat insertion delay is
+776.8 ps at worst, on the spine's register bridge, against 595 ps. The
+spine's registers are about 80 ps later than the slices' on extracted
+parasitics, because the clock tree was balanced on estimated wires, and
+that one cause is behind the setup, hold and insertion misses.
+
 What did not run
 ----------------
 
-- The top's detailed route, GDS and sign-off run, and so the flat timing
-  (``make check-flat``), the flat insertion delay, the idle power on final
-  netlists and the top's part of the scan shift check, which all read the
-  final top.
-- The idle power check ran only on the placed top and the slice at
-  global route: 17.16% against 15% (slices 21.2%, top 6.0%), with the
-  slice's clock tree top (101 buffers) and 392 ungated flip-flops (VOQ
-  control, the scheduler's slot counter and blocker bits) as the largest
-  idle loads.
+- The top's views are from slice v3. The slice ECO (``slice_eco_1.rst``)
+  clears the slice's slew and routing items and takes its latency from
+  297.9 to 255.3 ps, but a top on its views has not been built.
+- The bad inputs of ``make check-flat`` ran in the previous session
+  only, since the make target stops at the design's own finding.

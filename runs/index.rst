@@ -188,3 +188,53 @@ ideal clocks before the clock tree stage.
      -
      - 163,260 die
      - first_full_pass.rst
+   * - Top run 2, global route without repair
+     - top
+     - global route
+     - -28.0
+     -
+     - -114.6 / -119.7
+     - 0
+     -
+     - 163,260 die
+     - top_route_1.rst
+   * - Top run 2, global route with repair
+     - top
+     - global route
+     - +20.3
+     - 0
+     - +42.6 / +9.9
+     - 0
+     -
+     - 163,260 die
+     - top_route_1.rst
+   * - Top run 2 routed, signed off
+     - top
+     - GDS, full sign-off
+     - -102.7
+     - -1,383
+     - TT -8.8 / FF -38.3
+     - 0
+     - 0 router
+     - 26,789 cells
+     - top_route_1.rst
+   * - Flat, top run 2 with slice v3
+     - both
+     - flat timing, extracted
+     - -87.4
+     - -1,289.1
+     - -39.8 / -57.3
+     -
+     -
+     - 189,341 instances
+     - top_route_1.rst
+   * - Slice ECO on v3
+     - slice
+     - GDS, full sign-off
+     - +8.0
+     -
+     - FF +10.7
+     -
+     - 0 router
+     - 10.9% SLVT
+     - slice_eco_1.rst

@@ -37,6 +37,51 @@ hold = { scan_en = 0 }
 stage = "layout"
 reason = "the flow swaps in scan flip-flops and stitches the chains after synthesis, and scan_en low is functional mode"
 
+# APB inputs that no register takes. Addresses are word addresses, and
+# every register is at most 8 bits wide on the write side.
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "byte address bits [1:0] are ignored, since every access is a word"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]",
+         "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]",
+         "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]",
+         "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]",
+         "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no register has a writable bit above bit 7, so the bridge carries the low byte only"
+
+# Crossings between pclk and clk: the APB bridge's four-phase handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_spine.u_apb_slave.bridge_request", "u_spine.u_register_bridge.bridge_acknowledge",
+        "u_spine.u_register_bridge.bridge_reset_status"]
+reason = "request and acknowledge of the APB bridge's four-phase handshake, and the core reset's status for the APB side, each through a two-stage mxs_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_spine.u_apb_slave.bridge_address", "u_spine.u_apb_slave.bridge_wdata", "u_spine.u_apb_slave.bridge_write"]
+reason = "held by the APB slave from before the request until the acknowledge; the register bridge captures them through the gate that the synchronized request opens"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_spine.u_register_bridge.bridge_rdata", "u_spine.u_register_bridge.bridge_error"]
+reason = "held by the register bridge from before the acknowledge until the request falls; the APB slave captures them through the gate that the synchronized acknowledge opens"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_spine.u_reset_control.u_core_reset_sync.stage1"]
+reason = "the core reset is synchronized to clk before it reaches any register"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_spine.u_apb_slave.u_reset_sync.stage1", "u_spine.u_reset_control.u_apb_reset_sync.stage1"]
+reason = "the APB reset is synchronized to pclk for the APB slave, and to clk for the core side of the bridge"
+
 # Clocks and resets. The resets are asynchronous and bounded by
 # set_max_delay into their synchronizers.
 [[timing.port]]

@@ -11,13 +11,18 @@ request-grant iterations per 8-cycle slot) and copies each cell through an
 slices of about 16,000 cells and 12 SRAMs each, around a spine of about
 12,500 cells.
 
-![Routed port slice](runs/slice_final.png)
+![Routed port slice](runs/slice_final.png) ![Routed top](runs/top_final.png)
 
-The design is not signed off. The slice is routed to GDS and has a full
-sign-off run, whose open items are listed in `signoff/pending`. The top
-has its scan chains and clock tree and reached global route, where the
-crossbar in the spine's centre overflowed, so it has no detailed route,
-GDS or sign-off run yet (`runs/first_full_pass.rst`).
+The design is not signed off. Both levels are routed to GDS and have a
+full sign-off run, whose open items are listed in `signoff/pending`. The
+slice (run v3) misses its slew and IR drop limits, and the top (run 2,
+built on v3's views) misses setup, hold, slew, clock slew and IR drop.
+The top's clock tree was balanced on estimated wires, and on extracted
+parasitics its spine registers are about 80 ps later than the slices'
+registers (`runs/top_route_1.rst`). A post-route ECO of the slice
+(`make slice-eco`) clears the slice's slew and routing items and cuts its
+clock latency by 43 ps, but the top does not read that slice yet
+(`runs/slice_eco_1.rst`).
 
 ## Targets
 
@@ -25,14 +30,14 @@ GDS or sign-off run yet (`runs/first_full_pass.rst`).
 |---|---|---|---|
 | Workload throughput (lowest of 16 ports) | at least 99% | 100.00% | bench `workload`, slice sign-off of run v3 |
 | Idle latency, last ingress beat to first egress beat | at most 25 cycles | 20 (13 to 20 by slot phase) | bench `idle_latency`, slice sign-off of run v3 |
-| Setup at 900 MHz, SS with 5% OCV | slack at least 0 | slice +9.2 ps (run v3 sign-off, func); top not routed | runs/first_full_pass.rst |
-| Hold, SS and FF | slack at least 0 | slice +0.9 ps at FF (run v3 sign-off); top not routed (hold repair ran out of buffers at the slice pins) | runs/first_full_pass.rst, runs/top_cts_1.rst |
+| Setup at 900 MHz, SS with 5% OCV | slack at least 0 | slice +9.2 ps (run v3 sign-off); top -102.7 ps (run 2 sign-off); flat -87.4 ps | runs/top_route_1.rst, `make check-flat` |
+| Hold, SS and FF | slack at least 0 | slice +0.9 ps at FF (run v3 sign-off); top -38.3 ps at FF, -8.8 ps at TT (run 2 sign-off); flat -57.3 ps at FF | runs/top_route_1.rst, `make check-flat` |
 | Starting slice utilization | 53% | 53.0% | `make check-slice`, run v3 |
 | Widest plain channel in the slice | at most 10 um | 9.7 um | `make check-slice`, run v3 |
-| SLVT share of cells | at most 25% | 9.3% slice (routed), 0.8% top (clock tree stage), 8.2% in all | `scripts/slvt_share.py`, run v3 and the top's clock tree run |
-| Insertion delay, `clk` to registers, SS with OCV | at most 595 ps | not measured flat; about 590 ps from the top's tree on placement parasitics (317.6 ps) and the routed slice (272.2 ps mean register latency in the abstract of run v2; the sign-off of run v3 gives 286.9 ps) | runs/top_cts_1.rst |
-| Idle standard-cell power, share of full load | at most 15% | 17.16% on the slice at global route and the placed top | `scripts/idle_power.py`, runs/first_full_pass.rst |
-| Static IR drop, per rail | at most 3% (slice 0.6%, top 2.4%) | slice 0.654% (run v3 sign-off); top not routed | runs/first_full_pass.rst |
+| SLVT share of cells | at most 25% | 9.32% slice, 0.63% top, 8.09% in all | `make check-slvt-final`, slice v3 and top run 2 |
+| Insertion delay, `clk` to registers, SS with OCV | at most 595 ps | 776.8 ps (spine's register bridge); slices' registers 517.5 to 644.1 ps | `make check-flat`, slice v3 and top run 2 |
+| Idle standard-cell power, share of full load | at most 15% | not measured on the final netlists, where the gate-level workload stops at 137.2 ns; 17.16% on the slice at global route and the placed top | `make check-idle-power`, runs/top_route_1.rst |
+| Static IR drop, per rail | at most 3% (slice 0.6%, top 2.4%) | slice 0.654% (run v3 sign-off); top 3.65% VDD, 3.75% VSS (run 2 sign-off) | runs/first_full_pass.rst, runs/top_route_1.rst |
 
 ## Using the repository
 
@@ -64,6 +69,7 @@ A step that fails does not stop the ones after it.
 | Command | Does |
 |---|---|
 | `make slice-all` | Port slice from the RTL to GDS, in `build/flow/slice`; `slice-synth` to `slice-final` run one stage each |
+| `make slice-eco slice-eco-signoff` | Post-route ECO of the routed slice (clock tree to SLVT, slew, hold), in `build/flow/slice_eco`, and its sign-off |
 | `make top-all` | Slice views from the routed slice, then the top from the RTL to GDS, in `build/top`; `top-cts` to `top-final` run one stage each |
 | `make slice-signoff top-signoff` | The sign-off command at each level |
 | `make slice-report REPORT_STAGE=...`, `make top-stage-report TOP_STAGE=...` | Timing, clock and size report of a stage |
