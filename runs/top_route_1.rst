@@ -124,8 +124,15 @@ failed on items that the configuration has since listed, below)::
   fail drop/VDD: 3.6473 % (at most 2.4), 25.5 mV at u_slice_0 (68.258, 69.82)
   fail drop/VSS: 3.7453 % (at most 2.4), 26.2 mV at u_slice_7 (224.61, 486.974)
 
-Routing, LVS (traced to the cells' and the slices' pins), equivalence,
-placement, grid, antenna and power passed. The first run found the
+A second run with the configuration and ``signoff/pending`` as committed
+(``--record``, figures in ``runs/signoff.csv``) ended ``SIGNOFF OPEN
+mxs_top: 25 passed; open: ir, slack, clocks, electrical, levels``, with
+the same figures. Routing, DRC (336 windows), LVS (traced to the cells'
+and the slices' pins), equivalence, gate-level simulation, crossings and
+power passed. The levels check is open because the slice's own run (v3,
+rerun the same day) is ``SIGNOFF OPEN``, with 24 checks passed and
+routing, electrical and IR drop open. The whole top run takes 67 minutes,
+61 of them with DRC. The first run found the
 gate-level simulation failing in every run from a random start: the
 slices' RTL assertions fired at 1.0 ns, before the spine's core reset
 synchronizer had given the slices a reset. The bench now holds the
