@@ -131,7 +131,7 @@ the same figures. Routing, DRC (336 windows), LVS (traced to the cells'
 and the slices' pins), equivalence, gate-level simulation, crossings and
 power passed. The levels check is open because the slice's own run (v3,
 rerun the same day) is ``SIGNOFF OPEN``, with 24 checks passed and
-routing, electrical and IR drop open. The whole top run takes 67 minutes,
+routing, electrical and IR drop open. The top run took 67 minutes, and
 61 of them with DRC. The first run found the
 gate-level simulation failing in every run from a random start: the
 slices' RTL assertions fired at 1.0 ns, before the spine's core reset
