@@ -132,7 +132,7 @@ and the slices' pins), equivalence, gate-level simulation, crossings and
 power passed. The levels check is open because the slice's own run (v3,
 rerun the same day) is ``SIGNOFF OPEN``, with 24 checks passed and
 routing, electrical and IR drop open. The top run took 67 minutes, and
-61 of them with DRC. The first run found the
+DRC ended last. The first run found the
 gate-level simulation failing in every run from a random start: the
 slices' RTL assertions fired at 1.0 ns, before the spine's core reset
 synchronizer had given the slices a reset. The bench now holds the
