@@ -13,6 +13,10 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 SLICE = $(ORFS) DESIGN_CONFIG=flow/mxs_slice/config.mk WORK_HOME=$(CURDIR)/build/flow/slice
 SLICE_RESULTS = build/flow/slice/results/asap7/mxs_slice/base
 
+# The routed slice after its post-route ECO stage, which the top and every
+# later check read
+SLICE_FINAL = build/flow/slice_eco/results/asap7/mxs_slice/base
+
 .PHONY: slice-synth slice-floorplan slice-place slice-timing slice-image slice-check slice-early slice-clean
 .PHONY: slice-cts slice-grt slice-route slice-final slice-report slice-picture slice-signoff
 
@@ -74,13 +78,13 @@ slice-report:
 		RUN_LOG_NAME_STEM=report_$(REPORT_STAGE)
 
 slice-picture:
-	SLICE_DATABASE=$(SLICE_RESULTS)/6_final.odb SLICE_PICTURE=build/flow/slice_final.png \
+	SLICE_DATABASE=$(SLICE_FINAL)/6_final.odb SLICE_PICTURE=build/flow/slice_final.png \
 		QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/mxs_slice/picture.tcl
 
 slice-signoff:
 	signoff run signoff/mxs_slice.toml --out build/signoff_slice
 
-# The whole slice from the RTL to GDS
+# The whole slice from the RTL to GDS, repaired after routing
 .PHONY: slice-all
 slice-all:
 	$(SLICE) synth
@@ -90,6 +94,7 @@ slice-all:
 	$(MAKE) --no-print-directory slice-grt
 	$(MAKE) --no-print-directory slice-route
 	$(MAKE) --no-print-directory slice-final
+	$(MAKE) --no-print-directory slice-eco
 
 slice-clean:
 	$(SLICE) clean_all
@@ -143,19 +148,20 @@ check-four-state:
 
 # SLVT share of the cells at a stage: SLVT_STAGE=3_place or 6_final
 SLVT_STAGE ?= 3_place
+SLVT_SLICE_RESULTS = $(if $(filter 6_final,$(SLVT_STAGE)),$(SLICE_FINAL),$(SLICE_RESULTS))
 check-slvt:
-	openroad -python -no_splash scripts/slvt_share.py $(SLICE_RESULTS)/$(SLVT_STAGE).odb \
+	openroad -python -no_splash scripts/slvt_share.py $(SLVT_SLICE_RESULTS)/$(SLVT_STAGE).odb \
 		build/top/results/asap7/mxs_top/base/$(SLVT_STAGE).odb
 	scripts/expect_finding.sh python3 scripts/slvt_share.py tests/cases/slvt_share_heavy.v
 
 # Scan shift through every chain of both levels, on the final netlists
-SCAN_SLICE_NETLIST ?= $(SLICE_RESULTS)/6_final.v
+SCAN_SLICE_NETLIST ?= $(SLICE_FINAL)/6_final.v
 SCAN_TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
 .PHONY: check-scan-shift
 check-scan-shift:
-	scripts/scan_shift.py --level mxs_slice $(SCAN_SLICE_NETLIST) $(SLICE_RESULTS)/scan_chains.txt
+	scripts/scan_shift.py --level mxs_slice $(SCAN_SLICE_NETLIST) $(SLICE_FINAL)/scan_chains.txt
 	scripts/scan_shift.py --level mxs_top $(SCAN_TOP_NETLIST) $(TOP_RESULTS)/scan_chains.txt \
-		--level mxs_slice $(SCAN_SLICE_NETLIST) $(SLICE_RESULTS)/scan_chains.txt
+		--level mxs_slice $(SCAN_SLICE_NETLIST) $(SLICE_FINAL)/scan_chains.txt
 	scripts/expect_finding.sh scripts/scan_shift.py --level scan_small tests/cases/scan_small.v \
 		tests/cases/scan_small_swapped.txt --work build/scan_shift/scan_small_swapped
 	scripts/expect_finding.sh scripts/scan_shift.py --level scan_small tests/cases/scan_small_open.v \

@@ -2,9 +2,10 @@
 include = "signoff/mxs_slice.limits.toml"
 design = "designs/mxs_slice.json"
 
-# The flow's work folder; -D flow=... judges another run of it
+# The routed slice after its post-route ECO stage; -D flow=build/flow/slice
+# judges the routed slice before that stage
 [vars]
-flow = "build/flow/slice"
+flow = "build/flow/slice_eco"
 
 [files]
 synth = "$flow/results/asap7/mxs_slice/base/1_2_yosys.v"

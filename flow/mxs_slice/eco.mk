@@ -25,7 +25,7 @@ SLICE_ECO_LATENCY = mkdir -p $(SLICE_ECO_VIEWS) && \
 	> $(SLICE_ECO_VIEWS)/abstract_slow.log 2>&1 && \
 	cat $(SLICE_ECO_VIEWS)/mxs_slice_slow_clock.txt
 
-.PHONY: slice-eco slice-eco-latency slice-eco-signoff
+.PHONY: slice-eco slice-eco-latency
 
 # The synthesized netlist and the chain list are the routed slice's, since the
 # ECO changes neither the logic nor the chain order
@@ -53,6 +53,3 @@ slice-eco:
 
 slice-eco-latency:
 	$(SLICE_ECO_LATENCY)
-
-slice-eco-signoff:
-	signoff run signoff/mxs_slice.toml -D flow=$(SLICE_ECO_WORK) --out build/signoff_slice_eco

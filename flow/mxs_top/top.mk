@@ -4,9 +4,9 @@ TOP_MAKE_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 TOP_ROOT_DIR := $(abspath $(TOP_MAKE_DIR)/../..)
 TOP_WORK := $(TOP_ROOT_DIR)/build/top
 TOP_SLICE_VIEWS ?= $(TOP_WORK)/slice
-TOP_SLICE_DB ?= $(TOP_ROOT_DIR)/build/flow/slice/results/asap7/mxs_slice/base/6_final.odb
+TOP_SLICE_DB ?= $(TOP_ROOT_DIR)/build/flow/slice_eco/results/asap7/mxs_slice/base/6_final.odb
 TOP_RESULTS := $(TOP_WORK)/results/asap7/mxs_top/base
-TOP_THREADS ?= 4
+TOP_THREADS ?= 8
 
 # The platform sets DONT_USE_CELLS itself, so the list goes on the command
 # line. DFFHQx4 has no scan twin.
