@@ -735,3 +735,194 @@ a reset value. Data registers whose contents are always loaded before use have
 no reset. Every clock gate's
 test enable is ``scan_en``. In the RTL ``scan_out`` is tied low and
 ``scan_in`` is unused. Scan flip-flops and chains are inserted by the flow.
+
+Egress drain (ECO)
+------------------
+
+This section specifies the behavior after the egress drain ECO. The frozen
+design does not have it. There, a cleared ``EGRESS_ENABLE`` bit only stops
+new requests to the output, and the address cells already queued for it stay
+in their VOQs and hold their buffer cells until the bit is set again.
+
+After the ECO, a cleared bit also drains the output's VOQ in every slice.
+Each slice removes at most one address cell a slot from its disabled VOQs
+and decrements the fanout counter of that address cell's buffer cell. A cell
+whose last copy is drained goes back to the free list without leaving any
+output, so a run that disables an output under traffic ends with every
+buffer empty once the traffic has stopped. Outline, pins and macros of both
+levels are unchanged, and the slice uses only the ports that it already has.
+
+Registers after the ECO
+~~~~~~~~~~~~~~~~~~~~~~~
+
+No register is added, moved or widened. The following descriptions replace
+or extend those of the register tables above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - After the ECO
+   * - ``EGRESS_ENABLE``
+     - A cleared bit stops new requests to that output and drains its VOQ in
+       every slice. A set bit schedules the output as before.
+   * - ``VOQ_BUSY_LOW``, ``VOQ_BUSY_HIGH``
+     - Bit 8\ *p*\ +\ *o* is high while VOQ *o* of slice *p* holds an address
+       cell, including one that is waiting to be drained.
+   * - ``CELLS_ACCEPTED``
+     - Counts a cell for a disabled output like any other.
+   * - ``CELLS_SENT``
+     - Counts slots in which the slice sent a cell. A drain is not counted.
+   * - ``BUFFER_FREE``
+     - Rises by one for every cell that a drain frees.
+   * - ``CREDIT_o``
+     - Unchanged by a drain.
+
+The drain of output *o* is done when bit *o* of every slice's byte in
+``VOQ_BUSY_LOW`` and ``VOQ_BUSY_HIGH`` is low and no input has a cell for
+*o* in progress. Poll the two registers after the traffic for *o* has
+stopped. A cell that is still arriving for *o* is pushed to the VOQ once it
+is stored and drained after that.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - While output *o* drains
+     - Once the drain is done
+   * - ``VOQ_BUSY`` bit 8\ *p*\ +\ *o*
+     - High
+     - Low
+   * - ``BUFFER_FREE`` of slice *p*
+     - Rises as drained cells are freed
+     - ``CELLS_PER_INPUT`` less the cells still held for enabled outputs
+   * - ``CELLS_SENT`` of slice *p*
+     - Counts only cells sent to enabled outputs
+     - As while draining
+   * - ``EGRESS_ENABLE``
+     - The value written
+     - The value written
+   * - ``CREDIT_o``
+     - Counts returned credits and takes none
+     - As while draining
+   * - ``STATUS``
+     - Unchanged
+     - Unchanged
+
+Drain timing in the slice
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slice samples ``cfg_egress_enable`` together with its request snapshot
+at the end of every odd phase, the same sample that masks its requests in
+the following even phase. In phase 5 of every slot it looks for the
+lowest-numbered VOQ *o* for which all of the following hold:
+
+- the slice has seen ``sched_slot_start`` since it left reset,
+- bit *o* of ``cfg_egress_enable`` was low at the end of phase 3,
+- VOQ *o* holds an address cell in phase 5,
+- this input was not granted output *o* in phase 1 or phase 3 of the slot.
+
+If the head of that VOQ holds the buffer cell that the slice reads in this
+slot, nothing is drained in this slot. Otherwise, at the end of phase 5, the
+slice pops the head and decrements the head's fanout counter by one. If the
+counter reaches zero, the buffer cell goes back to the free list at the end
+of the same phase, and ``BUFFER_FREE`` counts it from the next cycle.
+
+Each of the slice's two users of the fanout counter and free list keeps its
+own phase, so they never meet in one cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - End of phase
+     - Fanout counter
+     - Free list
+   * - 0
+     - Decrement of the matched cell by the number of its grants
+     -
+   * - 5
+     - Drain decrement by one
+     - Drained cell whose counter reached zero
+   * - 7
+     -
+     - Cell of a final read, after its last beat
+
+A slice therefore drains at most one address cell a slot, however many of
+its outputs are disabled, and its disabled VOQs drain lowest-numbered first.
+With no other traffic in the slice, a VOQ holding *n* address cells is empty
+at most *n* + 2 slots after its bit reaches the slice.
+
+The spine is unchanged. It still holds ``EGRESS_ENABLE``, drives it to every
+slice as ``cfg_egress_enable`` and shows each slice's ``stat_voq_busy`` in
+``VOQ_BUSY_LOW`` and ``VOQ_BUSY_HIGH``. It grants only requested outputs, so
+a disabled output takes no credit, and ``sched_free`` may still show it as
+free. The slice ports, their budgets and the slot interface timing are as
+specified above.
+
+Where the drain meets normal operation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - The bit is cleared in the slot in which the output grants this
+       input, or while the input's request is in flight
+     - The grant is served as in the frozen design. The granted head is
+       popped by the grant, the cell leaves the output and takes its
+       credit, and its counter is decremented in phase 0 of the next slot.
+       That VOQ is not drained in the slot of the grant. No output is
+       granted once the APB write that clears its bit has completed, and a
+       cell granted before that leaves with its first beat within 13 cycles
+       of the grant.
+   * - A multicast cell whose other outputs are still enabled
+     - The copies to enabled outputs are scheduled and sent as usual, and
+       the copy to the disabled output is drained. Both kinds of decrement
+       count, and the one that leaves the counter at zero is final. A final
+       matched decrement makes that slot's read final, and the cell is
+       freed after its last beat as in the frozen design. A final drain
+       decrement frees the cell at the end of phase 5. A drain never frees a
+       cell that is being read, because a head that holds the cell read in
+       the slot is not drained in that slot.
+   * - The bit is set again while its VOQ drains
+     - The VOQ is not drained from the first slot whose phase 3 sample shows
+       the bit high, and its remaining address cells are requested and sent
+       in their order. A drain decided from a low phase 3 sample still takes
+       place if the bit rises in phase 4 or 5. Every copy that was queued for
+       the output either leaves it or is drained, never both.
+   * - New cells arrive for a disabled output
+     - They are checked, stored, counted in ``CELLS_ACCEPTED`` and pushed to
+       the VOQ of every output in their bitmap, the disabled ones included,
+       and the disabled copies are drained. A cell for disabled outputs only
+       never leaves the cluster. Because a slice drains at most one address
+       cell a slot, traffic for disabled outputs above that rate fills the
+       VOQ, and the input then waits before beat 1 as for any full VOQ.
+   * - Credits of a disabled output
+     - A drain takes no credit and sends nothing to the crossbar or the
+       egress port. Credits returned while the output is disabled are
+       counted up to 63, and ``CREDIT_o`` shows them.
+   * - A push and a drain pop of one VOQ in one cycle
+     - Both take effect, as for a pop by a grant.
+   * - A drain decrement and the loading of a new cell's counter in one
+       cycle
+     - Both take effect. They are always different cells.
+   * - A drained cell freed in the cycle of an ingress drop or of a beat 0
+       that takes a buffer cell
+     - Both take effect. The drained cell can be taken by a beat 0 from the
+       next cycle.
+   * - An address cell with a parity error is drained
+     - It is counted in ``PARITY_ERRORS`` when it reaches the head, and
+       drained like any other.
+   * - A core reset during a drain
+     - The reset empties every VOQ and buffer as specified, and sets
+       ``EGRESS_ENABLE`` to 0xFF, so no drain runs after it. The pop and the
+       decrement of one drain take effect in the same cycle.
+   * - An APB reset alone during a drain
+     - No effect. ``EGRESS_ENABLE`` is a core register.
+   * - The root clock gate closes during a drain
+     - The stop sequence does not wait for drains. The drain goes on while
+       the cluster clock runs and pauses when the gate closes, with the
+       address cells not yet drained left in their VOQs. It resumes in the
+       first slot after ``CLOCK_ENABLE`` is set again. ``VOQ_BUSY`` cannot
+       be read while the clock is stopped or stopping.
