@@ -92,8 +92,11 @@ A bench run is a run of the testbench (``tb/mxs_tb.sv`` with
        every leaf enable includes the reset.
      - The scan shift simulation through every chain (to come), and bench
        run ``core_reset``, which fills every buffer after the resets
-     - ``core_reset`` passes. The scan shift simulation is not written or
-       run, and chains 16 to 18 are not inserted yet.
+     - ``core_reset`` passes. ``make check-scan-shift`` passes on the final
+       netlists of slice v3 and top run 2: all 19 top chains, 16 of them
+       through the slices, shift and hold their bits, with the resets
+       inactive so that only ``scan_en`` keeps the gates open
+       (``runs/top_route_1.rst``).
    * - R7
      - A core reset alone set the credit counters to a fixed value. Reset to
        4 with 4 cells downstream, the output overflowed the downstream
@@ -193,3 +196,105 @@ A bench run is a run of the testbench (``tb/mxs_tb.sv`` with
        102.7 ps and the crossbar's inputs miss hold by 38.3 ps at FF,
        because on extracted parasitics the spine's registers are about
        80 ps later than the slices' (flat timing, ``runs/top_route_1.rst``).
+
+Egress drain ECO
+----------------
+
+The specification of the egress drain ECO (the last section of the
+interface specification) was reviewed in the same way, against the rest of
+the specification and the requirements. Findings E1 to E6 come from that
+review. The fixes are in that section and in ``eco/rtl.patch``. The model
+cases run in the self-test of the patched copy (``make eco-model``), and the
+bench runs for the ECO come with its bench patch, ``eco/bench.patch``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 7 25 20 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - E1
+     - The bit was set again in phase 4 or 5 while its VOQ drained. The
+       drain popped head A at the end of phase 5, but the phase 6 request
+       still saw A in its snapshot, so A was drained and also granted and
+       sent. The grant then popped B, which never left, and B's buffer
+       cell leaked.
+     - high
+     - The slice clears the drained output in the free vector that it
+       registers at the end of phase 5, which already masks the outputs
+       granted in phase 5, so phase 6 never requests it. The specification
+       states that the phase 5 snapshot holds the heads from before the
+       drain pop, and the case is in its table of cases.
+     - Model self-test case ``drain_late_rise`` (the bit set again in each
+       of the eight phases), and a bench run to come in the ECO's bench
+       patch
+     - The model case passes, and fails on a model without the fix. The
+       bench run is still to come.
+   * - E2
+     - With two outputs disabled, each slice drained its lowest-numbered
+       VOQ first. An input sending to disabled output 1 at line rate kept
+       VOQ 1 busy in every phase 5, so VOQ 6 was never drained and its
+       buffer cells stayed held.
+     - medium
+     - A slice still drains one address cell a slot, since its fanout
+       counters have one decrement port, and chooses among its disabled
+       VOQs with a rotating pointer. One disabled output drains one address
+       cell a slot in every slice (empty within *n* + 2 slots), and *k*
+       disabled outputs share the slice's drain slots in turn.
+     - Model self-test cases ``drain_rate`` and ``drain_rotation`` (two
+       VOQs drained in turn, and line-rate traffic to one not starving the
+       other), and a bench run to come in the ECO's bench patch
+     - Both model cases pass, and ``drain_rotation`` fails on a model that
+       drains the lowest VOQ first. The bench run is still to come.
+   * - E3
+     - ``CLOCK_ENABLE`` cleared during a drain closed the gate after about
+       5 slots, and the address cells not yet drained kept their buffer
+       cells in the idle plane, where ``VOQ_BUSY`` cannot be read.
+     - low
+     - Before the gate closes, the stop sequence in ``mxs_clock_control``
+       also waits until no slice's ``stat_voq_busy`` bit is high for a
+       disabled output. It uses signals that the spine already has and
+       closes the gate at most 64\ *k* + 3 slots after the scheduler halts.
+     - Model self-test case ``drain_stop`` (one VOQ of 20 address cells,
+       and all eight VOQs full), and a bench run to come in the ECO's bench
+       patch
+     - The model case passes, and fails on a model whose stop sequence does
+       not wait. The bench run is still to come.
+   * - E4
+     - The specification let a beat 0 take a drained cell in the cycle after
+       the free, but the lowest-free pointer and ``ingress_ready`` are
+       registered, so the earliest beat 0 is a cycle later and a testbench
+       that followed the text would fail.
+     - low
+     - The specification gives the second cycle after the free (phase 7),
+       as for a cell freed by a final read.
+     - A bench run to come in the ECO's bench patch
+     - Not covered by any run yet. The model does not time the free list
+       to the cycle.
+   * - E5
+     - The drain was done once no input had a cell for the output in
+       progress, which no register shows. A read three cycles after the last
+       beat could find the bit low before the cell was pushed.
+     - low
+     - Read ``VOQ_BUSY_LOW`` and ``VOQ_BUSY_HIGH`` no earlier than 8 cycles
+       of ``clk`` after the last beat for the output was taken at every
+       input. The drain is done when bit *o* of every slice is low.
+     - Bench run ``drain`` (to come in the ECO's bench patch)
+     - Not covered by any run yet. The model has no register reads.
+   * - E6
+     - The ``CELLS_SENT`` row said that only cells sent to enabled outputs
+       are counted, but a cell granted before its output's bit was cleared
+       still leaves and is counted.
+     - low
+     - ``CELLS_SENT`` counts slots in which the slice sent a cell, including
+       a cell granted before its output's bit was cleared. A drain is never
+       counted.
+     - Model self-test case ``egress_drain`` (the bit cleared in each of the
+       eight phases under traffic), and bench run ``drain`` (to come in the
+       ECO's bench patch)
+     - The model case passes, and fails on a model that counts drains. The
+       bench run is still to come.

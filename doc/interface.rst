@@ -745,12 +745,14 @@ new requests to the output, and the address cells already queued for it stay
 in their VOQs and hold their buffer cells until the bit is set again.
 
 After the ECO, a cleared bit also drains the output's VOQ in every slice.
-Each slice removes at most one address cell a slot from its disabled VOQs
-and decrements the fanout counter of that address cell's buffer cell. A cell
-whose last copy is drained goes back to the free list without leaving any
-output, so a run that disables an output under traffic ends with every
-buffer empty once the traffic has stopped. Outline, pins and macros of both
-levels are unchanged, and the slice uses only the ports that it already has.
+Each slice removes at most one address cell a slot from its disabled VOQs,
+taking them in turn, and decrements the fanout counter of that address
+cell's buffer cell. A cell whose last copy is drained goes back to the free
+list without leaving any output, so a run that disables an output under
+traffic ends with every buffer empty once the traffic has stopped. The stop
+sequence of the root clock gate waits for the drains, so the buffers are
+also empty when the gate closes. Outline, pins and macros of both levels are
+unchanged, and the slice uses only the ports that it already has.
 
 Registers after the ECO
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -763,6 +765,12 @@ or extend those of the register tables above.
 
    * - Register
      - After the ECO
+   * - ``CONTROL``
+     - Clearing ``CLOCK_ENABLE`` stops the cluster once the drains are done
+       (see the spine below).
+   * - ``STATUS``
+     - ``STOPPING`` also stays high while the stop sequence waits for the
+       drains.
    * - ``EGRESS_ENABLE``
      - A cleared bit stops new requests to that output and drains its VOQ in
        every slice. A set bit schedules the output as before.
@@ -772,17 +780,20 @@ or extend those of the register tables above.
    * - ``CELLS_ACCEPTED``
      - Counts a cell for a disabled output like any other.
    * - ``CELLS_SENT``
-     - Counts slots in which the slice sent a cell. A drain is not counted.
+     - Counts slots in which the slice sent a cell, including a cell granted
+       before its output's bit was cleared. A drain is never counted.
    * - ``BUFFER_FREE``
      - Rises by one for every cell that a drain frees.
    * - ``CREDIT_o``
      - Unchanged by a drain.
 
-The drain of output *o* is done when bit *o* of every slice's byte in
-``VOQ_BUSY_LOW`` and ``VOQ_BUSY_HIGH`` is low and no input has a cell for
-*o* in progress. Poll the two registers after the traffic for *o* has
-stopped. A cell that is still arriving for *o* is pushed to the VOQ once it
-is stored and drained after that.
+You can tell that the drain of output *o* is done from ``VOQ_BUSY_LOW`` and
+``VOQ_BUSY_HIGH``. Stop the traffic for *o*, and read both registers no
+earlier than 8 cycles of ``clk`` after the last beat for *o* was taken at
+every input, because a cell reaches its VOQs a few cycles after its last
+beat. The drain is done when bit *o* of every slice is low. A cell that was
+still arriving for *o* is pushed to the VOQ once it is stored and drained
+after that.
 
 .. list-table::
    :header-rows: 1
@@ -796,9 +807,6 @@ is stored and drained after that.
    * - ``BUFFER_FREE`` of slice *p*
      - Rises as drained cells are freed
      - ``CELLS_PER_INPUT`` less the cells still held for enabled outputs
-   * - ``CELLS_SENT`` of slice *p*
-     - Counts only cells sent to enabled outputs
-     - As while draining
    * - ``EGRESS_ENABLE``
      - The value written
      - The value written
@@ -814,19 +822,37 @@ Drain timing in the slice
 
 The slice samples ``cfg_egress_enable`` together with its request snapshot
 at the end of every odd phase, the same sample that masks its requests in
-the following even phase. In phase 5 of every slot it looks for the
-lowest-numbered VOQ *o* for which all of the following hold:
+the following even phase. In phase 5 of every slot, VOQ *o* is a drain
+candidate if all of the following hold:
 
 - the slice has seen ``sched_slot_start`` since it left reset,
 - bit *o* of ``cfg_egress_enable`` was low at the end of phase 3,
 - VOQ *o* holds an address cell in phase 5,
 - this input was not granted output *o* in phase 1 or phase 3 of the slot.
 
-If the head of that VOQ holds the buffer cell that the slice reads in this
-slot, nothing is drained in this slot. Otherwise, at the end of phase 5, the
-slice pops the head and decrements the head's fanout counter by one. If the
-counter reaches zero, the buffer cell goes back to the free list at the end
-of the same phase, and ``BUFFER_FREE`` counts it from the next cycle.
+The slice keeps a drain pointer, which a core reset sets to 0. It chooses
+the first candidate at or after the pointer, counting upward and wrapping
+from 7 to 0. If the head of the chosen VOQ holds the buffer cell that the
+slice reads in this slot, nothing is drained in this slot and the pointer
+stays where it is. Otherwise, at the end of phase 5, the slice pops the
+head, decrements the head's fanout counter by one and moves the pointer to
+one past the drained VOQ. If the counter reaches zero, the buffer cell goes
+back to the free list at the end of the same phase. ``BUFFER_FREE`` counts
+it from the next cycle. Because the lowest-free pointer and
+``ingress_ready`` are registered, a beat 0 can take the cell from the second
+cycle after the free at the earliest (phase 7), as for a cell freed by a
+final read.
+
+The snapshot taken at the end of phase 5 holds the heads as they were before
+the drain pop, and the enable sample taken with it may already show the bit
+high again. The slice therefore also clears the drained output in the free
+vector that it registers from ``sched_free`` at the end of phase 5. That
+register already keeps the outputs granted in phase 5 out of the phase 6
+request, and it now keeps the drained output out as well, so an output whose
+head was just drained is never requested in phase 6. From the snapshot at
+the end of phase 7 on, the VOQ shows its new head. ``sched_free`` reaches its
+flip-flop through this one gate, and ``grant`` still goes straight to its
+flip-flop.
 
 Each of the slice's two users of the fanout counter and free list keeps its
 own phase, so they never meet in one cycle.
@@ -847,17 +873,45 @@ own phase, so they never meet in one cycle.
      -
      - Cell of a final read, after its last beat
 
-A slice therefore drains at most one address cell a slot, however many of
-its outputs are disabled, and its disabled VOQs drain lowest-numbered first.
-With no other traffic in the slice, a VOQ holding *n* address cells is empty
-at most *n* + 2 slots after its bit reaches the slice.
+The fanout counters have one decrement port, so a slice drains at most one
+address cell a slot, however many of its outputs are disabled. The rate
+follows from that:
 
-The spine is unchanged. It still holds ``EGRESS_ENABLE``, drives it to every
-slice as ``cfg_egress_enable`` and shows each slice's ``stat_voq_busy`` in
-``VOQ_BUSY_LOW`` and ``VOQ_BUSY_HIGH``. It grants only requested outputs, so
-a disabled output takes no credit, and ``sched_free`` may still show it as
-free. The slice ports, their budgets and the slot interface timing are as
-specified above.
+- With one output disabled, its VOQ in every slice drains one address cell
+  every slot, except in a slot in which its head holds the cell that the
+  slice reads. With no other traffic in the slice, a VOQ holding *n* address
+  cells is empty at most *n* + 2 slots after the bit reaches the slice.
+- With *k* outputs disabled at once, the slice's drain slots are shared in
+  turn among its disabled VOQs that hold address cells, so none of them
+  waits for more than *k* - 1 drains of the others. With no other traffic, a
+  VOQ holding *n* address cells is empty at most *kn* + 2 slots after the
+  bits reach the slice, and all of them are empty at most *N* + 2 slots
+  after, where *N* is the number of address cells that they hold together.
+
+The spine after the ECO
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The spine still holds ``EGRESS_ENABLE``, drives it to every slice as
+``cfg_egress_enable`` and shows each slice's ``stat_voq_busy`` in
+``VOQ_BUSY_LOW`` and ``VOQ_BUSY_HIGH``. It grants only requested outputs,
+so a disabled output takes no credit, and ``sched_free`` may still show it
+as free.
+
+Its one change is in the stop sequence of the root clock gate. In step 3,
+before the gate closes, the spine also waits until no slice's
+``stat_voq_busy`` has a bit high for an output whose ``EGRESS_ENABLE`` bit
+is low. The drains go on meanwhile, and ``STATUS.STOPPING`` stays high. The
+last cell granted before the scheduler halts has been read within two
+slots, so from then on each slice drains one address cell every slot. A VOQ
+holds at most 64 address cells, so with *k* outputs disabled the gate closes
+at most 64\ *k* + 3 slots after the scheduler halts, which is 515 slots
+(4.6 us) with all eight outputs disabled. With no address cell queued for a
+disabled output, the sequence and its 40-cycle figure are unchanged.
+
+The spine takes ``stat_voq_busy`` and ``cfg_egress_enable`` from signals
+that it already has. The slice ports, their budgets and the slot interface
+timing are as specified above, apart from the gate in front of the
+``sched_free`` flip-flop and the phase 6 request described above.
 
 Where the drain meets normal operation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -888,16 +942,29 @@ Where the drain meets normal operation
    * - The bit is set again while its VOQ drains
      - The VOQ is not drained from the first slot whose phase 3 sample shows
        the bit high, and its remaining address cells are requested and sent
-       in their order. A drain decided from a low phase 3 sample still takes
-       place if the bit rises in phase 4 or 5. Every copy that was queued for
-       the output either leaves it or is drained, never both.
+       in their order. Every copy that was queued for the output either
+       leaves it or is drained, never both.
+   * - The bit rises in phase 4 or 5 of a slot in which its VOQ drains
+     - The drain decided from the low phase 3 sample still takes place at
+       the end of phase 5. The phase 5 snapshot holds the popped head and the
+       bit high, but the drained output is cleared from the free vector, so
+       the popped head is not requested in phase 6. For example, VOQ 3 of
+       slice 2 holds unicast cells A and then B, and bit 3 rises in phase 4.
+       A is drained at the end of phase 5 and never leaves. B can be
+       requested from phase 0 of the next slot and leaves output 3 once.
+   * - Two outputs are disabled, and an input keeps sending to one of them
+       at line rate
+     - The two VOQs take the drain slots in turn, so the other VOQ still
+       drains one address cell every second slot. The VOQ that gets the
+       traffic fills, and the input then waits before beat 1 as for any
+       full VOQ.
    * - New cells arrive for a disabled output
      - They are checked, stored, counted in ``CELLS_ACCEPTED`` and pushed to
        the VOQ of every output in their bitmap, the disabled ones included,
        and the disabled copies are drained. A cell for disabled outputs only
-       never leaves the cluster. Because a slice drains at most one address
-       cell a slot, traffic for disabled outputs above that rate fills the
-       VOQ, and the input then waits before beat 1 as for any full VOQ.
+       never leaves the cluster. Traffic for disabled outputs above the
+       drain rate fills the VOQ, and the input then waits before beat 1 as
+       for any full VOQ.
    * - Credits of a disabled output
      - A drain takes no credit and sends nothing to the crossbar or the
        egress port. Credits returned while the output is disabled are
@@ -909,20 +976,23 @@ Where the drain meets normal operation
      - Both take effect. They are always different cells.
    * - A drained cell freed in the cycle of an ingress drop or of a beat 0
        that takes a buffer cell
-     - Both take effect. The drained cell can be taken by a beat 0 from the
-       next cycle.
+     - Both take effect, and a beat 0 can take the drained cell as stated
+       above.
    * - An address cell with a parity error is drained
      - It is counted in ``PARITY_ERRORS`` when it reaches the head, and
        drained like any other.
    * - A core reset during a drain
-     - The reset empties every VOQ and buffer as specified, and sets
-       ``EGRESS_ENABLE`` to 0xFF, so no drain runs after it. The pop and the
-       decrement of one drain take effect in the same cycle.
+     - The reset empties every VOQ and buffer as specified, sets
+       ``EGRESS_ENABLE`` to 0xFF and the drain pointers to 0, so no drain
+       runs after it. The pop and the decrement of one drain take effect in
+       the same cycle.
    * - An APB reset alone during a drain
      - No effect. ``EGRESS_ENABLE`` is a core register.
-   * - The root clock gate closes during a drain
-     - The stop sequence does not wait for drains. The drain goes on while
-       the cluster clock runs and pauses when the gate closes, with the
-       address cells not yet drained left in their VOQs. It resumes in the
-       first slot after ``CLOCK_ENABLE`` is set again. ``VOQ_BUSY`` cannot
-       be read while the clock is stopped or stopping.
+   * - ``CLOCK_ENABLE`` is cleared during a drain
+     - The stop sequence waits for the drain as described for the spine, so
+       the gate closes with no address cell queued for a disabled output and
+       with the drained cells freed. Cells queued for enabled outputs stay
+       in their VOQs as in the frozen design. Setting ``CLOCK_ENABLE``
+       during the wait ends the sequence at once. ``EGRESS_ENABLE`` cannot
+       be written while the clock is stopping, so the set of disabled
+       outputs does not change during the wait.

@@ -2,7 +2,7 @@
 
 ECO_DIR = build/eco
 ECO_SOURCE = $(ECO_DIR)/src
-ECO_FOLDERS = rtl model tb designs signoff constraints doc flow
+ECO_FOLDERS = rtl model tb designs signoff constraints doc flow scripts tests
 ECO_PATCHES = $(wildcard eco/rtl.patch eco/bench.patch)
 ECO_THREADS ?= 3
 
@@ -12,7 +12,7 @@ ECO_SUM := $(shell cat $(ECO_PATCHES) /dev/null | sha1sum | cut -c1-16)
 ECO_STAMP = $(ECO_SOURCE)/.patched-$(ECO_SUM)
 ECO_BASE := $(shell find $(ECO_FOLDERS) -type f 2>/dev/null)
 
-.PHONY: eco-source eco-bench
+.PHONY: eco-source eco-bench eco-model eco-four-state
 
 eco-source: $(ECO_STAMP)
 
@@ -37,3 +37,13 @@ eco-bench: eco-source
 			--out $(CURDIR)/$(ECO_DIR)/bench_$$level) || failed=1; \
 	done; \
 	exit $$failed
+
+# Self-test of the patched model
+eco-model: eco-source
+	cd $(ECO_SOURCE) && python3 -m model.selftest
+
+# Four-state reset simulation of the patched RTL, and its bad case
+eco-four-state: eco-source
+	cd $(ECO_SOURCE) && scripts/four_state_sim.sh mxs_top $(FOUR_STATE_FILES)
+	cd $(ECO_SOURCE) && scripts/expect_finding.sh scripts/four_state_sim.sh mxs_top_unreset \
+		tests/cases/four_state_unreset.sv

@@ -68,8 +68,7 @@ A step that fails does not stop the ones after it.
 
 | Command | Does |
 |---|---|
-| `make slice-all` | Port slice from the RTL to GDS, in `build/flow/slice`; `slice-synth` to `slice-final` run one stage each |
-| `make slice-eco slice-eco-signoff` | Post-route ECO of the routed slice (clock tree to SLVT, slew, hold), in `build/flow/slice_eco`, and its sign-off |
+| `make slice-all` | Port slice from the RTL to GDS, in `build/flow/slice`, then its post-route ECO stage (clock tree to SLVT, slew, hold) in `build/flow/slice_eco`, whose result the top and sign-off read; `slice-synth` to `slice-final` and `slice-eco` run one stage each |
 | `make top-all` | Slice views from the routed slice, then the top from the RTL to GDS, in `build/top`; `top-cts` to `top-final` run one stage each |
 | `make slice-signoff top-signoff` | The sign-off command at each level |
 | `make slice-report REPORT_STAGE=...`, `make top-stage-report TOP_STAGE=...` | Timing, clock and size report of a stage |
