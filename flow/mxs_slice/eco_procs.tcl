@@ -135,8 +135,18 @@ proc marker_nets {report} {
   set found {}
   set channel [open $report r]
   while {[gets $channel line] >= 0} {
-    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
-      set name [string map {\\ ""} $name]
+    foreach {match written} [regexp -all -inline {net:(\S+)} $line] {
+      # The report escapes brackets, which the database may or may not keep
+      set name ""
+      foreach candidate [list $written [string map {\\ ""} $written]] {
+        if {[[ord::get_db_block] findNet $candidate] ne "NULL"} {
+          set name $candidate
+          break
+        }
+      }
+      if {$name eq ""} {
+        utl::error FLW 1206 "No net $written in the database, from the router's report $report"
+      }
       if {$name ni $found} {
         lappend found $name
       }
