@@ -23,7 +23,7 @@ KIT_CELL = re.compile(r"_ASAP7_75t_(SL|L|R)$")
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), ".."))
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7")
 LIBERTY = os.path.join(PLATFORM, "lib/NLDM")
-SLICE_DB = os.path.join(ROOT, "build/flow/slice/results/asap7/mxs_slice/base/6_final.odb")
+SLICE_DB = os.path.join(ROOT, "build/flow/slice_eco/results/asap7/mxs_slice/base/6_final.odb")
 TOP_DB = os.path.join(ROOT, "build/top/results/asap7/mxs_top/base/6_final.odb")
 SLICE_LIB = os.path.join(ROOT, "build/top/slice/mxs_slice_typical.lib")
 
@@ -247,10 +247,26 @@ int main(int argc, char** argv) {
 """
 
 
+# The bench's sequencer drives rst_n and presetn from class tasks, and
+# Verilator 5.046 re-evaluates no continuous logic on such a write. In the
+# top netlist the next state of the core reset synchronizer's first flop
+# depends on rst_n alone (scan_en and scan_in stay low), so it keeps its
+# time-0 value and the spine never leaves reset. Marking the bench's
+# variables writable from outside makes Verilator re-read them at every
+# time step (tests/cases/idle_power_class_reset.sv).
+BENCH_CONFIG = """`verilator_config
+public_flat_rw -module "mxs_tb" -var "*"
+"""
+
+
 def build_simulator(sources, folder):
     harness = os.path.join(folder, "harness.cpp")
     with open(harness, "w") as stream:
         stream.write(HARNESS)
+    config = os.path.join(folder, "bench.vlt")
+    with open(config, "w") as stream:
+        stream.write(BENCH_CONFIG)
+    sources = [config, *sources]
     # Compile without optimization, since the build takes longer than the runs
     command = ["verilator", "--cc", "--exe", "--build", "--hierarchical", "--timing", "--trace-saif",
                "--trace-underscore", "-Wno-fatal", "-Wno-lint", "-Wno-style", "--top-module", "mxs_tb",
@@ -385,7 +401,8 @@ source $::env(POWER_RC)
 set block [ord::get_db_block]
 
 # Take parasitics as the database holds them: extracted once routed, from
-# the global routes before that, from placement before that
+# the global routes before that, from placement before that. A database
+# read afresh may hold guides without routes, and then placement serves.
 set routed 0
 set guided 0
 foreach net [$block getNets] {
@@ -399,7 +416,7 @@ if {$routed} {
   write_spef $::env(POWER_SPEF)
   read_spef $::env(POWER_SPEF)
   puts "PARASITICS extracted"
-} elseif {$guided} {
+} elseif {$guided && [grt::have_routes]} {
   estimate_parasitics -global_routing
   puts "PARASITICS global_route"
 } else {
@@ -527,8 +544,11 @@ def main():
     parser.add_argument("--top-db", default=TOP_DB, help="final top database")
     parser.add_argument("--slice-lib", default=SLICE_LIB, help="typical Liberty view of the slice")
     parser.add_argument("--windows", help="FIGURE lines that give the windows in place of the workload's")
+    parser.add_argument("--rtl-top", action="store_true",
+                        help="simulate the top from its RTL around the slice netlists, and measure the slices alone")
     parser.add_argument("--work", default=os.path.join(ROOT, "build/power"), help="scratch folder")
     args = parser.parse_args()
+    levels = ("slice",) if args.rtl_top else ("top", "slice")
     started = time.time()
     for tool in ("openroad", "verilator", "yosys"):
         if not shutil.which(tool):
@@ -550,38 +570,54 @@ def main():
     # Copy the databases, since the flow may rewrite them meanwhile
     databases = {}
     for level, database in (("top", args.top_db), ("slice", args.slice_db)):
+        if level not in levels:
+            continue
         say(f"{level}: {database}")
         databases[level] = [os.path.join(folders["input"], level + extension) for extension in (".odb", ".sdc")]
         shutil.copyfile(need_file(database), databases[level][0])
         shutil.copyfile(need_file(os.path.splitext(database)[0] + ".sdc"), databases[level][1])
 
-    # Write both netlists, and models of every cell in them
+    # Write the netlists, and models of every cell in them
     say("writing the netlists")
     script = os.path.join(folders["input"], "write_netlist.tcl")
     with open(script, "w") as stream:
         stream.write(WRITE_NETLIST)
     with ThreadPoolExecutor(THREADS) as pool:
-        texts = list(pool.map(lambda level: write_netlist(databases[level][0],
-                                                          os.path.join(folders["input"], f"{level}.v"), script),
-                              ("top", "slice")))
-    slices = sorted(re.findall(r"^\s*mxs_slice\s+(\S+)\s*\(", texts[0], re.M))
-    if len(slices) != 8 or not re.search(r"^module mxs_slice\b", texts[1], re.M):
+        texts = dict(zip(levels, pool.map(lambda level: write_netlist(
+            databases[level][0], os.path.join(folders["input"], f"{level}.v"), script), levels)))
+
+    # Take the top's RTL in place of its netlist, less the slice's own files
+    rtl = []
+    if args.rtl_top:
+        for path in design["files"]:
+            text = open(need_file(os.path.join(ROOT, path))).read()
+            if not re.search(r"^module mxs_slice", text, re.M):
+                rtl.append((os.path.join(ROOT, path), text))
+        top_text = "".join(text for path, text in rtl if path.endswith("/mxs_top.sv"))
+    else:
+        top_text = texts["top"]
+    slices = sorted(re.findall(r"^\s*mxs_slice\s+(\S+)\s*\(", top_text, re.M))
+    if len(slices) != 8 or not re.search(r"^module mxs_slice\b", texts["slice"], re.M):
         raise CannotRun(f"the top places {len(slices)} slices, and the slice database must hold mxs_slice")
-    texts = [simulation_netlist(text) for text in texts]
-    say(f"{sum(count for _, count in texts)} nets renamed apart from instances of the same name")
-    texts = [text for text, _ in texts]
+    renamed = 0
+    for level in levels:
+        texts[level], count = simulation_netlist(texts[level])
+        renamed += count
+    say(f"{renamed} nets renamed apart from instances of the same name")
 
     # Verilate the slice as a block of its own, so that its trace code is
     # built once and not for each of the eight copies
     netlist = os.path.join(folders["simulator"], "netlist.v")
     with open(netlist, "w") as stream:
-        stream.write("`timescale 1ns/1ps\n" + texts[0]
-                     + re.sub(r"^(module mxs_slice\s*\(.*?\);)", r"\1\n/*verilator hier_block*/", texts[1],
+        stream.write("`timescale 1ns/1ps\n" + texts.get("top", "")
+                     + re.sub(r"^(module mxs_slice\s*\(.*?\);)", r"\1\n/*verilator hier_block*/", texts["slice"],
                               count=1, flags=re.S | re.M))
     libraries = kit_libraries()
     models, modelled = cell_models(libraries, folders["cells"])
-    used = {master for text in texts for master, _ in INSTANCE.findall(text)} - {"module", "mxs_slice"}
-    sources = [*(os.path.join(ROOT, path) for path in bench["files"]), netlist, models]
+    used = {master for text in texts.values() for master, _ in INSTANCE.findall(text)} - {"module", "mxs_slice"}
+    used |= {master for _, text in rtl for master, _ in INSTANCE.findall(text)
+             if os.path.isfile(os.path.join(ROOT, "tb/models", f"{master}.v"))}
+    sources = [*(path for path, _ in rtl), *(os.path.join(ROOT, path) for path in bench["files"]), netlist, models]
     for master in sorted(used):
         model = os.path.join(ROOT, "tb/models", f"{master}.v")
         if os.path.isfile(model):
@@ -610,8 +646,8 @@ def main():
     if not args.windows and windows_from(figures, "the traced run") != windows:
         raise CannotRun("the traced run of the workload gives other windows than the first")
     scopes = [DUT, *(f"{DUT}/{name}" for name in slices)]
-    top_ports, top_cells = cell_pins(texts[0], "mxs_top")
-    slice_ports, slice_cells = cell_pins(texts[1], "mxs_slice")
+    top_ports, top_cells = cell_pins(texts["top"], "mxs_top") if "top" in levels else ([], [])
+    slice_ports, slice_cells = cell_pins(texts["slice"], "mxs_slice")
     files = {}
     for window in WINDOWS:
         trace = os.path.join(folders["activity"], window)
@@ -620,17 +656,19 @@ def main():
         clock = nets[DUT].get("clk", (0, 0, 0))[2]
         if not clock or abs(2 * duration / per_ns / clock / period - 1) > 0.01:
             raise CannotRun(f"clk does not run at {period} ns in the {window} window")
-        levels = {name: (nets[f"{DUT}/{name}"], first[f"{DUT}/{name}"]) for name in slices}
-        files[window] = {"top": write_activity(trace + "_top.saif", "dut", timescale, duration, nets[DUT],
-                                               first[DUT], top_ports, top_cells, levels)}
+        slice_levels = {name: (nets[f"{DUT}/{name}"], first[f"{DUT}/{name}"]) for name in slices}
+        files[window] = {}
+        if "top" in levels:
+            files[window]["top"] = write_activity(trace + "_top.saif", "dut", timescale, duration, nets[DUT],
+                                                  first[DUT], top_ports, top_cells, slice_levels)
         for name in slices:
-            files[window][name] = write_activity(f"{trace}_{name}.saif", name, timescale, duration, *levels[name],
-                                                 slice_ports, slice_cells, {})
+            files[window][name] = write_activity(f"{trace}_{name}.saif", name, timescale, duration,
+                                                 *slice_levels[name], slice_ports, slice_cells, {})
     say(f"activity by pin of {len(top_cells)} top cells and {len(slice_cells)} cells a slice")
 
     # OpenSTA keeps no simulated activity on a macro output that Liberty
     # clocks, so run-time copies read those arcs as combinational
-    macros = {"mxs_slice": need_file(args.slice_lib)}
+    macros = {"mxs_slice": need_file(args.slice_lib)} if "top" in levels else {}
     macros |= {master: need_file(os.path.join(LIBERTY, f"{master}.lib"))
                for master in used if not KIT_CELL.search(master) and master not in modelled}
     for master, path in macros.items():
@@ -644,19 +682,21 @@ def main():
     say("measuring power at the typical corner")
     memories = [path for name, path in macros.items() if name != "mxs_slice"]
     sessions = {
-        "top": (*databases["top"], [*libraries, macros["mxs_slice"]],
-                [(window, "dut", files[window]["top"]) for window in WINDOWS], ("set_load", "set_driving_cell")),
         "slice": (*databases["slice"], [*libraries, *memories],
                   [(f"{window}/{name}", name, files[window][name]) for name in slices for window in WINDOWS],
                   ("set_driving_cell",)),
     }
+    if "top" in levels:
+        sessions["top"] = (*databases["top"], [*libraries, macros["mxs_slice"]],
+                           [(window, "dut", files[window]["top"]) for window in WINDOWS],
+                           ("set_load", "set_driving_cell"))
     with ThreadPoolExecutor(THREADS) as pool:
         futures = {level: pool.submit(power_session, level, *session, folders[level])
                    for level, session in sessions.items()}
         results = {level: future.result() for level, future in futures.items()}
 
     # Report each level, the slices together and the total
-    rows = [("top", results["top"], lambda window: window)]
+    rows = [("top", results["top"], lambda window: window)] if "top" in levels else []
     rows += [(name, results["slice"], lambda window, name=name: f"{window}/{name}") for name in slices]
     print(f"{'level':<10} {'parasitics':<13} {'load mW':>9} {'idle mW':>9} {'idle %':>7} {'annotated pins':>16}")
     sums = {"slices": dict.fromkeys(WINDOWS, 0.0), "total": dict.fromkeys(WINDOWS, 0.0)}
@@ -679,7 +719,10 @@ def main():
     for name, watts in sums.items():
         print(f"{name:<10} {'':<13} {watts['load'] * 1e3:>9.3f} {watts['idle'] * 1e3:>9.3f} "
               f"{100 * watts['idle'] / watts['load']:>7.2f}")
-    say("the top's figures hold the nets that the slices drive; memories are left out")
+    if "top" in levels:
+        say("the top's figures hold the nets that the slices drive; memories are left out")
+    else:
+        say("the top ran from its RTL, so the total holds the slices alone; memories are left out")
     say("idle power: " + ", ".join(f"{part.replace('level_nets', 'slice output nets')} {watts * 1e3:.3f} mW"
                                     for part, watts in parts.items()))
     say(f"finished in {time.time() - started:.0f} s")
@@ -688,10 +731,11 @@ def main():
     if annotated < LEAST_ANNOTATED_PERCENT:
         raise CannotRun(f"only {annotated:.1f}% of the pins of a level have simulated activity")
     ratio = 100 * sums["total"]["idle"] / sums["total"]["load"]
+    what = "idle power" if "top" in levels else "idle power of the slices alone"
     if ratio > LIMIT_PERCENT:
-        say(f"FAIL idle power is {ratio:.2f}% of full load, over {LIMIT_PERCENT:.0f}%")
+        say(f"FAIL {what} is {ratio:.2f}% of full load, over {LIMIT_PERCENT:.0f}%")
         return 1
-    say(f"PASS idle power is {ratio:.2f}% of full load, at most {LIMIT_PERCENT:.0f}%")
+    say(f"PASS {what} is {ratio:.2f}% of full load, at most {LIMIT_PERCENT:.0f}%")
     return 0
 
 
