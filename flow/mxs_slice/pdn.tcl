@@ -11,6 +11,28 @@ define_pdn_grid -name core -voltage_domains CORE -pins M5
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+
+# Add one strap pair down the middle of the VOQ column. The drop analysis
+# draws a memory's current at the middle of each M4 supply bar, and the
+# regular pair crosses the VOQ bars about 1.7 um west of it, so a VOQ
+# memory's 3 mW through 14 bars a rail, one via each, took 0.654% in run v3.
+# The pair runs the full core height and stays clear of the bank channels.
+source $::env(FLOW_DIR)/plan.tcl
+set voq_middle [expr {$voq_x + $voq_width / 2}]
+set voq_offset [expr {$voq_middle - (0.12 + 0.072) / 2 - $core_x0}]
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 \
+  -offset [format %.3f $voq_offset] -number_of_straps 1
+
+# Add one more pair 0.5 um inside the rows that start east of the VOQ
+# column. The regular pair in the 2 um gap beside bank 0 ends just short of
+# those rows, so their rails lose the via stacks there (PDN-0195) and are fed
+# only from the straps 5.4 um east, while the clock tree puts its pad
+# buffers at that row end.
+set row_start [expr {$voq_x + $voq_width + $halo}]
+set row_offset [expr {$row_start + 0.5 - $core_x0}]
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 \
+  -offset [format %.3f $row_offset] -number_of_straps 1
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
