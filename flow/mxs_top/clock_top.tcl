@@ -179,6 +179,8 @@ dict for {net_name entry} $spine_taps {
   set away 0
   set wire_steps 0
   for {set step 0} {$step < 24} {incr step} {
+    set target [expr {[mean_arrival $slice_pins] + $slice_latency}]
+    set target_fast [expr {[mean_arrival_fast $slice_pins] + $slice_latency_fast}]
     set gap [expr {$target - [mean_arrival $sinks]}]
     set gap_fast [expr {$target_fast - [mean_arrival_fast $sinks]}]
     if {$gap < 40.0} break
@@ -199,7 +201,13 @@ dict for {net_name entry} $spine_taps {
     $net_name [llength $names] [mean_arrival $sinks] [mean_arrival_fast $sinks] $step $wire_steps]
 }
 
-# Pad the early branches up to the target
+# Pad the early branches up to the target, taken again from the slice pins.
+# A delay chain that ends away from its tap hangs 120 um of wire on the
+# trunk, which took the slice pins from 316.4 to 343.1 ps in run 3.
+set target [expr {[mean_arrival $slice_pins] + $slice_latency}]
+set target_fast [expr {[mean_arrival_fast $slice_pins] + $slice_latency_fast}]
+utl::info FLW 989 [format "Slice clock pins at %.1f ps after the delay steps, their registers at %.1f ps (FF %.1f ps)" \
+  [mean_arrival $slice_pins] $target $target_fast]
 for {set round 0} {$round < 10} {incr round} {
   set padded [pad_early $branch_inputs $branch_sinks $target]
   if {$padded == 0} break
