@@ -178,13 +178,21 @@ dict for {net_name entry} $spine_taps {
   lassign [place_of $tap] home_x home_y
   set away 0
   set wire_steps 0
+
+  # Step sizes, updated from what each step measures. A wire step that
+  # would overshoot by more than a quarter of itself gives way to a pad,
+  # since in run 3 the last wire step left the gated branches 63 ps late.
+  set wire_delay 60.0
+  set pad_delay 20.0
   for {set step 0} {$step < 24} {incr step} {
     set target [expr {[mean_arrival $slice_pins] + $slice_latency}]
     set target_fast [expr {[mean_arrival_fast $slice_pins] + $slice_latency_fast}]
-    set gap [expr {$target - [mean_arrival $sinks]}]
+    set before [mean_arrival $sinks]
+    set gap [expr {$target - $before}]
     set gap_fast [expr {$target_fast - [mean_arrival_fast $sinks]}]
-    if {$gap < 40.0} break
-    if {$gap_fast > 0.45 * $gap} {
+    if {$gap < 0.5 * $pad_delay} break
+    set wire [expr {$gap_fast > 0.45 * $gap && $gap > 0.75 * $wire_delay}]
+    if {$wire} {
       set away [expr {!$away}]
       set cell $::tap_cell
       set location [list $home_x [expr {$home_y + ($away ? 120.0 : 0.0) * ($home_y > $spine_y_mid ? -1 : 1)}]]
@@ -196,6 +204,12 @@ dict for {net_name entry} $spine_taps {
     set tap [sta::sta_to_db_inst [insert_buffer -load_pins [list [pin_of [$tap findITerm A]]] \
       -buffer_cell $cell -location $location -buffer_name clock_delay -net_name clock_delay_net]]
     settle
+    set measured [expr {[mean_arrival $sinks] - $before}]
+    if {$wire} {
+      set wire_delay $measured
+    } else {
+      set pad_delay $measured
+    }
   }
   utl::info FLW 987 [format "Net %s: %d branches at %.1f ps (FF %.1f ps) after %d delay steps, %d of them wire" \
     $net_name [llength $names] [mean_arrival $sinks] [mean_arrival_fast $sinks] $step $wire_steps]
