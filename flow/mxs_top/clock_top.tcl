@@ -146,6 +146,12 @@ lassign [dict get $spine_taps [$gated_net getName]] gated_tap
 set gated_input [$gated_tap findITerm A]
 $gated_input disconnect
 $gated_input connect [[$centre findITerm A] getNet]
+
+# Feed the gated tap through a buffer of its own beside the centre, so that
+# its delay chain never hangs wire on the trunk. In run 3 a chain that ended
+# 120 um away moved the slice pins from 316.4 to 343.1 ps.
+insert_buffer -load_pins [list [pin_of $gated_input]] -buffer_cell $::tap_cell \
+  -location [place_of $centre] -buffer_name clock_gated_feed -net_name clock_gated_feed_net
 estimate_parasitics -placement
 set_propagated_clock [all_clocks]
 settle
@@ -215,9 +221,7 @@ dict for {net_name entry} $spine_taps {
     $net_name [llength $names] [mean_arrival $sinks] [mean_arrival_fast $sinks] $step $wire_steps]
 }
 
-# Pad the early branches up to the target, taken again from the slice pins.
-# A delay chain that ends away from its tap hangs 120 um of wire on the
-# trunk, which took the slice pins from 316.4 to 343.1 ps in run 3.
+# Pad the early branches up to the target, taken again from the slice pins
 set target [expr {[mean_arrival $slice_pins] + $slice_latency}]
 set target_fast [expr {[mean_arrival_fast $slice_pins] + $slice_latency_fast}]
 utl::info FLW 989 [format "Slice clock pins at %.1f ps after the delay steps, their registers at %.1f ps (FF %.1f ps)" \
