@@ -221,6 +221,50 @@ dict for {net_name entry} $spine_taps {
     $net_name [llength $names] [mean_arrival $sinks] [mean_arrival_fast $sinks] $step $wire_steps]
 }
 
+# Move each branch that ends over 30 ps late up its tap's delay chain, to
+# the first net whose arrival brings it within 10 ps of the target. The
+# register bridge's gates lie far from the gated tap, and in the trial from
+# run 3's placement their registers were 70 ps later than the rest.
+set target [expr {[mean_arrival $slice_pins] + $slice_latency}]
+set moved 0
+dict for {net_name entry} $spine_taps {
+  lassign $entry tap names
+  set chain {}
+  set driver $tap
+  while {1} {
+    set input_net [[$driver findITerm A] getNet]
+    set driver NULL
+    foreach iterm [$input_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![string match clock_delay* [$driver getName]]} break
+    lappend chain $input_net $driver
+  }
+  foreach name $names {
+    set input [dict get $branch_inputs $name]
+    set sinks [dict get $branch_sinks $name]
+    set late [expr {[mean_arrival $sinks] - $target}]
+    if {$late < 30.0} continue
+    set behind [expr {[mean_arrival $sinks] - [get_property [pin_of $input] arrival_max_rise]}]
+    foreach {net driver} $chain {
+      set arrival [expr {[get_property [get_pins [$driver getName]/Y] arrival_max_rise] + $behind}]
+      if {$arrival < $target + 10.0} {
+        $input disconnect
+        $input connect $net
+        incr moved
+        utl::info FLW 990 [format "Branch %s from %.1f ps late to the output of %s, about %.1f ps" \
+          $name $late [$driver getName] $arrival]
+        break
+      }
+    }
+  }
+}
+if {$moved} {
+  settle
+}
+
 # Pad the early branches up to the target, taken again from the slice pins
 set target [expr {[mean_arrival $slice_pins] + $slice_latency}]
 set target_fast [expr {[mean_arrival_fast $slice_pins] + $slice_latency_fast}]
