@@ -102,6 +102,7 @@ slice-clean:
 include flow/mxs_top/top.mk
 include flow/mxs_slice/eco.mk
 include eco/eco.mk
+include flow/handoff.mk
 
 # Checks on every landing: both levels' function checks, the slice through
 # placement with its floorplan check and early sign-off, and the top's

@@ -5,60 +5,160 @@ Integration
 credit-controlled egress ports, an APB3 register port and a scan port. It
 is a block of 293.1 x 557.0 um that routes signals on M2 to M7 and takes its
 supplies through an M8 and M9 mesh. A fabric element places eight such
-clusters. The ports, registers and protocols are specified in the interface
-specification, and the design and floorplan behind them in the plan.
+clusters. Inside, eight hardened port slices (``mxs_slice``) stand in two
+columns around the spine, which is flat in the top. The ports, registers
+and protocols are specified in the interface specification, and the design
+and floorplan behind them in the plan. This guide gives what you need to
+place, connect and time the cluster, and to rebuild it from the slice.
 
-Both levels have been synthesized and placed (``runs/slice_place_1.rst``,
-``runs/top_place_1.rst``). Clock trees at the top, routing, extraction, GDS
-and sign-off have not been run, so the routed views, the SPEF, the GDS and
-every power figure are not available yet. These notes say what exists now
-and what you need to place and connect the cluster.
+The cluster is not signed off. Both levels have been routed to GDS and
+judged by the sign-off command, the slice as run v3 and the top as run 2,
+which was built on v3's views (``runs/first_full_pass.rst``,
+``runs/top_route_1.rst``). Their open items are listed in
+``signoff/pending``. A post-route ECO stage of the slice clears its slew and
+routing items and shortens its clock tree (``runs/slice_eco_1.rst``), but
+run 2 of the top does not contain that slice. Every figure below names the
+run that gave it. A figure from a plan or a trial is marked as such.
 
-Views
------
+Hand-off views
+--------------
 
-The top contains eight placements of the slice, so you need the slice's
-views only to rerun the top or to time the cluster flat.
+The views are built from the routed databases and are never committed.
+Build them with the targets of ``flow/handoff.mk``.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - ``mxs_slice``
-     - ``mxs_top``
-   * - LEF abstract
-     - Written by ``make top-abstract`` from the slice's clock-tree
-       database, before routing
-     - Not available yet
-   * - Liberty timing model
-     - Slow, typical and fast corner, one file each, from the same database
-     - Not available yet
-   * - Verilog netlist
-     - Synthesized netlist, and the placed database
-     - Synthesized netlist with the slices as instances, and the placed
+   * - Target
+     - Writes
+     - From the database in (make variable and default)
+   * - ``make handoff-slice``
+     - ``build/handoff/mxs_slice/frozen/``
+     - ``HANDOFF_SLICE_FROZEN``,
+       ``build/flow/slice_eco/results/asap7/mxs_slice/base``
+   * - ``make handoff-top``
+     - ``build/handoff/mxs_top/frozen/``
+     - ``HANDOFF_TOP_FROZEN``, ``build/top/results/asap7/mxs_top/base``
+   * - ``make handoff-slice-eco``
+     - ``build/handoff/mxs_slice/eco/``
+     - ``HANDOFF_SLICE_ECO``, ``build/eco/slice/results/asap7/mxs_slice/base``
+   * - ``make handoff-top-eco``
+     - ``build/handoff/mxs_top/eco/``
+     - ``HANDOFF_TOP_ECO``, ``build/eco/top/results/asap7/mxs_top/base``
+   * - ``make handoff``
+     - All four
+     - All four
+
+"Frozen" is the design of the RTL freeze, and "eco" the design with the
+egress drain ECO (see the last section). If the top's post-route stage
+leaves the frozen top in ``build/top_eco``, set ``HANDOFF_TOP_FROZEN`` to
+its results folder. A top also needs the slice models that it was built on,
+which ``make top-abstract`` writes: ``HANDOFF_TOP_FROZEN_VIEWS`` and
+``HANDOFF_TOP_ECO_VIEWS``, by default ``build/top/slice`` and
+``build/eco/top/slice``.
+
+A target whose database or slice models are missing stops at once with
+status 2 and names the file and the make variable. ``make handoff`` builds
+every part whose database exists, lists each part's status in
+``build/handoff/parts.txt`` and fails if any part failed. A part whose
+inputs have the same content as at its last build is not built again. The
+views of a part are written to a ``.partial`` folder and moved into place
+only after the check below has passed. Each part runs five OpenROAD
+sessions of 4 threads (``HANDOFF_THREADS``). For the slice after its ECO
+stage they took under 3 minutes.
+
+Each folder holds these files, with ``LEVEL`` for ``mxs_slice`` or
+``mxs_top``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``LEVEL.gds``
+     - The flow's ``6_final.gds`` beside the database, with the kit cells
+       merged. The top's also contains the slice's GDS.
+   * - ``LEVEL.lef``
+     - Abstract: outline, pins, and every layer that the level uses
+       blocked over the extent of its rows (``write_abstract_lef
+       -bloat_occupied_layers``)
+   * - ``LEVEL.v``
+     - Netlist of the database, without fill, tap and decap cells. The
+       top's has the slices as instances of ``mxs_slice``.
+   * - ``LEVEL.SS.lib``, ``LEVEL.TT.lib``, ``LEVEL.FF.lib``
+     - Timing model of the ``func`` mode at each corner, cell ``LEVEL``,
+       library ``LEVEL_SS`` and so on
+   * - ``LEVEL.SS.spef``, ``LEVEL.TT.spef``, ``LEVEL.FF.spef``
+     - Parasitics extracted with the platform's OpenRCX rules
+       (``rcx_patterns.rules``)
+   * - ``LEVEL.func.sdc``, ``LEVEL.scan_shift.sdc``
+     - The constraints of each mode from ``constraints/``, read on the
+       routed database and written out with every value resolved
+   * - ``LEVEL.clock.txt``
+     - Clock arrival at the registers at each corner (lowest, mean and
+       highest), midway between early and late
+   * - ``manifest.txt``
+     - Each file's size, SHA-256 and source, and the SHA-256 of the
        database
-   * - SPEF
-     - Not available yet, no routed database
-     - Not available yet, no routed database
-   * - SDC
-     - ``constraints/mxs_slice.func.sdc`` and ``mxs_slice.scan_shift.sdc``
-     - ``constraints/mxs_top.func.sdc`` and ``mxs_top.scan_shift.sdc``
-   * - GDS
-     - Not available yet
-     - Not available yet
 
-The slice's Liberty is written one corner per session
-(``flow/mxs_top/abstract.tcl``). With several corners loaded, the fast view
-takes the slow clock-to-output and hides hold misses at the top. Before the
-model is written, the port driving cells, loads and input transitions are
-dropped from the SDC and the clock source latency is set to zero, because
-``write_timing_model`` would otherwise fold them into the arcs. Timing
-that passes through the SRAM macros rests on typical-only Liberty with a 10%
-derate, so it is an estimate.
+How the views are made
+~~~~~~~~~~~~~~~~~~~~~~
 
-To time the cluster flat once the routed views exist, read both
-levels' netlists, link ``mxs_top`` and read each slice's SPEF with the
-instance path of its placement (``u_slice_0`` to ``u_slice_7``).
+``flow/handoff/build.sh`` runs ``flow/handoff/views.tcl`` once for each mode
+and once for each corner, each in an OpenROAD session of its own. Each
+session reads the kit's Liberty of one corner only, because with several
+corners loaded ``write_timing_model`` gives the fast view the slow
+clock-to-output, which hides hold misses at the level above. The top's
+slice models were written the same way, one corner a session, by
+``make top-abstract`` (``flow/mxs_top/abstract.tcl``).
+
+#. The ``func`` session extracts the SS parasitics, reads them with the
+   propagated clock and reads ``constraints/LEVEL.func.sdc``. The port
+   budgets then count from the routed tree (see Clocks), and
+   ``write_sdc`` writes them with the register pin that the tree gives. The
+   same session writes the LEF and the netlist.
+#. The ``scan_shift`` session does the same with the scan shift
+   constraints.
+#. Each corner's session extracts or reads that corner's parasitics,
+   reads the ``func`` SDC with its port drivers, loads and input
+   transitions removed and the clock source latency set to zero, and
+   writes the timing model. ``write_timing_model`` would otherwise count
+   the clock port's driving cell (about 25 ps) and the port loads into
+   every arc.
+
+The platform has a single RC model, so the three SPEF files differ only in
+their header. They are given once per corner so that each corner of your
+timing reads its own file. The SRAM macros have typical Liberty only, so
+timing through them rests on a 10% derate and is an estimate at every
+corner. The slice's SDC carries that derate. The top's SDC does not, since
+the SRAMs are inside the slice models.
+
+The SDC names register pins inside the level (``-reference_pin``), so read
+it with the level's netlist. The top's SDC is meant for the top with the
+slice models. To time the cluster flat, read both levels' netlists, link
+``mxs_top``, read the top's SPEF and each slice's SPEF with the instance
+path of its placement (``read_spef -path u_slice_0`` to ``u_slice_7``),
+and then read ``constraints/mxs_top.func.sdc`` itself, which measures the
+mean arrival on the flat tree and derates the SRAMs. ``make check-flat``
+does this from the sign-off runs' outputs.
+
+Checks on the views
+~~~~~~~~~~~~~~~~~~~
+
+``flow/handoff/manifest.py`` checks every folder before it is moved into
+place, with status 1 on a finding and 2 when it cannot run:
+
+- every file is there and not empty, and the GDS starts with a GDSII
+  header,
+- the LEF, the netlist and the three Liberty files describe the level and
+  have the same pins (the Liberty also lists ``VDD`` and ``VSS`` as plain
+  input pins, as ``write_timing_model`` writes them),
+- every SPEF is an extraction of the level with at least one net,
+- both SDC files create ``clk`` and set port budgets, and ``clock.txt``
+  has the arrival of ``clk`` at each corner,
+- an ``eco`` folder has the same outline and the same pin shapes, layer by
+  layer, as the ``frozen`` folder of its level. When the frozen views are
+  not built, the manifest says ``NOT COMPARED``.
 
 Clocks
 ------
@@ -76,34 +176,175 @@ Clocks
      - 100 MHz
      - APB only, asynchronous to ``clk``
 
-The port budgets in the interface specification count from the mean
-arrival of ``clk`` (or ``pclk``) at the port registers inside the cluster,
-not from the clock pin. Your registers that drive or take the ingress and
-egress ports must therefore be clocked within 30 ps of that arrival, which
-lies one insertion delay after the ``clk`` pin.
+Every port budget, at both levels, counts from the mean arrival of the
+clock at the registers inside the level, not from the clock pin. The mean
+is taken midway between the early and late arrival, over every register
+except the macros' clock pins. The SDC states the budget against the
+register whose arrival is nearest that mean at every corner
+(``-reference_pin``, from ``at_mean_arrival`` in the sign-off's
+``sdc.tcl``). The hand-off SDC carries the register that the routed tree
+gives at SS.
+
+At the cluster's pins this means that your registers that drive or take
+the ingress and egress ports must be clocked within 30 ps of the mean
+arrival of ``clk`` at the port registers inside the cluster, which lies one
+insertion delay after the ``clk`` pin. If you clock them from the same
+point as the ``clk`` pin instead, the ingress and egress paths lose the
+insertion delay and do not close at 900 MHz.
+
+Inside the cluster the same holds at each slice's ``clk`` pin. The top
+must deliver its clock so that the slice's mean register arrival is within
+30 ps of the spine's registers that talk to it, and the slice's budgets
+below count from that arrival.
 
 .. list-table::
    :header-rows: 1
 
-   * - Insertion delay, ``clk`` pin to port registers
-     - Value
-   * - Limit, slow corner
-     - 595 ps
-   * - Planned, slow corner
-     - 560 ps (300 ps in the top, 260 ps in the slice)
-   * - As built, slow and fast corner
-     - Not measured yet. The top's clock tree has not been built, and the
-       slice's has no run record yet.
+   * - Insertion delay
+     - Plan, SS
+     - Built
+     - Run
+   * - ``clk`` pin to the slice clock pins
+     - 300 ps
+     - 278 ps at SS, extracted, without OCV
+     - Top run 2 (``runs/top_route_1.rst``)
+   * - Slice clock pin to its registers, mean of the late arrival
+     - 260 ps
+     - 297.9 ps at SS, 232.7 ps at TT, 195.7 ps at FF
+     - Slice v3 (``runs/top_route_1.rst``)
+   * - The same after the slice's post-route ECO
+     - 260 ps
+     - 255.3 ps at SS
+     - ``runs/slice_eco_1.rst``
+   * - Slice clock pin to its registers, mean arrival (the slice budgets'
+       reference)
+     -
+     - 286.9 ps at SS and 187.0 ps at FF in v3, 247.0 ps and 175.2 ps
+       after the ECO
+     - Sign-off of v3 and of the ECO (``runs/slice_eco_1.rst``)
+   * - ``clk`` pin to every register, flat, SS with 5% OCV
+     - 560 ps, limit 595 ps
+     - Slices' registers 517.5 to 644.1 ps, spine's 663.6 to 776.8 ps
+     - ``make check-flat`` on top run 2 and slice v3
 
-Pin sides
----------
+The late mean is the figure that the top's clock tree pads the spine's
+branches to. It is measured with one corner's Liberty alone on the routed
+parasitics and includes the 5% late derate. In top run 2 the spine's
+registers ended about 80 ps later than the slices', because the tree was
+balanced on estimated wires, and the insertion delay is over its limit.
+No top has yet been built on the slice after its ECO stage or balanced on
+extracted wires, so the figures of such a cluster are from runs still to
+come. For any database that you hand off, ``LEVEL.clock.txt`` gives the
+arrival at each corner.
+
+Timing budgets
+--------------
+
+Cluster ports
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Outside the cluster, ``func``
+     - Outside the cluster, ``scan_shift``
+   * - ``ingress_*``, in and out
+     - 550 ps
+     - 4 ns
+   * - ``egress_*`` and ``egress_credit``
+     - 500 ps
+     - 4 ns
+   * - APB, on ``pclk``
+     - 4 ns
+     - 4 ns
+   * - ``scan_en`` and chains 0 to 17, idle in ``func``
+     - 350 ps
+     - 4 ns
+   * - Chain 18, on ``pclk``
+     - 4 ns
+     - 4 ns
+   * - ``rst_n``, ``presetn``
+     - One ``clk`` period into the synchronizers, no hold check
+     - The same
+
+The scan pins get 350 ps in ``func`` rather than the ingress budget because
+they sit at the spine's south end, up to 490 um of wire from the row 3
+slices.
+
+Slice ports
+~~~~~~~~~~~
+
+The slice is closed against budgets outside its pins
+(``constraints/mxs_slice.func.sdc``). They follow from the floorplan:
+
+- the slice is 118.53 x 139.05 um, and the slices stand in mirrored pairs
+  around the 40 um spine with an 8 um strip of port buffers on each outer
+  edge, which makes the top 293.112 x 557.01 um,
+- the farthest slice pin is then about 230 um of wire from the crossbar
+  and arbiters at the spine's centre, and about 490 um from the registers
+  at the spine's south end,
+- repeated wire costs about 1 ps/um at SS,
+- slices and spine are clocked within 30 ps of each other.
+
+The inside figure is the 1,111 ps period less 30 ps of setup uncertainty
+and the budget outside.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice pins
+     - Outside (ps)
+     - Inside (ps)
+     - The outside covers
+   * - ``ingress_*``, in and out
+     - 600
+     - 481
+     - The cluster's 550 ps, 30 ps for the strip buffer and its wire, and
+       20 ps of skew between slices
+   * - ``egress_*``
+     - 550
+     - 531
+     - The cluster's 500 ps and the same 50 ps
+   * - ``req_valid``, ``req_stamp``
+     - 630
+     - 451
+     - 230 ps of wire to the spine's centre, the spine's setup and the
+       skew, which leaves the top about 330 ps for its repeaters
+   * - ``grant``, ``sched_free``
+     - 900
+     - 181
+     - The spine's age compare and arbiters (about 550 ps) and about
+       250 ps of wire to row 3
+   * - ``sched_slot_start``
+     - 700
+     - 381
+     - A spine register and the wire
+   * - ``xbar_tx_*``, ``xbar_rx_*``
+     - 700
+     - 381
+     - The wire and the spine's register
+   * - ``cfg_*``, ``reg_*``, ``stat_*``, ``rst_n``, scan
+     - 700
+     - 381
+     - Up to 490 ps of wire to the spine's south end
+
+In ``scan_shift`` every slice port has 4,500 ps outside, the cluster's 4 ns
+and 500 ps for the wire to the farthest slice. The wire figures are
+estimates from the floorplan. Flat timing of top run 2 with slice v3 missed
+setup by 87.4 ps on the grant half and hold by up to 57.3 ps at FF on
+``xbar_tx_data`` into the crossbar, both from the clock offset above
+(``runs/top_route_1.rst``).
+
+Pin sides and layers
+--------------------
 
 The slices stand in four rows, south to north, with column 0 (even ports)
 on the west and column 1 (odd ports) on the east. Port *p* is in row
 *r* = *p*/2, rounded down, and row *r* starts at
 y\ :sub:`r` = 0.288, 139.344, 278.400 and 417.456 um for *r* = 0 to 3. The
-pins of port *p* are on M4 on its side of the die, opposite its slice and at
-the heights of the slice pins, so your port logic for port *p* belongs
+pins of port *p* are on M4 on its side of the die, opposite its slice and
+at the heights of the slice pins, so your port logic for port *p* belongs
 against that stretch of the edge.
 
 .. list-table::
@@ -136,6 +377,117 @@ are:
 #. chain 18, ``apb_pready``, ``apb_pslverr`` and ``apb_prdata``
 #. ``scan_in`` and ``scan_out`` of chains 2, 3, 6, 7, 10, 11, 14 and 15 (the
    east slices)
+
+The top's supply pins are M9 straps, and its abstract blocks M1 to M9.
+
+In its own R0 frame the slice has every signal pin on M4 on its two long
+edges, the spine edge (west) and the outer edge (east), as
+``flow/mxs_slice/pins.tcl`` places them. Its supply pins are the M5
+straps, and its abstract blocks M1 to M5. Column 0 is placed MY, so that
+every slice faces the spine with the same edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice edge
+     - Ports
+     - y (um)
+   * - West
+     - ``xbar_tx_*`` (130)
+     - 1.6 to 21.5
+   * - West
+     - ``reg_*``, ``stat_*``, ``cfg_*``, ``rst_n`` (57)
+     - 23.0 to 67.4
+   * - West
+     - ``clk``
+     - 68.8
+   * - West
+     - ``req_valid``, ``req_stamp``, ``grant``, ``sched_*``, scan (42)
+     - 70.3 to 114.4
+   * - West
+     - ``xbar_rx_*`` (130)
+     - 117.0 to 137.4
+   * - East
+     - ``ingress_*`` (131)
+     - 95.9 to 116.4
+   * - East
+     - ``egress_*`` (130)
+     - 117.0 to 137.4
+
+The slices route signals on M2 to M5 and their clock on M4 and M5. The top
+routes signals on M2 to M7 and keeps M8 and M9 for the supply mesh. The
+top's ``egress_credit`` pin of each port takes the free M4 track nearest
+the middle of its slice, and its wire crosses the slice on M6 to the
+spine.
+
+Power and IR drop
+-----------------
+
+Supplies come in on the M8 and M9 mesh. The IR analysis of the top assumes
+a checkerboard of 12 um bumps at a 20 um pitch, 15 columns by 28 rows, the
+first centred at (6.6, 8.5) um. A bump is VDD where its column and row add
+up to an even number, else VSS, so bumps of one rail are 40 um apart along
+each axis. Place your bumps the same way. ``signoff/mxs_top.power.toml``
+lists the feed points that the analysis uses.
+
+The cluster's static drop limit of 3% of the supply, counted from the
+bumps, is split between the levels. The top's analysis runs from the bumps
+to its cells and to the slices' supply pins, which draw each slice's
+current. The slice's analysis runs from its own supply pins to its cells
+and memories. A cell inside a slice therefore sees the sum of the two
+drops, so the shares add up to the cluster's limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - At 0.7 V
+     - Measured
+     - Run
+   * - Slice
+     - 0.6%
+     - 4.2 mV
+     - 0.654% on VDD, 0.652% on VSS, at VOQ memory 7
+     - Sign-off of slice v3, the same after the ECO stage
+       (``runs/slice_eco_1.rst``)
+   * - Top
+     - 2.4%
+     - 16.8 mV
+     - 3.65% on VDD, 3.75% on VSS
+     - Sign-off of top run 2 (``runs/top_route_1.rst``)
+   * - Cluster
+     - 3.0%
+     - 21.0 mV
+     - Over the limit in these runs
+     -
+
+Both grids have since been strengthened where these runs found the drop:
+M5 strap pairs down the slice's VOQ column and beside bank 0, and M6
+pairs across each slice's pins with a denser M8 and M9 mesh at the top.
+Trials put the top at 1.40% on VDD and 1.64% on VSS, and the VOQ memories
+at 1.34 mV, but neither level has been built and judged with them yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Condition
+     - Power
+     - Run
+   * - Workload, all ports at line rate
+     - 448.9 mW for the cluster, counting each slice at its own run's
+       55.05 mW
+     - Sign-off of top run 2 and slice v3 (``runs/signoff.csv``)
+   * - Workload, one slice after its ECO stage
+     - 55.46 mW
+     - ``runs/slice_eco_1.rst``
+   * - Idle, clocks running, no cells (standard cells)
+     - Not measured on the routed netlists. 17.16% of full load on the
+       slice at global route and the placed top, against 15%.
+     - ``signoff/pending``
+   * - Root clock gate closed
+     - Not measured
+     -
 
 Resets
 ------
@@ -219,7 +571,8 @@ Scan
 
 Hold ``scan_en`` low in functional mode. In scan shift, ``clk`` and
 ``pclk`` both run at 100 MHz with ``scan_en`` high, which also opens every
-clock gate. The top has 19 chains:
+clock gate. The top has 19 chains. The flow writes each level's chain order
+and lengths to ``scan_chains.txt`` beside its results.
 
 .. list-table::
    :header-rows: 1
@@ -239,40 +592,50 @@ clock gate. The top has 19 chains:
    * - 16, 17
      - The spine
      - ``clk``
-     - Not inserted yet
+     - 2,686 flip-flops in chains 16 to 18 together, top run 2
    * - 18
      - The APB slave
      - ``pclk``
-     - Not inserted yet
+     -
 
-The scan flip-flop has only an inverted output, so each stage of a slice
-chain inverts the bit that it passes on. Your patterns must allow for it.
-The top flow has no scan stage yet. Until it has, the spine's flip-flops
-have no scan input, ``scan_out[16]`` to ``scan_out[18]`` are held low, and
-no scan shift simulation has been run at either level.
+The scan flip-flop has only an inverted output, so each stage of a chain
+inverts the bit that it passes on. Your patterns must allow for it.
+``make check-scan-shift`` shifts through every chain of both levels' final
+netlists. On top run 2 and slice v3 it passed for all 19 chains, 21,230
+flip-flops, 16 chains of them through the slices' netlists
+(``runs/top_route_1.rst``).
 
-Power
------
+After the egress drain ECO
+--------------------------
 
-Supplies come in on the M8 and M9 mesh, with the top's supply pins on M9.
-The IR analysis of the top assumes a checkerboard of 12 um bumps at a
-20 um pitch, 15 columns by 28 rows, the first centred at (6.6, 8.5) um.
-A bump is VDD where its column and row add up to an even number, else
-VSS, so bumps of one rail are 40 um apart along each axis. Place your bumps
-the same way. The cluster's static drop limit of 3%, counted from the
-bumps, is split 2.4% for the top and 0.6% for the slices.
+The egress drain ECO changes the RTL of the slice's scheduler and of the
+spine's clock control (``eco/rtl.patch``). Its behavior is specified in
+the "Egress drain (ECO)" section of the interface specification, which
+replaces the frozen behavior where they differ. In short:
 
-.. list-table::
-   :header-rows: 1
+- Clearing a bit of ``EGRESS_ENABLE`` still stops new requests to that
+  output, and now also drains its queue in every slice. Each slice removes
+  at most one address cell a slot from its disabled queues, and a cell
+  whose last copy is drained returns to the free list without leaving any
+  output. A drain takes no credit and sends nothing to the egress port.
+- The drain of output *o* is done when bit *o* of every slice in
+  ``VOQ_BUSY_LOW`` and ``VOQ_BUSY_HIGH`` is low. Read them no earlier than
+  8 ``clk`` cycles after the last beat for *o* was taken at every input.
+  ``BUFFER_FREE`` rises as drained cells are freed.
+- Stopping the cluster clock also waits for the drains, and
+  ``STATUS.STOPPING`` stays high meanwhile. With *k* outputs disabled the
+  gate closes at most 64\ *k* + 3 slots after the scheduler halts, 515
+  slots (4.6 us) with all eight disabled. With no address cell queued for a
+  disabled output, the stop takes as long as before.
 
-   * - Condition
-     - Power
-   * - Workload, all ports at line rate, typical corner
-     - Not measured yet, about 235 mW estimated in the plan
-   * - Idle, clocks running, no cells (standard cells)
-     - Not measured yet, about 4 mW estimated in the plan
-   * - Root clock gate closed
-     - Not measured yet
+No port, register address or register width changes. The outline, the
+pins and the macros of both levels stay as they are, so the ``eco`` views
+have the same files, the same outline and the same pins as the ``frozen``
+views, and the hand-off check requires that of the abstracts. The timing
+models differ inside, since ``sched_free`` now reaches its flip-flop
+through one gate and the phase 6 request leaves out a drained output. The
+port budgets above apply unchanged.
 
-The measured figures will come from the activity of the testbench's
-workload run on the routed design.
+The routed databases of both levels with the ECO are still to be built.
+Their views, clock arrivals, timing and IR figures will come from those
+runs, and none is given here yet.
