@@ -238,3 +238,63 @@ ideal clocks before the clock tree stage.
      - 0 router
      - 10.9% SLVT
      - slice_eco_1.rst
+   * - Slice build A (trial; its RTL held an uncommitted edit)
+     - slice
+     - GDS
+     -
+     -
+     -
+     - 0
+     - 1 router
+     - 16,482 die
+     - slice_route_2.rst
+   * - Slice ECO stage on build A
+     - slice
+     - GDS
+     - +5.2
+     - 0
+     - FF -0.2
+     -
+     - 102 router
+     -
+     - slice_route_2.rst
+   * - Slice build B (9d398eb), before its ECO stage, signed off
+     - slice
+     - GDS, full sign-off (FAIL: slack, routing row; open: ir, electrical)
+     - +23.7
+     - 0
+     - FF -1.6
+     - 0
+     - 0 router, DRC clean
+     - 16,482 die
+     - slice_route_2.rst
+   * - Top run 3 (run 2's tree hooks, slice build A's views)
+     - top
+     - global route, stopped in hold repair after 60 minutes
+     - -135.1 before repair
+     -
+     - -130.2 (scan input, stuck)
+     -
+     -
+     - 163,260 die
+     - top_cts_2.rst
+   * - Top clock tree trials on run 3's placement
+     - top
+     - clock tree
+     -
+     -
+     -
+     -
+     -
+     -
+     - top_cts_2.rst
+   * - Idle power workload, scratch top at its clock tree with slice build A
+     - both
+     - gate-level power
+     -
+     -
+     -
+     -
+     -
+     - 14.93% idle
+     - idle_power_1.rst

@@ -92,3 +92,12 @@ pins 56 ps faster and each wire step 35 to 45 ps slower once extracted
 (``runs/top_route_1.rst``), which the post-route stage is to correct on
 sign-off's parasitics. No trial went on to global or detailed routing, and
 run 3 itself was built with run 2's hooks.
+
+Run 3 itself went on to global route with run 2's hooks. With the trunk's
+double-width rule the global router stopped on signal 11 in its third
+overflow round, so the rule was dropped. Without it, setup was -135.1 ps at
+SS before repair (the slices' grant pins), and hold repair found 4,011
+endpoints, with the worst, -130.2 ps on the scan input of
+``u_spine/u_scheduler/stamp_q[58]``, unchanged after 2,870 rounds. The run
+was stopped there after an hour, since the tree it repairs is the one
+these fixes replace.
