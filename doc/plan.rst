@@ -918,7 +918,8 @@ The grids as built are:
      - Standard-cell rails
    * - Slice
      - M5
-     - 0.12, one strap of each net every 5.4
+     - 0.12, one strap of each net every 5.4, and one pair more down the
+       middle of the VOQ column and at the start of the rows beside bank 0
      - Straps and the slice's supply pins, dropped onto the memories' M4
        supply bars
    * - Top
@@ -927,25 +928,40 @@ The grids as built are:
      - The spine and the port strips
    * - Top
      - M6
-     - 0.288, every 4.32
-     - Crosses the slices and takes their M5 pins
+     - 0.288, every 4.32, and over each slice a band of three pairs
+       across the middle of its supply pins
+     - Crosses the spine and the strips; over the slices a macro grid
+       lays the M6 that takes their M5 pins
    * - Top
      - M7
      - 0.544, every 10.24
      - Sparse, because M7 also carries signals
    * - Top
      - M8, M9
-     - 1.6, every 8.0
+     - 1.8, every 5.6
      - The mesh, with the top's supply pins on M9
 
 ``flow/mxs_top/bumps.tcl`` places a checkerboard of 12 um bumps at a 20 um
 pitch over the die, 15 columns by 28 rows, 210 of each rail. Bumps of one
 rail are 28 um apart diagonally and 40 um apart along each axis. Each bump
-feeds three points on each M9 strap of its rail under it, and these points
-are the sources for the sign-off IR analysis.
+feeds every M9 strap of its rail under it along the whole pad, in squares
+of the strap's width, and these points are the sources for the sign-off IR
+analysis.
 
-The drop figures below are estimates from the grid geometry and the
-platform's wire resistance, and no IR analysis has run yet. A slice draws
+Sign-off's drop analysis draws a memory's current at the middle of each of
+its M4 supply bars, and a slice's current at the middle of its M5 pins. A
+VOQ memory draws 3.15 mW, most of it at its clock pin, and with one strap
+pair crossing each 5.5 um memory 1.7 um from the middle, the VOQ column
+dropped 4.58 mV (0.654%) in slice v3; the pair down the column's middle
+took that to 1.34 mV in build B (``runs/slice_route_2.rst``). At the top,
+the M6 straps of run 2 crossed the slice pins 1.5 to 2.9 um from their
+middle, and that length of 0.12 um M5 carried each slice's 79 mA, which
+gave 3.65% on VDD; the band across the pin middle, the wider M8 and M9 and
+the bumps fed over the whole pad gave 1.40% and 1.64% in a drop trial with
+sign-off's resistances, which no routed top has confirmed yet.
+
+The figures below were the first estimates, from the grid geometry and the
+platform's wire resistance. A slice draws
 about 40 mA a rail (28 mW, estimated below). The M1 and M2 rails of one
 net run every 0.54 um at about 28 ohm a micrometre together, so a rail
 carries about 1.4 uA a micrometre. Fed from M5 straps 5.4 um apart, a rail
