@@ -25,3 +25,39 @@ estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+
+# Centre the memory tap on the nearest M5 supply strap once it is legal. The
+# tree top centres it on the strap nearest the memory pins' centre, which
+# lies over bank 0, and legalization put it back in bank channel 0, 1.9 um
+# of rail from the channel's strap, where it dropped 0.624% in build B.
+set memory_tap NULL
+foreach inst [$block getInsts] {
+  if {[string match clock_memory_tap* [$inst getName]]} {
+    set memory_tap $inst
+  }
+}
+if {$memory_tap eq "NULL"} {
+  utl::error FLW 962 "No memory tap to centre on its strap"
+}
+set tap_box [$memory_tap getBBox]
+set tap_x [expr {([$tap_box xMin] + [$tap_box xMax]) / 2}]
+set tap_y [expr {([$tap_box yMin] + [$tap_box yMax]) / 2}]
+set strap_x $tap_x
+set strap_distance inf
+foreach swire [[$block findNet VDD] getSWires] {
+  foreach wire [$swire getWires] {
+    if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M5"} continue
+    if {[$wire yMin] > $tap_y || [$wire yMax] < $tap_y} continue
+    set x [expr {([$wire xMin] + [$wire xMax]) / 2}]
+    if {abs($x - $tap_x) < $strap_distance} {
+      set strap_distance [expr {abs($x - $tap_x)}]
+      set strap_x $x
+    }
+  }
+}
+$memory_tap setLocation [expr {[$tap_box xMin] + $strap_x - $tap_x}] [$tap_box yMin]
+detailed_placement
+check_placement -verbose
+set tap_box [$memory_tap getBBox]
+utl::info FLW 963 [format "Memory tap moved %.2f um onto its strap, now %.2f um from it" \
+  [expr {($strap_x - $tap_x) / double($dbu)}] [expr {abs(([$tap_box xMin] + [$tap_box xMax]) / 2 - $strap_x) / double($dbu)}]]
