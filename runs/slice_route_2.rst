@@ -91,8 +91,14 @@ point is now the memory tap. At the clock tree stage the tap was centred
 on the M5 strap nearest the memory pins' centre (``FLW-0961``, x 39.37 um),
 but that point lies over bank 0, and legalization moved the tap 8 um to
 x 47.4 to 49.0 um in bank channel 0, 1.9 um of rail from the channel's
-strap at 50.17 um, where it was in v3. The fix is to centre it on a strap
-after legalization; it is not made yet.
+strap at 50.17 um, where it was in v3. The clock tree stage now centres it
+on its strap after legalization. Run from B's placement
+(``build/slice_tap``), that stage moved the tap 1.95 um and left it 0.01 um
+from the strap, and the legalizer moved other cells 0.3 um at most::
+
+  [INFO FLW-0963] Memory tap moved 1.95 um onto its strap, now 0.01 um from it
+
+That tree has not been routed, so its drop is not measured yet.
 
 B's own ECO stage was still routing when this record was written, so
 the repaired slice that the top reads has not been judged.
