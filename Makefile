@@ -100,6 +100,7 @@ slice-clean:
 	$(SLICE) clean_all
 
 include flow/mxs_top/top.mk
+include flow/mxs_top/eco.mk
 include flow/mxs_slice/eco.mk
 include eco/eco.mk
 include flow/handoff.mk

@@ -1,0 +1,222 @@
+# Top post-route ECO
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(PLATFORM_TCL)
+source [file dirname [info script]]/../common/clock.tcl
+source [file dirname [info script]]/../mxs_slice/eco_procs.tcl
+source [file dirname [info script]]/eco_procs.tcl
+set started [clock seconds]
+
+# Read the typical corner too, where sign-off judges hold and clock slew
+set ::env(CORNERS) "slow fast typical"
+set ::env(TYPICAL_LIB_FILES) "$::env(TC_NLDM_LIB_FILES) $::env(TOP_SLICE_VIEWS)/mxs_slice_typical.lib"
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+# Load the routed top with its extracted parasitics. A trial on the clock
+# tree or global route stage (ECO_TRIAL_STAGE) estimates them from placement
+# instead and stops before routing. The global route estimate is not used,
+# because the estimator stops on the first clock buffer taken out (EST-0104).
+set source_dir $::env(ECO_SOURCE)
+set trial [expr {[info exists ::env(ECO_TRIAL_STAGE)] ? $::env(ECO_TRIAL_STAGE) : ""}]
+if {$trial eq ""} {
+  read_db $source_dir/6_final.odb
+  set parasitics $source_dir/6_final.spef
+} else {
+  read_db $source_dir/$trial.odb
+  set parasitics placement
+}
+source $::env(PLATFORM_DIR)/setRC.tcl
+if {$trial ne ""} {
+  # Estimate clock wires on M5 to M7, as the clock tree stage does
+  set_wire_rc -clock -layers {M5 M6 M7}
+}
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+set marked {}
+if {$trial eq ""} {
+  set marked [marker_nets $::env(ECO_SOURCE_DRC)]
+}
+load_top_timing $parasitics
+set figures [dict create before [top_figures before]]
+eco_time "Load" $started
+
+# Find the slice pins, spine registers and spine taps in the tree of clk
+set tree [clock_tree]
+set slice_pins [lmap iterm [dict get $tree slice_pins] { pin_of $iterm }]
+if {[llength $slice_pins] != 8} {
+  utl::error FLW 1310 "Found [llength $slice_pins] slice clock pins in the tree of clk, not 8"
+}
+set taps [spine_taps $tree]
+set tapped 0
+foreach entry $taps {
+  lassign $entry tap chain
+  set registers [registers_below $tap]
+  incr tapped [llength $registers]
+  utl::info FLW 1311 [format "Spine tap %s drives %d registers behind %d chain buffers: %s" [$tap getName] \
+    [llength $registers] [llength $chain] [join [lmap inst $chain { $inst getName }] " "]]
+}
+utl::info FLW 1312 "Taps reach $tapped of [llength [dict get $tree registers]] spine registers"
+if {[llength $taps] == 0} {
+  utl::error FLW 1313 "No spine tap found below clk"
+}
+
+# Take out the fillers and start incremental global routing, which follows
+# the nets that change from here on
+remove_fillers
+set placed [dict create]
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set placed [$inst getName] [footprint $inst]
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+if {$trial eq ""} {
+  source $::env(FASTROUTE_TCL)
+  source $::env(PRE_GLOBAL_ROUTE_TCL)
+  global_route -start_incremental
+}
+
+# Pad early slice clock pins, which must stand within 20 ps of one another
+balance_slice_pins $slice_pins 20.0
+
+# Aim the spine at the slices' registers: the slice pins' mean arrival
+# plus the slices' mean register latency behind the pin
+set target [dict create]
+foreach corner {slow fast} {
+  set arrivals [slice_pin_arrivals $slice_pins $corner]
+  dict set target $corner [expr {[tcl::mathop::+ {*}$arrivals] / 8.0 + [slice_latency $corner]}]
+}
+utl::info FLW 1314 [format "Slice registers at %.1f ps at SS and %.1f ps at FF" \
+  [dict get $target slow] [dict get $target fast]]
+
+# Balance each tap on the parasitics as read, by taking steps off its chain
+# and padding it. The aim is 15 ps, half the 30 ps allowed, which leaves room
+# for the new wires, which are timed without parasitics until the extraction.
+set aim 15.0
+foreach entry $taps {
+  lassign $entry tap chain
+  balance_tap $tap $target $aim
+}
+eco_time "Clock balance" $started
+
+# Repair clock pin slew at TT, aiming 10 ps under the 60 ps limit to leave
+# room for the new wires
+repair_clock_slew [dict get [clock_tree] nets] 50.0
+dict set figures clock [top_figures clock]
+
+# Size up the drivers of nets within a tenth of the 320 ps slew limit or
+# over their capacitance limit. Nets that no size serves get their loads
+# split in groups of 16 if they have more than 24, and a repeater halfway
+# otherwise, since their slew then comes from the wire.
+set clock_nets [dict create]
+foreach net [sta::find_all_clk_nets] {
+  dict set clock_nets [$net getName] 1
+}
+set slew_target [expr {0.9 * 320.0}]
+set unsized {}
+for {set round 0} {$round < 3} {incr round} {
+  set unsized {}
+  set slow_nets [concat [nets_over $slew_target $clock_nets] [capacitance_violators $clock_nets]]
+  set slow_nets [lsort -unique $slow_nets]
+  if {[llength $slow_nets] == 0} break
+  set resized 0
+  foreach net $slow_nets {
+    if {[size_driver $net $slew_target]} {
+      incr resized
+    } else {
+      lappend unsized $net
+    }
+  }
+  utl::info FLW 1315 "Slew round $round: [llength $slow_nets] nets over, $resized drivers sized up"
+  if {$resized == 0} break
+}
+foreach net $unsized {
+  if {[llength [get_pins -of_objects $net -filter "direction==input"]] > 24} {
+    split_loads $net 16
+  } else {
+    repeat_halfway $net
+  }
+}
+eco_time "Slew" $started
+
+# Repair setup, then hold at every corner. The 10 ps margins cover the new
+# and rerouted wires. Rebuffering has no estimate to work from on extracted
+# parasitics and warns on every net it tries (RSZ-0075).
+suppress_message RSZ 75
+repair_timing -setup -setup_margin 10 -skip_gate_cloning -verbose
+repair_timing -hold -hold_margin 10 -verbose
+dict set figures repair [top_figures repair]
+eco_time "Timing repair" $started
+
+# Legalize new and resized cells around the rest, which stay locked
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $placed $name] && [dict get $placed $name] eq [footprint $inst]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+report_changes $placed $masters
+
+# Estimate the trial again with the new cells in place, and stop
+if {$trial ne ""} {
+  load_top_timing $parasitics
+  dict set figures after [top_figures after]
+  report_figures $figures
+  eco_time "Trial" $started
+  exit
+}
+
+# Take the wires off every net whose pins changed or moved, and off the
+# nets that the router left a marker on
+set touched [changed_nets $placed]
+foreach name $marked {
+  dict set touched $name 1
+}
+set destroyed 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+}
+utl::info FLW 1316 "Wires removed from $destroyed of [dict size $touched] changed nets"
+
+# Route the changed nets
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+if {![design_is_routed]} {
+  utl::error FLW 1317 "Nets left unrouted after the ECO route"
+}
+eco_time "Route" $started
+
+# Fill the rows again and connect the new cells to the supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# Write the stage that the finish step starts from. Extraction drops the
+# router's patches from the wires, so the database goes first.
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+
+# Extract the result and time it at every corner
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set eco_spef $::env(OBJECTS_DIR)/eco.spef
+write_spef $eco_spef
+load_top_timing $eco_spef
+dict set figures after [top_figures after]
+report_figures $figures
+
+# Write the constraints as read on the new tree
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+file copy -force $::env(RESULTS_DIR)/6_1_fill.sdc $::env(RESULTS_DIR)/6_final.sdc
+eco_time "ECO" $started
