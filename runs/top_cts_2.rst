@@ -101,3 +101,44 @@ endpoints, with the worst, -130.2 ps on the scan input of
 ``u_spine/u_scheduler/stamp_q[58]``, unchanged after 2,870 rounds. The run
 was stopped there after an hour, since the tree it repairs is the one
 these fixes replace.
+
+Post-route stage, first trials
+------------------------------
+
+The top's post-route stage (``make top-eco``, ``flow/mxs_top/eco.tcl``)
+balances the spine's taps against the slices' registers on sign-off's
+parasitics, each corner read on its own, then repairs the clock leaf slew,
+slew and capacitance, setup and hold, and reroutes the changed nets. No
+routed top existed, so it ran in its test mode (``make top-eco-trial
+TOP_ECO_TRIAL_STAGE=4_cts``, placement parasitics, stops after
+legalization) on run 3's clock tree database, 3.7 minutes on 4 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - Setup at SS
+     - +20.0 ps
+     - +11.5 ps
+   * - Hold at SS / FF / TT
+     - -72.7 / -87.0 / -84.4 ps
+     - +26.3 / +10.0 / +16.5 ps
+   * - Slew misses at SS
+     - 26
+     - 0
+   * - Clock slew at TT, pins over 60 ps
+     - 97.9 ps, 18
+     - 32.2 ps, 0
+
+It added 2,594 hold buffers, 268 repeaters and 4 leaf buffers. The slow
+clock of the scheduler's stamp registers comes from two leaf nets of the
+request gate's tree, each a ``BUFx24`` driving 9 to 13 registers spread
+over 87 to 122 um; the stage splits them, and the tree builder now limits
+a leaf cluster to 50 um. Run on a stand-in routed database (run 3's clock
+tree, routed globally without repair, with parasitics from that estimate),
+the stage took one delay step off each tap and added 5 pads, and the spine
+went from 93.4 ps after the slices' registers to 11.5 ps before them at SS
+(89.2 to 2.7 ps at FF); that run was stopped before its detailed route.
+The whole stage has not run on a routed top.

@@ -22,8 +22,9 @@ hold at FF by 1.6 ps and IR drop by 0.024 points of the supply
 (`runs/slice_route_2.rst`). The top's last routed run (run 2) misses
 setup, hold, slew, clock slew and IR drop, because its clock tree was
 balanced on estimated wires (`runs/top_route_1.rst`). The fixes to the
-top's tree (`runs/top_cts_2.rst`) and its power grid are in the scripts
-but have not yet been through a routed top.
+top's tree and its power grid, and a post-route stage for the top
+(`make top-eco`, `runs/top_cts_2.rst`), are in the scripts but have not
+yet been through a routed top.
 
 ## Targets
 
@@ -70,6 +71,9 @@ A step that fails does not stop the ones after it.
 | Command | Does |
 |---|---|
 | `make slice-all` | Port slice from the RTL to GDS, in `build/flow/slice`, then its post-route ECO stage (clock tree to SLVT, slew, hold) in `build/flow/slice_eco`, whose result the top and sign-off read; `slice-synth` to `slice-final` and `slice-eco` run one stage each |
+| `make top-eco` | Post-route stage of the routed top (clock balance on sign-off's parasitics, clock leaf slew, slew, setup, hold), in `build/top_eco` |
+| `make eco-source eco-bench eco-model eco-four-state` | The egress drain ECO's patches (`eco/`) applied to a copy in `build/eco/src`, and its bench runs, model self-test and four-state check |
+| `make handoff` | Hand-off views of both levels before and after the egress drain ECO, in `build/handoff` |
 | `make top-all` | Slice views from the routed slice, then the top from the RTL to GDS, in `build/top`; `top-cts` to `top-final` run one stage each |
 | `make slice-signoff top-signoff` | The sign-off command at each level |
 | `make slice-report REPORT_STAGE=...`, `make top-stage-report TOP_STAGE=...` | Timing, clock and size report of a stage |
