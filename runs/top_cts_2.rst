@@ -135,8 +135,12 @@ legalization) on run 3's clock tree database, 3.7 minutes on 4 threads:
 It added 2,594 hold buffers, 268 repeaters and 4 leaf buffers. The slow
 clock of the scheduler's stamp registers comes from two leaf nets of the
 request gate's tree, each a ``BUFx24`` driving 9 to 13 registers spread
-over 87 to 122 um; the stage splits them, and the tree builder now limits
-a leaf cluster to 50 um. Run on a stand-in routed database (run 3's clock
+over 87 to 122 um, and the stage splits them. A 50 um limit on the tree
+builder's leaf clusters (``-sink_clustering_max_diameter 50``) was tried on
+the trial tree with fixes 1 to 3 and left the clock slew at TT at 97.9 ps on
+18 pins, so it was not kept. On that tree the stage's test mode measured the
+spine's registers 2.2 ps before the slices' at SS and 5.0 ps before them at
+FF, with the slice pins 0.6 ps apart, on placement parasitics. Run on a stand-in routed database (run 3's clock
 tree, routed globally without repair, with parasitics from that estimate),
 the stage took one delay step off each tap and added 5 pads, and the spine
 went from 93.4 ps after the slices' registers to 11.5 ps before them at SS
