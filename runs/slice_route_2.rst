@@ -100,5 +100,13 @@ from the strap, and the legalizer moved other cells 0.3 um at most::
 
 That tree has not been routed, so its drop is not measured yet.
 
-B's own ECO stage was still routing when this record was written, so
-the repaired slice that the top reads has not been judged.
+B's ECO stage swapped the tree to SLVT (274 ``BUFx24``, 35 ``BUFx12f``
+and 13 ``BUFx4f``; the 36 gates to LVT), sized 80 drivers, split 7 nets
+and added 15 hold buffers, then removed the wires of 194 of 233 changed
+nets. Its detailed route converged where build A's had not::
+
+  2574, 293, 261, 12, 3, 2, 2, 0
+
+On its own extraction: setup +3.9 ps at SS, hold +1.6 ps at FF, 6 pins over
+the slew limit, and a mean register latency of 240.7 ps at SS behind the
+clock pin as the top's views measure it (the slice's share is 260 ps).
