@@ -298,3 +298,13 @@ ideal clocks before the clock tree stage.
      -
      - 14.93% idle
      - idle_power_1.rst
+   * - Slice build B with its ECO stage (make slice-all), signed off
+     - slice
+     - GDS, full sign-off (open: ir, electrical)
+     - +5.2
+     - 0
+     - FF +2.0
+     - 0
+     - 0 router, DRC clean
+     - 16,482 die
+     - slice_route_2.rst

@@ -110,3 +110,17 @@ nets. Its detailed route converged where build A's had not::
 On its own extraction: setup +3.9 ps at SS, hold +1.6 ps at FF, 6 pins over
 the slew limit, and a mean register latency of 240.7 ps at SS behind the
 clock pin as the top's views measure it (the slice's share is 260 ps).
+
+Sign-off of the repaired slice B (``signoff run signoff/mxs_slice.toml``,
+the result of ``make slice-all``, from the same clean checkout) passed 25
+checks, routing, DRC, LVS, timing (setup +5.2 ps, hold +2.0 ps), equivalence,
+gate-level simulation, power, mutants and coverage among them, and ended
+``SIGNOFF FAIL`` only because the pending list still held a routing row that
+nothing fails under (the row is gone now). Open::
+
+  fail slew/func/SS: 6 pins over; worst slew_split5828/A 0.6267 ns (at most 0.32), slew_split5830/A 0.6264 ns (at most 0.32)
+  fail drop/VDD: 0.61457 % (at most 0.6), 4.3 mV at clock_memory_tap2242 (48.222, 76.95)
+
+The six slew pins are the inputs of buffers that the ECO stage's own load
+split placed; why their shared net is slow has not been read yet. The drop
+is the memory tap's, whose fix at the clock tree stage is above.

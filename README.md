@@ -15,16 +15,17 @@ slices of about 16,000 cells and 12 SRAMs each, around a spine of about
 
 The design is not signed off. Both levels have been routed to GDS with a
 full sign-off run, and every miss is listed in `signoff/pending`. The slice
-was rebuilt from a clean checkout (build B, commit 9d398eb): before its
-post-route ECO stage it routes with no marker and passes DRC, LVS and 22
-other checks, and misses only slew (196 pins; the ECO stage repaired v3's),
-hold at FF by 1.6 ps and IR drop by 0.024 points of the supply
-(`runs/slice_route_2.rst`). The top's last routed run (run 2) misses
-setup, hold, slew, clock slew and IR drop, because its clock tree was
-balanced on estimated wires (`runs/top_route_1.rst`). The fixes to the
-top's tree and its power grid, and a post-route stage for the top
-(`make top-eco`, `runs/top_cts_2.rst`), are in the scripts but have not
-yet been through a routed top.
+was rebuilt from a clean checkout (build B, commit 9d398eb, `make
+slice-all` with its post-route ECO stage): it routes with no marker, meets
+setup and hold, and passes DRC, LVS and 23 other checks. It misses the slew
+limit on 6 pins of the ECO stage's own split buffers and the IR drop limit
+by 0.015 points of the supply at the memory clock tap, whose fix is in the
+scripts but not yet built (`runs/slice_route_2.rst`). The top's last routed
+run (run 2) misses setup, hold, slew, clock slew and IR drop, because its
+clock tree was balanced on estimated wires (`runs/top_route_1.rst`). The
+fixes to the top's tree and its power grid, and a post-route stage for the
+top (`make top-eco`, `runs/top_cts_2.rst`), are in the scripts but have
+not yet been through a routed top.
 
 ## Targets
 
@@ -32,14 +33,14 @@ yet been through a routed top.
 |---|---|---|---|
 | Workload throughput (lowest of 16 ports) | at least 99% | 100.00% | bench `workload`, slice sign-off of run v3 |
 | Idle latency, last ingress beat to first egress beat | at most 25 cycles | 20 (13 to 20 by slot phase) | bench `idle_latency`, slice sign-off of run v3 |
-| Setup at 900 MHz, SS with 5% OCV | slack at least 0 | slice +23.7 ps (build B sign-off, before its ECO stage); top -102.7 ps (run 2 sign-off); flat -87.4 ps (run 2 with v3) | runs/slice_route_2.rst, runs/top_route_1.rst, `make check-flat` |
-| Hold, SS and FF | slack at least 0 | slice -1.6 ps at FF (build B sign-off, before its ECO stage); top -38.3 ps at FF, -8.8 ps at TT (run 2 sign-off); flat -57.3 ps at FF | runs/top_route_1.rst, `make check-flat` |
+| Setup at 900 MHz, SS with 5% OCV | slack at least 0 | slice +5.2 ps (build B sign-off); top -102.7 ps (run 2 sign-off); flat -87.4 ps (run 2 with v3) | runs/slice_route_2.rst, runs/top_route_1.rst, `make check-flat` |
+| Hold, SS and FF | slack at least 0 | slice +2.0 ps (build B sign-off); top -38.3 ps at FF, -8.8 ps at TT (run 2 sign-off); flat -57.3 ps at FF | runs/slice_route_2.rst, runs/top_route_1.rst, `make check-flat` |
 | Starting slice utilization | 53% | 53.0% | `make check-slice`, run v3 |
 | Widest plain channel in the slice | at most 10 um | 9.7 um | `make check-slice`, run v3 |
 | SLVT share of cells | at most 25% | 9.32% slice, 0.63% top, 8.09% in all | `make check-slvt-final`, slice v3 and top run 2 |
 | Insertion delay, `clk` to registers, SS with OCV | at most 595 ps | 776.8 ps (spine's register bridge); slices' registers 517.5 to 644.1 ps | `make check-flat`, slice v3 and top run 2 |
 | Idle standard-cell power, share of full load | at most 15% | 14.93%, provisional: a scratch top at its clock tree with routed slice build A; the workload no longer stops at 137.2 ns | `scripts/idle_power.py`, runs/idle_power_1.rst |
-| Static IR drop, per rail | at most 3% (slice 0.6%, top 2.4%) | slice 0.624% VDD, 0.574% VSS (build B sign-off); top 3.65% VDD, 3.75% VSS (run 2 sign-off), about 1.4% and 1.6% on the new grid in a drop trial, not yet built | runs/slice_route_2.rst, runs/top_route_1.rst |
+| Static IR drop, per rail | at most 3% (slice 0.6%, top 2.4%) | slice 0.615% VDD, VSS within its limit (build B sign-off); top 3.65% VDD, 3.75% VSS (run 2 sign-off), about 1.4% and 1.6% on the new grid in a drop trial, not yet built | runs/slice_route_2.rst, runs/top_route_1.rst |
 
 ## Using the repository
 
