@@ -124,3 +124,6 @@ nothing fails under (the row is gone now). Open::
 The six slew pins are the inputs of buffers that the ECO stage's own load
 split placed; why their shared net is slow has not been read yet. The drop
 is the memory tap's, whose fix at the clock tree stage is above.
+
+The picture ``runs/slice_final.png`` is build B's repaired slice from
+``make slice-picture``, reduced to 70% and 64 colours with ImageMagick.
