@@ -47,3 +47,170 @@ eco-four-state: eco-source
 	cd $(ECO_SOURCE) && scripts/four_state_sim.sh mxs_top $(FOUR_STATE_FILES)
 	cd $(ECO_SOURCE) && scripts/expect_finding.sh scripts/four_state_sim.sh mxs_top_unreset \
 		tests/cases/four_state_unreset.sv
+
+# Slice ECO on the frozen routed slice. The patched RTL is synthesized with
+# the slice's own settings, and the stage copies the changed registers'
+# cones into the frozen database. It is redone when the content of any
+# input changes.
+ECO_SLICE_FROZEN ?= build/flow/slice_eco/results/asap7/mxs_slice/base
+ECO_SLICE_COPY ?= $(ECO_SOURCE)
+ECO_SLICE_RTL = $(ECO_SLICE_COPY)/rtl
+ECO_SLICE_SYNTH = $(ECO_DIR)/slice_synth
+ECO_SLICE_NEW = $(ECO_SLICE_SYNTH)/results/asap7/mxs_slice/base
+ECO_SLICE_WORK ?= $(ECO_DIR)/slice
+ECO_SLICE_RESULTS = $(ECO_SLICE_WORK)/results/asap7/mxs_slice/base
+ECO_SLICE_THREADS ?= 6
+# Routing of the patch (eco/stage.tcl): incremental, full or all, where all
+# takes every wire off and repairs on estimated parasitics before routing.
+# The slice's patch of some 5,000 cells did not route the other two ways in
+# time (runs/eco_slice_1.rst).
+ECO_SLICE_ROUTE ?= all
+ECO_REPAIR ?= 1
+ECO_SLICE_FILES = $(sort $(wildcard $(ECO_SLICE_RTL)/common/*.sv)) $(sort $(wildcard $(ECO_SLICE_RTL)/slice/*.sv))
+ECO_SLICE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(ECO_SLICE_THREADS) \
+	DONT_USE_CELLS="$(DONT_USE)" DESIGN_CONFIG=flow/mxs_slice/config.mk
+ECO_SLICE_STAGE = $(ECO_SLICE_ORFS) WORK_HOME=$(CURDIR)/$(ECO_SLICE_WORK) SKIP_REPORT_METRICS=1
+ECO_SLICE_INPUTS = $(ECO_SLICE_FROZEN)/6_final.odb $(ECO_SLICE_FROZEN)/6_final.spef \
+	$(ECO_SLICE_FROZEN)/scan_chains.txt $(ECO_SLICE_FILES) \
+	eco/eco.mk eco/stage.tcl eco/patch.tcl eco/cones.py eco/dump.tcl eco/extract.tcl eco/design.py \
+	flow/mxs_slice/config.mk flow/mxs_slice/eco_procs.tcl flow/mxs_slice/global_route.tcl \
+	flow/common/rename_clock_nets.tcl constraints/mxs_slice.func.sdc constraints/mxs_slice.common.sdc
+
+.PHONY: eco-slice eco-slice-stage eco-slice-synth eco-slice-signoff
+
+# Resynthesize the patched slice RTL, and dump the netlist for the patch
+eco-slice-synth:
+	@test -n "$(ECO_SLICE_FILES)" || { echo "eco-slice-synth: no RTL in $(ECO_SLICE_RTL)"; exit 2; }
+	rm -rf $(ECO_SLICE_SYNTH)
+	$(ECO_SLICE_ORFS) WORK_HOME=$(CURDIR)/$(ECO_SLICE_SYNTH) VERILOG_FILES="$(ECO_SLICE_FILES)" synth
+	ECO_DUMP_DB=$(ECO_SLICE_NEW)/1_synth.odb ECO_DUMP_OUT=$(ECO_SLICE_NEW)/netlist.txt \
+		openroad -no_init -threads 1 -exit eco/dump.tcl
+
+# The default RTL is the patched copy, which is made first
+eco-slice: $(if $(filter $(ECO_SOURCE),$(ECO_SLICE_COPY)),eco-source)
+	@$(MAKE) --no-print-directory eco-slice-stage
+
+eco-slice-stage:
+	@mkdir -p $(ECO_SLICE_WORK)
+	@sha256sum $(ECO_SLICE_INPUTS) > $(ECO_SLICE_WORK)/inputs.new
+	@if cmp -s $(ECO_SLICE_WORK)/inputs.new $(ECO_SLICE_WORK)/inputs.sha256 \
+	    && test -f $(ECO_SLICE_RESULTS)/6_final.gds; then \
+	  echo "eco-slice: inputs unchanged since the last run"; exit 0; \
+	fi; \
+	rm -f $(ECO_SLICE_WORK)/inputs.sha256 && \
+	$(MAKE) --no-print-directory eco-slice-synth && \
+	rm -rf $(ECO_SLICE_WORK)/results $(ECO_SLICE_WORK)/logs $(ECO_SLICE_WORK)/reports $(ECO_SLICE_WORK)/objects && \
+	mkdir -p $(ECO_SLICE_RESULTS) && \
+	cp $(ECO_SLICE_NEW)/1_2_yosys.v $(ECO_SLICE_RESULTS)/ && \
+	python3 eco/design.py $(ECO_SLICE_COPY) mxs_slice $(ECO_SLICE_WORK)/mxs_slice.json && \
+	echo "eco-slice: patch of $(ECO_SLICE_FROZEN)/6_final.odb" && \
+	$(ECO_SLICE_STAGE) run RUN_SCRIPT=eco/stage.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  ECO_FROZEN=$(CURDIR)/$(ECO_SLICE_FROZEN) ECO_NEW_NETLIST=$(CURDIR)/$(ECO_SLICE_NEW)/netlist.txt \
+	  ECO_THREADS=$(ECO_SLICE_THREADS) ECO_ROUTE=$(ECO_SLICE_ROUTE) ECO_REPAIR=$(ECO_REPAIR) && \
+	echo "eco-slice: final report and GDS" && \
+	$(ECO_SLICE_STAGE) do-6_report && \
+	$(ECO_SLICE_STAGE) do-gds && \
+	mv $(ECO_SLICE_WORK)/inputs.new $(ECO_SLICE_WORK)/inputs.sha256
+
+# Rerun the repair and what follows from the patched, routed database that
+# the stage keeps, ECO_SLICE_PATCHED by default
+ECO_SLICE_PATCHED ?= $(ECO_SLICE_WORK)/objects/asap7/mxs_slice/base/patched.odb
+.PHONY: eco-slice-repair
+eco-slice-repair:
+	@test -f $(ECO_SLICE_PATCHED) || { echo "eco-slice-repair: no patched database $(ECO_SLICE_PATCHED)"; exit 2; }
+	$(ECO_SLICE_STAGE) run RUN_SCRIPT=eco/stage.tcl RUN_LOG_NAME_STEM=6_0_eco_repair \
+	  ECO_RESUME=$(CURDIR)/$(ECO_SLICE_PATCHED) ECO_THREADS=$(ECO_SLICE_THREADS) ECO_REPAIR=$(ECO_REPAIR)
+	$(ECO_SLICE_STAGE) do-6_report
+	$(ECO_SLICE_STAGE) do-gds
+	sha256sum $(ECO_SLICE_INPUTS) > $(ECO_SLICE_WORK)/inputs.sha256
+
+eco-slice-signoff:
+	signoff run signoff/mxs_slice_eco.toml --out $(ECO_DIR)/signoff_slice
+
+# Top ECO on the routed top, prepared for its database: the spine's stop
+# sequence by the same cone copy, and the top reading the ECO'd slice's
+# views. The top's own post-route stage may move its result, so the start
+# is a variable.
+ECO_TOP_FROZEN ?= build/top/results/asap7/mxs_top/base
+ECO_TOP_COPY ?= $(ECO_SOURCE)
+ECO_TOP_RTL = $(ECO_TOP_COPY)/rtl
+ECO_TOP_SLICE_DB ?= $(ECO_SLICE_RESULTS)/6_final.odb
+ECO_TOP_VIEWS = $(CURDIR)/$(ECO_DIR)/top_views
+ECO_TOP_SYNTH = $(ECO_DIR)/top_synth
+ECO_TOP_NEW = $(ECO_TOP_SYNTH)/results/asap7/mxs_top/base
+ECO_TOP_WORK ?= $(ECO_DIR)/top
+ECO_TOP_RESULTS = $(ECO_TOP_WORK)/results/asap7/mxs_top/base
+ECO_TOP_THREADS ?= 6
+# The spine's patch is a few cells, which the incremental global route takes
+ECO_TOP_ROUTE ?= incremental
+ECO_TOP_FILES = $(ECO_TOP_RTL)/common/mxs_clock_gate.sv $(ECO_TOP_RTL)/common/mxs_sync.sv \
+	$(sort $(wildcard $(ECO_TOP_RTL)/spine/*.sv)) $(ECO_TOP_RTL)/mxs_top.sv
+ECO_TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(ECO_TOP_THREADS) \
+	DESIGN_CONFIG=$(CURDIR)/flow/mxs_top/config.mk TOP_SLICE_VIEWS=$(ECO_TOP_VIEWS)
+ECO_TOP_STAGE = TMPDIR=/tmp $(ECO_TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" \
+	WORK_HOME=$(CURDIR)/$(ECO_TOP_WORK) SKIP_REPORT_METRICS=1
+ECO_TOP_INPUTS = $(ECO_TOP_FROZEN)/6_final.odb $(ECO_TOP_FROZEN)/6_final.spef $(ECO_TOP_FROZEN)/scan_chains.txt \
+	$(ECO_TOP_SLICE_DB) $(ECO_TOP_FILES) eco/eco.mk eco/stage.tcl eco/patch.tcl eco/cones.py eco/dump.tcl eco/extract.tcl \
+	eco/design.py flow/mxs_top/config.mk flow/mxs_top/abstract.tcl flow/mxs_slice/eco_procs.tcl \
+	flow/mxs_top/global_route.tcl constraints/mxs_top.func.sdc constraints/mxs_top.common.sdc
+
+.PHONY: eco-top eco-top-stage eco-top-views eco-top-synth eco-top-signoff
+
+# Views of the ECO'd slice, one corner a session, as top-abstract writes them
+eco-top-views:
+	$(MAKE) --no-print-directory top-abstract TOP_SLICE_DB=$(CURDIR)/$(ECO_TOP_SLICE_DB) \
+		TOP_SLICE_VIEWS=$(ECO_TOP_VIEWS)
+
+# Resynthesize the patched top RTL on those views, with the top's settings
+eco-top-synth: eco-top-views
+	@test -f $(ECO_TOP_RTL)/mxs_top.sv || { echo "eco-top-synth: no RTL in $(ECO_TOP_RTL)"; exit 2; }
+	rm -rf $(ECO_TOP_SYNTH)
+	TMPDIR=/tmp $(ECO_TOP_ORFS) DONT_USE_CELLS="$(TOP_SYNTH_DONT_USE)" WORK_HOME=$(CURDIR)/$(ECO_TOP_SYNTH) \
+		VERILOG_FILES="$(abspath $(ECO_TOP_FILES))" synth
+	ECO_DUMP_DB=$(ECO_TOP_NEW)/1_synth.odb ECO_DUMP_OUT=$(ECO_TOP_NEW)/netlist.txt \
+		openroad -no_init -threads 1 -exit eco/dump.tcl
+
+eco-top: $(if $(filter $(ECO_SOURCE),$(ECO_TOP_COPY)),eco-source)
+	@test -f $(ECO_TOP_FROZEN)/6_final.odb || { echo "eco-top: no routed top in $(ECO_TOP_FROZEN)"; exit 2; }
+	@$(MAKE) --no-print-directory eco-top-stage
+
+eco-top-stage:
+	@mkdir -p $(ECO_TOP_WORK)
+	@sha256sum $(ECO_TOP_INPUTS) > $(ECO_TOP_WORK)/inputs.new
+	@if cmp -s $(ECO_TOP_WORK)/inputs.new $(ECO_TOP_WORK)/inputs.sha256 \
+	    && test -f $(ECO_TOP_RESULTS)/6_final.gds; then \
+	  echo "eco-top: inputs unchanged since the last run"; exit 0; \
+	fi; \
+	rm -f $(ECO_TOP_WORK)/inputs.sha256 && \
+	$(MAKE) --no-print-directory eco-top-synth && \
+	rm -rf $(ECO_TOP_WORK)/results $(ECO_TOP_WORK)/logs $(ECO_TOP_WORK)/reports $(ECO_TOP_WORK)/objects && \
+	mkdir -p $(ECO_TOP_RESULTS) && \
+	cp $(ECO_TOP_NEW)/1_2_yosys.v $(ECO_TOP_RESULTS)/ && \
+	python3 eco/design.py $(ECO_TOP_COPY) mxs_top $(ECO_TOP_WORK)/mxs_top.json && \
+	echo "eco-top: patch of $(ECO_TOP_FROZEN)/6_final.odb" && \
+	$(ECO_TOP_STAGE) run RUN_SCRIPT=$(CURDIR)/eco/stage.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  ECO_FROZEN=$(CURDIR)/$(ECO_TOP_FROZEN) ECO_NEW_NETLIST=$(CURDIR)/$(ECO_TOP_NEW)/netlist.txt \
+	  ECO_THREADS=$(ECO_TOP_THREADS) ECO_ROUTE=$(ECO_TOP_ROUTE) ECO_REPAIR=$(ECO_REPAIR) && \
+	echo "eco-top: final report and GDS" && \
+	$(ECO_TOP_STAGE) do-6_report && \
+	$(ECO_TOP_STAGE) do-gds && \
+	mv $(ECO_TOP_WORK)/inputs.new $(ECO_TOP_WORK)/inputs.sha256
+
+eco-top-signoff:
+	signoff run signoff/mxs_top_eco.toml --out $(ECO_DIR)/signoff_top
+
+# Every endpoint of the ECO'd slice against the resynthesized netlist, by
+# random patterns; the frozen slice must differ
+ECO_SLICE_CHECK = $(ECO_DIR)/slice_check
+ECO_LIBERTY = $(filter-out %SRAM%,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*VT_SS_*.lib*))
+.PHONY: eco-slice-check
+eco-slice-check:
+	@mkdir -p $(ECO_SLICE_CHECK)
+	ECO_DUMP_DB=$(ECO_SLICE_RESULTS)/6_final.odb ECO_DUMP_OUT=$(ECO_SLICE_CHECK)/eco.txt \
+		openroad -no_init -threads 1 -exit eco/dump.tcl
+	ECO_DUMP_DB=$(ECO_SLICE_FROZEN)/6_final.odb ECO_DUMP_OUT=$(ECO_SLICE_CHECK)/frozen.txt \
+		openroad -no_init -threads 1 -exit eco/dump.tcl
+	python3 eco/cones.py $(ECO_SLICE_CHECK)/eco.txt $(ECO_SLICE_NEW)/netlist.txt --check --seed 11 \
+		--skip-outputs 'scan_out*' --liberty $(ECO_LIBERTY)
+	scripts/expect_finding.sh python3 eco/cones.py $(ECO_SLICE_CHECK)/frozen.txt $(ECO_SLICE_NEW)/netlist.txt \
+		--check --seed 11 --skip-outputs 'scan_out*' --liberty $(ECO_LIBERTY)

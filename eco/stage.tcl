@@ -1,0 +1,256 @@
+# Egress drain ECO of a routed level
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(PLATFORM_TCL)
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+set ::eco_dir [file dirname [file normalize [info script]]]
+source $::eco_dir/../flow/mxs_slice/eco_procs.tcl
+source $::eco_dir/patch.tcl
+
+# Legalize the new cells around the rest, which stay locked
+proc place_new {block placed} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $placed $name] && [dict get $placed $name] eq [footprint $inst]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+# Take the wires off every net whose pins changed or moved
+proc unroute_changed {block placed extra} {
+  set touched [dict create]
+  foreach name $extra {
+    dict set touched $name 1
+  }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $placed $name] && [dict get $placed $name] eq [footprint $inst]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] 1
+      }
+    }
+  }
+  set destroyed 0
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  utl::info FLW 1311 "Wires removed from $destroyed of [dict size $touched] changed nets"
+  return [dict size $touched]
+}
+
+# Route the changed nets, and stop on any that stay open
+proc route_changed {stem incremental} {
+  if {$incremental} {
+    global_route -end_incremental
+  } else {
+    global_route -allow_congestion -verbose
+  }
+  detailed_route -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+  if {![design_is_routed]} {
+    utl::error FLW 1312 "Nets left unrouted after $stem"
+  }
+}
+
+# Extract the routed block and time it with both corners. Extraction drops
+# the router's patches from the wires, so it runs on a written copy in a
+# session of its own and this session keeps its wires. The copy stays, so
+# that a later run can start from it.
+proc extract_and_time {label} {
+  set copy $::env(OBJECTS_DIR)/$label.odb
+  set spef $::env(OBJECTS_DIR)/$label.spef
+  write_db $copy
+  exec env ECO_EXTRACT_DB=$copy ECO_EXTRACT_SPEF=$spef \
+    openroad -no_init -threads [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 4}] -exit $::eco_dir/extract.tcl >@ stdout 2>@ stderr
+  load_timing $spef
+  summarize $label
+}
+
+set work $::env(OBJECTS_DIR)
+set post_repair [expr {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR)}]
+if {[info exists ::env(ECO_RESUME)]} {
+  # Start again from a patched and routed database that an earlier run of
+  # this stage kept, with the parasitics extracted from it
+  read_db $::env(ECO_RESUME)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_dont_use $::env(DONT_USE_CELLS)
+  set block [ord::get_db_block]
+  source $::env(FASTROUTE_TCL)
+  source $::env(PRE_GLOBAL_ROUTE_TCL)
+  load_timing $work/patched.spef
+  summarize patched
+} else {
+  # Load the frozen routed database
+  set frozen $::env(ECO_FROZEN)
+  read_db $frozen/6_final.odb
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_dont_use $::env(DONT_USE_CELLS)
+  set block [ord::get_db_block]
+  load_timing $frozen/6_final.spef
+  summarize frozen
+
+  # Work out the patch from the frozen netlist and the resynthesized one
+  eco_dump_netlist $block $work/frozen_netlist.txt
+  set liberty [lsearch -all -inline -not [glob $::env(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*VT_SS_*.lib*] *SRAM*]
+  set cones [list python3 $::eco_dir/cones.py $work/frozen_netlist.txt $::env(ECO_NEW_NETLIST) \
+    --liberty {*}$liberty --skip-outputs scan_out* --work $work/proof]
+  exec {*}$cones --chains $frozen/scan_chains.txt --patch $work/patch.txt \
+    --chains-out $::env(RESULTS_DIR)/scan_chains.txt --report $::env(REPORTS_DIR)/6_eco_cones.txt >@ stdout 2>@ stderr
+
+  # Take out the fillers and note every cell's place
+  remove_fillers
+  set placed [dict create]
+  foreach inst [$block getInsts] {
+    dict set placed [$inst getName] [footprint $inst]
+  }
+  source $::env(FASTROUTE_TCL)
+  source $::env(PRE_GLOBAL_ROUTE_TCL)
+
+  # Incremental global routing follows the nets that change from here on.
+  # A patch of thousands of cells can take it longer than a whole new global
+  # route, which ECO_ROUTE=full takes instead; the detailed router then still
+  # routes only the nets without wires. ECO_ROUTE=all routes every net again.
+  set route [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : "incremental"}]
+  set incremental [expr {$route eq "incremental"}]
+  if {$incremental} {
+    global_route -start_incremental
+  }
+
+  # Apply the patch, then check every endpoint against the new netlist
+  lassign [eco_apply_patch $block $work/patch.txt] added patch_nets removed
+  eco_dump_netlist $block $work/patched_netlist.txt
+  exec python3 $::eco_dir/cones.py $work/patched_netlist.txt $::env(ECO_NEW_NETLIST) \
+    --liberty {*}$liberty --skip-outputs scan_out* --check --seed 7 >@ stdout 2>@ stderr
+
+  place_new $block $placed
+  if {$route eq "all"} {
+    set rerouted 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+    }
+    utl::info FLW 1315 "Wires removed from all $rerouted routed nets"
+
+    # With every wire gone, repair on estimated parasitics before routing,
+    # with the margins that the flow's own repair takes
+    if {$post_repair} {
+      set placed [dict create]
+      foreach inst [$block getInsts] {
+        dict set placed [$inst getName] [footprint $inst]
+      }
+      estimate_parasitics -placement
+      repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+      repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+      summarize "estimated repair"
+      place_new $block $placed
+    }
+    set post_repair 0
+  } else {
+    unroute_changed $block $placed $patch_nets
+  }
+  route_changed 6_eco_patch_route $incremental
+  extract_and_time patched
+}
+
+# Repair on the extracted wires: slew first, as the slice's own ECO stage
+# does, then setup and hold. The margins cover the wires of the cells that
+# the repair adds, which are not extracted yet. Its few changed nets take
+# the incremental global route. ECO_REPAIR=0 leaves the repair out.
+set repaired 0
+if {$post_repair} {
+  set placed [dict create]
+  foreach inst [$block getInsts] {
+    dict set placed [$inst getName] [footprint $inst]
+  }
+  global_route -start_incremental
+
+  # Walk the clock trees from the clock pins through buffers and gates, so
+  # that the slew repair leaves them alone
+  set clock_nets [dict create]
+  set pending {}
+  foreach port {clk pclk} {
+    set bterm [$block findBTerm $port]
+    if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+      lappend pending [$bterm getNet]
+    }
+  }
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[dict exists $clock_nets [$net getName]]} continue
+    dict set clock_nets [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock]} continue
+      foreach output {GCLK Y} {
+        set driven [[$iterm getInst] findITerm $output]
+        if {$driven ne "NULL" && [$driven getNet] ne "NULL" && ([$master findMTerm A] ne "NULL" || $output eq "GCLK")} {
+          lappend pending [$driven getNet]
+        }
+      }
+    }
+  }
+
+  # Size the drivers of nets near the slew limit, and split the loads of those
+  # that no size serves
+  set slew_target [expr {0.9 * 320.0}]
+  set unsized {}
+  for {set round 0} {$round < 3} {incr round} {
+    set unsized {}
+    set slow_nets [nets_over $slew_target $clock_nets]
+    if {[llength $slow_nets] == 0} break
+    set resized 0
+    foreach net $slow_nets {
+      if {[size_driver $net $slew_target]} {
+        incr resized
+      } else {
+        lappend unsized $net
+      }
+    }
+    utl::info FLW 1313 "Slew round $round: [llength $slow_nets] nets over [format %.0f $slew_target] ps, $resized drivers sized up"
+    if {$resized == 0} break
+  }
+  foreach net $unsized {
+    split_loads $net 16
+  }
+  repair_timing -setup -setup_margin 5 -verbose
+  repair_timing -hold -hold_margin 10 -verbose
+  summarize "repair"
+
+  place_new $block $placed
+  set repaired [unroute_changed $block $placed {}]
+  route_changed 6_eco_repair_route 1
+}
+
+# Fill the rows again and connect the new cells to the supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# Write the stage that the finish step starts from, and time it
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+extract_and_time after
+utl::info FLW 1314 "Repair: $repaired nets routed again"
+
+# Write the constraints as read on the new tree
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+file copy -force $::env(RESULTS_DIR)/6_1_fill.sdc $::env(RESULTS_DIR)/6_final.sdc
