@@ -3,7 +3,6 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-source [file dirname [info script]]/../common/clock.tcl
 source [file dirname [info script]]/eco_procs.tcl
 
 # Load the routed slice

@@ -1,5 +1,7 @@
 # Slice ECO procedures
 
+source [file dirname [info script]]/../common/clock.tcl
+
 # Read the committed constraints with the tree built, and the parasitics for
 # each corner on its own, since one read for both leaves the fast corner's
 # hold off sign-off's. Both are read twice, so that the port budgets count
@@ -120,14 +122,84 @@ proc split_loads {net size} {
     }
   }
   set groups [group_by_place $entries $size]
+  set reach 0
   foreach group $groups {
     lassign $group centre members
     set pins [lmap entry $members { pin_of [lindex $entry 0] }]
-    insert_buffer -net [$db_net getName] -load_pins $pins -buffer_cell BUFx4f_ASAP7_75t_$flavor \
+    set buffer [insert_buffer -net [$db_net getName] -load_pins $pins -buffer_cell BUFx4f_ASAP7_75t_$flavor \
       -location [list [expr {[lindex $centre 0] / $dbu}] [expr {[lindex $centre 1] / $dbu}]] \
-      -buffer_name slew_split -net_name slew_split_net
+      -buffer_name slew_split -net_name slew_split_net]
+    set distance [trunk_reach $db_net $centre]
+    if {$distance > 40.0} {
+      # A far group gets a repeater halfway
+      lassign [[net_driver $db_net] getAvgXY] found x y
+      set half [list [expr {($x + [lindex $centre 0]) / 2.0 / $dbu}] [expr {($y + [lindex $centre 1]) / 2.0 / $dbu}]]
+      insert_buffer -load_pins [list [get_pins [get_full_name $buffer]/A]] -buffer_cell BUFx4f_ASAP7_75t_$flavor \
+        -location $half -buffer_name slew_split -net_name slew_split_net
+      set distance [expr {$distance / 2.0}]
+    }
+    set reach [expr {max($reach, $distance)}]
   }
   utl::info FLW 1211 "Split the [llength $entries] loads of net [$db_net getName] into [llength $groups] groups"
+  strengthen_trunk $db_net $reach $flavor
+}
+
+# Driver instance pin of a net, or "" for a port or an undriven net
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Manhattan distance from a net's driver to a point, in um
+proc trunk_reach {db_net point} {
+  set driver [net_driver $db_net]
+  if {$driver eq ""} {
+    return 0.0
+  }
+  lassign [$driver getAvgXY] found x y
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [expr {(abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])) / double($dbu)}]
+}
+
+# The split leaves the original driver on a trunk to the group buffers as
+# long as the net was. In slice build B a BUFx2 so drove 50 fF over 85 um,
+# 0.63 ns at the far buffers' inputs (0.47 ns with a BUFx12, since most of it
+# was the wire's own delay), and the wires of the split nets have no
+# parasitics until they are routed, so the slew rounds cannot see it. A
+# group more than 40 um from the driver therefore gets a repeater halfway,
+# and a trunk over 20 um a driver of at least x12, or a BUFx12f beside a
+# driver that has no such size.
+proc strengthen_trunk {db_net reach flavor} {
+  if {$reach <= 20.0} return
+  set driver [net_driver $db_net]
+  if {$driver eq ""} return
+  set inst [$driver getInst]
+  set original [[$inst getMaster] getName]
+  if {[regexp {x([0-9]+)[a-z]*_ASAP7} $original -> drive] && $drive >= 12} return
+  foreach candidate [stronger_masters [$inst getMaster]] {
+    if {[regexp {x([0-9]+)[a-z]*_ASAP7} [$candidate getName] -> drive] && $drive >= 12} {
+      $inst swapMaster $candidate
+      utl::info FLW 1212 [format "Sized %s from %s to %s for the %.0f um trunk of net %s" \
+        [$inst getName] $original [$candidate getName] $reach [$db_net getName]]
+      return
+    }
+  }
+  set loads {}
+  foreach iterm [$db_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [pin_of $iterm]
+    }
+  }
+  lassign [$driver getAvgXY] found x y
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  insert_buffer -net [$db_net getName] -load_pins $loads -buffer_cell BUFx12f_ASAP7_75t_$flavor \
+    -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] -buffer_name slew_trunk -net_name slew_trunk_net
+  utl::info FLW 1213 [format "Drove the %.0f um trunk of net %s from a BUFx12f beside %s" \
+    $reach [$db_net getName] [$inst getName]]
 }
 
 # Nets named in a detailed route report's markers

@@ -2,7 +2,6 @@
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
-source [file dirname [info script]]/../common/clock.tcl
 source [file dirname [info script]]/../mxs_slice/eco_procs.tcl
 source [file dirname [info script]]/eco_procs.tcl
 set started [clock seconds]

@@ -246,15 +246,7 @@ proc remove_chain_buffer {inst} {
   return $joined
 }
 
-# Driver instance pin of a net, or "" for a port or an undriven net
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
+# net_driver is in the slice's ECO procedures, sourced before these
 
 # Loads of a net, as instance pins
 proc net_loads {net} {
