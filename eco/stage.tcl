@@ -157,7 +157,10 @@ if {[info exists ::env(ECO_RESUME)]} {
         dict set placed [$inst getName] [footprint $inst]
       }
       estimate_parasitics -placement
-      repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+      # On the first run the worst slack stood at -29.9 ps from the 996th
+      # iteration on, and 2,800 more iterations took 25 minutes for the total
+      # alone, which the repair after routing takes up again
+      repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -max_iterations 1200 -verbose
       repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
       summarize "estimated repair"
       place_new $block $placed
