@@ -154,16 +154,16 @@ SLVT_STAGE ?= 3_place
 SLVT_SLICE_RESULTS = $(if $(filter 6_final,$(SLVT_STAGE)),$(SLICE_FINAL),$(SLICE_RESULTS))
 check-slvt:
 	openroad -python -no_splash scripts/slvt_share.py $(SLVT_SLICE_RESULTS)/$(SLVT_STAGE).odb \
-		build/top/results/asap7/mxs_top/base/$(SLVT_STAGE).odb
+		$(if $(filter 6_final,$(SLVT_STAGE)),$(TOP_FINAL),$(TOP_RESULTS))/$(SLVT_STAGE).odb
 	scripts/expect_finding.sh python3 scripts/slvt_share.py tests/cases/slvt_share_heavy.v
 
 # Scan shift through every chain of both levels, on the final netlists
 SCAN_SLICE_NETLIST ?= $(SLICE_FINAL)/6_final.v
-SCAN_TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
+SCAN_TOP_NETLIST ?= $(TOP_FINAL)/6_final.v
 .PHONY: check-scan-shift
 check-scan-shift:
 	scripts/scan_shift.py --level mxs_slice $(SCAN_SLICE_NETLIST) $(SLICE_FINAL)/scan_chains.txt
-	scripts/scan_shift.py --level mxs_top $(SCAN_TOP_NETLIST) $(TOP_RESULTS)/scan_chains.txt \
+	scripts/scan_shift.py --level mxs_top $(SCAN_TOP_NETLIST) $(TOP_FINAL)/scan_chains.txt \
 		--level mxs_slice $(SCAN_SLICE_NETLIST) $(SLICE_FINAL)/scan_chains.txt
 	scripts/expect_finding.sh scripts/scan_shift.py --level scan_small tests/cases/scan_small.v \
 		tests/cases/scan_small_swapped.txt --work build/scan_shift/scan_small_swapped

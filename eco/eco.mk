@@ -129,9 +129,8 @@ eco-slice-signoff:
 
 # Top ECO on the routed top, prepared for its database: the spine's stop
 # sequence by the same cone copy, and the top reading the ECO'd slice's
-# views. The top's own post-route stage may move its result, so the start
-# is a variable.
-ECO_TOP_FROZEN ?= build/top/results/asap7/mxs_top/base
+# views. It starts from the top after its own post-route stage.
+ECO_TOP_FROZEN ?= build/top_eco/results/asap7/mxs_top/base
 ECO_TOP_COPY ?= $(ECO_SOURCE)
 ECO_TOP_RTL = $(ECO_TOP_COPY)/rtl
 ECO_TOP_SLICE_DB ?= $(ECO_SLICE_RESULTS)/6_final.odb

@@ -24,7 +24,7 @@ ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), ".."))
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7")
 LIBERTY = os.path.join(PLATFORM, "lib/NLDM")
 SLICE_DB = os.path.join(ROOT, "build/flow/slice_eco/results/asap7/mxs_slice/base/6_final.odb")
-TOP_DB = os.path.join(ROOT, "build/top/results/asap7/mxs_top/base/6_final.odb")
+TOP_DB = os.path.join(ROOT, "build/top_eco/results/asap7/mxs_top/base/6_final.odb")
 SLICE_LIB = os.path.join(ROOT, "build/top/slice/mxs_slice_typical.lib")
 
 

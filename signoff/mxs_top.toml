@@ -3,10 +3,15 @@ include = ["signoff/mxs_top.limits.toml", "signoff/mxs_top.power.toml"]
 design = "designs/mxs_top.json"
 patience = 4
 
+# The routed top after its post-route stage (make top-eco); -D flow=...
+# judges another run
+[vars]
+flow = "build/top_eco"
+
 [files]
-synth = "build/top/results/asap7/mxs_top/base/1_2_yosys.v"
-odb = "build/top/results/asap7/mxs_top/base/6_final.odb"
-gds = "build/top/results/asap7/mxs_top/base/6_final.gds"
+synth = "$flow/results/asap7/mxs_top/base/1_2_yosys.v"
+odb = "$flow/results/asap7/mxs_top/base/6_final.odb"
+gds = "$flow/results/asap7/mxs_top/base/6_final.gds"
 
 [[mode]]
 name = "func"

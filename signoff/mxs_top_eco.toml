@@ -7,11 +7,11 @@ patience = 4
 # copy's paths, since sign-off reads them from the project's root
 design = "$eco/top/mxs_top.json"
 
-# The ECO's work folder and the routed top that it starts from, which the
-# top's own post-route stage may have moved
+# The ECO's work folder and the routed top that it starts from, the top
+# after its own post-route stage
 [vars]
 eco = "build/eco"
-frozen = "build/top/results/asap7/mxs_top/base"
+frozen = "build/top_eco/results/asap7/mxs_top/base"
 
 [files]
 synth = "$eco/top/results/asap7/mxs_top/base/1_2_yosys.v"

@@ -6,6 +6,9 @@ TOP_WORK := $(TOP_ROOT_DIR)/build/top
 TOP_SLICE_VIEWS ?= $(TOP_WORK)/slice
 TOP_SLICE_DB ?= $(TOP_ROOT_DIR)/build/flow/slice_eco/results/asap7/mxs_slice/base/6_final.odb
 TOP_RESULTS := $(TOP_WORK)/results/asap7/mxs_top/base
+# The routed top after its post-route stage (flow/mxs_top/eco.mk), which
+# sign-off, the checks and the hand-off read
+TOP_FINAL := $(TOP_ROOT_DIR)/build/top_eco/results/asap7/mxs_top/base
 TOP_THREADS ?= 8
 
 # The platform sets DONT_USE_CELLS itself, so the list goes on the command
@@ -108,7 +111,8 @@ top-picture:
 top-clean:
 	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/objects $(TOP_WORK)/reports
 
-# The top from the RTL to GDS on the final slice's views, and its sign-off
+# The top from the RTL to GDS on the final slice's views, repaired after
+# routing, and its sign-off
 .PHONY: top-all top-signoff
 top-all:
 	$(MAKE) --no-print-directory top-abstract TOP_SLICE_DB=$(TOP_SLICE_DB)
@@ -117,6 +121,7 @@ top-all:
 	$(MAKE) --no-print-directory top-grt
 	$(MAKE) --no-print-directory top-route
 	$(MAKE) --no-print-directory top-final
+	$(MAKE) --no-print-directory top-eco
 
 top-signoff:
 	signoff run signoff/mxs_top.toml --out build/signoff_top
