@@ -65,6 +65,13 @@ export PLACE_DENSITY = 0.40
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/place_repair.tcl
 export TOP_PLACE_SETUP_MARGIN = 10
+# The timing-driven rounds of global placement leave their buffers out.
+# Kept, the 3,815 buffers that the rounds put on the spine's long nets sat in
+# the top-level region around the spine's regions, which then spread from
+# 5.4e5 to 4.2e6 um of wire without settling and diverged at iteration 3,210
+# (GPL-0305, run 4). Run 3 survived the same only by reverting to a snapshot
+# at overflow 0.24. The placement's repair puts the buffers in after.
+export GPL_KEEP_OVERFLOW = 0
 export TNS_END_PERCENT = 100
 
 # Clock tree. The builder makes the trees under the spine's gates and the
