@@ -839,9 +839,11 @@ def main():
     flop_lines = []
     for name, flop in patch.flops.items():
         source = clock_source(new, flop["source"]["pins"]["CLK"])
-        same = [item for item in routed_flops if old_clocks.get(register_key(item[0])) == source]
+        # Only a scan register has the scan enable that the new one takes
+        same = [item for item in routed_flops if old_clocks.get(register_key(item[0])) == source
+                and "SE" in old.insts[item[0]]["pins"]]
         if not same:
-            fail(f"no register of the routed slice is clocked from {source}, as {name} is")
+            fail(f"no scan register of the routed database is clocked from {source}, as {name} is")
         if placed[name] is None:
             fail(f"new register {name} has no placed neighbour")
         neighbour = nearest(same, placed[name])[0]
