@@ -7,39 +7,11 @@ set ::eco_dir [file dirname [file normalize [info script]]]
 source $::eco_dir/../flow/mxs_slice/eco_procs.tcl
 source $::eco_dir/patch.tcl
 
-# Legalize the new cells around the rest, which stay locked
-proc place_new {block placed} {
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $placed $name] && [dict get $placed $name] eq [footprint $inst]
-        && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-}
-
 # Take the wires off every net whose pins changed or moved
 proc unroute_changed {block placed extra} {
-  set touched [dict create]
+  set touched [nets_of_changed_cells $block $placed]
   foreach name $extra {
     dict set touched $name 1
-  }
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $placed $name] && [dict get $placed $name] eq [footprint $inst]} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set touched [$net getName] 1
-      }
-    }
   }
   set destroyed 0
   foreach name [dict keys $touched] {
@@ -116,10 +88,7 @@ if {[info exists ::env(ECO_RESUME)]} {
 
   # Take out the fillers and note every cell's place
   remove_fillers
-  set placed [dict create]
-  foreach inst [$block getInsts] {
-    dict set placed [$inst getName] [footprint $inst]
-  }
+  set placed [placement_snapshot $block]
   source $::env(FASTROUTE_TCL)
   source $::env(PRE_GLOBAL_ROUTE_TCL)
 
@@ -139,7 +108,7 @@ if {[info exists ::env(ECO_RESUME)]} {
   exec python3 $::eco_dir/cones.py $work/patched_netlist.txt $::env(ECO_NEW_NETLIST) \
     --liberty {*}$liberty --skip-outputs scan_out* --check --seed 7 >@ stdout 2>@ stderr
 
-  place_new $block $placed
+  legalize_changed $block $placed
   if {$route eq "all"} {
     set rerouted 0
     foreach net [$block getNets] {
@@ -152,10 +121,7 @@ if {[info exists ::env(ECO_RESUME)]} {
     # With every wire gone, repair on estimated parasitics before routing,
     # with the margins that the flow's own repair takes
     if {$post_repair} {
-      set placed [dict create]
-      foreach inst [$block getInsts] {
-        dict set placed [$inst getName] [footprint $inst]
-      }
+      set placed [placement_snapshot $block]
       estimate_parasitics -placement
       # On the first run the worst slack stood at -29.9 ps from the 996th
       # iteration on, and 2,800 more iterations took 25 minutes for the total
@@ -163,7 +129,7 @@ if {[info exists ::env(ECO_RESUME)]} {
       repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -max_iterations 1200 -verbose
       repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
       summarize "estimated repair"
-      place_new $block $placed
+      legalize_changed $block $placed
     }
     set post_repair 0
   } else {
@@ -179,10 +145,7 @@ if {[info exists ::env(ECO_RESUME)]} {
 # the incremental global route. ECO_REPAIR=0 leaves the repair out.
 set repaired 0
 if {$post_repair} {
-  set placed [dict create]
-  foreach inst [$block getInsts] {
-    dict set placed [$inst getName] [footprint $inst]
-  }
+  set placed [placement_snapshot $block]
   global_route -start_incremental
 
   # Walk the clock trees from the clock pins through buffers and gates, so
@@ -216,22 +179,7 @@ if {$post_repair} {
   # Size the drivers of nets near the slew limit, and split the loads of those
   # that no size serves
   set slew_target [expr {0.9 * 320.0}]
-  set unsized {}
-  for {set round 0} {$round < 3} {incr round} {
-    set unsized {}
-    set slow_nets [nets_over $slew_target $clock_nets]
-    if {[llength $slow_nets] == 0} break
-    set resized 0
-    foreach net $slow_nets {
-      if {[size_driver $net $slew_target]} {
-        incr resized
-      } else {
-        lappend unsized $net
-      }
-    }
-    utl::info FLW 1313 "Slew round $round: [llength $slow_nets] nets over [format %.0f $slew_target] ps, $resized drivers sized up"
-    if {$resized == 0} break
-  }
+  set unsized [size_slow_drivers [list nets_over $slew_target $clock_nets] $slew_target]
   foreach net $unsized {
     split_loads $net 16
   }
@@ -239,7 +187,7 @@ if {$post_repair} {
   repair_timing -hold -hold_margin 10 -verbose
   summarize "repair"
 
-  place_new $block $placed
+  legalize_changed $block $placed
   set repaired [unroute_changed $block $placed {}]
   route_changed 6_eco_repair_route 1
 }

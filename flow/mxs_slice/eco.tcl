@@ -76,10 +76,7 @@ summarize "clock swap"
 # Take out the fillers and start incremental global routing, which follows
 # the nets that change from here on
 remove_fillers
-set placed [dict create]
-foreach inst [$block getInsts] {
-  dict set placed [$inst getName] [footprint $inst]
-}
+set placed [placement_snapshot $block]
 source $::env(FASTROUTE_TCL)
 source $::env(FLOW_DIR)/global_route.tcl
 global_route -start_incremental
@@ -88,21 +85,7 @@ global_route -start_incremental
 # either corner. The extracted wires stay as they are, so each size is
 # judged on real parasitics. The limit is the library's 320 ps.
 set slew_target [expr {0.9 * 320.0}]
-for {set round 0} {$round < 3} {incr round} {
-  set unsized {}
-  set slow_nets [nets_over $slew_target $clock_nets]
-  if {[llength $slow_nets] == 0} break
-  set resized 0
-  foreach net $slow_nets {
-    if {[size_driver $net $slew_target]} {
-      incr resized
-    } else {
-      lappend unsized $net
-    }
-  }
-  utl::info FLW 1203 "Slew round $round: [llength $slow_nets] nets over [format %.0f $slew_target] ps, $resized drivers sized up"
-  if {$resized == 0} break
-}
+set unsized [size_slow_drivers [list nets_over $slew_target $clock_nets] $slew_target]
 
 # Split the loads of nets that no driver size serves into groups of about
 # 16 by place, each behind a buffer at its centre
@@ -116,34 +99,11 @@ repair_timing -hold -hold_margin 10 -verbose
 summarize "sizing and hold repair"
 
 # Legalize new and resized cells around the rest, which stay locked
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $placed $name] && [dict get $placed $name] eq [footprint $inst]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+legalize_changed $block $placed
 
 # Take the wires off every net whose pins changed or moved, and off the nets
 # that the router left a marker on
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $placed $name] && [dict get $placed $name] eq [footprint $inst]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] 1
-    }
-  }
-}
+set touched [nets_of_changed_cells $block $placed]
 foreach name [marker_nets $::env(ECO_SOURCE_DRC)] {
   dict set touched $name 1
 }

@@ -105,6 +105,73 @@ proc size_driver {net target} {
   return 0
 }
 
+# Every cell's size and place, to tell later which cells an ECO changed
+proc placement_snapshot {block} {
+  set placed [dict create]
+  foreach inst [$block getInsts] {
+    dict set placed [$inst getName] [footprint $inst]
+  }
+  return $placed
+}
+
+# Legalize new and resized cells around the rest, which stay locked
+proc legalize_changed {block placed} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $placed $name] && [dict get $placed $name] eq [footprint $inst]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+# Names of the signal nets on cells that are new, resized or moved, as a
+# dict with the names as keys
+proc nets_of_changed_cells {block placed} {
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $placed $name] && [dict get $placed $name] eq [footprint $inst]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] 1
+      }
+    }
+  }
+  return $touched
+}
+
+# Size up the drivers of the given kind of slow nets, in up to three rounds
+# on the parasitics as they stand. Returns the nets that no size served.
+# finder is a command that returns the slow nets.
+proc size_slow_drivers {finder target} {
+  set unsized {}
+  for {set round 0} {$round < 3} {incr round} {
+    set unsized {}
+    set slow_nets [lsort -unique [{*}$finder]]
+    if {[llength $slow_nets] == 0} break
+    set resized 0
+    foreach net $slow_nets {
+      if {[size_driver $net $target]} {
+        incr resized
+      } else {
+        lappend unsized $net
+      }
+    }
+    utl::info FLW 1203 "Slew round $round: [llength $slow_nets] nets over [format %.0f $target] ps, $resized drivers sized up"
+    if {$resized == 0} break
+  }
+  return $unsized
+}
+
 # Drive a net's loads in groups by place, each group from a buffer of the
 # driver's flavour at its centre
 proc split_loads {net size} {

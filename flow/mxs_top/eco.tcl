@@ -111,23 +111,10 @@ foreach net [sta::find_all_clk_nets] {
   dict set clock_nets [$net getName] 1
 }
 set slew_target [expr {0.9 * 320.0}]
-set unsized {}
-for {set round 0} {$round < 3} {incr round} {
-  set unsized {}
-  set slow_nets [concat [nets_over $slew_target $clock_nets] [capacitance_violators $clock_nets]]
-  set slow_nets [lsort -unique $slow_nets]
-  if {[llength $slow_nets] == 0} break
-  set resized 0
-  foreach net $slow_nets {
-    if {[size_driver $net $slew_target]} {
-      incr resized
-    } else {
-      lappend unsized $net
-    }
-  }
-  utl::info FLW 1315 "Slew round $round: [llength $slow_nets] nets over, $resized drivers sized up"
-  if {$resized == 0} break
+proc slow_or_loaded {target clock_nets} {
+  return [concat [nets_over $target $clock_nets] [capacitance_violators $clock_nets]]
 }
+set unsized [size_slow_drivers [list slow_or_loaded $slew_target $clock_nets] $slew_target]
 foreach net $unsized {
   if {[llength [get_pins -of_objects $net -filter "direction==input"]] > 24} {
     split_loads $net 16
@@ -147,20 +134,7 @@ dict set figures repair [top_figures repair]
 eco_time "Timing repair" $started
 
 # Legalize new and resized cells around the rest, which stay locked
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $placed $name] && [dict get $placed $name] eq [footprint $inst]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+legalize_changed $block $placed
 report_changes $placed $masters
 
 # Estimate the trial again with the new cells in place, and stop

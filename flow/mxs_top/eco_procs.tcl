@@ -625,17 +625,7 @@ proc report_changes {placed masters} {
 # the ECO
 proc changed_nets {placed} {
   set block [ord::get_db_block]
-  set touched [dict create]
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $placed $name] && [dict get $placed $name] eq [footprint $inst]} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set touched [$net getName] 1
-      }
-    }
-  }
+  set touched [nets_of_changed_cells $block $placed]
   foreach name $::eco_nets {
     if {[$block findNet $name] ne "NULL"} {
       dict set touched $name 1
