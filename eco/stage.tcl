@@ -39,6 +39,7 @@ proc route_changed {stem incremental} {
   if {![design_is_routed]} {
     utl::error FLW 1312 "Nets left unrouted after $stem"
   }
+  report_route_markers $::env(REPORTS_DIR)/${stem}_drc.rpt
 }
 
 # Extract the routed block and time it with both corners. Extraction drops

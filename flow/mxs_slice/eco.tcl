@@ -124,6 +124,7 @@ detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt \
 if {![design_is_routed]} {
   utl::error FLW 1205 "Nets left unrouted after the ECO route"
 }
+report_route_markers $::env(REPORTS_DIR)/6_eco_route_drc.rpt
 
 # Fill the rows again and connect the new cells to the supplies
 filler_placement $::env(FILL_CELLS)

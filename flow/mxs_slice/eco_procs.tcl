@@ -269,6 +269,29 @@ proc strengthen_trunk {db_net reach flavor} {
     $reach [$db_net getName] [$inst getName]]
 }
 
+# Count of the markers in a detailed route report. A route that ends with
+# markers is logged as a warning, and sign-off's routing and DRC checks
+# judge it; the stage goes on, so that the result can be read.
+proc report_route_markers {report} {
+  if {![file exists $report]} {
+    utl::error FLW 1207 "No detailed route report $report"
+  }
+  set count 0
+  set channel [open $report r]
+  while {[gets $channel line] >= 0} {
+    if {[string match "*violation type*" $line]} {
+      incr count
+    }
+  }
+  close $channel
+  if {$count > 0} {
+    utl::warn FLW 1208 "$count router markers remain after the route, in $report"
+  } else {
+    utl::info FLW 1209 "No router marker after the route"
+  }
+  return $count
+}
+
 # Nets named in a detailed route report's markers
 proc marker_nets {report} {
   set found {}

@@ -169,6 +169,7 @@ detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt \
 if {![design_is_routed]} {
   utl::error FLW 1317 "Nets left unrouted after the ECO route"
 }
+report_route_markers $::env(REPORTS_DIR)/6_eco_route_drc.rpt
 eco_time "Route" $started
 
 # Fill the rows again and connect the new cells to the supplies
