@@ -112,14 +112,21 @@ eco-slice-stage:
 	$(ECO_SLICE_STAGE) do-gds && \
 	mv $(ECO_SLICE_WORK)/inputs.new $(ECO_SLICE_WORK)/inputs.sha256
 
-# Rerun the repair and what follows from the patched, routed database that
-# the stage keeps, ECO_SLICE_PATCHED by default
-ECO_SLICE_PATCHED ?= $(ECO_SLICE_WORK)/objects/asap7/mxs_slice/base/patched.odb
-.PHONY: eco-slice-repair
-eco-slice-repair:
-	@test -f $(ECO_SLICE_PATCHED) || { echo "eco-slice-repair: no patched database $(ECO_SLICE_PATCHED)"; exit 2; }
-	$(ECO_SLICE_STAGE) run RUN_SCRIPT=eco/stage.tcl RUN_LOG_NAME_STEM=6_0_eco_repair \
-	  ECO_RESUME=$(CURDIR)/$(ECO_SLICE_PATCHED) ECO_THREADS=$(ECO_SLICE_THREADS) ECO_REPAIR=$(ECO_REPAIR)
+# Start the stage again from a database that an earlier run kept:
+# ECO_SLICE_FROM=placed (patched and repaired on estimates, before the route
+# of the whole slice) or patched (routed, before the repair on extracted
+# wires)
+ECO_SLICE_FROM ?= patched
+ECO_SLICE_KEPT = $(ECO_SLICE_WORK)/objects/asap7/mxs_slice/base/$(ECO_SLICE_FROM).odb
+ECO_RESUME_VARIABLE_placed = ECO_RESUME_PLACED
+ECO_RESUME_VARIABLE_patched = ECO_RESUME
+.PHONY: eco-slice-resume
+eco-slice-resume:
+	@test -n "$(ECO_RESUME_VARIABLE_$(ECO_SLICE_FROM))" || { echo "eco-slice-resume: ECO_SLICE_FROM is placed or patched"; exit 2; }
+	@test -f $(ECO_SLICE_KEPT) || { echo "eco-slice-resume: no database $(ECO_SLICE_KEPT)"; exit 2; }
+	$(ECO_SLICE_STAGE) run RUN_SCRIPT=eco/stage.tcl RUN_LOG_NAME_STEM=6_0_eco_from_$(ECO_SLICE_FROM) \
+	  $(ECO_RESUME_VARIABLE_$(ECO_SLICE_FROM))=$(CURDIR)/$(ECO_SLICE_KEPT) \
+	  ECO_THREADS=$(ECO_SLICE_THREADS) ECO_REPAIR=$(ECO_REPAIR)
 	$(ECO_SLICE_STAGE) do-6_report
 	$(ECO_SLICE_STAGE) do-gds
 	sha256sum $(ECO_SLICE_INPUTS) > $(ECO_SLICE_WORK)/inputs.sha256

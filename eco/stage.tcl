@@ -58,7 +58,19 @@ proc extract_and_time {label} {
 
 set work $::env(OBJECTS_DIR)
 set post_repair [expr {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR)}]
-if {[info exists ::env(ECO_RESUME)]} {
+if {[info exists ::env(ECO_RESUME_PLACED)]} {
+  # Start again from the patched and repaired database that an earlier run
+  # of this stage kept before its route of the whole block
+  read_db $::env(ECO_RESUME_PLACED)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_dont_use $::env(DONT_USE_CELLS)
+  set block [ord::get_db_block]
+  source $::env(FASTROUTE_TCL)
+  source $::env(PRE_GLOBAL_ROUTE_TCL)
+  clear_clock_ndr $block
+  route_changed 6_eco_patch_route 0
+  extract_and_time patched
+} elseif {[info exists ::env(ECO_RESUME)]} {
   # Start again from a patched and routed database that an earlier run of
   # this stage kept, with the parasitics extracted from it
   read_db $::env(ECO_RESUME)
@@ -120,10 +132,14 @@ if {[info exists ::env(ECO_RESUME)]} {
     utl::info FLW 1315 "Wires removed from all $rerouted routed nets"
 
     # With every wire gone, repair on estimated parasitics before routing,
-    # with the margins that the flow's own repair takes
+    # with the margins that the flow's own repair takes: slew and
+    # capacitance first (482 pins over at SS without it, on the second run),
+    # then setup and hold. The repair on the extracted wires follows the
+    # route.
     if {$post_repair} {
       set placed [placement_snapshot $block]
       estimate_parasitics -placement
+      repair_design -verbose
       # On the first run the worst slack stood at -29.9 ps from the 996th
       # iteration on, and 2,800 more iterations took 25 minutes for the total
       # alone, which the repair after routing takes up again
@@ -132,7 +148,9 @@ if {[info exists ::env(ECO_RESUME)]} {
       summarize "estimated repair"
       legalize_changed $block $placed
     }
-    set post_repair 0
+    clear_clock_ndr $block
+    # Kept, so that ECO_RESUME_PLACED can start again from the route
+    write_db $work/placed.odb
   } else {
     unroute_changed $block $placed $patch_nets
   }

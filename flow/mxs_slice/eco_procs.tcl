@@ -292,6 +292,22 @@ proc report_route_markers {report} {
   return $count
 }
 
+# Take the tree builder's wide-spacing rule off the clock nets before a
+# global route of the whole block. With the rule, the global router meets
+# congestion by dropping it from one net at a time and starting its rounds
+# again (GRT-0273): at the top three times in 40 minutes, and in the drain
+# ECO's route of the whole slice once after 34 rounds.
+proc clear_clock_ndr {block} {
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr cleared
+    }
+  }
+  utl::info FLW 996 "Cleared the non-default rule of $cleared clock nets"
+}
+
 # Nets named in a detailed route report's markers
 proc marker_nets {report} {
   set found {}
