@@ -24,6 +24,12 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
+# The kit's 320 ps slew limit on every pin. The slices' timing views give
+# their input pins none, so without it the placement's repair left the nets
+# into them unbuffered: in run 4 a scan input crossed 490 um to u_slice_6 at
+# 1.92 ns of slew and missed setup by 150 ps.
+set_max_transition 320 [current_design]
+
 # The APB bridge passes its request and acknowledge through two-stage
 # synchronizers and holds address, data and read data stable meanwhile. Bound
 # each direction to one core period, so the held bits settle before the
