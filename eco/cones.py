@@ -596,6 +596,9 @@ class Patch:
         return net
 
 
+LOCAL_DEGREE = 8
+
+
 def locations(patch):
     old = patch.old
     placed = {}
@@ -618,10 +621,22 @@ def locations(patch):
     for name, cell in list(patch.cells.items()) + list(patch.flops.items()):
         for net in cell["pins"].values():
             members[net].append(name)
+
+    # A cell sits at the mean place of the pins on its nets of at most
+    # LOCAL_DEGREE pins, if it has any. With every net counted, the copied
+    # cones went to the middle of the slice, where their nets of many pins
+    # (the decrement pointer, the phase) pulled them: 2-pin nets up to 97 um
+    # long, 81% more wire than the frozen slice, and a global route that
+    # ended with an overflow of 51,678.
+    def degree(net):
+        return len(net_points.get(net, [])) + len(members.get(net, []))
+
     for _ in range(8):
         for name, cell in list(patch.cells.items()) + list(patch.flops.items()):
             xs, ys = [], []
-            for net in cell["pins"].values():
+            nets = list(cell["pins"].values())
+            local = [net for net in nets if degree(net) <= LOCAL_DEGREE]
+            for net in local or nets:
                 for inst in net_points.get(net, []) + members.get(net, []):
                     if inst == name:
                         continue

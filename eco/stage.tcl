@@ -7,6 +7,28 @@ set ::eco_dir [file dirname [file normalize [info script]]]
 source $::eco_dir/../flow/mxs_slice/eco_procs.tcl
 source $::eco_dir/patch.tcl
 
+# Half-perimeter wire length of every signal net, in um
+proc total_hpwl {block} {
+  set dbu [$block getDbUnitsPerMicron]
+  set total 0.0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if {$found} {
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if {[llength $xs] < 2} continue
+    set total [expr {$total + double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                                     + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+  }
+  return $total
+}
+
 # Take the wires off every net whose pins changed or moved
 proc unroute_changed {block placed extra} {
   set touched [nets_of_changed_cells $block $placed]
@@ -116,12 +138,15 @@ if {[info exists ::env(ECO_RESUME_PLACED)]} {
   }
 
   # Apply the patch, then check every endpoint against the new netlist
+  set frozen_hpwl [total_hpwl $block]
   lassign [eco_apply_patch $block $work/patch.txt] added patch_nets removed
   eco_dump_netlist $block $work/patched_netlist.txt
   exec python3 $::eco_dir/cones.py $work/patched_netlist.txt $::env(ECO_NEW_NETLIST) \
     --liberty {*}$liberty --skip-outputs scan_out* --check --seed 7 >@ stdout 2>@ stderr
 
   legalize_changed $block $placed
+  utl::info FLW 1318 [format "Wire length, half perimeter: %.0f um frozen, %.0f um patched and legalized" \
+    $frozen_hpwl [total_hpwl $block]]
   if {$route eq "all"} {
     set rerouted 0
     foreach net [$block getNets] {
