@@ -66,6 +66,8 @@ ECO_SLICE_THREADS ?= 6
 # time (runs/eco_slice_1.rst).
 ECO_SLICE_ROUTE ?= all
 ECO_REPAIR ?= 1
+# Density target of the new cells' global placement among the frozen ones
+ECO_PLACE_DENSITY ?= 0.75
 ECO_SLICE_FILES = $(sort $(wildcard $(ECO_SLICE_RTL)/common/*.sv)) $(sort $(wildcard $(ECO_SLICE_RTL)/slice/*.sv))
 ECO_SLICE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(ECO_SLICE_THREADS) \
 	DONT_USE_CELLS="$(DONT_USE)" DESIGN_CONFIG=flow/mxs_slice/config.mk
@@ -106,7 +108,8 @@ eco-slice-stage:
 	echo "eco-slice: patch of $(ECO_SLICE_FROZEN)/6_final.odb" && \
 	$(ECO_SLICE_STAGE) run RUN_SCRIPT=eco/stage.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	  ECO_FROZEN=$(CURDIR)/$(ECO_SLICE_FROZEN) ECO_NEW_NETLIST=$(CURDIR)/$(ECO_SLICE_NEW)/netlist.txt \
-	  ECO_THREADS=$(ECO_SLICE_THREADS) ECO_ROUTE=$(ECO_SLICE_ROUTE) ECO_REPAIR=$(ECO_REPAIR) && \
+	  ECO_THREADS=$(ECO_SLICE_THREADS) ECO_ROUTE=$(ECO_SLICE_ROUTE) ECO_REPAIR=$(ECO_REPAIR) \
+	  ECO_PLACE_DENSITY=$(ECO_PLACE_DENSITY) && \
 	echo "eco-slice: final report and GDS" && \
 	$(ECO_SLICE_STAGE) do-6_report && \
 	$(ECO_SLICE_STAGE) do-gds && \
@@ -196,7 +199,8 @@ eco-top-stage:
 	echo "eco-top: patch of $(ECO_TOP_FROZEN)/6_final.odb" && \
 	$(ECO_TOP_STAGE) run RUN_SCRIPT=$(CURDIR)/eco/stage.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	  ECO_FROZEN=$(CURDIR)/$(ECO_TOP_FROZEN) ECO_NEW_NETLIST=$(CURDIR)/$(ECO_TOP_NEW)/netlist.txt \
-	  ECO_THREADS=$(ECO_TOP_THREADS) ECO_ROUTE=$(ECO_TOP_ROUTE) ECO_REPAIR=$(ECO_REPAIR) && \
+	  ECO_THREADS=$(ECO_TOP_THREADS) ECO_ROUTE=$(ECO_TOP_ROUTE) ECO_REPAIR=$(ECO_REPAIR) \
+	  ECO_PLACE_DENSITY=$(ECO_PLACE_DENSITY) && \
 	echo "eco-top: final report and GDS" && \
 	$(ECO_TOP_STAGE) do-6_report && \
 	$(ECO_TOP_STAGE) do-gds && \
