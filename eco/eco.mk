@@ -66,8 +66,12 @@ ECO_SLICE_THREADS ?= 6
 # time (runs/eco_slice_1.rst).
 ECO_SLICE_ROUTE ?= all
 ECO_REPAIR ?= 1
-# Density target of the new cells' global placement among the frozen ones
-ECO_PLACE_DENSITY ?= 0.75
+# Density target of the new cells' global placement among the frozen ones.
+# On the slice's patch 0.75 left 23 bins of 5 x 5 um over 80% full (4 in
+# the frozen slice), and the route of the whole slice stood at 6,703
+# markers after its fourth round; 0.6 leaves 7, for 1% more wire
+# (156,196 um against 154,797).
+ECO_PLACE_DENSITY ?= 0.6
 ECO_SLICE_FILES = $(sort $(wildcard $(ECO_SLICE_RTL)/common/*.sv)) $(sort $(wildcard $(ECO_SLICE_RTL)/slice/*.sv))
 ECO_SLICE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(ECO_SLICE_THREADS) \
 	DONT_USE_CELLS="$(DONT_USE)" DESIGN_CONFIG=flow/mxs_slice/config.mk
