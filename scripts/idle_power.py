@@ -122,6 +122,12 @@ def cell_pins(text, module):
 
 # Models
 
+# The clock gate that tb/models models, and the names of its other sizes
+# and threshold voltages
+CLOCK_GATE_MODEL = "ICGx2_ASAP7_75t_R"
+CLOCK_GATE = re.compile(r"^ICGx\d+_ASAP7_75t_[A-Z]+$")
+
+
 def kit_libraries():
     found = []
     for flavor in ("L", "R", "SL"):
@@ -620,12 +626,20 @@ def main():
     sources = [*(path for path, _ in rtl), *(os.path.join(ROOT, path) for path in bench["files"]), netlist, models]
     for master in sorted(used):
         model = os.path.join(ROOT, "tb/models", f"{master}.v")
+        # A clock gate of another threshold voltage, which repair may swap
+        # in, has the same function as the modelled one
+        gate = os.path.join(ROOT, "tb/models", f"{CLOCK_GATE_MODEL}.v")
         if os.path.isfile(model):
-            sources.append(os.path.join(folders["cells"], f"{master}.v"))
-            with open(sources[-1], "w") as stream:
-                stream.write("`timescale 1ns/1ps\n/* verilator tracing_off */\n" + open(model).read())
+            text = open(model).read()
+        elif CLOCK_GATE.match(master) and os.path.isfile(gate):
+            text = re.sub(rf"\bmodule\s+{CLOCK_GATE_MODEL}\b", f"module {master}", open(gate).read())
         elif master not in modelled:
             raise CannotRun(f"no simulation model of {master}")
+        else:
+            continue
+        sources.append(os.path.join(folders["cells"], f"{master}.v"))
+        with open(sources[-1], "w") as stream:
+            stream.write("`timescale 1ns/1ps\n/* verilator tracing_off */\n" + text)
     program = build_simulator(sources, folders["simulator"])
 
     # Take the windows from the workload itself, or from a given file
