@@ -11,8 +11,9 @@ been run and passed.
 
 A bench run is a run of the testbench (``tb/mxs_tb.sv`` with
 ``+test=NAME``), and all twelve of them pass. A flow run has its record in
-``runs/``. Both levels have a full sign-off run (slice v3 and top run 2,
-``runs/first_full_pass.rst``).
+``runs/``. Both levels have a full sign-off run: slice build B
+(``runs/slice_route_2.rst``) and top run 5 after its post-route stage
+(``runs/top_route_2.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -47,8 +48,11 @@ A bench run is a run of the testbench (``tb/mxs_tb.sv`` with
        the top placement and the timing of the ``mxs_top`` sign-off run
        (``ingress_ready`` against its budget)
      - ``full`` passes. The top placement meets the port with ideal clocks
-       (``runs/top_place_1.rst``, run c). The top's sign-off has not run,
-       since the top has no detailed route yet.
+       (``runs/top_place_1.rst``, run c). In the sign-off of top run 5
+       the ``ingress_ready`` outputs meet their setup budget: the one setup
+       miss of 7,758 endpoints (-0.3 ps) is a slice's ``sched_free``
+       input. Its hold misses (up to 20 endpoints at FF) were read only
+       for the five worst, none of them a port (``runs/top_route_2.rst``).
    * - R3
      - Under permutation traffic the phase 7 free vector was zero, so phase
        0 requested nothing and only three iterations ran. With a next-slot
@@ -126,9 +130,12 @@ A bench run is a run of the testbench (``tb/mxs_tb.sv`` with
      - An 8 um strip of standard-cell rows on each outer edge holds the port
        buffers. The top is 293.1 x 557.0 um.
      - The top placement, and the electrical checks of the ``mxs_top``
-       sign-off run (to come)
-     - Placement only. All 2,088 port buffers stand in the strips
-       (``runs/top_place_1.rst``). The top's sign-off has not run.
+       sign-off run
+     - All 2,088 port buffers stand in the strips
+       (``runs/top_place_1.rst``). In the sign-off of top run 5 no ingress
+       or egress port is over the slew limit; the 17 pins over it are the
+       scan output ports and pins on their paths
+       (``runs/top_route_2.rst``).
    * - R10
      - The size ceiling of twice the estimate (40,000 and 32,000 cells) lets
        a netlist three times too large pass.
@@ -191,11 +198,13 @@ A bench run is a run of the testbench (``tb/mxs_tb.sv`` with
        as the sign-off does, and the registers outside must be clocked
        within 30 ps of it.
      - The timing of the ``mxs_top`` sign-off run (port budgets and port
-       skew, to come)
-     - Fails. In the sign-off of top run 2 the grant half misses setup by
-       102.7 ps and the crossbar's inputs miss hold by 38.3 ps at FF,
-       because on extracted parasitics the spine's registers are about
-       80 ps later than the slices' (flat timing, ``runs/top_route_1.rst``).
+       skew)
+     - Fails, nearly closed. In the sign-off of top run 5 after its
+       post-route stage the grant half misses setup by 0.3 ps on one
+       endpoint (run 2: 102.7 ps on 53), and port skew fails only on the
+       egress credit registers, clocked 101.6 ps before the port
+       registers' mean at SS (``runs/top_route_2.rst``). Flat timing has
+       not been rerun on run 5.
 
 Egress drain ECO
 ----------------

@@ -308,3 +308,43 @@ ideal clocks before the clock tree stage.
      - 0 router, DRC clean
      - 16,482 die
      - slice_route_2.rst
+   * - Top run 4 (3139fb2)
+     - top
+     - global placement diverged (GPL-0305); rerun with GPL_KEEP_OVERFLOW = 0 to the clock tree, stopped in global route
+     - -150.3 after the tree (scan input into u_slice_6, unbuffered)
+     -
+     - FF -65.5 (scan input, buffer budget spent)
+     -
+     -
+     - 163,260 die
+     - top_route_2.rst
+   * - Top run 5 (38df8d0) with its post-route stage, signed off
+     - top
+     - GDS, full sign-off (open: slack, electrical, clocks, levels; IR passes)
+     - -0.3
+     - -0.3
+     - SS -41.9 / FF -33.9
+     - 0
+     - 0 router
+     - 163,260 die
+     - top_route_2.rst
+   * - Idle power on top run 5 and slice build B
+     - both
+     - gate-level power, routed netlists
+     -
+     -
+     -
+     -
+     -
+     - 18.04% idle
+     - idle_power_2.rst
+   * - Drain ECO of the slice, runs 2 to 7
+     - slice
+     - placement and global route decided; run 7 in detailed route
+     - +8.4 on estimates (run 7)
+     - 0
+     - FF +3.9 on estimates
+     - 0 (runs 6, 7); 51,678 (run 4)
+     -
+     - 16,482 die
+     - eco_slice_1.rst

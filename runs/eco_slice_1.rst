@@ -1,0 +1,167 @@
+Egress drain ECO of the slice
+=============================
+
+The drain changes the slice's scheduler (``eco/rtl.patch``), and the
+frozen routed slice has no spare cells, so the change is made by copying
+logic from a new synthesis into the routed database. ``make eco-slice``
+applies the patches to a copy (``build/eco/src``), synthesizes the patched
+RTL with the slice's own settings (``build/eco/slice_synth``), and
+``eco/stage.tcl`` then patches the frozen slice of build B
+(``build/flow/slice_eco``), places, repairs and routes it and writes
+``6_1_fill.odb`` in ``build/eco/slice``, which the flow's ``do-6_report``
+and ``do-gds`` finish. Every run here started from a clean worktree of the
+commit named, on 6 threads.
+
+Finding the change
+------------------
+
+``eco/cones.py`` reads both netlists as ``eco/patch.tcl`` dumps them and
+compares every endpoint: each register's D, each clock gate's enable, each
+macro input and each output port, with register outputs, inputs and macro
+outputs as shared free variables. 65,536 random patterns found 784 of the
+3,471 endpoints changed. Patterns alone miss some, because a drain that
+decrements one fanout counter needs phase 5, a disabled output and an
+8-bit pointer match at once. ABC's functional reduction (``fraig``) is
+therefore run on all endpoints together with the candidate nets of the
+frozen slice that agree with nets of the new netlist on every pattern
+(12,956 pairs, 11,640 proved equal). The 242 pairs that the SAT sweep
+leaves open, the CRC's exclusive-or trees among them, are tried again one
+at a time as BDDs. Any pair that is not proved counts as changed, which
+costs cells but never function. The proof leaves 994 endpoints changed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoints
+     - Changed
+   * - Fanout counters (``u_fanout.count_q``)
+     - 512
+   * - Free list bitmap and count (``u_free_list.free_q``, ``free_count_q``)
+     - 136
+   * - VOQ heads, counts, pointers and flags (``g_voq[*].u_voq``)
+     - 312
+   * - Scheduler free vector (``u_scheduler.free_q``)
+     - 8
+   * - Clock gate enables (VOQ head and refill gates, fanout, free list)
+     - 18
+   * - VOQ memory enables (``ce_in``)
+     - 8
+   * - Registers added (``u_scheduler.disabled_q``, ``drain_next_q``)
+     - 11
+
+Every fanout counter changes because a drain decrements any of them, and
+every VOQ head because a drain pops it. The new netlist names two
+scheduler buses after other wires, so ``decrement_pointer`` of the frozen
+slice is ``req_pointer_q`` there and ``retire_pointer`` is
+``read_pointer_q``; the script pairs such buses by trying each pairing
+until every register input agrees, and keeps the frozen names.
+
+Patch
+-----
+
+The patch copies the new netlist's cone behind each changed endpoint, and
+stops wherever a frozen net is proved equal to the net that it needs::
+
+  cones: 968 registers, 18 gate enables and 8 macro inputs changed, 11 registers added
+  cones: 5032 cells copied, 1484 nets reused, 1001 pins moved, 3376 dead cells to remove
+  [INFO FLW-1306] Patch: 5043 cells added, 3376 removed, 7259 nets touched, 3376 nets dropped
+  cones: 3471 endpoints: 0 changed, 0 added, 0 removed
+
+The removed cells are synthesized gates, placement buffers and hold
+buffers that only the replaced cones used. The last line is the check of
+the patched database against the new netlist with other patterns;
+``make eco-slice-check`` repeats it on the final database and requires a
+finding on the frozen one. The 11 new registers are ``SDFHx1`` scan
+flip-flops. Each takes the clock leaf and scan enable of the nearest scan
+register of its clock and joins chain 0 beside the nearest register of
+that chain, which then holds 1,170 flip-flops (1,159 before).
+
+Placing the copied cells
+------------------------
+
+The placement of the 5,043 new cells decided whether the slice could be
+routed again. Half-perimeter wire length of all signal nets, with the
+cells of the frozen slice where they were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placement of the new cells
+     - Wire (um)
+     - 5 x 5 um bins over 80% full
+     - Outcome
+   * - Frozen slice, for reference
+     - 133,474
+     - 4
+     -
+   * - Mean place of every pin on their nets (run 4)
+     - 205,453 as patched
+     -
+     - global route overflow 51,678
+   * - Mean place of their nets of at most 8 pins
+     - 170,421 as patched, 173,018 legalized
+     -
+     -
+   * - The same, then global placement of the new cells alone, density 0.75 (run 6)
+     - 154,797
+     - 23
+     - global route without overflow; 6,703 router markers after four rounds
+   * - The same at density 0.6 (run 7)
+     - 156,196
+     - 7
+     - global route without overflow (26.0%); detailed route in progress
+
+With every net counted, a copied cell was drawn to the middle of the slice
+by its nets of many pins (the decrement pointer, the phase), so that its
+2-pin nets to the counter it feeds ran up to 97 um. Counting only the nets
+of at most 8 pins keeps each cone near its registers (4 pins gave 316,004
+um and 16 gave 187,629 um, so 8 was kept). Global placement of the new
+cells alone, every frozen cell locked, then spreads them among the frozen
+ones; at a density of 0.75 it packed 23 bins over 80%, where the router
+then stood at thousands of markers round after round.
+
+Runs
+----
+
+* Run 1 (previous session, uncommitted scripts): stopped in its global
+  route when the session ended.
+* Run 2 (fa63a62): stopped after its synthesis, since the stage script
+  called a procedure (``group_by_place``) from a file that it did not
+  source, which would have stopped the repair after routing; the ECO
+  procedures now source it.
+* Run 3 (6db9368): the global route dropped the clock nets' spacing rule
+  from one net after 34 rounds and started its rounds again (GRT-0273), as
+  the top's had; stopped. From run 4 on the stage takes the rule off the
+  clock nets before the route of the whole slice, and keeps the repaired
+  database (``make eco-slice-resume ECO_SLICE_FROM=placed``).
+* Run 4 (2e106e3): every wire removed, repair on estimated parasitics
+  (slew first, then setup, -32.1 ps at SS after 1,200 iterations, then
+  496 hold buffers), global route of the whole slice with an overflow of
+  51,678 (frozen slice: none), from the placement above; stopped.
+* Run 5 (8429be0): replaced by run 6 before its route, with the global
+  placement of the new cells added.
+* Run 6 (08c1346): on estimates the repair met setup at SS (+20.1 ps) and
+  left hold at FF at -0.6 ps. The global route had no overflow (25.8% of
+  the resources, frozen 22.3%), and the detailed route stood at 16,597,
+  9,507, 9,480 and 6,703 markers after four rounds of 27 minutes each
+  (frozen slice: 7,423, 1,615, 1,187, 101); stopped.
+* Run 7 (4f90e0a), density 0.6: on estimates setup +8.4 ps at SS and hold
+  +3.9 ps at FF after the repair. Its global route ended with no overflow (26.0% of
+  the resources); its detailed route stood at 13,831 markers after its
+  first round when this record was written.
+
+Not done or not checked
+-----------------------
+
+* No run of the stage has finished its route, so the ECO'd slice has no
+  sign-off (``signoff/mxs_slice_eco.toml``), no ``make eco-slice-check``
+  and no hand-off views yet, and the top's ECO (``make eco-top``) has not
+  run on the routed top. On the top's synthesized netlist the cone
+  comparison finds one changed endpoint and one added register
+  (``u_spine/u_clock_control/drained_q``), and then stops, as it should,
+  since that netlist has no scan register to take the new one's clock and
+  scan enable from.
+* The patch replaces 3,376 cells of the frozen slice with 5,043 new ones,
+  since every fanout counter, VOQ head and the free list change; the stage
+  therefore removes every wire and routes the whole slice again.
+

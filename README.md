@@ -15,17 +15,21 @@ slices of about 16,000 cells and 12 SRAMs each, around a spine of about
 
 The design is not signed off. Both levels have been routed to GDS with a
 full sign-off run, and every miss is listed in `signoff/pending`. The slice
-was rebuilt from a clean checkout (build B, commit 9d398eb, `make
-slice-all` with its post-route ECO stage): it routes with no marker, meets
-setup and hold, and passes DRC, LVS and 23 other checks. It misses the slew
-limit on 6 pins of the ECO stage's own split buffers and the IR drop limit
-by 0.015 points of the supply at the memory clock tap, whose fix is in the
-scripts but not yet built (`runs/slice_route_2.rst`). The top's last routed
-run (run 2) misses setup, hold, slew, clock slew and IR drop, because its
-clock tree was balanced on estimated wires (`runs/top_route_1.rst`). The
-fixes to the top's tree and its power grid, and a post-route stage for the
-top (`make top-eco`, `runs/top_cts_2.rst`), are in the scripts but have
-not yet been through a routed top.
+(build B, commit 9d398eb, `make slice-all` with its post-route ECO stage)
+routes with no marker, meets setup and hold, and passes DRC, LVS and 23
+other checks; it misses the slew limit on 6 pins of the ECO stage's own
+split buffers and the IR drop limit by 0.015 points of the supply at the
+memory clock tap, both with fixes in the scripts that are not yet built
+(`runs/slice_route_2.rst`). The top (run 5, commit 38df8d0, `make top-all`
+with its post-route stage) meets its IR drop and clock slew limits and
+misses setup by 0.3 ps on one endpoint, hold by up to 41.9 ps on up to 20
+scan-input endpoints, the slew limit on 17 pins (the scan output ports)
+and the port skew limit on the egress credit registers
+(`runs/top_route_2.rst`). Idle power is 18.04% against 15%
+(`runs/idle_power_2.rst`). The egress drain ECO is specified, reviewed,
+modelled and tested on the patched RTL; its stage on the routed slice was
+being routed again when this was written (`runs/eco_slice_1.rst`), and the
+top's ECO has not run.
 
 ## Targets
 
@@ -33,14 +37,14 @@ not yet been through a routed top.
 |---|---|---|---|
 | Workload throughput (lowest of 16 ports) | at least 99% | 100.00% | bench `workload`, slice sign-off of run v3 |
 | Idle latency, last ingress beat to first egress beat | at most 25 cycles | 20 (13 to 20 by slot phase) | bench `idle_latency`, slice sign-off of run v3 |
-| Setup at 900 MHz, SS with 5% OCV | slack at least 0 | slice +5.2 ps (build B sign-off); top -102.7 ps (run 2 sign-off); flat -87.4 ps (run 2 with v3) | runs/slice_route_2.rst, runs/top_route_1.rst, `make check-flat` |
-| Hold, SS and FF | slack at least 0 | slice +2.0 ps (build B sign-off); top -38.3 ps at FF, -8.8 ps at TT (run 2 sign-off); flat -57.3 ps at FF | runs/slice_route_2.rst, runs/top_route_1.rst, `make check-flat` |
+| Setup at 900 MHz, SS with 5% OCV | slack at least 0 | slice +5.2 ps (build B sign-off, 9d398eb); top -0.3 ps on 1 endpoint (run 5 sign-off, 38df8d0); flat -87.4 ps (run 2 with v3, not rerun) | runs/slice_route_2.rst, runs/top_route_2.rst, `make check-flat` |
+| Hold, SS and FF | slack at least 0 | slice +2.0 ps (build B sign-off); top -41.9 ps at SS, -33.4 ps at TT, -33.9 ps at FF on up to 20 endpoints (run 5 sign-off); flat -57.3 ps at FF (run 2, not rerun) | runs/slice_route_2.rst, runs/top_route_2.rst, `make check-flat` |
 | Starting slice utilization | 53% | 53.0% | `make check-slice`, run v3 |
 | Widest plain channel in the slice | at most 10 um | 9.7 um | `make check-slice`, run v3 |
 | SLVT share of cells | at most 25% | 9.32% slice, 0.63% top, 8.09% in all | `make check-slvt-final`, slice v3 and top run 2 |
-| Insertion delay, `clk` to registers, SS with OCV | at most 595 ps | 776.8 ps (spine's register bridge); slices' registers 517.5 to 644.1 ps | `make check-flat`, slice v3 and top run 2 |
-| Idle standard-cell power, share of full load | at most 15% | 14.93%, provisional: a scratch top at its clock tree with routed slice build A; the workload no longer stops at 137.2 ns | `scripts/idle_power.py`, runs/idle_power_1.rst |
-| Static IR drop, per rail | at most 3% (slice 0.6%, top 2.4%) | slice 0.615% VDD, VSS within its limit (build B sign-off); top 3.65% VDD, 3.75% VSS (run 2 sign-off), about 1.4% and 1.6% on the new grid in a drop trial, not yet built | runs/slice_route_2.rst, runs/top_route_1.rst |
+| Insertion delay, `clk` to registers, SS with OCV | at most 595 ps | 776.8 ps (spine's register bridge); slices' registers 517.5 to 644.1 ps; not rerun on top run 5, whose post-route stage measured the slices' registers at 571.2 ps and the spine's at 594.2 ps without OCV | `make check-flat`, slice v3 and top run 2; runs/top_route_2.rst |
+| Idle standard-cell power, share of full load | at most 15% | 18.04% (slices 21.73%, top 8.39%) on the routed netlists of top run 5 and slice build B | `make check-idle-power`, runs/idle_power_2.rst |
+| Static IR drop, per rail | at most 3% (slice 0.6%, top 2.4%) | slice 0.615% VDD, VSS within its limit (build B sign-off); top 1.41% VDD, 1.64% VSS (run 5 sign-off) | runs/slice_route_2.rst, runs/top_route_2.rst |
 
 ## Using the repository
 
@@ -73,9 +77,10 @@ A step that fails does not stop the ones after it.
 |---|---|
 | `make slice-all` | Port slice from the RTL to GDS, in `build/flow/slice`, then its post-route ECO stage (clock tree to SLVT, slew, hold) in `build/flow/slice_eco`, whose result the top and sign-off read; `slice-synth` to `slice-final` and `slice-eco` run one stage each |
 | `make top-eco` | Post-route stage of the routed top (clock balance on sign-off's parasitics, clock leaf slew, slew, setup, hold), in `build/top_eco` |
+| `make eco-slice`, `make eco-top` | The egress drain ECO on the routed slice and top: the patched RTL resynthesized, its changed cones copied into the frozen database, placed, repaired and routed (`eco/stage.tcl`), in `build/eco/slice` and `build/eco/top`; `eco-slice-resume ECO_SLICE_FROM=placed` starts again from the repaired database, `eco-slice-check` compares the result with the new netlist, `eco-slice-signoff` and `eco-top-signoff` run the sign-off command on `signoff/mxs_slice_eco.toml` and `signoff/mxs_top_eco.toml` |
 | `make eco-source eco-bench eco-model eco-four-state` | The egress drain ECO's patches (`eco/`) applied to a copy in `build/eco/src`, and its bench runs, model self-test and four-state check |
 | `make handoff` | Hand-off views of both levels before and after the egress drain ECO, in `build/handoff` |
-| `make top-all` | Slice views from the routed slice, then the top from the RTL to GDS, in `build/top`; `top-cts` to `top-final` run one stage each |
+| `make top-all` | Slice views from the routed slice, then the top from the RTL to GDS, in `build/top`, then its post-route stage in `build/top_eco`, whose result sign-off, the checks and the hand-off read; `top-cts` to `top-final` and `top-eco` run one stage each |
 | `make slice-signoff top-signoff` | The sign-off command at each level |
 | `make slice-report REPORT_STAGE=...`, `make top-stage-report TOP_STAGE=...` | Timing, clock and size report of a stage |
 | `python3 -m model.figures` | Expected figures from the reference model |
