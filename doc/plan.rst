@@ -888,6 +888,22 @@ registers their hold. The spine's delay must therefore be set from
 extracted parasitics, by measuring the routed top and taking delay steps
 off the spine's taps in a post-route ECO.
 
+That stage (``make top-eco``, the last step of ``make top-all``) measures
+the routed top on sign-off's parasitics one corner at a time, takes whole
+delay steps off the spine's taps and pads branches, repairs slew, setup
+and hold, and reroutes the changed nets. On top run 5 it left the slice
+clock pins within 17.7 ps of one another and the spine's registers 23.0 ps
+after the slices' at SS and 9.1 ps before them at FF, with the clock slew
+at TT at 44.0 ps (``runs/top_route_2.rst``).
+
+Two settings keep the top's placement sound. The slices' timing views give
+their input pins no slew limit, so the top's constraints set the kit's
+320 ps on every pin (``set_max_transition``); without it the placement's
+repair left 490 um nets into the slices unbuffered. And the timing-driven
+rounds of global placement keep none of their buffers
+(``GPL_KEEP_OVERFLOW = 0``): kept, they sat around the fenced spine regions
+and the placement diverged (run 4).
+
 Power grid and IR drop
 ----------------------
 
