@@ -974,7 +974,9 @@ the M6 straps of run 2 crossed the slice pins 1.5 to 2.9 um from their
 middle, and that length of 0.12 um M5 carried each slice's 79 mA, which
 gave 3.65% on VDD; the band across the pin middle, the wider M8 and M9 and
 the bumps fed over the whole pad gave 1.40% and 1.64% in a drop trial with
-sign-off's resistances, which no routed top has confirmed yet.
+sign-off's resistances, and sign-off of the routed top run 5 measured
+1.41% on VDD and 1.64% on VSS against the top's 2.4%
+(``runs/top_route_2.rst``).
 
 The figures below were the first estimates, from the grid geometry and the
 platform's wire resistance. A slice draws
