@@ -348,3 +348,13 @@ ideal clocks before the clock tree stage.
      -
      - 16,482 die
      - eco_slice_1.rst
+   * - Flat timing, top run 5 with slice build B
+     - both
+     - flat static timing, extracted parasitics
+     - -5.1
+     - -5.1
+     - SS -46.2 / FF -40.8
+     -
+     -
+     - insertion 622.8 ps
+     - top_route_2.rst

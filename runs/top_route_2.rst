@@ -169,10 +169,37 @@ signoff/mxs_top.toml -j 8``, ``build/signoff_top``, from the worktree of
   simulation, macros, power, exceptions, constrained, SDC, LVS, mutants.
   The DRC check was still running when this record was written.
 
+Flat timing (``make check-flat``, both levels' netlists and parasitics
+from their sign-off runs, 5% OCV; 23 minutes)::
+
+  flat: mode func, corner slow
+  flat: setup wns -5.1 tns -5.1 violations 1
+  flat: path setup -5.1 u_spine/u_scheduler/stamp_q[55]$_DFF_P_/QN -> u_slice_4/u_scheduler.grant_q[0]$_DFF_P_/D
+  flat: hold wns -46.2 tns -735.9 violations 23
+  flat: path hold -46.2 u_slice_7/u_buffer.xbar_tx_data[93]$_DFF_P_/QN -> u_spine/u_crossbar/g_input[7].data_q[93]$_DFF_P_/D
+  flat: insertion spine registers 2626 min 482.8 mean 594.2 max 622.8
+  flat: insertion u_slice_0 registers 2330 min 525.8 mean 577.7 max 601.8
+  flat: insertion u_slice_6 registers 2330 min 510.4 mean 562.3 max 586.4
+  flat: skew request paths 160 min 11.4 max 48.2 over the 30.0 ps target
+  flat: skew grant paths 128 min -49.1 max -9.8 over the 30.0 ps target
+  flat: mode func, corner fast:    hold wns -40.8 tns -2186.5 violations 273
+  flat: mode func, corner typical: hold wns -46.7 tns -1243.3 violations 101
+  flat: mode scan_shift: setup and hold pass at SS, FF and TT (hold +45.5, +18.5, +28.2 ps)
+
+Against run 2 with slice v3: setup -87.4 to -5.1 ps, insertion 776.8 to
+622.8 ps, request skew up to 131.6 to 48.2 ps, grant skew from -115.0 to
+-49.1 ps. The hold misses are the crossbar's input registers, which capture
+the slices' ``xbar_tx_data``: rows 2 and 3 (slices 4 to 7) clock their
+registers 15 ps before rows 0 and 1, and the spine's registers stand 32 ps
+after slice 7's at SS. The top's sign-off, which times the slices by their
+Liberty views, saw at most -33.9 ps there; flat timing sees each slice's
+own tree at its place.
+
 Still open at the top, each with a cause that the figures name: the
 rerouted hold paths and the setup endpoint (a second pass of the
-post-route stage), the scan output ports' slew (no repeater on the 490 um
-from rows 2 and 3 to the south end), and the credit registers' clock
-branch, which the tree does not pad to the port registers' mean.
+post-route stage, with the flat figures as its target), the scan output
+ports' slew (no repeater on the 490 um from rows 2 and 3 to the south end),
+the credit registers' clock branch, which the tree does not pad to the port
+registers' mean, and the 15 ps between the rows' slice registers.
 
 

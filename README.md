@@ -37,12 +37,12 @@ top's ECO has not run.
 |---|---|---|---|
 | Workload throughput (lowest of 16 ports) | at least 99% | 100.00% | bench `workload`, slice sign-off of run v3 |
 | Idle latency, last ingress beat to first egress beat | at most 25 cycles | 20 (13 to 20 by slot phase) | bench `idle_latency`, slice sign-off of run v3 |
-| Setup at 900 MHz, SS with 5% OCV | slack at least 0 | slice +5.2 ps (build B sign-off, 9d398eb); top -0.3 ps on 1 endpoint (run 5 sign-off, 38df8d0); flat -87.4 ps (run 2 with v3, not rerun) | runs/slice_route_2.rst, runs/top_route_2.rst, `make check-flat` |
-| Hold, SS and FF | slack at least 0 | slice +2.0 ps (build B sign-off); top -41.9 ps at SS, -33.4 ps at TT, -33.9 ps at FF on up to 20 endpoints (run 5 sign-off); flat -57.3 ps at FF (run 2, not rerun) | runs/slice_route_2.rst, runs/top_route_2.rst, `make check-flat` |
+| Setup at 900 MHz, SS with 5% OCV | slack at least 0 | slice +5.2 ps (build B sign-off, 9d398eb); top -0.3 ps on 1 endpoint (run 5 sign-off, 38df8d0); flat -5.1 ps on 1 endpoint (run 5 with build B) | runs/slice_route_2.rst, runs/top_route_2.rst, `make check-flat` |
+| Hold, SS and FF | slack at least 0 | slice +2.0 ps (build B sign-off); top -41.9 ps at SS, -33.4 ps at TT, -33.9 ps at FF on up to 20 endpoints (run 5 sign-off); flat -46.2 ps at SS, -40.8 ps at FF, -46.7 ps at TT (run 5 with build B, the slices' xbar_tx_data to the crossbar) | runs/slice_route_2.rst, runs/top_route_2.rst, `make check-flat` |
 | Starting slice utilization | 53% | 53.0% | `make check-slice`, run v3 |
 | Widest plain channel in the slice | at most 10 um | 9.7 um | `make check-slice`, run v3 |
 | SLVT share of cells | at most 25% | 9.32% slice, 0.63% top, 8.09% in all | `make check-slvt-final`, slice v3 and top run 2 |
-| Insertion delay, `clk` to registers, SS with OCV | at most 595 ps | 776.8 ps (spine's register bridge); slices' registers 517.5 to 644.1 ps; not rerun on top run 5, whose post-route stage measured the slices' registers at 571.2 ps and the spine's at 594.2 ps without OCV | `make check-flat`, slice v3 and top run 2; runs/top_route_2.rst |
+| Insertion delay, `clk` to registers, SS with OCV | at most 595 ps | 622.8 ps (a spine register); spine mean 594.2 ps, slices' registers 510.4 to 603.1 ps (run 5 with build B; run 2: 776.8 ps) | `make check-flat`, runs/top_route_2.rst |
 | Idle standard-cell power, share of full load | at most 15% | 18.04% (slices 21.73%, top 8.39%) on the routed netlists of top run 5 and slice build B | `make check-idle-power`, runs/idle_power_2.rst |
 | Static IR drop, per rail | at most 3% (slice 0.6%, top 2.4%) | slice 0.615% VDD, VSS within its limit (build B sign-off); top 1.41% VDD, 1.64% VSS (run 5 sign-off) | runs/slice_route_2.rst, runs/top_route_2.rst |
 
