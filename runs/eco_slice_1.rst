@@ -147,8 +147,10 @@ Runs
   (frozen slice: 7,423, 1,615, 1,187, 101); stopped.
 * Run 7 (4f90e0a), density 0.6: on estimates setup +8.4 ps at SS and hold
   +3.9 ps at FF after the repair. Its global route ended with no overflow (26.0% of
-  the resources); its detailed route stood at 13,831 markers after its
-  first round when this record was written.
+  the resources); its detailed route stood at 13,831, 6,459 and 6,224
+  markers after its first three rounds, about 20 minutes a round, when the
+  session ended; it was stopped there (run 6 at the same point: 16,597,
+  9,507, 9,480).
 
 Not done or not checked
 -----------------------
