@@ -150,7 +150,10 @@ Runs
   the resources); its detailed route stood at 13,831, 6,459 and 6,224
   markers after its first three rounds, about 20 minutes a round, when the
   session ended; it was stopped there (run 6 at the same point: 16,597,
-  9,507, 9,480).
+  9,507, 9,480). Its repaired, unrouted database stays in
+  ``build/eco/slice/objects/asap7/mxs_slice/base/placed.odb``; rerun from
+  it with ``make eco-slice-resume ECO_SLICE_FROM=placed``, or from the
+  start with ``make eco-slice`` (about 35 minutes to the route).
 
 Not done or not checked
 -----------------------

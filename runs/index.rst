@@ -320,7 +320,7 @@ ideal clocks before the clock tree stage.
      - top_route_2.rst
    * - Top run 5 (38df8d0) with its post-route stage, signed off
      - top
-     - GDS, full sign-off (open: slack, electrical, clocks, levels; IR passes)
+     - GDS, sign-off stopped in DRC after 144 of 336 windows (open: slack, electrical, clocks; IR passes)
      - -0.3
      - -0.3
      - SS -41.9 / FF -33.9

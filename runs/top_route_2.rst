@@ -167,7 +167,22 @@ signoff/mxs_top.toml -j 8``, ``build/signoff_top``, from the worktree of
 * Passed as well: size, structure, crossings, equivalence, design, RTL,
   coverage, bench, parasitics, grid, placement, corners, gate-level
   simulation, macros, power, exceptions, constrained, SDC, LVS, mutants.
-  The DRC check was still running when this record was written.
+  DRC has no result: the check was stopped with the session after 144 of
+  its 336 windows (started 00:17, stopped about 01:25). The window reports
+  so far hold the same rule categories as the slice's window reports,
+  whose DRC passed (V4.M5.AUX.2, V2.M3.AUX.2, LIG.S.4-5 and others), and
+  the top's own V5.M6, V6.M7 and V7.M8 AUX.2 via-width items from its
+  grid; how the check counts them is known only once it ends. Rerun:
+  ``signoff run signoff/mxs_top.toml --only drc --out build/signoff_top_drc``
+  on the same ``build/top_eco``, or ``make top-signoff`` for the whole run.
+  Verdict lines of the stopped run::
+
+    OPEN  electrical   7 of 13 items passed
+    OPEN  slack        23 of 30 items passed
+    OPEN  clocks       13 of 16 items passed
+    FAIL  ir           2 of 3 items passed
+            fail pending/*: nothing fails under the pending row mxs_top:ir: remove the row
+    PASS  lvs          7 of 7 items passed
 
 Flat timing (``make check-flat``, both levels' netlists and parasitics
 from their sign-off runs, 5% OCV; 23 minutes)::

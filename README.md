@@ -25,7 +25,8 @@ with its post-route stage) meets its IR drop and clock slew limits and
 misses setup by 0.3 ps on one endpoint, hold by up to 41.9 ps on up to 20
 scan-input endpoints, the slew limit on 17 pins (the scan output ports)
 and the port skew limit on the egress credit registers
-(`runs/top_route_2.rst`). Idle power is 18.04% against 15%
+(`runs/top_route_2.rst`); its DRC check was stopped with the session after
+144 of 336 windows, so the top has no DRC result yet. Idle power is 18.04% against 15%
 (`runs/idle_power_2.rst`). The egress drain ECO is specified, reviewed,
 modelled and tested on the patched RTL; its stage on the routed slice was
 being routed again when this was written (`runs/eco_slice_1.rst`), and the
@@ -45,6 +46,15 @@ top's ECO has not run.
 | Insertion delay, `clk` to registers, SS with OCV | at most 595 ps | 622.8 ps (a spine register); spine mean 594.2 ps, slices' registers 510.4 to 603.1 ps (run 5 with build B; run 2: 776.8 ps) | `make check-flat`, runs/top_route_2.rst |
 | Idle standard-cell power, share of full load | at most 15% | 18.04% (slices 21.73%, top 8.39%) on the routed netlists of top run 5 and slice build B | `make check-idle-power`, runs/idle_power_2.rst |
 | Static IR drop, per rail | at most 3% (slice 0.6%, top 2.4%) | slice 0.615% VDD, VSS within its limit (build B sign-off); top 1.41% VDD, 1.64% VSS (run 5 sign-off) | runs/slice_route_2.rst, runs/top_route_2.rst |
+
+Closed against their limits: the slice's setup, hold, routing, DRC and LVS
+(build B); the top's IR drop, clock slew, routing and LVS (run 5); the
+throughput, latency, utilization and channel rows above. The SLVT share
+met its limit on slice v3 and top run 2 and has not been measured again
+on build B and run 5. Open: every
+other figure in this table, each listed in `signoff/pending`; the top's
+DRC (not finished); the egress drain ECO's sign-off at both levels, its
+hand-off views and release 1.0, since no ECO run has finished its route.
 
 ## Using the repository
 
