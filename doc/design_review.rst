@@ -94,8 +94,8 @@ A bench run is a run of the testbench (``tb/mxs_tb.sv`` with
      - high
      - Every ``mxs_clock_gate`` has ``scan_en`` as its test enable, and
        every leaf enable includes the reset.
-     - The scan shift simulation through every chain (to come), and bench
-       run ``core_reset``, which fills every buffer after the resets
+     - The scan shift simulation through every chain (``make
+       check-scan-shift``), and bench run ``core_reset``, which fills every buffer after the resets
      - ``core_reset`` passes. ``make check-scan-shift`` passes on the final
        netlists of slice v3 and top run 2: all 19 top chains, 16 of them
        through the slices, shift and hold their bits, with the resets
@@ -214,7 +214,11 @@ interface specification) was reviewed in the same way, against the rest of
 the specification and the requirements. Findings E1 to E6 come from that
 review. The fixes are in that section and in ``eco/rtl.patch``. The model
 cases run in the self-test of the patched copy (``make eco-model``), and the
-bench runs for the ECO come with its bench patch, ``eco/bench.patch``.
+bench runs for the ECO are in its bench patch, ``eco/bench.patch``. ``make
+eco-bench`` (commit ef4d7fd) passed every run at both levels on the
+patched copy, 15 items at the slice and 16 at the top, with
+``FIGURE drain_left_cells 0``. The drain ECO has not yet been run on a
+routed database to the end (``runs/eco_slice_1.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -239,10 +243,12 @@ bench runs for the ECO come with its bench patch, ``eco/bench.patch``.
        states that the phase 5 snapshot holds the heads from before the
        drain pop, and the case is in its table of cases.
      - Model self-test case ``drain_late_rise`` (the bit set again in each
-       of the eight phases), and a bench run to come in the ECO's bench
-       patch
-     - The model case passes, and fails on a model without the fix. The
-       bench run is still to come.
+       of the eight phases), and bench run ``drain`` (``drain_enable_again``:
+       the bit set again part way through a drain)
+     - The model case passes, and fails on a model without the fix. Bench
+       run ``drain`` passes on the patched copy; it sets the bit again at
+       one time only, not in each phase, so the phase-by-phase case rests
+       on the model.
    * - E2
      - With two outputs disabled, each slice drained its lowest-numbered
        VOQ first. An input sending to disabled output 1 at line rate kept
@@ -256,9 +262,11 @@ bench runs for the ECO come with its bench patch, ``eco/bench.patch``.
        disabled outputs share the slice's drain slots in turn.
      - Model self-test cases ``drain_rate`` and ``drain_rotation`` (two
        VOQs drained in turn, and line-rate traffic to one not starving the
-       other), and a bench run to come in the ECO's bench patch
+       other), and bench run ``drain`` (``drain_above_rate``,
+       ``drain_in_turn``)
      - Both model cases pass, and ``drain_rotation`` fails on a model that
-       drains the lowest VOQ first. The bench run is still to come.
+       drains the lowest VOQ first. Bench run ``drain`` passes on the
+       patched copy.
    * - E3
      - ``CLOCK_ENABLE`` cleared during a drain closed the gate after about
        5 slots, and the address cells not yet drained kept their buffer
@@ -269,10 +277,11 @@ bench runs for the ECO come with its bench patch, ``eco/bench.patch``.
        disabled output. It uses signals that the spine already has and
        closes the gate at most 64\ *k* + 3 slots after the scheduler halts.
      - Model self-test case ``drain_stop`` (one VOQ of 20 address cells,
-       and all eight VOQs full), and a bench run to come in the ECO's bench
-       patch
+       and all eight VOQs full), and bench run ``clock_gate``
+       (``drain_across_stop``: a stop that waits for two draining outputs,
+       and a stop cancelled in the wait)
      - The model case passes, and fails on a model whose stop sequence does
-       not wait. The bench run is still to come.
+       not wait. Bench run ``clock_gate`` passes on the patched copy.
    * - E4
      - The specification let a beat 0 take a drained cell in the cycle after
        the free, but the lowest-free pointer and ``ingress_ready`` are
@@ -281,9 +290,12 @@ bench runs for the ECO come with its bench patch, ``eco/bench.patch``.
      - low
      - The specification gives the second cycle after the free (phase 7),
        as for a cell freed by a final read.
-     - A bench run to come in the ECO's bench patch
-     - Not covered by any run yet. The model does not time the free list
-       to the cycle.
+     - None to the cycle. Bench run ``drain`` (``drain_refill``) fills
+       every buffer again after the drains, without timing the first
+       beat 0.
+     - Not covered: no run checks the cycle in which a drained cell can be
+       taken again, and the model does not time the free list to the
+       cycle.
    * - E5
      - The drain was done once no input had a cell for the output in
        progress, which no register shows. A read three cycles after the last
@@ -292,8 +304,10 @@ bench runs for the ECO come with its bench patch, ``eco/bench.patch``.
      - Read ``VOQ_BUSY_LOW`` and ``VOQ_BUSY_HIGH`` no earlier than 8 cycles
        of ``clk`` after the last beat for the output was taken at every
        input. The drain is done when bit *o* of every slice is low.
-     - Bench run ``drain`` (to come in the ECO's bench patch)
-     - Not covered by any run yet. The model has no register reads.
+     - Bench run ``drain`` (``drain_registers``: ``VOQ_BUSY`` read while
+       a drain of 60 cells runs and once it is done)
+     - Bench run ``drain`` passes on the patched copy. The model has no
+       register reads.
    * - E6
      - The ``CELLS_SENT`` row said that only cells sent to enabled outputs
        are counted, but a cell granted before its output's bit was cleared
@@ -303,7 +317,7 @@ bench runs for the ECO come with its bench patch, ``eco/bench.patch``.
        a cell granted before its output's bit was cleared. A drain is never
        counted.
      - Model self-test case ``egress_drain`` (the bit cleared in each of the
-       eight phases under traffic), and bench run ``drain`` (to come in the
-       ECO's bench patch)
-     - The model case passes, and fails on a model that counts drains. The
-       bench run is still to come.
+       eight phases under traffic), and bench run ``drain``
+     - The model case passes, and fails on a model that counts drains.
+       Bench run ``drain`` passes on the patched copy but does not read
+       ``CELLS_SENT``, so the count rests on the model.
