@@ -2,47 +2,65 @@
 
 # The route takes most of the run, and the top's own route stage runs on 8
 # threads too
-TOP_ECO_WORK = build/top_eco
+TOP_ECO_WORK ?= build/top_eco
 TOP_ECO_RESULTS = $(TOP_ECO_WORK)/results/asap7/mxs_top/base
 TOP_ECO_THREADS ?= 8
 TOP_ECO_DRC = $(subst /results/,/reports/,$(TOP_RESULTS))/5_route_drc.rpt
 TOP_ECO_ORFS = cd $(TOP_ROOT_DIR) && TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(TOP_MAKE_DIR)/config.mk TOP_SLICE_VIEWS=$(TOP_SLICE_VIEWS) \
 	DONT_USE_CELLS="$(TOP_DONT_USE)" SKIP_REPORT_METRICS=1
-TOP_ECO = $(TOP_ECO_ORFS) WORK_HOME=$(TOP_ROOT_DIR)/$(TOP_ECO_WORK) NUM_CORES=$(TOP_ECO_THREADS)
 
-# The ECO starts from the routed top, its parasitics and router report, and
-# the slice views it was built on. It is redone when the content of any
-# input changes, since a rebuilt top can keep its files' dates.
-TOP_ECO_INPUTS = $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/1_2_yosys.v \
-	$(TOP_RESULTS)/scan_chains.txt $(TOP_ECO_DRC) $(TOP_VIEW_FILES) $(TOP_SLICE_VIEWS)/mxs_slice_fast_clock.txt \
-	$(TOP_SLICE_VIEWS)/mxs_slice.gds \
+# The stage runs twice. Its first pass starts from the routed top, its
+# parasitics and router report, and the slice views it was built on; its
+# second pass repeats the balance and repairs on the first pass's routed and
+# extracted result, whose new wires the first pass timed without
+# parasitics (run 5: hold went from +10 ps before the reroute to -41.9 ps
+# after it). A pass is redone when the content of any of its inputs
+# changes, since a rebuilt top can keep its files' dates.
+TOP_ECO_1_WORK ?= build/top_eco_1
+TOP_ECO_1_RESULTS = $(TOP_ECO_1_WORK)/results/asap7/mxs_top/base
+TOP_ECO_1_DRC = $(subst /results/,/reports/,$(TOP_ECO_1_RESULTS))/6_eco_route_drc.rpt
+TOP_ECO_SCRIPTS = $(TOP_VIEW_FILES) $(TOP_SLICE_VIEWS)/mxs_slice_fast_clock.txt $(TOP_SLICE_VIEWS)/mxs_slice.gds \
 	flow/mxs_top/eco.mk flow/mxs_top/eco.tcl flow/mxs_top/eco_procs.tcl flow/mxs_slice/eco_procs.tcl \
 	flow/common/clock.tcl flow/mxs_top/config.mk flow/mxs_top/global_route.tcl flow/mxs_top/final_rc.tcl \
 	constraints/mxs_top.func.sdc constraints/mxs_top.common.sdc
+top_eco_inputs = $(1)/6_final.odb $(1)/6_final.spef $(1)/1_2_yosys.v $(1)/scan_chains.txt $(2) $(TOP_ECO_SCRIPTS)
 
-.PHONY: top-eco top-eco-trial
+.PHONY: top-eco top-eco-1 top-eco-2 top-eco-trial
 
-# The synthesized netlist and the chain list are the routed top's, since the
-# ECO changes neither the logic nor the chain order
-top-eco:
-	@mkdir -p $(TOP_ECO_WORK)
-	@sha256sum $(TOP_ECO_INPUTS) > $(TOP_ECO_WORK)/inputs.new
-	@if cmp -s $(TOP_ECO_WORK)/inputs.new $(TOP_ECO_WORK)/inputs.sha256 \
-	    && test -f $(TOP_ECO_RESULTS)/6_final.gds; then \
-	  echo "top-eco: inputs unchanged since the last run"; exit 0; \
+# One pass: $(1) its folder, $(2) the results it starts from, $(3) their
+# router report. The synthesized netlist and the chain list are the routed
+# top's, since the stage changes neither the logic nor the chain order.
+define top_eco_pass
+	@mkdir -p $(1)
+	@sha256sum $(call top_eco_inputs,$(2),$(3)) > $(1)/inputs.new
+	@if cmp -s $(1)/inputs.new $(1)/inputs.sha256 \
+	    && test -f $(1)/results/asap7/mxs_top/base/6_final.gds; then \
+	  echo "top-eco: inputs of $(1) unchanged since its last run"; exit 0; \
 	fi; \
-	rm -f $(TOP_ECO_WORK)/inputs.sha256 && \
-	rm -rf $(TOP_ECO_WORK)/results $(TOP_ECO_WORK)/logs $(TOP_ECO_WORK)/reports $(TOP_ECO_WORK)/objects && \
-	mkdir -p $(TOP_ECO_RESULTS) && \
-	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/scan_chains.txt $(TOP_ECO_RESULTS)/ && \
-	echo "top-eco: ECO on $(TOP_RESULTS)/6_final.odb" && \
-	$(TOP_ECO) run RUN_SCRIPT=flow/mxs_top/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	  ECO_SOURCE=$(TOP_RESULTS) ECO_SOURCE_DRC=$(TOP_ECO_DRC) && \
-	echo "top-eco: final report and GDS" && \
-	$(TOP_ECO) do-6_report && \
-	$(TOP_ECO) do-gds && \
-	mv $(TOP_ECO_WORK)/inputs.new $(TOP_ECO_WORK)/inputs.sha256
+	rm -f $(1)/inputs.sha256 && \
+	rm -rf $(1)/results $(1)/logs $(1)/reports $(1)/objects && \
+	mkdir -p $(1)/results/asap7/mxs_top/base && \
+	cp $(2)/1_2_yosys.v $(2)/scan_chains.txt $(1)/results/asap7/mxs_top/base/ && \
+	echo "top-eco: ECO on $(2)/6_final.odb" && \
+	$(TOP_ECO_ORFS) WORK_HOME=$(TOP_ROOT_DIR)/$(1) NUM_CORES=$(TOP_ECO_THREADS) \
+	  run RUN_SCRIPT=flow/mxs_top/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  ECO_SOURCE=$(2) ECO_SOURCE_DRC=$(3) && \
+	echo "top-eco: final report and GDS of $(1)" && \
+	$(TOP_ECO_ORFS) WORK_HOME=$(TOP_ROOT_DIR)/$(1) NUM_CORES=$(TOP_ECO_THREADS) do-6_report && \
+	$(TOP_ECO_ORFS) WORK_HOME=$(TOP_ROOT_DIR)/$(1) NUM_CORES=$(TOP_ECO_THREADS) do-gds && \
+	mv $(1)/inputs.new $(1)/inputs.sha256
+endef
+
+top-eco-1:
+	$(call top_eco_pass,$(TOP_ECO_1_WORK),$(TOP_RESULTS),$(TOP_ECO_DRC))
+
+top-eco-2:
+	$(call top_eco_pass,$(TOP_ECO_WORK),$(TOP_ROOT_DIR)/$(TOP_ECO_1_RESULTS),$(TOP_ROOT_DIR)/$(TOP_ECO_1_DRC))
+
+top-eco:
+	$(MAKE) --no-print-directory top-eco-1
+	$(MAKE) --no-print-directory top-eco-2
 
 # Trial of the clock balance and repairs on an unrouted stage, on placement
 # parasitics and without routing: TOP_ECO_TRIAL_STAGE=4_cts or 5_1_grt

@@ -95,6 +95,11 @@ foreach entry $taps {
   lassign $entry tap chain
   balance_tap $tap $target $aim
 }
+
+# Bring the spine's registers on port paths up to the slices' registers,
+# since signoff holds all registers on port paths within 55.6 ps of their
+# mean (run 5: the egress credit registers 101.6 ps early at SS)
+balance_port_registers $target 20.0
 eco_time "Clock balance" $started
 
 # Repair clock pin slew at TT, aiming 10 ps under the 60 ps limit to leave
@@ -113,6 +118,12 @@ foreach net [sta::find_all_clk_nets] {
 set slew_target [expr {0.9 * 320.0}]
 proc slow_or_loaded {target clock_nets} {
   return [concat [nets_over $target $clock_nets] [capacitance_violators $clock_nets]]
+}
+# Output ports over the limit: their buffer moves beside the port and the
+# wire from its source gets a repeater every 120 um (run 5: scan_out[12] at
+# 1.0 ns, its buffer driving 90 fF to the spine's south end)
+foreach name [slow_output_ports] {
+  repeat_to_port $name 120.0
 }
 set unsized [size_slow_drivers [list slow_or_loaded $slew_target $clock_nets] $slew_target]
 foreach net $unsized {

@@ -394,6 +394,75 @@ proc balance_tap {tap target aim} {
   dict set ::tap_correction $name $correction
 }
 
+# The spine's registers on port paths: those that capture from an input port
+# or launch to an output port, clock and scan ports aside, as clock pins
+proc spine_port_registers {} {
+  set found [dict create]
+  set skip [concat [get_ports -quiet {clk pclk scan_en scan_in* scan_out* test_mode}]]
+  set skipped [dict create]
+  foreach port $skip {
+    dict set skipped [get_full_name $port] 1
+  }
+  foreach port [get_ports *] {
+    if {[dict exists $skipped [get_full_name $port]]} continue
+    if {[get_property $port direction] eq "input"} {
+      set pins [all_fanout -from $port -endpoints_only -flat]
+    } else {
+      set pins [all_fanin -to $port -startpoints_only -flat]
+    }
+    foreach pin $pins {
+      set cell [get_cells -quiet -of_objects $pin]
+      if {[llength $cell] != 1 || [get_property $cell ref_name] eq "mxs_slice"} continue
+      set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
+      if {[llength $clock_pin] == 1 && [get_property $clock_pin is_register_clock]} {
+        dict set found [get_full_name $clock_pin] $clock_pin
+      }
+    }
+  }
+  return [dict values $found]
+}
+
+# Pad the clock of the spine's port registers that stand more than aim
+# before the target at the slow corner, one pad at a time in front of each
+# clock net's early registers, while the fast corner stays within aim after
+# its target. Signoff holds the registers on port paths within 5% of the
+# period (55.6 ps) of their mean; the slices' registers are most of them.
+proc balance_port_registers {target aim} {
+  set registers [spine_port_registers]
+  utl::info FLW 1354 "[llength $registers] spine registers on port paths"
+  for {set step 0} {$step < 8} {incr step} {
+    set early [dict create]
+    foreach pin $registers {
+      set slow [corner_arrival $pin slow]
+      set fast [corner_arrival $pin fast]
+      if {$slow eq "" || $fast eq ""} continue
+      if {[dict get $target slow] - $slow > $aim
+          && $fast + [dict get $::pad_delay fast] - [dict get $target fast] < $aim} {
+        set net [[[sta::sta_to_db_pin $pin] getNet] getName]
+        dict lappend early $net $pin
+      }
+    }
+    if {[dict size $early] == 0} break
+    dict for {net pins} $early {
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach pin $pins {
+        lassign [pin_place [sta::sta_to_db_pin $pin]] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      set count [llength $pins]
+      set before [format "%.1f" [corner_mean $pins slow]]
+      set pad [sta::sta_to_db_inst [insert_buffer -load_pins $pins -buffer_cell $::pad_cell \
+        -location [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]] \
+        -buffer_name clock_port_pad -net_name clock_port_pad_net]]
+      lappend ::eco_nets [[[$pad findITerm Y] getNet] getName] $net
+      utl::info FLW 1355 [format "Padded %d port registers on %s with %s: slow %.1f to %.1f ps, target %.1f" \
+        $count $net [$pad getName] $before [corner_mean $pins slow] [dict get $target slow]]
+    }
+  }
+}
+
 # Put a leaf buffer in front of each group of registers on the clock nets
 # whose register clock pins slew over the limit at TT, and size up their
 # driver. Groups hold about 12 registers within 10 um of their centre, half
@@ -463,6 +532,10 @@ proc repeat_halfway {net} {
   set sum_x 0.0
   set sum_y 0.0
   set loads [net_loads $db_net]
+  if {[llength $loads] == 0} {
+    # A port's net, which repeat_to_port serves
+    return
+  }
   foreach iterm $loads {
     lassign [$iterm getAvgXY] found x y
     set sum_x [expr {$sum_x + $x}]
@@ -473,6 +546,93 @@ proc repeat_halfway {net} {
   insert_buffer -load_pins [lmap iterm $loads { pin_of $iterm }] -buffer_cell BUFx4f_ASAP7_75t_$flavor \
     -location [list $x $y] -buffer_name slew_repeater -net_name slew_repeater_net
   utl::info FLW 1332 [format "Repeated net %s halfway, at (%.1f, %.1f), for %d loads" [$db_net getName] $x $y [llength $loads]]
+}
+
+# Output ports over the slew limit at any corner. The slice procedures look
+# at cell pins only, so a long wire from a port buffer to its port is found
+# here.
+proc slow_output_ports {} {
+  set found [dict create]
+  foreach corner $::env(CORNERS) {
+    set report $::env(OBJECTS_DIR)/eco_port_slew_$corner.rpt
+    report_check_types -max_slew -violators -scenes $corner > $report
+    set channel [open $report r]
+    while {[gets $channel line] >= 0} {
+      if {[regexp {^(\S+)\s.*\(VIOLATED\)} $line -> name]} {
+        set port [get_ports -quiet $name]
+        if {[llength $port] == 1 && [get_property $port direction] eq "output"} {
+          dict set found $name 1
+        }
+      }
+    }
+    close $channel
+  }
+  return [dict keys $found]
+}
+
+# Move an output port's buffer beside its port and put repeaters every step
+# um on the wire that then runs to it from its source, each a BUFx4f of the
+# buffer's threshold voltage
+proc repeat_to_port {name step} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    utl::error FLW 1350 "No port $name"
+  }
+  set driver [net_driver [$bterm getNet]]
+  if {$driver eq ""} {
+    utl::warn FLW 1351 "Port $name has no driving cell"
+    return
+  }
+  set buffer [$driver getInst]
+  set input ""
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal]} {
+      set input $iterm
+    }
+  }
+  set source [expr {$input eq "" ? "" : [net_driver [$input getNet]]}]
+  if {$source eq ""} {
+    utl::warn FLW 1352 "Port buffer [$buffer getName] of $name has no driven input"
+    return
+  }
+
+  # The port's place, pulled 3 um into the core
+  set box [$bterm getBBox]
+  set core [$block getCoreArea]
+  set margin [expr {3 * $dbu}]
+  set port_x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $margin), [$core xMax] - $margin)}]
+  set port_y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $margin), [$core yMax] - $margin)}]
+  lassign [$driver getAvgXY] found buffer_x buffer_y
+  lassign [$source getAvgXY] found source_x source_y
+  set gap [expr {(abs($buffer_x - $port_x) + abs($buffer_y - $port_y)) / double($dbu)}]
+  set reach [expr {(abs($source_x - $port_x) + abs($source_y - $port_y)) / double($dbu)}]
+  $buffer setLocation [expr {int($port_x)}] [expr {int($port_y)}]
+  $buffer setPlacementStatus PLACED
+
+  # Repeaters from the port back towards the source
+  set flavor L
+  regexp {_ASAP7_75t_([A-Z]+)$} [[$buffer getMaster] getName] -> flavor
+  set count [expr {int($reach / $step)}]
+  set load $input
+  for {set index 1} {$index <= $count} {incr index} {
+    set fraction [expr {double($index) / ($count + 1)}]
+    set x [expr {($port_x + ($source_x - $port_x) * $fraction) / double($dbu)}]
+    set y [expr {($port_y + ($source_y - $port_y) * $fraction) / double($dbu)}]
+    insert_buffer -load_pins [list [pin_of $load]] -buffer_cell BUFx4f_ASAP7_75t_$flavor \
+      -location [list $x $y] -buffer_name port_repeater -net_name port_repeater_net
+    set repeater [[net_driver [$load getNet]] getInst]
+    set load ""
+    foreach iterm [$repeater getITerms] {
+      if {[$iterm isInputSignal]} {
+        set load $iterm
+      }
+    }
+    lappend ::eco_nets [[$load getNet] getName] [[[$repeater findITerm Y] getNet] getName]
+  }
+  utl::info FLW 1353 [format "Port %s: buffer %s moved %.0f um to the port, %d repeaters on the %.0f um from %s" \
+    $name [$buffer getName] $gap $count $reach [[$source getInst] getName]]
 }
 
 # Count of pins over a limit at one corner, with the worst three logged
