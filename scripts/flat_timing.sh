@@ -85,6 +85,22 @@ for corner in $corners; do
   echo "flat: $corner corner, $(echo ${liberty[$corner]} | wc -w) kit Liberty files"
 done
 
+# Join the slice's parasitics to the top's across the slice pins, one file a
+# corner, since a flat session keeps only the half of a crossing net that
+# holds its driver
+declare -A stitched
+for corner in $corners; do
+  stitched[$corner]=$out/stitched/$corner.spef
+  mkdir -p "$out/stitched"
+  python3 scripts/spef_stitch.py --top "${top_spef[$corner]}" --slice "${slice_spef[$corner]}" \
+    --out "${stitched[$corner]}" > "$out/stitched/$corner.log" 2>&1 &
+done
+wait
+for corner in $corners; do
+  sed 's/^/  /' "$out/stitched/$corner.log"
+  grep -q "^stitch: joined [1-9]" "$out/stitched/$corner.log" || fail "the $corner parasitics could not be joined"
+done
+
 # Time each mode at each corner in a session of its own
 status=0
 rows=()
@@ -103,7 +119,7 @@ for mode in $modes; do
     env FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_REPORTS=$reports FLAT_INSERTION=$insertion \
       FLAT_LIBERTY="${liberty[$corner]}" FLAT_SDC="constraints/mxs_top.$mode.sdc" \
       FLAT_TOP_NETLIST=$top_netlist FLAT_SLICE_NETLIST=$slice_netlist \
-      FLAT_TOP_SPEF=${top_spef[$corner]} FLAT_SLICE_SPEF=${slice_spef[$corner]} \
+      FLAT_TOP_SPEF=${stitched[$corner]} FLAT_SLICE_SPEF=${slice_spef[$corner]} \
       ${extra_sdc:+FLAT_EXTRA_SDC=$extra_sdc} \
       TMPDIR=/tmp sta -no_splash -no_init -threads "${FLAT_THREADS:-2}" -exit scripts/flat_timing.tcl \
       < /dev/null > "$log" 2>&1
@@ -150,7 +166,8 @@ summary=$out/summary.txt
   echo "Top netlist    $top_netlist"
   echo "Slice netlist  $slice_netlist"
   for corner in $corners; do
-    printf "SPEF %-9s top %s, slice %s\n" "$corner" "${top_spef[$corner]}" "${slice_spef[$corner]}"
+    printf "SPEF %-9s top %s, slice %s, joined in %s\n" "$corner" "${top_spef[$corner]}" "${slice_spef[$corner]}" \
+      "${stitched[$corner]}"
   done
   [ -n "$extra_sdc" ] && echo "Added SDC      $extra_sdc"
   echo

@@ -56,18 +56,20 @@ foreach slice $slices {
 }
 puts "flat: linked [llength [get_cells -hierarchical *]] instances"
 
-# Read the top's parasitics and the slice's under each instance
+# Read the slice's parasitics under each instance, then the top's. The top's
+# file is joined with the slice's across the slice pins (spef_stitch.py), and
+# its joined nets replace the slice halves read before it.
 proc read_parasitics {} {
   if {[catch {read_spef $::env(FLAT_TOP_SPEF)} message]} {
     cannot_run "read_spef $::env(FLAT_TOP_SPEF): $message"
   }
 }
-read_parasitics
 foreach slice $slices {
   if {[catch {read_spef -path $slice $::env(FLAT_SLICE_SPEF)} message]} {
     cannot_run "read_spef -path $slice $::env(FLAT_SLICE_SPEF): $message"
   }
 }
+read_parasitics
 puts "flat: read parasitics of the top and of [llength $slices] slices"
 
 # Count drivers of loaded nets that lack parasitics in full or in part. A
