@@ -395,22 +395,15 @@ proc balance_tap {tap target aim} {
 }
 
 # The spine's registers on port paths: those that capture from an input port
-# or launch to an output port, clock and scan ports aside, as clock pins
+# or launch to an output port, as clock pins. The slices are left out, since
+# their clock pins are not registers.
 proc spine_port_registers {} {
   set found [dict create]
-  set skip [concat [get_ports -quiet {clk pclk scan_en scan_in* scan_out* test_mode}]]
-  set skipped [dict create]
-  foreach port $skip {
-    dict set skipped [get_full_name $port] 1
-  }
-  foreach port [get_ports *] {
-    if {[dict exists $skipped [get_full_name $port]]} continue
-    if {[get_property $port direction] eq "input"} {
-      set pins [all_fanout -from $port -endpoints_only -flat]
-    } else {
-      set pins [all_fanin -to $port -startpoints_only -flat]
-    }
-    foreach pin $pins {
+  set paths [concat \
+    [find_timing_paths -from [all_inputs] -path_delay max -group_path_count 20000 -endpoint_path_count 1] \
+    [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 20000 -endpoint_path_count 1]]
+  foreach path $paths {
+    foreach pin [list [get_property $path startpoint] [get_property $path endpoint]] {
       set cell [get_cells -quiet -of_objects $pin]
       if {[llength $cell] != 1 || [get_property $cell ref_name] eq "mxs_slice"} continue
       set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
