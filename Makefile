@@ -184,6 +184,19 @@ FLAT_ARGS = --top-netlist $(FLAT_TOP_OUT)/layout/final.v --slice-netlist $(FLAT_
 	$(foreach corner,slow fast typical,--top-spef $(corner)=$(FLAT_TOP_OUT)/parasitics/$(FLAT_SPEF_$(corner)).spef \
 	--slice-spef $(corner)=$(FLAT_SLICE_OUT)/parasitics/$(FLAT_SPEF_$(corner)).spef)
 FLAT_BAD = --modes func --corners slow $(FLAT_ARGS)
+# The parasitics join of the flat check on a two-slice case whose joined
+# totals are known, and on a slice file that lacks the nets behind the pins
+.PHONY: check-stitch
+check-stitch:
+	@mkdir -p build/stitch
+	python3 scripts/spef_stitch.py --top tests/cases/stitch_top.spef --slice tests/cases/stitch_slice.spef \
+		--cell tiny_slice --out build/stitch/joined.spef
+	grep -qx '\*D_NET q_net 0.0135' build/stitch/joined.spef
+	grep -qx '\*D_NET d_net 0.008' build/stitch/joined.spef
+	grep -qx '3 u_a|u_out:Y q_net:3 30' build/stitch/joined.spef
+	scripts/expect_finding.sh --status 2 python3 scripts/spef_stitch.py --top tests/cases/stitch_top.spef \
+		--slice tests/cases/flat_slice_unextracted.spef --cell tiny_slice --out build/stitch/bad.spef
+
 .PHONY: check-flat
 check-flat:
 	scripts/flat_timing.sh --out build/flat/design $(FLAT_ARGS)

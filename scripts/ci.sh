@@ -38,8 +38,10 @@ start function_slice signoff run signoff/mxs_slice.toml --only lock,design,bench
 start slice_place make --no-print-directory ci-slice-place
 start model python3 -m model.selftest
 start four_state make --no-print-directory check-four-state
+start stitch make --no-print-directory check-stitch
 finish model
 finish four_state
+finish stitch
 
 # Check the placed slice, and synthesize the top on its views
 finish slice_place

@@ -15,8 +15,8 @@ slice pin is joined with the slice net behind that pin in each instance. The
 joined net keeps the top net's name, and read after the slice's file it
 takes the place of the slice's half; under the slice net's name it was not
 taken up at all. The slice pin becomes an internal node, and coupling
-capacitance is grounded, as read_spef does by default. Other nets are
-copied unchanged, with the name map expanded.
+capacitance is grounded on every net, as read_spef does by default. Other
+nets are copied with the name map expanded.
 
 It stops with status 2 when an input cannot be read or parsed, when a unit
 is unknown, when no net crosses a slice pin, or when a slice pin that the
@@ -277,13 +277,19 @@ def stitch(top_path, slice_path, cell, output):
                     out.write(f"{index} {first} {second} {value:.6g}\n")
                 out.write("*END\n\n")
                 continue
-            total = sum(value for _, _, value in net.caps)
-            out.write(f"*D_NET {net.name} {total:.6g}\n*CONN\n")
+            # Ground coupling here too, since the joined nets' nodes are
+            # numbered anew and a reference to them would name another node
+            own_nodes = {node for _, node, _, _ in net.conn}
+            grounded = defaultdict(float)
+            for node, other, value in net.caps:
+                own = node if other is None or belongs(node, net, own_nodes) else other
+                grounded[own] += value
+            out.write(f"*D_NET {net.name} {sum(grounded.values()):.6g}\n*CONN\n")
             for kind, node, direction, rest in net.conn:
                 out.write(" ".join([kind, node, direction] + list(rest)) + "\n")
             out.write("*CAP\n")
-            for index, (node, other, value) in enumerate(net.caps, 1):
-                out.write(f"{index} {node} {other + ' ' if other else ''}{value:.6g}\n")
+            for index, (node, value) in enumerate(grounded.items(), 1):
+                out.write(f"{index} {node} {value:.6g}\n")
             out.write("*RES\n")
             for index, (first, second, value) in enumerate(net.res, 1):
                 out.write(f"{index} {first} {second} {value:.6g}\n")
