@@ -399,16 +399,22 @@ proc balance_tap {tap target aim} {
 # their clock pins are not registers.
 proc spine_port_registers {} {
   set found [dict create]
-  set paths [concat \
-    [find_timing_paths -from [all_inputs] -path_delay max -group_path_count 20000 -endpoint_path_count 1] \
-    [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 20000 -endpoint_path_count 1]]
-  foreach path $paths {
-    foreach pin [list [get_property $path startpoint] [get_property $path endpoint]] {
-      set cell [get_cells -quiet -of_objects $pin]
-      if {[llength $cell] != 1 || [get_property $cell ref_name] eq "mxs_slice"} continue
-      set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
-      if {[llength $clock_pin] == 1 && [get_property $clock_pin is_register_clock]} {
-        dict set found [get_full_name $clock_pin] $clock_pin
+  # A search frees the paths of the one before it, so each list is read
+  # before the next search
+  foreach direction {from to} {
+    if {$direction eq "from"} {
+      set paths [find_timing_paths -from [all_inputs] -path_delay max -group_path_count 20000 -endpoint_path_count 1]
+    } else {
+      set paths [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 20000 -endpoint_path_count 1]
+    }
+    foreach path $paths {
+      foreach pin [list [get_property $path startpoint] [get_property $path endpoint]] {
+        set cell [get_cells -quiet -of_objects $pin]
+        if {[llength $cell] != 1 || [get_property $cell ref_name] eq "mxs_slice"} continue
+        set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
+        if {[llength $clock_pin] == 1 && [get_property $clock_pin is_register_clock]} {
+          dict set found [get_full_name $clock_pin] $clock_pin
+        }
       }
     }
   }
