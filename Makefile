@@ -198,8 +198,7 @@ check-stitch:
 		--slice tests/cases/flat_slice_unextracted.spef --cell tiny_slice --out build/stitch/bad.spef
 
 .PHONY: check-flat
-check-flat:
-	scripts/flat_timing.sh --out build/flat/design $(FLAT_ARGS)
+check-flat: check-flat-design
 	scripts/expect_finding.sh --status 2 scripts/flat_timing.sh --out build/flat/bad_missing $(FLAT_BAD) \
 		--slice-spef slow=build/flat/absent.spef
 	scripts/expect_finding.sh --status 2 scripts/flat_timing.sh --out build/flat/bad_unextracted $(FLAT_BAD) \
@@ -207,12 +206,26 @@ check-flat:
 	scripts/expect_finding.sh scripts/flat_timing.sh --out build/flat/bad_insertion $(FLAT_BAD) \
 		--extra-sdc tests/cases/insertion_source_latency.sdc
 
+# Flat timing after the egress drain ECO, from both ECO sign-off runs
+.PHONY: check-flat-eco
+check-flat-eco:
+	$(MAKE) --no-print-directory check-flat-design FLAT_OUT=build/flat/eco \
+		FLAT_TOP_OUT=build/eco/signoff_top FLAT_SLICE_OUT=build/eco/signoff_slice
+
+FLAT_OUT ?= build/flat/design
+.PHONY: check-flat-design
+check-flat-design:
+	scripts/flat_timing.sh --out $(FLAT_OUT) $(FLAT_ARGS)
+
 # Every level from the RTL to GDS, the sign-off command at each level, and
-# the project's own checks. A failing check does not stop the ones after it;
-# the summary at the end lists each step's status.
+# the project's own checks, then the egress drain ECO at both levels, its
+# sign-off, flat timing after it and the hand-off views. A failing check
+# does not stop the ones after it; the summary at the end lists each step's
+# status.
 .PHONY: signoff
 SIGNOFF_STEPS = slice-all slice-signoff top-all top-signoff check-slice check-slvt-final \
-	check-four-state check-scan-shift check-flat check-idle-power
+	check-four-state check-scan-shift check-stitch check-flat check-idle-power \
+	eco-slice eco-slice-check eco-slice-signoff eco-top eco-top-signoff check-flat-eco handoff
 signoff:
 	@rm -f build/signoff_steps.txt
 	@for step in $(SIGNOFF_STEPS); do \

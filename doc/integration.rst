@@ -133,14 +133,36 @@ timing through them rests on a 10% derate and is an estimate at every
 corner. The slice's SDC carries that derate. The top's SDC does not, since
 the SRAMs are inside the slice models.
 
+``write_timing_model`` times the arcs without the SDC's derates and, with
+the input transitions removed, for an ideal slew at each input pin. The
+clock-to-output arcs are cell delays, which the top's 5% derate then
+scales as a whole, as flat timing scales the path inside. The setup and
+hold checks at the input pins are constraints, which no derate reaches:
+they leave out the 5% OCV on the slice's own capture clock (about 240 ps
+at SS) and on the path from the pin, and the delay that a slow slew adds
+at the first cell. On top run 5, flat timing read 46.6 ps less setup
+slack than the models on ``u_spine/u_scheduler/request_q[33]`` to
+``u_slice_7``'s ``free_q[1]`` (a 115 ps slew at the pin), and up to
+17.7 ps less hold slack at the slices' inputs at FF. The top's SDC
+therefore gives the checks at the slice clock pins 40 ps more setup and
+20 ps more hold uncertainty than the clock's own (70 and 28 ps); use the
+same margin, or time the cluster flat, when you read the slice models
+elsewhere.
+
 The SDC names register pins inside the level (``-reference_pin``), so read
 it with the level's netlist. The top's SDC is meant for the top with the
-slice models. To time the cluster flat, read both levels' netlists, link
-``mxs_top``, read the top's SPEF and each slice's SPEF with the instance
-path of its placement (``read_spef -path u_slice_0`` to ``u_slice_7``),
-and then read ``constraints/mxs_top.func.sdc`` itself, which measures the
-mean arrival on the flat tree and derates the SRAMs. ``make check-flat``
-does this from the sign-off runs' outputs.
+slice models. To time the cluster flat, read both levels' netlists and
+link ``mxs_top``. A net that crosses a slice pin is two nets in the two
+SPEF files, and OpenSTA keeps only one of them, timing the other half as
+no wire: join them first with ``scripts/spef_stitch.py --top TOP.spef
+--slice SLICE.spef --out JOINED.spef``. Then read each slice's SPEF with
+the instance path of its placement (``read_spef -path u_slice_0`` to
+``u_slice_7``), then the joined file, and then
+``constraints/mxs_top.func.sdc`` itself, which measures the mean arrival
+on the flat tree and derates the SRAMs; its extra uncertainty at the slice
+clock pins has no effect there, since those pins are hierarchical in a
+flat session. ``make check-flat`` does this from the sign-off runs'
+outputs.
 
 Checks on the views
 ~~~~~~~~~~~~~~~~~~~
