@@ -426,7 +426,9 @@ Clock      Period                                      Clocks
 =========  ==========================================  ===========================
 
 The modes are ``func`` and ``scan_shift``. Both have 30 ps of setup and 8 ps
-of hold uncertainty. In scan shift both clock ports run at 100 MHz and
+of hold uncertainty, and at the top 70 and 28 ps on the checks at the
+slice clock pins, for what the slice models leave out (see the top's
+clock tree below). In scan shift both clock ports run at 100 MHz and
 ``scan_en`` is held at 1. Apart from the reset synchronizers, the only
 crossing between the clocks is the APB bridge. It passes a request and an
 acknowledge level through two-flop synchronizers, with the address and data
@@ -894,7 +896,24 @@ delay steps off the spine's taps and pads branches, repairs slew, setup
 and hold, and reroutes the changed nets. On top run 5 it left the slice
 clock pins within 17.7 ps of one another and the spine's registers 23.0 ps
 after the slices' at SS and 9.1 ps before them at FF, with the clock slew
-at TT at 44.0 ps (``runs/top_route_2.rst``).
+at TT at 44.0 ps (``runs/top_route_2.rst``). The stage runs twice, the
+second pass on the first's routed and extracted result, since the first
+times its new wires without parasitics: on run 5 the first pass had
+predicted the ungated tap 11.5 ps early and it extracted 69.2 ps early.
+The second pass also pads the spine's registers on port paths up to the
+slices' registers and puts repeaters on long wires to output ports
+(``runs/top_route_3.rst``).
+
+The slice models do not carry everything that flat timing sees.
+``write_timing_model`` times the setup and hold checks at the slice's
+input pins without the derates and for an ideal slew, so the 5% OCV on
+the slice's own capture clock and the slew of a long top wire are missing
+from them; on run 5 flat timing read 46.6 ps less setup slack than the
+models on the worst path from the scheduler into a slice. The top's
+constraints give the checks at the slice clock pins 70 ps of setup and
+28 ps of hold uncertainty, against the clock's 30 and 8 ps, and flat
+timing (``make check-flat``, with the two levels' parasitics joined across
+the slice pins) is the judge.
 
 Two settings keep the top's placement sound. The slices' timing views give
 their input pins no slew limit, so the top's constraints set the kit's
