@@ -28,8 +28,14 @@ top_eco_inputs = $(1)/6_final.odb $(1)/6_final.spef $(1)/1_2_yosys.v $(1)/scan_c
 
 .PHONY: top-eco top-eco-1 top-eco-2 top-eco-trial
 
+# Setup margin of each pass's repair. The second pass's route took back
+# 27.5 ps of a 10 ps margin on the long nets from the spine to the slices
+# (run 5), so it repairs with 35 ps.
+TOP_ECO_1_SETUP_MARGIN ?= 10
+TOP_ECO_2_SETUP_MARGIN ?= 35
+
 # One pass: $(1) its folder, $(2) the results it starts from, $(3) their
-# router report. The synthesized netlist and the chain list are the routed
+# router report, $(4) its setup margin. The synthesized netlist and the chain list are the routed
 # top's, since the stage changes neither the logic nor the chain order.
 define top_eco_pass
 	@mkdir -p $(1)
@@ -45,7 +51,7 @@ define top_eco_pass
 	echo "top-eco: ECO on $(2)/6_final.odb" && \
 	$(TOP_ECO_ORFS) WORK_HOME=$(TOP_ROOT_DIR)/$(1) NUM_CORES=$(TOP_ECO_THREADS) \
 	  run RUN_SCRIPT=flow/mxs_top/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	  ECO_SOURCE=$(2) ECO_SOURCE_DRC=$(3) && \
+	  ECO_SOURCE=$(2) ECO_SOURCE_DRC=$(3) ECO_SETUP_MARGIN=$(4) && \
 	echo "top-eco: final report and GDS of $(1)" && \
 	$(TOP_ECO_ORFS) WORK_HOME=$(TOP_ROOT_DIR)/$(1) NUM_CORES=$(TOP_ECO_THREADS) do-6_report && \
 	$(TOP_ECO_ORFS) WORK_HOME=$(TOP_ROOT_DIR)/$(1) NUM_CORES=$(TOP_ECO_THREADS) do-gds && \
@@ -53,10 +59,10 @@ define top_eco_pass
 endef
 
 top-eco-1:
-	$(call top_eco_pass,$(TOP_ECO_1_WORK),$(TOP_RESULTS),$(TOP_ECO_DRC))
+	$(call top_eco_pass,$(TOP_ECO_1_WORK),$(TOP_RESULTS),$(TOP_ECO_DRC),$(TOP_ECO_1_SETUP_MARGIN))
 
 top-eco-2:
-	$(call top_eco_pass,$(TOP_ECO_WORK),$(TOP_ROOT_DIR)/$(TOP_ECO_1_RESULTS),$(TOP_ROOT_DIR)/$(TOP_ECO_1_DRC))
+	$(call top_eco_pass,$(TOP_ECO_WORK),$(TOP_ROOT_DIR)/$(TOP_ECO_1_RESULTS),$(TOP_ROOT_DIR)/$(TOP_ECO_1_DRC),$(TOP_ECO_2_SETUP_MARGIN))
 
 top-eco:
 	$(MAKE) --no-print-directory top-eco-1

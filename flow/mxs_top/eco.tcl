@@ -135,11 +135,15 @@ foreach net $unsized {
 }
 eco_time "Slew" $started
 
-# Repair setup, then hold at every corner. The 10 ps margins cover the new
-# and rerouted wires. Rebuffering has no estimate to work from on extracted
+# Repair setup, then hold at every corner. The margins cover the new and
+# rerouted wires, which the repair times without parasitics: the setup
+# margin is the pass's (ECO_SETUP_MARGIN, 10 ps by default), the hold
+# margin 10 ps. Rebuffering has no estimate to work from on extracted
 # parasitics and warns on every net it tries (RSZ-0075).
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 10}]
+utl::info FLW 1356 "Setup repair margin $setup_margin ps"
 suppress_message RSZ 75
-repair_timing -setup -setup_margin 10 -skip_gate_cloning -verbose
+repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -verbose
 repair_timing -hold -hold_margin 10 -verbose
 dict set figures repair [top_figures repair]
 eco_time "Timing repair" $started
