@@ -247,8 +247,13 @@ if {$post_repair} {
   repair_timing -hold -hold_margin 10 -verbose
   summarize "repair"
 
+  # The patch route's leftover markers: their nets are routed again with
+  # the repair's, as the slice's own post-route stage does
+  set patch_report $::env(REPORTS_DIR)/6_eco_patch_route_drc.rpt
+  set marked [expr {[file exists $patch_report] ? [marker_nets $patch_report] : {}}]
+  utl::info FLW 1307 "[llength $marked] nets with a marker after the patch route are routed again"
   legalize_changed $block $placed
-  set repaired [unroute_changed $block $placed {}]
+  set repaired [unroute_changed $block $placed $marked]
   route_changed 6_eco_repair_route 1
 }
 

@@ -20,41 +20,47 @@ routes with no marker, meets setup and hold, and passes DRC, LVS and 23
 other checks; it misses the slew limit on 6 pins of the ECO stage's own
 split buffers and the IR drop limit by 0.015 points of the supply at the
 memory clock tap, both with fixes in the scripts that are not yet built
-(`runs/slice_route_2.rst`). The top (run 5, commit 38df8d0, `make top-all`
-with its post-route stage) meets its IR drop and clock slew limits and
-misses setup by 0.3 ps on one endpoint, hold by up to 41.9 ps on up to 20
-scan-input endpoints, the slew limit on 17 pins (the scan output ports)
-and the port skew limit on the egress credit registers
-(`runs/top_route_2.rst`); its DRC check was stopped with the session after
-144 of 336 windows, so the top has no DRC result yet. Idle power is 18.04% against 15%
-(`runs/idle_power_2.rst`). The egress drain ECO is specified, reviewed,
-modelled and tested on the patched RTL; its stage on the routed slice was
-being routed again when this was written (`runs/eco_slice_1.rst`), and the
-top's ECO has not run.
+(`runs/slice_route_2.rst`). The top (run 5, commit 38df8d0, `make top-all`,
+with the two passes of its post-route stage, the second at commit
+c6258b9) passes hold at every corner, slew, port skew, clock slew, IR
+drop, LVS and DRC, and misses setup by 17.5 ps on five slice grant pins
+(`runs/top_route_3.rst`). Flat timing with both levels' parasitics joined
+across the slice pins passes hold and misses setup by 16.7 ps on three
+endpoints, the 30 ps request and grant skew target by up to 15.3 ps and
+the insertion delay limit by 33.6 ps. Idle power is 18.11% against 15%.
+The egress drain ECO is specified, reviewed, modelled and tested on the
+patched RTL; its stage on the routed slice was still in its detailed
+route when this was written (`runs/eco_slice_1.rst`), so neither level
+has an ECO result, and release 1.0 has not been made.
 
 ## Targets
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Workload throughput (lowest of 16 ports) | at least 99% | 100.00% | bench `workload`, slice sign-off of run v3 |
-| Idle latency, last ingress beat to first egress beat | at most 25 cycles | 20 (13 to 20 by slot phase) | bench `idle_latency`, slice sign-off of run v3 |
-| Setup at 900 MHz, SS with 5% OCV | slack at least 0 | slice +5.2 ps (build B sign-off, 9d398eb); top -0.3 ps on 1 endpoint (run 5 sign-off, 38df8d0); flat -5.1 ps on 1 endpoint (run 5 with build B) | runs/slice_route_2.rst, runs/top_route_2.rst, `make check-flat` |
-| Hold, SS and FF | slack at least 0 | slice +2.0 ps (build B sign-off); top -41.9 ps at SS, -33.4 ps at TT, -33.9 ps at FF on up to 20 endpoints (run 5 sign-off); flat -46.2 ps at SS, -40.8 ps at FF, -46.7 ps at TT (run 5 with build B, the slices' xbar_tx_data to the crossbar) | runs/slice_route_2.rst, runs/top_route_2.rst, `make check-flat` |
-| Starting slice utilization | 53% | 53.0% | `make check-slice`, run v3 |
-| Widest plain channel in the slice | at most 10 um | 9.7 um | `make check-slice`, run v3 |
-| SLVT share of cells | at most 25% | 9.32% slice, 0.63% top, 8.09% in all | `make check-slvt-final`, slice v3 and top run 2 |
-| Insertion delay, `clk` to registers, SS with OCV | at most 595 ps | 622.8 ps (a spine register); spine mean 594.2 ps, slices' registers 510.4 to 603.1 ps (run 5 with build B; run 2: 776.8 ps) | `make check-flat`, runs/top_route_2.rst |
-| Idle standard-cell power, share of full load | at most 15% | 18.04% (slices 21.73%, top 8.39%) on the routed netlists of top run 5 and slice build B | `make check-idle-power`, runs/idle_power_2.rst |
-| Static IR drop, per rail | at most 3% (slice 0.6%, top 2.4%) | slice 0.615% VDD, VSS within its limit (build B sign-off); top 1.41% VDD, 1.64% VSS (run 5 sign-off) | runs/slice_route_2.rst, runs/top_route_2.rst |
+Each figure names the run and commit that made it. The drain ECO's column
+is empty where its stage has not finished on that level.
+
+| Target | Limit | Frozen design | After the drain ECO | Run |
+|---|---|---|---|---|
+| Workload throughput (lowest of 16 ports) | at least 99% | 100.00% | not measured | bench `workload`, slice sign-off of run v3 |
+| Idle latency, last ingress beat to first egress beat | at most 25 cycles | 20 (13 to 20 by slot phase) | not measured | bench `idle_latency`, slice sign-off of run v3 |
+| Buffer cells left after a disabled port drains | at most 0 | - | 0 (`FIGURE drain_left_cells`, both levels, RTL) | `make eco-bench`, commit ef4d7fd |
+| Setup at 900 MHz, SS with 5% OCV | slack at least 0 | slice +5.2 ps (build B sign-off, 9d398eb); top -17.5 ps on 5 endpoints (run 5 second pass sign-off, c6258b9); flat -16.7 ps on 3 endpoints | not run | runs/slice_route_2.rst, runs/top_route_3.rst, `make check-flat` |
+| Hold, SS and FF | slack at least 0 | slice +2.0 ps (build B sign-off); top passes at SS, TT and FF (run 5 second pass sign-off); flat +19.8 ps at SS, +2.7 ps at FF, +7.3 ps at TT | not run | runs/slice_route_2.rst, runs/top_route_3.rst, `make check-flat` |
+| Request and grant skew, flat at SS | within 30 ps | request up to 43.5 ps, grant down to -45.3 ps | not run | `make check-flat`, runs/top_route_3.rst |
+| Starting slice utilization | 53% | 53.0% | kept by the ECO's frozen outline | `make check-slice`, run v3 |
+| Widest plain channel in the slice | at most 10 um | 9.7 um | kept | `make check-slice`, run v3 |
+| SLVT share of cells | at most 25% | 9.32% slice, 0.63% top, 8.09% in all (slice v3 and top run 2; not measured again since) | not run | `make check-slvt-final` |
+| Insertion delay, `clk` to registers, SS with OCV | at most 595 ps | 628.6 ps (a spine register); spine 555.4 to 628.6 ps, slices' registers 514.6 to 608.8 ps | not run | `make check-flat`, runs/top_route_3.rst |
+| Idle standard-cell power, share of full load | at most 15% | 18.11% on the routed netlists of top run 5 (second pass) and slice build B | not run | `make check-idle-power`, runs/idle_power_2.rst |
+| Static IR drop, per rail | at most 3% (slice 0.6%, top 2.4%) | slice 0.615% VDD, VSS within its limit (build B sign-off); top within 2.4% on both rails (run 5 second pass sign-off) | not run | runs/slice_route_2.rst, runs/top_route_3.rst |
 
 Closed against their limits: the slice's setup, hold, routing, DRC and LVS
-(build B); the top's IR drop, clock slew, routing and LVS (run 5); the
-throughput, latency, utilization and channel rows above. The SLVT share
-met its limit on slice v3 and top run 2 and has not been measured again
-on build B and run 5. Open: every
-other figure in this table, each listed in `signoff/pending`; the top's
-DRC (not finished); the egress drain ECO's sign-off at both levels, its
-hand-off views and release 1.0, since no ECO run has finished its route.
+(build B); the top's hold, slew, port skew, clock slew, IR drop, routing,
+DRC and LVS (run 5 with its second post-route pass); flat hold; the
+throughput, latency, utilization and channel rows above. Open: the rows
+that miss above, each listed in `signoff/pending` with its cause; the
+slice's slew and IR items; the egress drain ECO at both levels (its
+route, sign-off, flat timing after it and hand-off views), and release
+1.0.
 
 ## Using the repository
 
@@ -68,7 +74,8 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs `signoff run --only lock,design,bench,mutants,coverage` on both
-levels, the reference model's self-checks, the four-state check, the slice
+levels, the reference model's self-checks, the four-state check, the
+parasitics join (`make check-stitch`), the slice
 flow through placement with the floorplan and scan check
 (`scripts/check_slice_floorplan.py`, which must also fail on
 `tests/cases/slice_settings_m7.mk`) and `signoff run --early` on the
@@ -80,13 +87,15 @@ netlist. Mutant survivors and the reasons that no port reaches them are in
 
 rebuilds both levels from the RTL to GDS, runs the sign-off command on
 each (`build/signoff_slice`, `build/signoff_top`) and then the project's
-own checks below, and prints each step's status. It takes several hours.
+own checks below, then the egress drain ECO at both levels with its
+sign-off, flat timing after it and the hand-off views, and prints each
+step's status. It takes well over ten hours.
 A step that fails does not stop the ones after it.
 
 | Command | Does |
 |---|---|
 | `make slice-all` | Port slice from the RTL to GDS, in `build/flow/slice`, then its post-route ECO stage (clock tree to SLVT, slew, hold) in `build/flow/slice_eco`, whose result the top and sign-off read; `slice-synth` to `slice-final` and `slice-eco` run one stage each |
-| `make top-eco` | Post-route stage of the routed top (clock balance on sign-off's parasitics, clock leaf slew, slew, setup, hold), in `build/top_eco` |
+| `make top-eco` | Post-route stage of the routed top (clock balance on sign-off's parasitics, port registers, port wires, slew, setup, hold), in two passes: `top-eco-1` on the routed top in `build/top_eco_1`, `top-eco-2` on that in `build/top_eco` |
 | `make eco-slice`, `make eco-top` | The egress drain ECO on the routed slice and top: the patched RTL resynthesized, its changed cones copied into the frozen database, placed, repaired and routed (`eco/stage.tcl`), in `build/eco/slice` and `build/eco/top`; `eco-slice-resume ECO_SLICE_FROM=placed` starts again from the repaired database, `eco-slice-check` compares the result with the new netlist, `eco-slice-signoff` and `eco-top-signoff` run the sign-off command on `signoff/mxs_slice_eco.toml` and `signoff/mxs_top_eco.toml` |
 | `make eco-source eco-bench eco-model eco-four-state` | The egress drain ECO's patches (`eco/`) applied to a copy in `build/eco/src`, and its bench runs, model self-test and four-state check |
 | `make handoff` | Hand-off views of both levels before and after the egress drain ECO, in `build/handoff` |
@@ -106,7 +115,8 @@ cannot run, and each make target also runs it on a bad input in
 | `make check-slvt SLVT_STAGE=6_final` | SLVT share of the cells per level and in total (25%) | `slvt_share_heavy.v` |
 | `make check-four-state` | No control output unknown after reset, in Icarus | `four_state_unreset.sv` |
 | `make check-scan-shift` | A shift through every chain of both levels' final netlists, against `scan_chains.txt` | `scan_small_swapped.txt`, `scan_small_open.v` |
-| `make check-flat` | Flat timing of the top with all eight slices from the sign-off runs' netlists and parasitics, every mode and corner, and the insertion delay from `clk` (595 ps) | `flat_slice_unextracted.spef`, `insertion_source_latency.sdc` |
+| `make check-flat` | Flat timing of the top with all eight slices from the sign-off runs' netlists and parasitics, joined across the slice pins (`scripts/spef_stitch.py`), every mode and corner, and the insertion delay from `clk` (595 ps); `check-flat-eco` does the same from the ECO's sign-off runs | `flat_slice_unextracted.spef`, `insertion_source_latency.sdc` |
+| `make check-stitch` | The join of the two levels' parasitics on a two-slice case with known totals | `flat_slice_unextracted.spef` |
 | `make check-idle-power` | Idle standard-cell power as a share of full load, from the workload's two windows (15%) | `idle_power_busy_idle.txt` |
 
 ## RTL freeze
