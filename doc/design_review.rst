@@ -12,8 +12,8 @@ been run and passed.
 A bench run is a run of the testbench (``tb/mxs_tb.sv`` with
 ``+test=NAME``), and all twelve of them pass. A flow run has its record in
 ``runs/``. Both levels have a full sign-off run: slice build B
-(``runs/slice_route_2.rst``) and top run 5 after its post-route stage
-(``runs/top_route_2.rst``).
+(``runs/slice_route_2.rst``) and top run 5 after the second pass of its
+post-route stage (``runs/top_route_3.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -49,10 +49,10 @@ A bench run is a run of the testbench (``tb/mxs_tb.sv`` with
        (``ingress_ready`` against its budget)
      - ``full`` passes. The top placement meets the port with ideal clocks
        (``runs/top_place_1.rst``, run c). In the sign-off of top run 5
-       the ``ingress_ready`` outputs meet their setup budget: the one setup
-       miss of 7,758 endpoints (-0.3 ps) is a slice's ``sched_free``
-       input. Its hold misses (up to 20 endpoints at FF) were read only
-       for the five worst, none of them a port (``runs/top_route_2.rst``).
+       after its second post-route pass the ``ingress_ready`` outputs meet
+       their setup budget: the five setup misses of 7,758 endpoints are
+       slice grant inputs, and hold passes at every corner
+       (``runs/top_route_3.rst``).
    * - R3
      - Under permutation traffic the phase 7 free vector was zero, so phase
        0 requested nothing and only three iterations ran. With a next-slot
@@ -132,10 +132,11 @@ A bench run is a run of the testbench (``tb/mxs_tb.sv`` with
      - The top placement, and the electrical checks of the ``mxs_top``
        sign-off run
      - All 2,088 port buffers stand in the strips
-       (``runs/top_place_1.rst``). In the sign-off of top run 5 no ingress
-       or egress port is over the slew limit; the 17 pins over it are the
-       scan output ports and pins on their paths
-       (``runs/top_route_2.rst``).
+       (``runs/top_place_1.rst``). In the sign-off of top run 5 after its
+       second post-route pass the electrical check passes; after the first
+       pass the 17 pins over the slew limit were the scan output ports and
+       pins on their paths, whose buffers the second pass moved to the
+       ports with repeaters on the way (``runs/top_route_3.rst``).
    * - R10
      - The size ceiling of twice the estimate (40,000 and 32,000 cells) lets
        a netlist three times too large pass.
@@ -199,12 +200,13 @@ A bench run is a run of the testbench (``tb/mxs_tb.sv`` with
        within 30 ps of it.
      - The timing of the ``mxs_top`` sign-off run (port budgets and port
        skew)
-     - Fails, nearly closed. In the sign-off of top run 5 after its
-       post-route stage the grant half misses setup by 0.3 ps on one
-       endpoint (run 2: 102.7 ps on 53), and port skew fails only on the
-       egress credit registers, clocked 101.6 ps before the port
-       registers' mean at SS (``runs/top_route_2.rst``). Flat timing has
-       not been rerun on run 5.
+     - Fails, nearly closed. In the sign-off of top run 5 after the
+       second pass of its post-route stage, port skew passes at every
+       corner and the grant half misses setup by 17.5 ps on five slice
+       grant pins, counted with 70 ps of setup uncertainty at the slice
+       pins (run 2: 102.7 ps on 53). Flat timing with both levels'
+       parasitics misses setup by 16.7 ps on three of those paths
+       (``runs/top_route_3.rst``).
 
 Egress drain ECO
 ----------------
