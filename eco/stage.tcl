@@ -160,7 +160,18 @@ if {[info exists ::env(ECO_RESUME_PLACED)]} {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
+  # Legalize the copied cells with a site of padding on each side. Without
+  # it they stood at 74% of the cell area in a 10 x 20 um window at (30,
+  # 110) um of the slice, where 160 of run 8's 207 markers after its route
+  # were, 729 of the window's 1,219 cells being copied ones.
+  set copied [get_cells -quiet $added]
+  if {[llength $copied]} {
+    set_placement_padding -instances $copied -left 1 -right 1
+  }
   legalize_changed $block $placed
+  if {[llength $copied]} {
+    set_placement_padding -instances $copied -left 0 -right 0
+  }
   utl::info FLW 1318 [format "Wire length, half perimeter: %.0f um frozen, %.0f um patched and legalized" \
     $frozen_hpwl [total_hpwl $block]]
   if {$route eq "all"} {
