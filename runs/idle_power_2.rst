@@ -32,3 +32,19 @@ trees above the leaf gates keep switching while the cluster is idle. Not
 done: a gate over each slice's tree, or deeper in it, that closes while the
 slice holds no cell in flight; it is an RTL change after freeze and would
 need the slice rebuilt and signed off again, then the top and both ECOs.
+
+After the top's second post-route pass
+--------------------------------------
+
+``make check-idle-power`` on top run 5 after the second pass of its
+post-route stage (``build/top_eco``, commit c6258b9) and slice build B::
+
+  level      parasitics      load mW   idle mW  idle %   annotated pins
+  top        extracted        26.867     2.339    8.71      90613/91351
+  slices                      69.734    15.151   21.73
+  total                       96.601    17.490   18.11
+  idle_power: FAIL idle power is 18.11% of full load, over 15%
+
+The top's idle share rose from 8.39% to 8.71% with the pass's 266 hold
+buffers, 36 port repeaters and the pads on the ungated tap; the slices are
+unchanged.
