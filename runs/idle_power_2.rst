@@ -45,6 +45,6 @@ post-route stage (``build/top_eco``, commit c6258b9) and slice build B::
   total                       96.601    17.490   18.11
   idle_power: FAIL idle power is 18.11% of full load, over 15%
 
-The top's idle share rose from 8.39% to 8.71% with the pass's 266 hold
+The top's idle share rose from 8.39% to 8.71% with the pass's 264 hold
 buffers, 36 port repeaters and the pads on the ungated tap; the slices are
 unchanged.
