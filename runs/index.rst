@@ -358,3 +358,53 @@ ideal clocks before the clock tree stage.
      -
      - insertion 622.8 ps
      - top_route_2.rst
+   * - Top run 5 DRC after its first post-route pass
+     - top
+     - drc alone (``--only drc``), 336 of 1,680 windows
+     -
+     -
+     -
+     -
+     - passes (299,201 stock markers)
+     - 163,260 die
+     - top_route_3.rst
+   * - Flat timing of run 5 with the parasitics joined (4a53743)
+     - both
+     - flat static timing, joined parasitics
+     - -46.9
+     - -893.6
+     - SS -41.9 / FF -33.9
+     -
+     -
+     - insertion 622.8 ps
+     - top_route_3.rst
+   * - Top run 5, second post-route pass (c6258b9), signed off
+     - top
+     - GDS, sign-off (open: slack; electrical, clocks, IR, LVS pass)
+     - -17.5
+     - -46.1
+     - passes (FF +0.2 at the stage)
+     - 0
+     - 0 router
+     - 163,260 die
+     - top_route_3.rst
+   * - Flat timing, top run 5 second pass with slice build B
+     - both
+     - flat static timing, joined parasitics
+     - -16.7
+     - -34.2
+     - SS +19.8 / FF +2.7
+     -
+     -
+     - insertion 628.6 ps
+     - top_route_3.rst
+   * - Idle power on top run 5 second pass and slice build B
+     - both
+     - gate-level power, routed netlists
+     -
+     -
+     -
+     -
+     -
+     - 18.11% idle
+     - idle_power_2.rst

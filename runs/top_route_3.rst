@@ -206,3 +206,49 @@ Most of those markers are the grid's via arrays (V7.M8.AUX.2, V4.M5.AUX.2,
 V6.M7.AUX.2, V2.M3.AUX.2 and V5.M6.AUX.2 by the window reports), which the
 check counts with the rules that stock blocks break. The second pass moves
 signal wires and cells only, so its layout needs the check again.
+
+Sign-off of the second pass
+---------------------------
+
+``signoff run signoff/mxs_top.toml --out build/signoff_top -j 8`` on
+``build/top_eco`` (the second pass), from main at commit 18e2e45 with the
+pending rows of the first pass still in::
+
+  FAIL  electrical   13 of 14 items passed, 655 s
+          fail pending/*: nothing fails under the pending row mxs_top:electrical: remove the row
+  OPEN  slack        29 of 30 items passed, 656 s
+          fail setup/func/SS: -0.017484 ns (at least 0), u_spine/u_scheduler/stamp_q[59]$_DFF_P_/QN to u_slice_0/grant[1]; 5 of 7758 endpoints miss, by 0.0461 ns in all
+  FAIL  clocks       16 of 17 items passed, 1318 s
+          fail pending/*: nothing fails under the pending row mxs_top:clocks: remove the row
+  PASS  ir           2 of 2 items passed, 1612 s
+  PASS  lvs          7 of 7 items passed, 1388 s
+  PASS  routing      6 of 6 items passed, 1952 s
+
+The electrical and clock checks now pass, and their pending rows are
+removed: no pin is over the slew limit, and the port registers stand
+within 55.6 ps of their mean at every corner. Hold passes at SS, TT and FF.
+Setup misses on the five grant pins above. Size, structure, design,
+crossings, equivalence, placement, RTL, coverage, bench, grid, gate-level
+simulation, parasitics, corners, power, macros, exceptions, constrained
+and SDC pass as well.
+
+Flat timing of the second pass (``make check-flat``, from that sign-off's
+netlist and parasitics with slice build B's)::
+
+  Mode        Corner   Setup WNS   Setup TNS  Fails  Hold WNS    Hold TNS  Fails    No RC  Result
+  func        slow         -16.7       -34.2      3      19.8         0.0      0        0  finding
+  func        fast         239.7         0.0      0       2.7         0.0      0        0  pass
+  func        typical      164.6         0.0      0       7.3         0.0      0        0  pass
+  scan_shift  slow        5521.2         0.0      0      45.5         0.0      0        0  pass
+  scan_shift  fast        5661.9         0.0      0      18.5         0.0      0        0  pass
+  scan_shift  typical     5610.2         0.0      0      28.2         0.0      0        0  pass
+
+The three setup misses are the top's grant paths to ``u_slice_0``
+(``stamp_q[59]`` to ``grant_q[1]`` and ``grant_q[5]``) and ``u_slice_1``
+(``stamp_q[24]`` to ``grant_q[2]``); flat timing and the top's sign-off
+now agree within 1 ps on the worst of them. Insertion delay is 628.6 ps
+(spine registers 555.4 to 628.6 ps, mean 599.7; the slices' 514.6 to
+608.8 ps), 5.8 ps more than after the first pass; the spine's earliest
+registers, the ungated tap's, moved from 482.8 to 555.4 ps with its four
+pads. Request skew runs from 6.5 to 43.5 ps and
+grant skew from -45.3 to -5.0 ps, against 30 ps.
