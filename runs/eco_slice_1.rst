@@ -155,6 +155,30 @@ Runs
   it with ``make eco-slice-resume ECO_SLICE_FROM=placed``, or from the
   start with ``make eco-slice`` (about 35 minutes to the route).
 
+* Run 8 (71e2f65, the scripts of run 7): run 7's repaired database
+  resumed (``make eco-slice-resume ECO_SLICE_FROM=placed
+  ECO_SLICE_THREADS=8``) beside the top's runs. Its detailed route ran
+  its 16 rounds to 207 markers::
+
+    13693, 6522, 6257, 3278, 2125, 1541, 1384, 1146, 930, 651, 344, 315, 284, 247, 227, 209, 207
+
+  The markers are M2 to M4 shorts, spacing and end-of-line rules (54
+  shorts, 92 ``Lef58EolKeepOut``, 31 metal spacing), and 160 of them lie
+  in one 10 x 10 um window at (30, 120) um, 189 in the 10 x 20 um at
+  (30, 110). In the placed database that window holds 1,219 cells, 729 of
+  them copied by the patch, on 147.5 of its 200 um\ :sup:`2`: the
+  legalization packed the copied cells beside their frozen neighbours
+  above VOQ memory 7 and bank 0. After the route, on its extracted
+  parasitics: setup -76.6 ps at SS (TNS -12,327.9 ps), hold +34.5 ps at SS
+  and +1.2 ps at FF, 79 pins over the slew limit. The repair then reached
+  setup +5.0 ps, hold +40.9 / +10.2 ps and no slew miss on those
+  parasitics, and took the wires off 207 of its 309 changed nets for the
+  incremental route; the nets with markers were not among them.
+
+  Fixes for the next run: the copied cells are legalized with a site of
+  padding on each side (commit 6b0f904), and the nets with a marker after
+  the patch route are routed again with the repair's (commit 433c769).
+
 Not done or not checked
 -----------------------
 

@@ -380,7 +380,7 @@ ideal clocks before the clock tree stage.
      - top_route_3.rst
    * - Top run 5, second post-route pass (c6258b9), signed off
      - top
-     - GDS, sign-off (open: slack; electrical, clocks, IR, LVS pass)
+     - GDS, sign-off (open: slack, levels; electrical, clocks, IR, LVS, DRC pass)
      - -17.5
      - -46.1
      - passes (FF +0.2 at the stage)

@@ -223,10 +223,24 @@ pending rows of the first pass still in::
   PASS  ir           2 of 2 items passed, 1612 s
   PASS  lvs          7 of 7 items passed, 1388 s
   PASS  routing      6 of 6 items passed, 1952 s
+  PASS  drc          3 of 3 items passed, 5038 s
+          note: 299322 markers lie in 16 rules that stock blocks break too, and are not judged
+  OPEN  levels       0 of 1 items passed, 0 s
+  PASS  goals        3 of 3 items passed, 0 s
+  FAIL  record       19 of 23 items passed, 0 s
+          fail cell_area_um2: 4067.6, recorded as 3463.1 (within 69.3)
+          fail hold_slack_ns: 0.001501, recorded as -0.038348 (within 0.0222)
+          fail setup_slack_ns: -0.017484, recorded as -0.10272 (within 0.0222)
+          fail wire_length_um: 5.9784e+05, recorded as 6.2375e+05 (within 1.25e+04)
+  SIGNOFF FAIL mxs_top (not signed off): 26 passed; failed: clocks, electrical, record; open: slack, levels; not applicable: frozen, antenna, faults
 
 The electrical and clock checks now pass, and their pending rows are
-removed: no pin is over the slew limit, and the port registers stand
-within 55.6 ps of their mean at every corner. Hold passes at SS, TT and FF.
+removed (the two FAIL lines say only that those rows had nothing left
+under them): no pin is over the slew limit, and the port registers stand
+within 55.6 ps of their mean at every corner. ``runs/signoff.csv`` held
+run 2's figures; the top's rows are now recorded from this layout
+(``--only slack,routing,placement --record``). The levels check stays
+open while the slice's own sign-off is open. Hold passes at SS, TT and FF.
 Setup misses on the five grant pins above. Size, structure, design,
 crossings, equivalence, placement, RTL, coverage, bench, grid, gate-level
 simulation, parasitics, corners, power, macros, exceptions, constrained
