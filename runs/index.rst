@@ -383,7 +383,7 @@ ideal clocks before the clock tree stage.
      - GDS, sign-off (open: slack, levels; electrical, clocks, IR, LVS, DRC pass)
      - -17.5
      - -46.1
-     - passes (FF +0.2 at the stage)
+     - +1.5 at worst over SS, TT, FF
      - 0
      - 0 router
      - 163,260 die

@@ -44,7 +44,7 @@ is empty where its stage has not finished on that level.
 | Idle latency, last ingress beat to first egress beat | at most 25 cycles | 20 (13 to 20 by slot phase) | not measured | bench `idle_latency`, slice sign-off of run v3 |
 | Buffer cells left after a disabled port drains | at most 0 | - | 0 (`FIGURE drain_left_cells`, both levels, RTL) | `make eco-bench`, commit ef4d7fd |
 | Setup at 900 MHz, SS with 5% OCV | slack at least 0 | slice +5.2 ps (build B sign-off, 9d398eb); top -17.5 ps on 5 endpoints (run 5 second pass sign-off, c6258b9); flat -16.7 ps on 3 endpoints | not run | runs/slice_route_2.rst, runs/top_route_3.rst, `make check-flat` |
-| Hold, SS and FF | slack at least 0 | slice +2.0 ps (build B sign-off); top passes at SS, TT and FF (run 5 second pass sign-off); flat +19.8 ps at SS, +2.7 ps at FF, +7.3 ps at TT | not run | runs/slice_route_2.rst, runs/top_route_3.rst, `make check-flat` |
+| Hold, SS and FF | slack at least 0 | slice +2.0 ps (build B sign-off); top +1.5 ps at worst over SS, TT and FF (run 5 second pass sign-off); flat +19.8 ps at SS, +2.7 ps at FF, +7.3 ps at TT | not run | runs/slice_route_2.rst, runs/top_route_3.rst, `make check-flat` |
 | Request and grant skew, flat at SS | within 30 ps | request up to 43.5 ps, grant down to -45.3 ps | not run | `make check-flat`, runs/top_route_3.rst |
 | Starting slice utilization | 53% | 53.0% | kept by the ECO's frozen outline | `make check-slice`, run v3 |
 | Widest plain channel in the slice | at most 10 um | 9.7 um | kept | `make check-slice`, run v3 |
