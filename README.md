@@ -51,7 +51,7 @@ is empty where its stage has not finished on that level.
 | SLVT share of cells | at most 25% | 9.32% slice, 0.63% top, 8.09% in all (slice v3 and top run 2; not measured again since) | not run | `make check-slvt-final` |
 | Insertion delay, `clk` to registers, SS with OCV | at most 595 ps | 628.6 ps (a spine register); spine 555.4 to 628.6 ps, slices' registers 514.6 to 608.8 ps | not run | `make check-flat`, runs/top_route_3.rst |
 | Idle standard-cell power, share of full load | at most 15% | 18.11% on the routed netlists of top run 5 (second pass) and slice build B | not run | `make check-idle-power`, runs/idle_power_2.rst |
-| Static IR drop, per rail | at most 3% (slice 0.6%, top 2.4%) | slice 0.615% VDD, VSS within its limit (build B sign-off); top within 2.4% on both rails (run 5 second pass sign-off) | not run | runs/slice_route_2.rst, runs/top_route_3.rst |
+| Static IR drop, per rail | at most 3% (slice 0.6%, top 2.4%) | slice 0.615% VDD, VSS within its limit (build B sign-off); top 1.41% VDD, 1.64% VSS (run 5 second pass sign-off) | not run | runs/slice_route_2.rst, runs/top_route_3.rst |
 
 Closed against their limits: the slice's setup, hold, routing, DRC and LVS
 (build B); the top's hold, slew, port skew, clock slew, IR drop, routing,
