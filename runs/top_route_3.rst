@@ -266,3 +266,20 @@ now agree within 1 ps on the worst of them. Insertion delay is 628.6 ps
 registers, the ungated tap's, moved from 482.8 to 555.4 ps with its four
 pads. Request skew runs from 6.5 to 43.5 ps and
 grant skew from -45.3 to -5.0 ps, against 30 ps.
+
+Hand-off views of the frozen top
+--------------------------------
+
+``make handoff-top`` built the twelve views of the top from
+``build/top_eco`` (the second pass) and the slice models it was built on,
+and its own check passed them (LEF with 2,220 signal and 2 supply pins,
+29,265 nets in each SPEF)::
+
+  handoff: clock SS clk registers 2626 min 496.6 mean 535.4 max 563.8 ps
+  handoff: clock TT clk registers 2626 min 398.1 mean 433.8 max 455.8 ps
+  handoff: clock FF clk registers 2626 min 334.4 mean 373.9 max 393.6 ps
+  handoff check: 12 views of mxs_top pass
+
+Those arrivals are the spine's registers on the top's own timing, without
+the derates; the insertion delay target is judged flat with OCV above.
+The slice's frozen views were built in an earlier session from build B.
