@@ -280,6 +280,7 @@ and its own check passed them (LEF with 2,220 signal and 2 supply pins,
   handoff: clock FF clk registers 2626 min 334.4 mean 373.9 max 393.6 ps
   handoff check: 12 views of mxs_top pass
 
-Those arrivals are the spine's registers on the top's own timing, without
-the derates; the insertion delay target is judged flat with OCV above.
+Those arrivals are the hand-off session's own measure of the spine's
+registers, which ``doc/integration.rst`` describes; the insertion delay
+target is judged by the flat check above.
 The slice's frozen views were built in an earlier session from build B.
