@@ -35,8 +35,9 @@ TOP_ECO_1_SETUP_MARGIN ?= 10
 TOP_ECO_2_SETUP_MARGIN ?= 35
 
 # One pass: $(1) its folder, $(2) the results it starts from, $(3) their
-# router report, $(4) its setup margin. The synthesized netlist and the chain list are the routed
-# top's, since the stage changes neither the logic nor the chain order.
+# router report, $(4) its setup margin. The synthesized netlist and the
+# chain list are the routed top's, since the stage changes neither the
+# logic nor the chain order.
 define top_eco_pass
 	@mkdir -p $(1)
 	@sha256sum $(call top_eco_inputs,$(2),$(3)) > $(1)/inputs.new
