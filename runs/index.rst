@@ -408,3 +408,13 @@ ideal clocks before the clock tree stage.
      -
      - 18.11% idle
      - idle_power_2.rst
+   * - Top run 5, second pass again with a 35 ps setup margin (15035bd)
+     - top
+     - GDS stage measure, not signed off
+     - -21.3
+     - -36.6
+     - SS +30.2 / FF -8.3
+     - 0
+     - 0 router
+     - 163,260 die
+     - top_route_3.rst

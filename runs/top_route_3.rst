@@ -284,3 +284,25 @@ Those arrivals are the hand-off session's own measure of the spine's
 registers, which ``doc/integration.rst`` describes; the insertion delay
 target is judged by the flat check above.
 The slice's frozen views were built in an earlier session from build B.
+
+The second pass with a 35 ps setup margin
+-----------------------------------------
+
+Since the route took back 27.5 ps, the second pass was run again on the
+first pass's result with a 35 ps setup margin (commit 15035bd, ``make
+top-eco-2 TOP_ECO_WORK=build/top_eco_p2b``, 6 threads; a first try on 4
+threads was killed by the kernel for memory beside the slice ECO's route,
+the sign-off's DRC and a CI trial). The repair reached +20.5 ps at SS, not
+35, and left hold at -11.9 ps at FF; 312 cells added, 132 resized, wires
+taken off 590 of 902 changed nets. The route took 6 rounds to no marker
+(5,842, 229, 78, 3, 2, 2, 0) in 82 minutes. After it:
+
+* setup -21.3 ps at SS (TNS -36.6 ps), +142.1 at TT, +220.3 at FF
+* hold +30.2 ps at SS, +14.9 at TT, -8.3 at FF
+* no slew miss; spine registers +28.8 ps after the slices' at SS, -5.6 at FF
+
+Worse on both counts than the 10 ps margin, so both passes keep 10 ps
+(``TOP_ECO_2_SETUP_MARGIN``), and ``build/top_eco`` stays the signed-off
+result above. The route's loss is not only the new buffers' missing
+wires: with the larger margin it lost 41.8 ps. Which nets it moves on the
+grant paths to ``u_slice_0`` has not been read yet.

@@ -28,11 +28,13 @@ top_eco_inputs = $(1)/6_final.odb $(1)/6_final.spef $(1)/1_2_yosys.v $(1)/scan_c
 
 .PHONY: top-eco top-eco-1 top-eco-2 top-eco-trial
 
-# Setup margin of each pass's repair. The second pass's route took back
-# 27.5 ps of a 10 ps margin on the long nets from the spine to the slices
-# (run 5), so it repairs with 35 ps.
+# Setup margin of each pass's repair. On run 5 the second pass's route took
+# back 27.5 ps of a 10 ps margin on the long nets from the spine to the
+# slices; with 35 ps the repair reached only +20.5 ps, and the route left
+# -21.3 ps of setup and -8.3 ps of hold at FF, both worse, so both passes
+# keep 10 ps.
 TOP_ECO_1_SETUP_MARGIN ?= 10
-TOP_ECO_2_SETUP_MARGIN ?= 35
+TOP_ECO_2_SETUP_MARGIN ?= 10
 
 # One pass: $(1) its folder, $(2) the results it starts from, $(3) their
 # router report, $(4) its setup margin. The synthesized netlist and the
