@@ -173,7 +173,11 @@ Runs
   and +1.2 ps at FF, 79 pins over the slew limit. The repair then reached
   setup +5.0 ps, hold +40.9 / +10.2 ps and no slew miss on those
   parasitics, and took the wires off 207 of its 309 changed nets for the
-  incremental route; the nets with markers were not among them.
+  incremental route; the nets with markers were not among them. That
+  route stood at 4,256, 3,585, 2,791, 2,248, 1,907, 1,552, 1,422, 1,208
+  and 920 markers after its first nine rounds, about 8 minutes a round,
+  when the session ended and stopped it. Nothing of run 8 after the
+  repaired database of run 7 is kept.
 
   Fixes for the next run: the copied cells are legalized with a site of
   padding on each side (commit 6b0f904), and the nets with a marker after

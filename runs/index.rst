@@ -338,9 +338,9 @@ ideal clocks before the clock tree stage.
      -
      - 18.04% idle
      - idle_power_2.rst
-   * - Drain ECO of the slice, runs 2 to 7
+   * - Drain ECO of the slice, runs 2 to 8
      - slice
-     - placement and global route decided; run 7 in detailed route
+     - placement and global route decided; run 8 routed to 207 markers, stopped in its repair route
      - +8.4 on estimates (run 7)
      - 0
      - FF +3.9 on estimates
