@@ -177,7 +177,11 @@ Runs
   route stood at 4,256, 3,585, 2,791, 2,248, 1,907, 1,552, 1,422, 1,208
   and 920 markers after its first nine rounds, about 8 minutes a round,
   when the session ended and stopped it. Nothing of run 8 after the
-  repaired database of run 7 is kept.
+  repaired database of run 7 is kept. The next run starts from the
+  beginning, ``make eco-slice`` (about 35 minutes to the route, then
+  about 2 hours of route on 8 threads), so that the padding below takes
+  effect; ``make eco-slice-resume ECO_SLICE_FROM=placed`` would repeat
+  run 8 on run 7's placement.
 
   Fixes for the next run: the copied cells are legalized with a site of
   padding on each side (commit 6b0f904), and the nets with a marker after

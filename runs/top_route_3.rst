@@ -301,7 +301,11 @@ taken off 590 of 902 changed nets. The route took 6 rounds to no marker
 * hold +30.2 ps at SS, +14.9 at TT, -8.3 at FF
 * no slew miss; spine registers +28.8 ps after the slices' at SS, -5.6 at FF
 
-Worse on both counts than the 10 ps margin, so both passes keep 10 ps
+Those are the stage's own figures; its final report and GDS were still
+being written when the session stopped, so the run has no GDS and no
+sign-off. It reruns with ``make top-eco-2 TOP_ECO_WORK=build/top_eco_p2b
+TOP_ECO_2_SETUP_MARGIN=35`` (about 95 minutes on 6 threads, from
+``build/top_eco_1``). Worse on both counts than the 10 ps margin, so both passes keep 10 ps
 (``TOP_ECO_2_SETUP_MARGIN``), and ``build/top_eco`` stays the signed-off
 result above. The route's loss is not only the new buffers' missing
 wires: with the larger margin it lost 41.8 ps. Which nets it moves on the
