@@ -140,17 +140,13 @@ eco_time "Slew" $started
 # margin is the pass's (ECO_SETUP_MARGIN, 10 ps by default), the hold
 # margin 10 ps. Rebuffering has no estimate to work from on extracted
 # parasitics and warns on every net it tries (RSZ-0075).
-# On extracted parasitics setup is repaired by sizing, Vt and pin swaps
-# alone, whose nets keep their extracted wires. A buffer that the repair
-# adds or takes out makes a net that it times with no wire at all: in run
-# 5's second pass, two BUFx2 that split the loads of
-# u_spine/u_scheduler/u_age_order/_2599_ drove 14.7 and 12.5 fF once
-# routed and took 128.6 ps on the worst grant path, which the repair had
-# left at +10 ps or better and which then read -17.5 ps. A trial on placement
-# estimates keeps every move.
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 10}]
 utl::info FLW 1356 "Setup repair margin $setup_margin ps"
 suppress_message RSZ 75
+
+# On extracted parasitics, repair setup by sizing and swaps alone, because
+# a buffer added or removed here is timed with no wire until the route (two
+# split buffers took 128.6 ps on a grant path in run 5's second pass)
 set setup_moves {}
 if {$trial eq ""} {
   set setup_moves {-skip_buffering -skip_buffer_removal}
