@@ -1,7 +1,9 @@
 # Saltator-MXS build
 
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES ?= 6
+# The slice builds alone, before the top, so it takes 12 of the 15 cores;
+# its results repeat only at this count.
+NUM_CORES ?= 12
 
 # The platform overwrites DONT_USE_CELLS from a design's settings, so it is
 # given here. DFFHQx4 is barred because it has no scan twin.
