@@ -254,7 +254,10 @@ if {$post_repair} {
   foreach net $unsized {
     split_loads $net 16
   }
-  repair_timing -setup -setup_margin 5 -verbose
+  # Setup by sizing and swaps alone on extracted parasitics: a buffer added
+  # or removed here is timed with no wire until the repair route (as on the
+  # top, where two split buffers took 128.6 ps on a grant path)
+  repair_timing -setup -setup_margin 5 -skip_gate_cloning -skip_buffering -skip_buffer_removal -verbose
   repair_timing -hold -hold_margin 10 -verbose
   summarize "repair"
 
