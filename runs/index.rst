@@ -418,3 +418,13 @@ ideal clocks before the clock tree stage.
      - 0 router
      - 163,260 die
      - top_route_3.rst
+   * - Top run 5, second pass with setup sized only (409f02b), stopped
+     - top
+     - stage repair figures only, route not extracted
+     - +10.3 (repair)
+     -
+     - SS +28.0 / FF -3.6 (repair)
+     -
+     - 0 router
+     -
+     - top_route_3.rst

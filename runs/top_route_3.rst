@@ -310,3 +310,34 @@ TOP_ECO_2_SETUP_MARGIN=35`` (about 95 minutes on 6 threads, from
 result above. The route's loss is not only the new buffers' missing
 wires: with the larger margin it lost 41.8 ps. Which nets it moves on the
 grant paths to ``u_slice_0`` has not been read yet.
+
+Where the second pass's route lost its margin
+---------------------------------------------
+
+The worst grant path of the second pass (``u_spine/u_scheduler/stamp_q[59]``
+to ``u_slice_0/grant[1]``, -17.5 ps at SS in the sign-off) was read in the
+stage's log and on the routed database. The setup repair on extracted
+parasitics had split its load with two BUFx2 (``split25536`` and
+``split25535`` in ``u_spine/u_scheduler``). The repair timed them with no
+wire, since nets that the repair makes have no extracted parasitics until
+the route. Once routed they drove 14.7 and 12.5 fF and took 66.8 and
+61.8 ps, 128.6 ps together. The 35 ps rerun above had the same two split
+buffers (``split25537``, ``split25535``) on its grant paths, which is why a
+larger margin did not help.
+
+Fix (commit 409f02b): on extracted parasitics the stage repairs setup by
+sizing and swaps alone (``-skip_buffering -skip_buffer_removal``, with gate
+cloning skipped as before), so the repair's moves are VT swap, size-up and
+pin swap, whose delays the extracted wires already time. Hold repair still
+adds buffers, with its 10 ps margin for the new wires. The trial pass, on
+placement estimates, keeps every move.
+
+A third run of the second pass (``make top-eco-2
+TOP_ECO_WORK=build/top_eco_p3 TOP_ECO_THREADS=6`` from a clean worktree of
+409f02b, on the same first pass as the runs above) repaired to +10.3 ps at
+SS, hold +28.0 at SS, -3.6 at FF and +15.7 at TT, adding 305 cells (264 for
+hold, 36 port repeaters, 4 clock delay cells, 1 slew repeater), resizing
+58, swapping pins on 77 and taking the wires off 437 of 742 changed nets.
+Its route reached no marker, but the machine that ran it was replaced
+before extraction, so it has no after-route figure, and its database is
+lost. The next top build runs the fixed stage from the start.
