@@ -116,6 +116,7 @@ foreach name [dict keys $touched] {
   }
 }
 utl::info FLW 1204 "Wires removed from $destroyed of [dict size $touched] changed nets"
+write_db $::env(RESULTS_DIR)/6_0_eco_placed.odb
 
 # Route the changed nets
 global_route -end_incremental

@@ -1,0 +1,56 @@
+Slice build C: the split and memory tap fixes, stopped in the ECO stage
+======================================================================
+
+Build C is ``make slice-all`` from a clean worktree of commit ebb9f68,
+which holds the ECO stage's repeater and trunk driver for split loads
+(596472d) and the clock tree stage's memory tap centring (5995060), on
+12 threads (``NUM_CORES``), since the slice builds alone before the top.
+The machine that held build B, top run 5 and the ECO runs was replaced
+before this session, so none of their databases remains; their figures
+stand in the earlier records.
+
+From the RTL to GDS
+-------------------
+
+Synthesis to GDS took 28 minutes: placement done at 6 minutes, the clock
+tree at 9, global route at 13, detailed route 13 minutes (cpu 1:43), no
+marker and no antenna violation. The clock tree stage logged::
+
+  [INFO FLW-0961] Memory tap at x 39.37 um, on the strap 0.32 um from the pins' centre
+  [INFO FLW-0963] Memory tap moved 1.95 um onto its strap, now 0.01 um from it
+
+so the tap that legalization had moved off its strap in build B (0.615%
+IR drop there) stays on it. Its IR drop has not been measured, since the
+sign-off reads the slice after its ECO stage.
+
+The post-route ECO stage
+------------------------
+
+The stage's own figures on the routed slice (``FLW-1220`` to ``1223``):
+
+* before: setup +17.2 ps at SS, hold +25.1 ps at SS and -2.1 ps at FF,
+  203 pins over the slew limit, mean register clock arrival 292.8 ps
+* after the clock tree swap to SLVT: arrival 251.8 ps, setup +21.1 ps
+* after sizing (78 drivers in the first round), splitting nine nets
+  (two trunks of 49 and 45 um with the new BUFx12 driver) and 15 hold
+  buffers: setup +5.1 ps at SS, hold +37.6 at SS and +1.7 at FF, no pin
+  over the slew limit; 142 cells legalized, at most 18.5 um
+
+Wires came off 198 of 259 changed nets. The stage's detailed route then
+stopped in its second round::
+
+  [ERROR DRT-1231] Pin u_fanout.count_q\[494\]$_DFFE_PP_/SE does not have access point
+  Error: eco.tcl, 123 DRT-1231
+
+A second run at the same thread count stopped at the same pin; that run
+saved the stage's database before the route (``6_0_eco_placed.odb``, now
+written by the stage). The register and its row neighbours are where the
+frozen route had them (31.86 to 33.21 um at y 119.88 um, between
+``_24461_`` and ``count_q[495]``, only the fillers gone), and its scan
+enable net ``net2204`` (driver ``load_slew2205``) is none of the nine
+split nets. So the cause is not a cell that the stage moved into the
+pin's row; what the router loses in its second round is not found yet.
+A third run on 6 threads (``make slice-eco NUM_CORES=6`` in its own
+folder) stopped at the same pin in the same round, so it is not the
+thread count. Within 5 um of the pin the only changes from the frozen
+route are the clock cells' swaps from L or R to SL (the same outlines).
