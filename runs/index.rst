@@ -428,3 +428,13 @@ ideal clocks before the clock tree stage.
      - 0 router
      -
      - top_route_3.rst
+   * - Slice build C (ebb9f68, 12 threads)
+     - slice
+     - route to GDS; ECO stage stopped in its route (DRT-1231)
+     - +5.1 (ECO stage repair)
+     - 0.0
+     - SS +37.6 / FF +1.7 (ECO stage repair)
+     - 0
+     - 0 router (frozen route)
+     -
+     - slice_route_3.rst

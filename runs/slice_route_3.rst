@@ -54,3 +54,9 @@ A third run on 6 threads (``make slice-eco NUM_CORES=6`` in its own
 folder) stopped at the same pin in the same round, so it is not the
 thread count. Within 5 um of the pin the only changes from the frozen
 route are the clock cells' swaps from L or R to SL (the same outlines).
+A fourth run with the repeater and trunk driver of 596472d switched off
+(their 40 um and 20 um thresholds raised out of reach, in a scratch copy,
+not committed) stopped at the same pin in the same round, so those
+changes are not the cause either. Still to try: the frozen route at 6
+threads (build B's count) with this stage, and the router's pin access
+report for ``SDFHx1_ASAP7_75t_L`` at this site.

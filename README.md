@@ -28,7 +28,7 @@ drop, LVS and DRC, and misses setup by 17.5 ps on five slice grant pins
 across the slice pins passes hold and misses setup by 16.7 ps on three
 endpoints, the 30 ps request and grant skew target by up to 15.3 ps and
 the insertion delay limit by 33.6 ps. Idle power is 18.11% against 15%.
-The egress drain ECO is specified, reviewed, modelled and tested on the
+A rebuild of the slice with the fixes for both slice misses (build C, commit ebb9f68) routes to GDS with no marker, but its post-route ECO stage stops in its route with DRT-1231 on one scan enable pin, so `make slice-all` does not finish now and build C has no sign-off (`runs/slice_route_3.rst`); the figures in this README are from build B and top run 5, whose databases were lost with the machine that built them. The egress drain ECO is specified, reviewed, modelled and tested on the
 patched RTL; its stage on the routed slice was still in its detailed
 route when this was written (`runs/eco_slice_1.rst`), so neither level
 has an ECO result, and release 1.0 has not been made.
