@@ -58,7 +58,7 @@ Closed against their limits: the slice's setup, hold, routing, DRC and LVS
 DRC and LVS (run 5 with its second post-route pass); flat hold; the
 throughput, latency, utilization and channel rows above. Open: the rows
 that miss above, each listed in `signoff/pending` with its cause; the
-slice's slew and IR items; the egress drain ECO at both levels (its
+slice's slew and IR items, whose fixes build C (ebb9f68) carries but whose post-route stage stops with DRT-1231 before sign-off (`runs/slice_route_3.rst`); the egress drain ECO at both levels (its
 route, sign-off, flat timing after it and hand-off views), and release
 1.0.
 
