@@ -56,8 +56,7 @@ proc route_changed {stem incremental} {
   } else {
     global_route -allow_congestion -verbose
   }
-  detailed_route -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt \
-    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+  eco_detailed_route $::env(REPORTS_DIR)/${stem}_drc.rpt
   if {![design_is_routed]} {
     utl::error FLW 1312 "Nets left unrouted after $stem"
   }

@@ -12,7 +12,7 @@ SLICE_ECO = $(ORFS) DESIGN_CONFIG=flow/mxs_slice/config.mk WORK_HOME=$(CURDIR)/$
 SLICE_ECO_DRC = $(subst /results/,/reports/,$(SLICE_RESULTS))/5_route_drc.rpt
 SLICE_ECO_INPUTS = $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.spef $(SLICE_RESULTS)/1_2_yosys.v \
 	$(SLICE_RESULTS)/scan_chains.txt $(SLICE_ECO_DRC) \
-	flow/mxs_slice/eco.mk flow/mxs_slice/eco.tcl flow/mxs_slice/eco_procs.tcl flow/mxs_slice/config.mk \
+	flow/mxs_slice/eco.mk flow/mxs_slice/eco.tcl flow/mxs_slice/eco_route.tcl flow/mxs_slice/eco_procs.tcl flow/mxs_slice/config.mk \
 	flow/mxs_slice/global_route.tcl flow/common/clock.tcl flow/common/rename_clock_nets.tcl \
 	flow/mxs_top/abstract.tcl constraints/mxs_slice.func.sdc constraints/mxs_slice.common.sdc
 

@@ -116,34 +116,9 @@ foreach name [dict keys $touched] {
   }
 }
 utl::info FLW 1204 "Wires removed from $destroyed of [dict size $touched] changed nets"
-write_db $::env(RESULTS_DIR)/6_0_eco_placed.odb
 
-# Route the changed nets
+# Route the changed nets globally, and save the database with its guides.
+# Detailed routing, fill and extraction follow in sessions of their own.
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
-if {![design_is_routed]} {
-  utl::error FLW 1205 "Nets left unrouted after the ECO route"
-}
-report_route_markers $::env(REPORTS_DIR)/6_eco_route_drc.rpt
-
-# Fill the rows again and connect the new cells to the supplies
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-# Write the stage that the finish step starts from. Extraction drops the
-# router's patches from the wires, so the database goes first.
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-
-# Extract the result and time it with both corners
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set eco_spef $::env(OBJECTS_DIR)/eco.spef
-write_spef $eco_spef
-load_timing $eco_spef
-summarize after
-
-# Write the constraints as read on the new tree
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
-file copy -force $::env(RESULTS_DIR)/6_1_fill.sdc $::env(RESULTS_DIR)/6_final.sdc
+write_db $::env(RESULTS_DIR)/6_0_eco_placed.odb
+eco_route_sessions [file dirname [info script]]/eco_route.tcl $::env(RESULTS_DIR)/6_0_eco_placed.odb 4

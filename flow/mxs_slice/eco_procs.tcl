@@ -292,6 +292,137 @@ proc report_route_markers {report} {
   return $count
 }
 
+# Detailed route of the changed nets, after global_route -end_incremental.
+# On a routed block the router can stop with DRT-1231 (a pin without an
+# access point) on a net that the ECO did not touch. The pins that it names
+# are read from its output, added to the list ECO_ROUTE_UNROUTE where that
+# is set, and the stage stops. A second route in the same session starts from
+# the first one's markers (slice build D: 8,013 markers in its first round
+# and 304 after the last), so the next attempt is a session of its own
+# (eco_route_sessions).
+proc eco_detailed_route {report} {
+  set echo $::env(OBJECTS_DIR)/[file rootname [file tail $report]].log
+  utl::teeFileBegin $echo
+  set failed [catch {
+    detailed_route -output_drc $report \
+      -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+  } message]
+  utl::teeFileEnd
+  if {!$failed} {
+    return
+  }
+  if {$message ne "DRT-1231"} {
+    error $message
+  }
+  set channel [open $echo r]
+  set found [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
+  close $channel
+  set pins {}
+  foreach {line pin} $found {
+    if {$pin ni $pins} {
+      lappend pins $pin
+    }
+  }
+  if {[llength $pins] == 0} {
+    utl::error FLW 1230 "DRT-1231 without a pin name in $echo"
+  }
+  if {[info exists ::env(ECO_ROUTE_UNROUTE)]} {
+    set channel [open $::env(ECO_ROUTE_UNROUTE) a]
+    foreach pin $pins {
+      puts $channel [list pin $pin]
+    }
+    close $channel
+  }
+  utl::error FLW 1231 "The route stopped with DRT-1231 on [join $pins {, }]"
+}
+
+# Take the wires off the nets listed in a file, one a line: "pin NAME" for
+# the net on a pin as the router names it, "net NAME" for a net
+proc unroute_listed {block list_file} {
+  set channel [open $list_file r]
+  set lines [split [string trim [read $channel]] \n]
+  close $channel
+  foreach line $lines {
+    if {[string trim $line] eq ""} continue
+    lassign $line kind written
+    # The router escapes brackets, which the database may or may not keep
+    set net NULL
+    foreach candidate [list $written [string map {\\ ""} $written]] {
+      if {$kind eq "net"} {
+        set net [$block findNet $candidate]
+      } else {
+        set slash [string last / $candidate]
+        set inst [$block findInst [string range $candidate 0 [expr {$slash - 1}]]]
+        if {$inst ne "NULL"} {
+          set iterm [$inst findITerm [string range $candidate [expr {$slash + 1}] end]]
+          if {$iterm ne "NULL"} {
+            set net [$iterm getNet]
+          }
+        }
+      }
+      if {$net ne "NULL"} break
+    }
+    if {$net eq "NULL"} {
+      utl::error FLW 1232 "No net for '$line' in the database, listed in $list_file"
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    utl::info FLW 1233 "Wire of [$net getName] removed ($line)"
+  }
+}
+
+# Run a route script in OpenROAD sessions of their own, up to a number of
+# attempts, starting from a saved database. A session that stops with
+# DRT-1231 adds its pins to the list ECO_ROUTE_UNROUTE, and the next one
+# starts from the same database and takes those nets' wires off too. A
+# session that ends with router markers, unless it is the last, saves its
+# routed database as ECO_ROUTE_ROUTED and lists the marked nets in
+# ECO_ROUTE_NEXT; the next one starts from that database with those nets'
+# wires off.
+proc eco_route_sessions {script from attempts} {
+  set ::env(ECO_ROUTE_UNROUTE) $::env(OBJECTS_DIR)/eco_route_unroute.txt
+  set ::env(ECO_ROUTE_NEXT) $::env(OBJECTS_DIR)/eco_route_next.txt
+  set ::env(ECO_ROUTE_ROUTED) $::env(OBJECTS_DIR)/eco_route_routed.odb
+  close [open $::env(ECO_ROUTE_UNROUTE) w]
+  for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
+    set ::env(ECO_ROUTE_FROM) $from
+    set ::env(ECO_ROUTE_LAST) [expr {$attempt == $attempts}]
+    file delete $::env(ECO_ROUTE_NEXT)
+    set listed [file size $::env(ECO_ROUTE_UNROUTE)]
+    utl::info FLW 1234 "Route session $attempt from $from"
+    if {![catch {exec openroad -no_init -threads $::env(NUM_CORES) -exit $script >@ stdout 2>@ stderr}]} {
+      return $attempt
+    }
+    if {[file exists $::env(ECO_ROUTE_NEXT)]} {
+      set from $::env(OBJECTS_DIR)/eco_route_from_$attempt.odb
+      file rename -force $::env(ECO_ROUTE_ROUTED) $from
+      file rename -force $::env(ECO_ROUTE_NEXT) $::env(ECO_ROUTE_UNROUTE)
+    } elseif {[file size $::env(ECO_ROUTE_UNROUTE)] == $listed} {
+      utl::error FLW 1235 "Route session $attempt stopped without a DRT-1231 pin or a marker"
+    }
+  }
+  utl::error FLW 1236 "The route stopped with DRT-1231 in each of $attempts sessions"
+}
+
+# In a route session, after the route: with router markers, and sessions
+# left, save the routed database, list the marked nets for the next session
+# and stop this one
+proc eco_route_markers {report} {
+  set count [report_route_markers $report]
+  if {$count == 0 || $::env(ECO_ROUTE_LAST)} {
+    return $count
+  }
+  set channel [open $::env(ECO_ROUTE_NEXT) w]
+  foreach name [marker_nets $report] {
+    puts $channel [list net $name]
+  }
+  close $channel
+  write_db $::env(ECO_ROUTE_ROUTED)
+  utl::error FLW 1237 "$count router markers: their nets are routed again in a session of its own"
+}
+
 # Take the tree builder's wide-spacing rule off the clock nets before a
 # global route of the whole block. With the rule, the global router meets
 # congestion by dropping it from one net at a time and starting its rounds

@@ -187,8 +187,7 @@ utl::info FLW 1316 "Wires removed from $destroyed of [dict size $touched] change
 
 # Route the changed nets
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+eco_detailed_route $::env(REPORTS_DIR)/6_eco_route_drc.rpt
 if {![design_is_routed]} {
   utl::error FLW 1317 "Nets left unrouted after the ECO route"
 }
