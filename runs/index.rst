@@ -438,3 +438,13 @@ ideal clocks before the clock tree stage.
      - 0 router (frozen route)
      -
      - slice_route_3.rst
+   * - Slice build D (b0d0ffd route, d9adc46 ECO stage), signed off
+     - slice
+     - GDS after the ECO stage's route in sessions of its own; SIGNOFF PASS
+     - +5.8 (sign-off)
+     - 0.0
+     - +2.2 at worst (sign-off)
+     - 0
+     - 0 router, DRC and LVS pass
+     - 16,482 die
+     - slice_route_3.rst

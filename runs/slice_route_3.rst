@@ -60,3 +60,81 @@ not committed) stopped at the same pin in the same round, so those
 changes are not the cause either. Still to try: the frozen route at 6
 threads (build B's count) with this stage, and the router's pin access
 report for ``SDFHx1_ASAP7_75t_L`` at this site.
+
+Build D: the stage's route in sessions of its own
+-------------------------------------------------
+
+The frozen route of build D is ``make slice-all`` from a clean worktree
+of commit b0d0ffd on 12 threads, on a new machine (the one that held
+build C was replaced). Its slice flow is the same as build C's, and the
+route repeated it: RTL to GDS in 27 minutes, no router marker. The ECO
+stage's repair repeated build C's figures to the tenth of a ps.
+
+``signoff help closing`` names this stop among the ECO traps: the router
+can stop with DRT-1231 on nets that the ECO did not touch, and taking
+those nets' wires off too lets it route. The stage first retried inside
+its own session (the route under ``catch``, the named net's wire taken
+off, the route again): the second route started from the first one's
+markers (8,013 in its first round against 2,293) and ended after 16
+rounds with 304, spread over the block on M1 to M4. So the stage now
+saves its database after the incremental global route
+(``6_0_eco_placed.odb``, with the guides) and routes in OpenROAD sessions
+of their own (``flow/mxs_slice/eco_route.tcl``, commit d9adc46): a
+session that stops with DRT-1231 adds the pin to a list, and the next
+one starts from the saved database with that pin's net's wire off too;
+a session that ends with router markers saves its route and hands the
+marked nets to the next one. The route, fill, extraction and the
+stage's "after" figures are in that session.
+
+First run (``build/flow/slice_eco_b``, before the marker hand-over was
+written): session 1 stopped at ``u_fanout.count_q[494]/SE`` in its
+second round, as in build C; session 2, with ``net2204``'s wire off too,
+ended with one marker (M4 spacing between ``_02444_`` and the memory
+``u_buffer.g_bank[1].u_ram``), which sign-off's routing check failed.
+Second run (d9adc46, ``make slice-eco``): session 1 stopped at the same
+pin, session 2 ended with no marker (its rounds: 2,425, 343, 277, 35, 9,
+9, 0). The router's rounds differ between the two runs from the first
+round on (2,394 and 2,379 markers in session 1) with the same database
+and thread count.
+
+The stage's figures (``FLW-1220`` to ``1222``), second run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Setup SS (ps)
+     - Hold SS / FF (ps)
+     - Slew pins
+     - Mean register clock arrival (ps)
+   * - routed slice
+     - +17.2
+     - +25.1 / -2.1
+     - 203
+     - 292.8
+   * - after the clock swap
+     - +21.1
+     - +31.0 / -1.1
+     - 205
+     - 251.8
+   * - after sizing, splits and hold repair
+     - +5.1
+     - +37.6 / +1.7
+     - 0
+     - 251.8
+   * - routed and extracted
+     - +4.6
+     - +37.7 / +1.8
+     - 0
+     - 250.9
+
+Sign-off of build D (``make slice-signoff``, then ``signoff run
+signoff/mxs_slice.toml --record``, which wrote runs/signoff.csv):
+``SIGNOFF PASS mxs_slice``. Its figures: setup +5.8 ps and hold +2.2 ps
+at worst over the corners, 0 pins over the slew limit (worst 0.307 ns
+against 0.32 ns), static IR drop 0.447% (3.13 mV) against the slice's
+0.6%, DRC, LVS and routing passing, die 16,482 um\ :sup:`2`. The first
+sign-off run on this result failed only on the pending rows
+``mxs_slice:electrical`` and ``mxs_slice:ir``, which nothing failed under
+any more; they are removed. The sign-off run on the first run's result
+(the one marker) failed its routing check on that marker alone.
