@@ -189,6 +189,7 @@ if {[info exists ::env(ECO_RESUME_PLACED)]} {
     # route.
     if {$post_repair} {
       set placed [placement_snapshot $block]
+      set estimated 1
       estimate_parasitics -placement
       repair_design -verbose
       # On the first run the worst slack stood at -29.9 ps from the 996th
@@ -207,6 +208,17 @@ if {[info exists ::env(ECO_RESUME_PLACED)]} {
   }
   route_changed 6_eco_patch_route $incremental
   extract_and_time patched
+
+  # After placement estimates, the repair on the extracted wires stops in
+  # this session (EST-0104, inconsistent parasitics state, in its first
+  # setup repair on the slice in run 9), so it goes on in a session of its
+  # own from the routed database just kept, as ECO_RESUME does
+  if {[info exists estimated]} {
+    exec env ECO_RESUME=$work/patched.odb \
+      openroad -no_init -threads [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 4}] \
+      -exit $::eco_dir/stage.tcl >@ stdout 2>@ stderr
+    exit
+  }
 }
 
 # Repair on the extracted wires: slew first, as the slice's own ECO stage
