@@ -14,10 +14,13 @@ A bench run is a run of the testbench (``tb/mxs_tb.sv`` with
 ``runs/``. Both levels have a full sign-off run: slice build B
 (``runs/slice_route_2.rst``) and top run 5 after the second pass of its
 post-route stage (``runs/top_route_3.rst``). The statuses below are from
-those two runs, whose databases are no longer at hand. A rebuild of the
-slice with the fixes for its two misses (build C, commit ebb9f68,
-``runs/slice_route_3.rst``) routed to GDS, but its post-route stage stopped
-in its route with DRT-1231, so it has no sign-off and changes no status.
+those two runs, whose databases are no longer at hand, except where a row
+names a later run. Slice build D (``runs/slice_route_3.rst``), with the
+fixes for build B's two misses, gives SIGNOFF PASS at the slice level.
+Top run 6, on build D (``runs/top_route_4.rst``), misses setup by 10.5 ps
+on one clock gate enable and hold at FF by 8.1 ps on seven endpoints
+after its second post-route pass; its rows are not yet brought into the
+table.
 
 .. list-table::
    :header-rows: 1
@@ -224,8 +227,8 @@ bench runs for the ECO are in its bench patch, ``eco/bench.patch``. ``make
 eco-bench`` (commit ef4d7fd) passed every run at both levels on the
 patched copy, 15 items at the slice and 16 at the top, with
 ``FIGURE drain_left_cells 0``. The drain ECO has not yet been run on a
-routed database to the end (``runs/eco_slice_1.rst``); it was not run on
-build C, whose own post-route stage stopped (``runs/slice_route_3.rst``).
+routed database to the end (``runs/eco_slice_1.rst``): run 9, on slice
+build D, is the furthest so far.
 
 .. list-table::
    :header-rows: 1

@@ -187,6 +187,33 @@ Runs
   padding on each side (commit 6b0f904), and the nets with a marker after
   the patch route are routed again with the repair's (commit 433c769).
 
+* Run 9 (worktree of d9adc46, ``make eco-slice`` on 6 threads, then
+  8): the first run on a frozen slice that signs off (slice build D,
+  ``runs/slice_route_3.rst``), and the first with the padding of 6b0f904
+  and the marker hand-over of 433c769. The frozen slice timed at +4.6 ps
+  setup at SS and +1.8 ps hold at FF. The patch: 5,043 cells added and
+  3,377 removed, 7,261 nets touched; half-perimeter wire 134,120 um frozen,
+  157,639 um patched and legalized. On estimates the repair reached setup
+  +6.2 ps at SS and hold +3.9 ps at FF with no slew pin. The route of the
+  whole slice ran its 16 rounds to 350 markers::
+
+    14388, 6608, 6804, 2979, 2129, 1812, 1446, 1343, 1204, 960, 731, 570, 520, 408, 387, 352, 350
+
+  On its extracted parasitics: setup -145.1 ps at SS (TNS -23,140 ps),
+  hold +34.0 ps at SS and +7.7 ps at FF, 84 slew pins. The repair then
+  stopped in its first setup repair with ``[ERROR EST-0104] inconsistent
+  parasitics state``: the session had estimated parasitics from placement
+  for the repair before the route. The repair resumed from the kept routed
+  database in a session of its own (``make eco-slice-resume
+  ECO_SLICE_FROM=patched ECO_SLICE_THREADS=8``) reached setup +5.1 ps at
+  SS, hold +34.4 / +11.0 ps and 2 slew pins, and routed 386 of 421 changed
+  nets again, 195 of them the patch route's marked nets; that route stood
+  at 13,076, 4,881, 3,809, 2,892, 2,483 and 2,272 markers after its first
+  six rounds, about 6 minutes a round beside the top's runs, when this was
+  written. The stage now goes on in a session of its own after a repair
+  on estimates (commit 2728692), so ``make eco-slice`` no longer stops
+  there; that has not been run.
+
 Not done or not checked
 -----------------------
 
