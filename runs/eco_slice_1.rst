@@ -208,9 +208,11 @@ Runs
   ECO_SLICE_FROM=patched ECO_SLICE_THREADS=8``) reached setup +5.1 ps at
   SS, hold +34.4 / +11.0 ps and 2 slew pins, and routed 386 of 421 changed
   nets again, 195 of them the patch route's marked nets; that route stood
-  at 13,076, 4,881, 3,809, 2,892, 2,483 and 2,272 markers after its first
-  six rounds, about 6 minutes a round beside the top's runs, when this was
-  written. The stage now goes on in a session of its own after a repair
+  at 13,076, 4,881, 3,809, 2,892, 2,483, 2,272 and 2,094 markers after
+  its first seven rounds, about 6 minutes a round beside the top's runs,
+  when it was stopped to leave the machine's memory (41 of 47 GB in use)
+  and cores to the top's last pass. Nothing after the kept routed database
+  ``patched.odb`` is kept. The stage now goes on in a session of its own after a repair
   on estimates (commit 2728692), so ``make eco-slice`` no longer stops
   there; that has not been run.
 

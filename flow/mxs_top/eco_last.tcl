@@ -43,23 +43,24 @@ suppress_message RSZ 75
 repair_timing -setup -setup_margin 10 -skip_gate_cloning -skip_buffering -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin 5 -verbose
 
-# Worst slack of a pin at a corner, in ps, or "" when no path ends there
+# Worst slack of a pin at a corner, in the constraints' unit (ps), or ""
+# when no path ends there
 proc pin_slack {pin corner check} {
   set paths [find_timing_paths -to $pin -path_delay $check -scenes $corner -group_path_count 1]
   if {[llength $paths] == 0} {
     return ""
   }
-  return [sta::time_sta_ui [get_property [lindex $paths 0] slack]]
+  return [get_property [lindex $paths 0] slack]
 }
 
 # Hold endpoints left under 3 ps at any corner: a BUFx2 in front of the pin
 # where setup at SS keeps 25 ps to spare, the delay of a BUFx2 at SS
 set hold_pins [dict create]
 foreach corner {fast typical slow} {
-  foreach path [find_timing_paths -path_delay min -scenes $corner -slack_max 3e-12 \
+  foreach path [find_timing_paths -path_delay min -scenes $corner -slack_max 3 \
                   -group_path_count 200 -endpoint_path_count 1] {
     set pin [get_full_name [get_property $path endpoint]]
-    set slack [sta::time_sta_ui [get_property $path slack]]
+    set slack [get_property $path slack]
     if {![dict exists $hold_pins $pin] || $slack < [dict get $hold_pins $pin]} {
       dict set hold_pins $pin $slack
     }
@@ -68,7 +69,7 @@ foreach corner {fast typical slow} {
 set inserted 0
 dict for {pin slack} $hold_pins {
   set setup [pin_slack [get_pins $pin] slow max]
-  if {$setup ne "" && $setup < 25.0} {
+  if {$setup eq "" || $setup < 25.0} {
     utl::warn FLW 1360 [format "Hold %.1f ps at %s left: setup at SS has %.1f ps" $slack $pin $setup]
     continue
   }
@@ -80,7 +81,7 @@ dict for {pin slack} $hold_pins {
   insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $pin] -location [list $x $y] \
     -buffer_name hold_last_$inserted -net_name hold_last_net_$inserted
   lappend ::eco_nets hold_last_net_$inserted
-  utl::info FLW 1361 [format "Delay buffer hold_last_%d in front of %s (hold %.1f ps, setup at SS %s ps)" \
+  utl::info FLW 1361 [format "Delay buffer hold_last_%d in front of %s (hold %.1f ps, setup at SS %.1f ps)" \
     $inserted $pin $slack $setup]
 }
 dict set figures repair [top_figures repair]
