@@ -27,13 +27,18 @@ TOP_ECO_1_DRC = $(subst /results/,/reports/,$(TOP_ECO_1_RESULTS))/6_eco_route_dr
 TOP_ECO_2_WORK ?= build/top_eco_2
 TOP_ECO_2_RESULTS = $(TOP_ECO_2_WORK)/results/asap7/mxs_top/base
 TOP_ECO_2_DRC = $(subst /results/,/reports/,$(TOP_ECO_2_RESULTS))/6_eco_route_drc.rpt
+# The last pass's result, whose delay buffers the swap pass
+# (flow/mxs_top/eco_swap.tcl) takes to SLVT where setup needs it
+TOP_ECO_3_WORK ?= build/top_eco_3
+TOP_ECO_3_RESULTS = $(TOP_ECO_3_WORK)/results/asap7/mxs_top/base
+TOP_ECO_3_DRC = $(subst /results/,/reports/,$(TOP_ECO_3_RESULTS))/6_eco_route_drc.rpt
 TOP_ECO_SCRIPTS = $(TOP_VIEW_FILES) $(TOP_SLICE_VIEWS)/mxs_slice_fast_clock.txt $(TOP_SLICE_VIEWS)/mxs_slice.gds \
 	flow/mxs_top/eco.mk flow/mxs_top/eco.tcl flow/mxs_top/eco_procs.tcl flow/mxs_slice/eco_procs.tcl \
 	flow/common/clock.tcl flow/mxs_top/config.mk flow/mxs_top/global_route.tcl flow/mxs_top/final_rc.tcl \
 	constraints/mxs_top.func.sdc constraints/mxs_top.common.sdc
 top_eco_inputs = $(1)/6_final.odb $(1)/6_final.spef $(1)/1_2_yosys.v $(1)/scan_chains.txt $(2) $(TOP_ECO_SCRIPTS)
 
-.PHONY: top-eco top-eco-1 top-eco-2 top-eco-3 top-eco-trial
+.PHONY: top-eco top-eco-1 top-eco-2 top-eco-3 top-eco-4 top-eco-trial
 
 # Setup margin of each pass's repair. On run 5 the second pass's route took
 # back 27.5 ps of a 10 ps margin on the long nets from the spine to the
@@ -76,12 +81,16 @@ top-eco-2:
 	$(call top_eco_pass,$(TOP_ECO_2_WORK),$(TOP_ROOT_DIR)/$(TOP_ECO_1_RESULTS),$(TOP_ROOT_DIR)/$(TOP_ECO_1_DRC),$(TOP_ECO_2_SETUP_MARGIN))
 
 top-eco-3:
-	$(call top_eco_pass,$(TOP_ECO_WORK),$(TOP_ROOT_DIR)/$(TOP_ECO_2_RESULTS),$(TOP_ROOT_DIR)/$(TOP_ECO_2_DRC),10,flow/mxs_top/eco_last.tcl)
+	$(call top_eco_pass,$(TOP_ECO_3_WORK),$(TOP_ROOT_DIR)/$(TOP_ECO_2_RESULTS),$(TOP_ROOT_DIR)/$(TOP_ECO_2_DRC),10,flow/mxs_top/eco_last.tcl)
+
+top-eco-4:
+	$(call top_eco_pass,$(TOP_ECO_WORK),$(TOP_ROOT_DIR)/$(TOP_ECO_3_RESULTS),$(TOP_ROOT_DIR)/$(TOP_ECO_3_DRC),10,flow/mxs_top/eco_swap.tcl)
 
 top-eco:
 	$(MAKE) --no-print-directory top-eco-1
 	$(MAKE) --no-print-directory top-eco-2
 	$(MAKE) --no-print-directory top-eco-3
+	$(MAKE) --no-print-directory top-eco-4
 
 # Trial of the clock balance and repairs on an unrouted stage, on placement
 # parasitics and without routing: TOP_ECO_TRIAL_STAGE=4_cts or 5_1_grt

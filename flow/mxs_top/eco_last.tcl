@@ -70,7 +70,7 @@ set inserted 0
 dict for {pin slack} $hold_pins {
   set setup [pin_slack [get_pins $pin] slow max]
   if {$setup eq "" || $setup < 25.0} {
-    utl::warn FLW 1360 [format "Hold %.1f ps at %s left: setup at SS has %.1f ps" $slack $pin $setup]
+    utl::warn FLW 1360 [format "Hold %.1f ps at %s left: setup at SS has %s ps" $slack $pin $setup]
     continue
   }
   set iterm [$block findITerm $pin]
