@@ -448,3 +448,23 @@ ideal clocks before the clock tree stage.
      - 0 router, DRC and LVS pass
      - 16,482 die
      - slice_route_3.rst
+   * - Top run 6 on slice build D, second post-route pass (d9adc46)
+     - top
+     - GDS; full sign-off: slack open, every other check passes
+     - -10.5 (sign-off)
+     - -10.5
+     - +24.4 / -8.1 (sign-off, FF)
+     - 0
+     - 0 router, DRC and LVS pass
+     - 163,270 die
+     - top_route_4.rst
+   * - Top run 6, last and swap passes (130026c, 15279c3)
+     - top
+     - GDS; sign-off's slack, electrical and routing checks pass
+     - +3.3 (sign-off slack check)
+     - 0.0
+     - +2.0 at worst (sign-off slack check)
+     - 0
+     - 0 router
+     - 163,270 die
+     - top_route_4.rst

@@ -77,9 +77,12 @@ hold repair added 229 buffers but stopped at -11.1 ps.
 Sign-off of the second pass
 ---------------------------
 
-``signoff run signoff/mxs_top.toml`` on the second pass's result
-(``build/signoff_top``): every check that had finished when this was
-written passed except ``slack``:
+``signoff run signoff/mxs_top.toml`` on the second pass's result: SIGNOFF
+FAIL, 28 checks passed; ``slack`` open, ``levels`` failed only on the
+pending row ``mxs_top:levels`` (nothing fails under it now that the
+slice signs off; removed), and ``record`` on the cell area against
+run 5's recorded figure (4,279.5 against 4,067.6 um\ :sup:`2`). The
+slack items:
 
 * setup at SS: -10.5 ps on one endpoint of 7,758, the enable of the
   crossbar's output 7 clock gate from the core reset synchronizer's output
@@ -95,3 +98,52 @@ written passed except ``slack``:
 Hold at SS and TT, slew, capacitance, clock slew, port skew, IR drop, LVS
 and routing passed. The run 5 setup miss on the grant paths (-17.5 ps) is
 gone: the sizing-only setup repair of 409f02b held them.
+
+Last pass and swap pass
+-----------------------
+
+Both are scripted stages on the routed database (``make top-eco-3`` and
+``make top-eco-4``), run from main with the scripts of commits a593de6
+and 15279c3, on 8 threads. In that run the last pass wrote
+``build/top_eco_3`` by hand (``TOP_ECO_WORK=build/top_eco_3``, since the
+second pass's result was then in ``build/top_eco`` under a sign-off
+run); the make targets now place the passes in ``build/top_eco_1``,
+``_2``, ``_3`` and ``build/top_eco``.
+
+Last pass (``flow/mxs_top/eco_last.tcl``), on the second pass's result:
+the sizing-only setup repair resized one cell and swapped nine to
+another threshold voltage; the hold repair added two buffers (the two
+crossbar inputs) and stopped (RSZ-0064); the script then put an RVT BUFx2
+in front of six slice ``ingress_valid`` pins (hold at FF -10.2 to -2.0
+ps, setup at SS 26.2 to 34.7 ps) and left ``u_slice_6`` and
+``u_slice_7``, whose setup at SS (23.8, 22.3 ps) was under its 25 ps
+bar. A first run of this pass read slack scaled by 1e12 and so also
+buffered ``u_slice_6``; it was stopped before its route and run again.
+Routed in four rounds (93 markers after the first) to none, 25.6 minutes
+in. Sign-off's slack check on it (``--only slack``,
+``build/signoff_top_slack``): hold passes everywhere (+2.0 ps at worst,
+``u_slice_6/ingress_valid`` at FF) and the clock gate enable path passes,
+but setup at SS misses by 5.0, 1.9, 1.0 and 0.6 ps on the
+``ingress_valid`` pins of ``u_slice_5``, ``4``, ``0`` and ``1``: the RVT
+BUFx2 took 31 ps at SS there.
+
+Swap pass (``flow/mxs_top/eco_swap.tcl``): each of those four buffers
+went to its SLVT twin (same footprint and pins, so no routing change),
+kept only where setup improved and hold stayed positive at FF, TT and SS
+on the same parasitics::
+
+  hold_last_6 to BUFx2_ASAP7_75t_SL: setup at SS at u_slice_5/ingress_valid from -4.9 to 8.5 ps, hold at FF, TT, SS 6.7, 41.5, 93.7 ps
+  hold_last_5 ... u_slice_4/ingress_valid from -1.8 to 11.2 ps, hold 4.9, 39.5, 91.2 ps
+  hold_last_4 ... u_slice_1/ingress_valid from -0.5 to 12.7 ps, hold 2.9, 37.5, 89.0 ps
+  hold_last_3 ... u_slice_0/ingress_valid from -0.9 to 12.4 ps, hold 2.7, 37.5, 89.2 ps
+
+(the instance names carry a number that ``insert_buffer`` appends).
+Sign-off's slack, electrical and routing checks on the result
+(``signoff run signoff/mxs_top.toml --only slack,electrical,routing``):
+setup +3.3 ps and hold +2.0 ps at worst over every mode and corner, no
+slew or capacitance miss, routing passes. The only item that failed is
+the pending row ``mxs_top:slack``, under which nothing fails any more; it
+is removed. The full sign-off run of this result had not finished when
+this record was written, so the top is not yet signed off: DRC, LVS and
+IR drop passed on the second pass's result, from which this one differs
+by eight cells and four threshold swaps.
