@@ -143,7 +143,15 @@ Sign-off's slack, electrical and routing checks on the result
 setup +3.3 ps and hold +2.0 ps at worst over every mode and corner, no
 slew or capacitance miss, routing passes. The only item that failed is
 the pending row ``mxs_top:slack``, under which nothing fails any more; it
-is removed. The full sign-off run of this result had not finished when
-this record was written, so the top is not yet signed off: DRC, LVS and
-IR drop passed on the second pass's result, from which this one differs
-by eight cells and four threshold swaps.
+is removed. The full sign-off run of this result (``make top-signoff``,
+i.e. ``signoff run signoff/mxs_top.toml --out build/signoff_top``,
+started at 23:25 from commit 71fec7d's files) stood as follows when the
+session stopped at 23:41 and ended it: 26 checks passed, among them
+``slack`` (30 of 30 items), ``electrical``, ``clocks``, ``lvs``, ``ir``,
+``mutants``, ``gatesim`` and ``bench``; ``frozen`` and ``antenna`` not
+applicable; ``drc`` (69 of its windows done), ``routing``, ``levels``,
+``goals`` and ``record`` not yet reported. So the top is not signed off.
+``record`` will fail until a passing run is recorded with ``--record``,
+since runs/signoff.csv still holds run 5's cell area. Rerun: ``make
+top-signoff`` on ``build/top_eco`` (about 25 to 45 minutes); on a new
+machine, ``make slice-all`` and ``make top-all`` first.

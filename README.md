@@ -21,8 +21,9 @@ static IR drop against the slice's 0.6% (`runs/slice_route_3.rst`). The
 top on build D (run 6, `make top-all` at d9adc46, then the last and swap
 passes of its post-route stage at a593de6 and 15279c3) routes with no
 marker and passes sign-off's slack, electrical and routing checks with
-setup +3.3 ps and hold +2.0 ps at worst; its full sign-off run had not
-finished at this commit, and the run of its second pass, from which it
+setup +3.3 ps and hold +2.0 ps at worst; its full sign-off run was
+stopped with the session after 26 checks had passed (slack, LVS and IR
+drop among them) and before DRC, routing and the record reported, and the run of its second pass, from which it
 differs by eight cells and four threshold swaps, passed DRC, LVS, IR drop
 and every other check but slack (`runs/top_route_4.rst`). Idle power,
 flat timing and insertion delay have not been measured on run 6 and build
