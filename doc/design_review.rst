@@ -17,10 +17,12 @@ post-route stage (``runs/top_route_3.rst``). The statuses below are from
 those two runs, whose databases are no longer at hand, except where a row
 names a later run. Slice build D (``runs/slice_route_3.rst``), with the
 fixes for build B's two misses, gives SIGNOFF PASS at the slice level.
-Top run 6, on build D (``runs/top_route_4.rst``), misses setup by 10.5 ps
+Top run 6, on build D (``runs/top_route_4.rst``), missed setup by 10.5 ps
 on one clock gate enable and hold at FF by 8.1 ps on seven endpoints
-after its second post-route pass; its rows are not yet brought into the
-table.
+after its second post-route pass; after its last and swap passes it meets
+setup (+3.3 ps) and hold (+2.0 ps) in sign-off's slack check, and its full
+sign-off run was stopped before DRC and routing reported. The rows below
+still cite run 5 and build B where they name a top or flat figure.
 
 .. list-table::
    :header-rows: 1
