@@ -48,3 +48,25 @@ post-route stage (``build/top_eco``, commit c6258b9) and slice build B::
 The top's idle share rose from 8.39% to 8.71% with the pass's 264 hold
 buffers, 36 port repeaters and the pads on the ungated tap; the slices are
 unchanged.
+
+On top run 6 and slice build D
+------------------------------
+
+``make check-idle-power`` at commit cc640f7 on top run 6 after its swap
+pass (``build/top_eco``) and slice build D (``build/flow/slice_eco``)::
+
+  level      parasitics      load mW   idle mW  idle %   annotated pins
+  top        extracted        28.057     2.446    8.72      94617/95379
+  u_slice_0  extracted         8.720     1.896   21.74      68745/68745
+  ...
+  slices                      69.732    15.165   21.75
+  total                       97.789    17.611   18.01
+  idle_power: idle power: logic dynamic 1.561 mW, leakage 0.648 mW, register dynamic 3.699 mW, clock dynamic 11.678 mW, slice output nets dynamic 0.025 mW
+  idle_power: FAIL idle power is 18.01% of full load, over 15%
+
+The load window is the same as above. The slices' idle share moved from
+21.73% to 21.75% with build D's post-route repair; the top's full load
+rose by 1.2 mW with run 6's tree and passes, which takes the share from
+18.11% to 18.01%. The clock trees' own switching is still two thirds of
+the idle power (11.7 of 17.6 mW), so the cause and the fix named above
+stand; neither was changed.

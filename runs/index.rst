@@ -468,3 +468,33 @@ ideal clocks before the clock tree stage.
      - 0 router
      - 163,270 die
      - top_route_4.rst
+   * - Idle power on top run 6 swap pass and slice build D (cc640f7)
+     - both
+     - gate-level power, routed netlists
+     -
+     -
+     -
+     -
+     -
+     - 18.01% idle
+     - idle_power_2.rst
+   * - Top run 6 final, full sign-off (cc640f7)
+     - top
+     - GDS; SIGNOFF FAIL on the record alone (run 5's cell area), 30 checks pass; figures recorded
+     - +3.3 (sign-off)
+     - 0.0
+     - +2.0 at worst (sign-off)
+     - 0
+     - 0 router, DRC and LVS pass
+     - 163,270 die
+     - top_route_4.rst
+   * - Flat timing on top run 6 and slice build D (cc640f7)
+     - both
+     - make check-flat, extracted parasitics joined
+     - -2.7 (func SS)
+     - -2.7
+     - SS +15.7 / FF +2.7 (func); FF -2.4 (scan_shift)
+     -
+     -
+     - insertion 614.4 ps
+     - top_route_4.rst

@@ -155,3 +155,56 @@ applicable; ``drc`` (69 of its windows done), ``routing``, ``levels``,
 since runs/signoff.csv still holds run 5's cell area. Rerun: ``make
 top-signoff`` on ``build/top_eco`` (about 25 to 45 minutes); on a new
 machine, ``make slice-all`` and ``make top-all`` first.
+
+Full sign-off of the final top
+------------------------------
+
+``make top-signoff`` again at commit cc640f7, on the same
+``build/top_eco`` (``build/signoff_top``)::
+
+  SIGNOFF FAIL mxs_top (not signed off): 30 passed; failed: record; not applicable: frozen, antenna, faults
+  fail cell_area_um2: 4280.1, recorded as 4067.6 (within 81.4)
+  figures: ... cell_area_um2=4280.1 wire_length_um=6.0126e+05 power_mw=451.94 setup_slack_ns=0.003346 hold_slack_ns=0.002001
+
+Every check that judges the layout passed: DRC, LVS, IR drop, routing,
+slack (30 of 30), electrical, clocks, levels, goals among them. The one
+failure is the record, whose cell area was run 5's; run 6's last and swap
+passes and its two post-route passes added 212.5 um\ :sup:`2` of cells.
+The figures of that run's placement, routing, power and slack checks
+were written to ``runs/signoff.csv`` by ``signoff run signoff/mxs_top.toml
+--only placement,routing,power,slack --record`` on the same database
+(``build/signoff_top_rec``): cell area 4,280.1 um\ :sup:`2`, wire
+601,259 um, power 451.9 mW, setup +3.3 ps, hold +2.0 ps. A full run with
+that file is still to be made to show SIGNOFF PASS.
+
+Flat timing of run 6 and slice build D
+--------------------------------------
+
+``make check-flat`` at commit cc640f7, on the two sign-off runs'
+netlists and parasitics (``build/signoff_top``, ``build/signoff_slice``),
+parasitics joined across the slice pins (``build/flat/design/summary.txt``)::
+
+  Mode        Corner   Setup WNS   Setup TNS  Fails  Hold WNS    Hold TNS  Fails    No RC  Result
+  func        slow          -2.7        -2.7      1      15.7         0.0      0        0  finding
+  func        fast         246.5         0.0      0       2.7         0.0      0        0  pass
+  func        typical      176.7         0.0      0       5.6         0.0      0        0  pass
+  scan_shift  slow        5549.0         0.0      0      38.3         0.0      0        0  pass
+  scan_shift  fast        5675.2         0.0      0      -2.4        -2.4      1        0  finding
+  scan_shift  typical     5630.3         0.0      0      13.9         0.0      0        0  pass
+
+  func slow setup -2.7 u_spine/u_slot_timer/slot[5]$_SDFF_PP0_/QN -> u_slice_6/u_scheduler.grant_q[4]$_DFF_P_/D
+  scan_shift fast hold -2.4 scan_in[17] -> u_spine/u_reset_control/u_core_reset_sync/stage1$_DFF_P_/SI
+  insertion spine registers 2626 min 540.7 mean 590.3 max 614.4
+  insertion u_slice_0 registers 2330 min 512.7 mean 562.6 max 587.2
+  ...
+  insertion u_slice_7 registers 2330 min 505.2 mean 555.1 max 579.8
+  skew request paths 160 min -6.3 max 41.2 over the 30.0 ps target
+  skew grant paths 128 min -39.7 max 2.5 over the 30.0 ps target
+  insertion worst 614.4 limit 595.0
+
+Against run 5 and build B: the setup miss went from -16.7 ps on three
+endpoints to -2.7 ps on one, the insertion delay from 628.6 to 614.4 ps,
+the skews from 43.5 / -45.3 to 41.2 / -39.7 ps. New: one hold miss of
+2.4 ps at FF in scan shift, from the ``scan_in[17]`` port to the first
+stage of the core reset synchronizer, which the top's sign-off (with its
+own port budgets) passes at +2.0 ps or more. Not changed in this run.
