@@ -79,7 +79,7 @@ ECO_SLICE_STAGE = $(ECO_SLICE_ORFS) WORK_HOME=$(CURDIR)/$(ECO_SLICE_WORK) SKIP_R
 ECO_SLICE_INPUTS = $(ECO_SLICE_FROZEN)/6_final.odb $(ECO_SLICE_FROZEN)/6_final.spef \
 	$(ECO_SLICE_FROZEN)/scan_chains.txt $(ECO_SLICE_FILES) \
 	eco/eco.mk eco/stage.tcl eco/patch.tcl eco/cones.py eco/dump.tcl eco/extract.tcl eco/design.py \
-	flow/mxs_slice/config.mk flow/mxs_slice/eco_procs.tcl flow/mxs_slice/global_route.tcl flow/common/clock.tcl \
+	flow/mxs_slice/config.mk flow/mxs_slice/eco_procs.tcl flow/mxs_slice/eco_route.tcl flow/mxs_slice/global_route.tcl flow/common/clock.tcl \
 	flow/common/rename_clock_nets.tcl constraints/mxs_slice.func.sdc constraints/mxs_slice.common.sdc
 
 .PHONY: eco-slice eco-slice-stage eco-slice-synth eco-slice-signoff
@@ -164,7 +164,7 @@ ECO_TOP_STAGE = TMPDIR=/tmp $(ECO_TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" \
 	WORK_HOME=$(CURDIR)/$(ECO_TOP_WORK) SKIP_REPORT_METRICS=1
 ECO_TOP_INPUTS = $(ECO_TOP_FROZEN)/6_final.odb $(ECO_TOP_FROZEN)/6_final.spef $(ECO_TOP_FROZEN)/scan_chains.txt \
 	$(ECO_TOP_SLICE_DB) $(ECO_TOP_FILES) eco/eco.mk eco/stage.tcl eco/patch.tcl eco/cones.py eco/dump.tcl eco/extract.tcl \
-	eco/design.py flow/mxs_top/config.mk flow/mxs_top/abstract.tcl flow/mxs_slice/eco_procs.tcl \
+	eco/design.py flow/mxs_top/config.mk flow/mxs_top/abstract.tcl flow/mxs_slice/eco_procs.tcl flow/mxs_slice/eco_route.tcl \
 	flow/mxs_top/global_route.tcl flow/common/clock.tcl constraints/mxs_top.func.sdc constraints/mxs_top.common.sdc
 
 .PHONY: eco-top eco-top-stage eco-top-views eco-top-synth eco-top-signoff

@@ -225,7 +225,6 @@ if {[info exists ::env(ECO_RESUME_PLACED)]} {
 # does, then setup and hold. The margins cover the wires of the cells that
 # the repair adds, which are not extracted yet. Its few changed nets take
 # the incremental global route. ECO_REPAIR=0 leaves the repair out.
-set repaired 0
 if {$post_repair} {
   set placed [placement_snapshot $block]
   global_route -start_incremental
@@ -279,7 +278,18 @@ if {$post_repair} {
   utl::info FLW 1307 "[llength $marked] nets with a marker after the patch route are routed again"
   legalize_changed $block $placed
   set repaired [unroute_changed $block $placed $marked]
-  route_changed 6_eco_repair_route 1
+
+  # Route those nets in OpenROAD sessions of their own, as the slice's own
+  # post-route stage does: a session that ends with router markers or stops
+  # with DRT-1231 hands their nets to the next one, which starts from the
+  # database that it saved. In one session, run 9's repair route stood at
+  # 13,076 markers after its first round and 2,094 after its seventh. The
+  # route script fills, extracts, times and writes the stage's result.
+  global_route -end_incremental
+  write_db $::env(RESULTS_DIR)/6_0_eco_placed.odb
+  utl::info FLW 1314 "Repair: $repaired nets routed again"
+  eco_route_sessions $::eco_dir/../flow/mxs_slice/eco_route.tcl $::env(RESULTS_DIR)/6_0_eco_placed.odb 4
+  exit
 }
 
 # Fill the rows again and connect the new cells to the supplies
@@ -290,7 +300,6 @@ check_placement -verbose
 # Write the stage that the finish step starts from, and time it
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 extract_and_time after
-utl::info FLW 1314 "Repair: $repaired nets routed again"
 
 # Write the constraints as read on the new tree
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
