@@ -11,14 +11,14 @@ and protocols are specified in the interface specification, and the design
 and floorplan behind them in the plan. This guide gives what you need to
 place, connect and time the cluster, and to rebuild it from the slice.
 
-The cluster is not signed off. Both levels have been routed to GDS and
-judged by the sign-off command, the slice as run v3 and the top as run 2,
-which was built on v3's views (``runs/first_full_pass.rst``,
-``runs/top_route_1.rst``). Their open items are listed in
-``signoff/pending``. A post-route ECO stage of the slice clears its slew and
-routing items and shortens its clock tree (``runs/slice_eco_1.rst``), but
-run 2 of the top does not contain that slice. Every figure below names the
-run that gave it. A figure from a plan or a trial is marked as such.
+The cluster is not signed off as a whole. The slice is: slice build D
+(``runs/slice_route_3.rst``) gives SIGNOFF PASS. The top on build D (run
+6, ``runs/top_route_4.rst``) passed every check of its full sign-off run
+but the record, whose cell area was an earlier run's and has since been
+recorded again. Flat timing, insertion delay and idle power still miss
+their targets by small margins; ``signoff/pending`` lists each with its
+figure. Every figure below names the run that gave it. A figure from a
+plan or a trial is marked as such.
 
 Hand-off views
 --------------
@@ -38,7 +38,7 @@ Build them with the targets of ``flow/handoff.mk``.
        ``build/flow/slice_eco/results/asap7/mxs_slice/base``
    * - ``make handoff-top``
      - ``build/handoff/mxs_top/frozen/``
-     - ``HANDOFF_TOP_FROZEN``, ``build/top/results/asap7/mxs_top/base``
+     - ``HANDOFF_TOP_FROZEN``, ``build/top_eco/results/asap7/mxs_top/base``
    * - ``make handoff-slice-eco``
      - ``build/handoff/mxs_slice/eco/``
      - ``HANDOFF_SLICE_ECO``, ``build/eco/slice/results/asap7/mxs_slice/base``
@@ -50,12 +50,11 @@ Build them with the targets of ``flow/handoff.mk``.
      - All four
 
 "Frozen" is the design of the RTL freeze, and "eco" the design with the
-egress drain ECO (see the last section). If the top's post-route stage
-leaves the frozen top in ``build/top_eco``, set ``HANDOFF_TOP_FROZEN`` to
-its results folder. A top also needs the slice models that it was built on,
-which ``make top-abstract`` writes: ``HANDOFF_TOP_FROZEN_VIEWS`` and
-``HANDOFF_TOP_ECO_VIEWS``, by default ``build/top/slice`` and
-``build/eco/top/slice``.
+egress drain ECO (see the last section). The frozen top is the top after
+its post-route stage, in ``build/top_eco``. A top also needs the slice
+models that it was built on, which ``make top-abstract`` writes:
+``HANDOFF_TOP_FROZEN_VIEWS`` and ``HANDOFF_TOP_ECO_VIEWS``, by default
+``build/top/slice`` and ``build/eco/top_views``.
 
 A target whose database or slice models are missing stops at once with
 status 2 and names the file and the make variable. ``make handoff`` builds
@@ -64,8 +63,9 @@ every part whose database exists, lists each part's status in
 inputs have the same content as at its last build is not built again. The
 views of a part are written to a ``.partial`` folder and moved into place
 only after the check below has passed. Each part runs five OpenROAD
-sessions of 4 threads (``HANDOFF_THREADS``). For the slice after its ECO
-stage they took under 3 minutes.
+sessions of 4 threads (``HANDOFF_THREADS``). For slice build D they took
+under 3 minutes, for top run 6 about 10 minutes (``make handoff-slice``
+and ``make handoff-top`` at commit caddb66, both with every check passing).
 
 Each folder holds these files, with ``LEVEL`` for ``mxs_slice`` or
 ``mxs_top``:
@@ -228,36 +228,35 @@ below count from that arrival.
      - Run
    * - ``clk`` pin to the slice clock pins
      - 300 ps
-     - 278 ps at SS, extracted, without OCV
-     - Top run 2 (``runs/top_route_1.rst``)
+     - 318.8 ps at SS on placement estimates
+     - Top run 6, clock tree stage (``runs/top_route_4.rst``)
    * - Slice clock pin to its registers, mean of the late arrival
      - 260 ps
-     - 297.9 ps at SS, 232.7 ps at TT, 195.7 ps at FF
-     - Slice v3 (``runs/top_route_1.rst``)
-   * - The same after the slice's post-route ECO
-     - 260 ps
-     - 255.3 ps at SS
-     - ``runs/slice_eco_1.rst``
-   * - Slice clock pin to its registers, mean arrival (the slice budgets'
-       reference)
+     - 240.8 ps at SS, 195.9 ps at TT, 173.2 ps at FF
+     - Slice build D, the views that top run 6 read
+       (``runs/slice_route_3.rst``)
+   * - Slice clock pin to its registers, midway between early and late
+       (the slice budgets' reference)
      -
-     - 286.9 ps at SS and 187.0 ps at FF in v3, 247.0 ps and 175.2 ps
-       after the ECO
-     - Sign-off of v3 and of the ECO (``runs/slice_eco_1.rst``)
+     - 224.6 ps at SS, 182.9 ps at TT, 161.8 ps at FF
+     - ``mxs_slice.clock.txt`` of ``make handoff-slice`` on build D
+   * - ``clk`` pin to the spine's registers, midway between early and late
+     -
+     - 526.2 ps at SS, 427.4 ps at TT, 369.1 ps at FF
+     - ``mxs_top.clock.txt`` of ``make handoff-top`` on top run 6
    * - ``clk`` pin to every register, flat, SS with 5% OCV
      - 560 ps, limit 595 ps
-     - Slices' registers 517.5 to 644.1 ps, spine's 663.6 to 776.8 ps
-     - ``make check-flat`` on top run 2 and slice v3
+     - Slices' registers 505.2 to 593.0 ps, spine's 540.7 to 614.4 ps
+     - ``make check-flat`` on top run 6 and slice build D
+       (``runs/top_route_4.rst``)
 
 The late mean is the figure that the top's clock tree pads the spine's
 branches to. It is measured with one corner's Liberty alone on the routed
-parasitics and includes the 5% late derate. In top run 2 the spine's
-registers ended about 80 ps later than the slices', because the tree was
-balanced on estimated wires, and the insertion delay is over its limit.
-No top has yet been built on the slice after its ECO stage or balanced on
-extracted wires, so the figures of such a cluster are from runs still to
-come. For any database that you hand off, ``LEVEL.clock.txt`` gives the
-arrival at each corner.
+parasitics and includes the 5% late derate. The trunk from ``clk`` to the
+slice pins is over its 300 ps share, which with the slices' own tree puts
+the latest spine registers 19.4 ps over the flat limit; ``signoff/pending``
+carries it. For any database that you hand off, ``LEVEL.clock.txt`` gives
+the arrival at each corner.
 
 Timing budgets
 --------------
@@ -353,10 +352,11 @@ and the budget outside.
 
 In ``scan_shift`` every slice port has 4,500 ps outside, the cluster's 4 ns
 and 500 ps for the wire to the farthest slice. The wire figures are
-estimates from the floorplan. Flat timing of top run 2 with slice v3 missed
-setup by 87.4 ps on the grant half and hold by up to 57.3 ps at FF on
-``xbar_tx_data`` into the crossbar, both from the clock offset above
-(``runs/top_route_1.rst``).
+estimates from the floorplan. Flat timing of top run 6 with slice build D
+missed setup by 2.7 ps on one grant path (from the spine's slot timer to
+``u_slice_6``'s ``grant_q[4]``) and the 30 ps request and grant skew
+target by up to 11.2 and 9.7 ps, and passed hold in ``func`` at every
+corner (``runs/top_route_4.rst``).
 
 Pin sides and layers
 --------------------
@@ -470,25 +470,23 @@ drops, so the shares add up to the cluster's limit.
    * - Slice
      - 0.6%
      - 4.2 mV
-     - 0.654% on VDD, 0.652% on VSS, at VOQ memory 7
-     - Sign-off of slice v3, the same after the ECO stage
-       (``runs/slice_eco_1.rst``)
+     - 0.447% (3.13 mV)
+     - Sign-off of slice build D (``runs/slice_route_3.rst``)
    * - Top
      - 2.4%
      - 16.8 mV
-     - 3.65% on VDD, 3.75% on VSS
-     - Sign-off of top run 2 (``runs/top_route_1.rst``)
+     - 1.41% on VDD (9.86 mV, at ``u_slice_3``), 1.64% on VSS (11.5 mV,
+       at ``u_slice_7``)
+     - Sign-off of top run 6 (``runs/top_route_4.rst``)
    * - Cluster
      - 3.0%
      - 21.0 mV
-     - Over the limit in these runs
+     - 2.09% at most, the sum of the two
      -
 
-Both grids have since been strengthened where these runs found the drop:
-M5 strap pairs down the slice's VOQ column and beside bank 0, and M6
-pairs across each slice's pins with a denser M8 and M9 mesh at the top.
-Trials put the top at 1.40% on VDD and 1.64% on VSS, and the VOQ memories
-at 1.34 mV, but neither level has been built and judged with them yet.
+The slice's grid has M5 strap pairs down its VOQ column and beside bank 0;
+the top's has M6 pairs across each slice's pins and an M8 and M9 mesh at
+a 20 um pitch over the bumps.
 
 .. list-table::
    :header-rows: 1
@@ -497,16 +495,14 @@ at 1.34 mV, but neither level has been built and judged with them yet.
      - Power
      - Run
    * - Workload, all ports at line rate
-     - 448.9 mW for the cluster, counting each slice at its own run's
-       55.05 mW
-     - Sign-off of top run 2 and slice v3 (``runs/signoff.csv``)
-   * - Workload, one slice after its ECO stage
-     - 55.46 mW
-     - ``runs/slice_eco_1.rst``
+     - 451.9 mW for the cluster, counting each slice at its own run's
+       55.34 mW
+     - Sign-off of top run 6 and slice build D (``runs/signoff.csv``)
    * - Idle, clocks running, no cells (standard cells)
-     - Not measured on the routed netlists. 17.16% of full load on the
-       slice at global route and the placed top, against 15%.
-     - ``signoff/pending``
+     - 17.6 mW, 18.01% of full load against 15%; the clock trees' own
+       switching is 11.7 mW of it
+     - ``make check-idle-power`` on top run 6 and slice build D
+       (``runs/idle_power_2.rst``, ``signoff/pending``)
    * - Root clock gate closed
      - Not measured
      -
