@@ -20,20 +20,17 @@ with setup +5.8 ps, hold +2.2 ps, no pin over the slew limit and 0.447%
 static IR drop against the slice's 0.6% (`runs/slice_route_3.rst`). The
 top on build D (run 6, `make top-all` at d9adc46, then the last and swap
 passes of its post-route stage at a593de6 and 15279c3) routes with no
-marker and passes sign-off's slack, electrical and routing checks with
-setup +3.3 ps and hold +2.0 ps at worst; its full sign-off run was
-stopped with the session after 26 checks had passed (slack, LVS and IR
-drop among them) and before DRC, routing and the record reported, and the run of its second pass, from which it
-differs by eight cells and four threshold swaps, passed DRC, LVS, IR drop
-and every other check but slack (`runs/top_route_4.rst`). Idle power,
-flat timing and insertion delay have not been measured on run 6 and build
-D: on run 5 and build B, flat timing passed hold and missed setup by
-16.7 ps on three endpoints, the 30 ps request and grant skew target by up
-to 15.3 ps and the insertion delay limit by 33.6 ps, and idle power was
-18.11% against 15%. The egress drain ECO is specified, reviewed, modelled
-and tested on the patched RTL; its stage has not yet finished a route on
-either level (`runs/eco_slice_1.rst`, run 9 on build D), and release 1.0
-has not been made.
+marker; its full sign-off run (commit cc640f7) passed 30 checks, DRC, LVS,
+IR drop, slack (setup +3.3 ps, hold +2.0 ps), electrical and routing among
+them, and failed only the record, whose cell area was run 5's. Those
+figures are now recorded in `runs/signoff.csv` (`runs/top_route_4.rst`).
+Flat timing on run 6 and build D misses setup by 2.7 ps on one grant path
+and scan-shift hold by 2.4 ps on one scan input, the 30 ps request and
+grant skew target by up to 11.2 ps and the insertion delay limit by
+19.4 ps; idle power is 18.01% against 15% (`runs/idle_power_2.rst`). The
+egress drain ECO is specified, reviewed, modelled and tested on the
+patched RTL; its stage has not yet finished a route on either level
+(`runs/eco_slice_1.rst`), and release 1.0 has not been made.
 
 ## Targets
 
@@ -45,26 +42,24 @@ is empty where its stage has not finished on that level.
 | Workload throughput (lowest of 16 ports) | at least 99% | 100.00% | not measured | bench `workload`, slice sign-off of run v3 |
 | Idle latency, last ingress beat to first egress beat | at most 25 cycles | 20 (13 to 20 by slot phase) | not measured | bench `idle_latency`, slice sign-off of run v3 |
 | Buffer cells left after a disabled port drains | at most 0 | - | 0 (`FIGURE drain_left_cells`, both levels, RTL) | `make eco-bench`, commit ef4d7fd |
-| Setup at 900 MHz, SS with 5% OCV | slack at least 0 | slice +5.8 ps (build D sign-off, d9adc46); top +3.3 ps (run 6 after its swap pass, sign-off's slack check, 15279c3); flat -16.7 ps on 3 endpoints | not run | runs/slice_route_3.rst, runs/top_route_4.rst, runs/top_route_3.rst (flat), `make check-flat` |
-| Hold, SS and FF | slack at least 0 | slice +2.2 ps (build D sign-off); top +2.0 ps at worst over SS, TT and FF (run 6 after its swap pass, sign-off's slack check); flat +19.8 ps at SS, +2.7 ps at FF, +7.3 ps at TT | not run | runs/slice_route_3.rst, runs/top_route_4.rst, runs/top_route_3.rst (flat), `make check-flat` |
-| Request and grant skew, flat at SS | within 30 ps | request up to 43.5 ps, grant down to -45.3 ps | not run | `make check-flat`, runs/top_route_3.rst |
+| Setup at 900 MHz, SS with 5% OCV | slack at least 0 | slice +5.8 ps (build D sign-off, d9adc46); top +3.3 ps (run 6 after its swap pass, full sign-off at cc640f7); flat -2.7 ps on 1 endpoint (run 6 and build D, cc640f7) | not run | runs/slice_route_3.rst, runs/top_route_4.rst, `make check-flat` |
+| Hold, SS and FF | slack at least 0 | slice +2.2 ps (build D sign-off); top +2.0 ps at worst over SS, TT and FF (run 6 after its swap pass, full sign-off at cc640f7); flat in func +15.7 ps at SS, +2.7 ps at FF, +5.6 ps at TT, in scan shift -2.4 ps at FF on 1 endpoint (run 6 and build D, cc640f7) | not run | runs/slice_route_3.rst, runs/top_route_4.rst, `make check-flat` |
+| Request and grant skew, flat at SS | within 30 ps | request up to 41.2 ps, grant down to -39.7 ps (run 6 and build D, cc640f7) | not run | `make check-flat`, runs/top_route_4.rst |
 | Starting slice utilization | 53% | 53.0% | kept by the ECO's frozen outline | `make check-slice`, run v3 |
 | Widest plain channel in the slice | at most 10 um | 9.7 um | kept | `make check-slice`, run v3 |
 | SLVT share of cells | at most 25% | 9.32% slice, 0.63% top, 8.09% in all (slice v3 and top run 2; not measured again since) | not run | `make check-slvt-final` |
-| Insertion delay, `clk` to registers, SS with OCV | at most 595 ps | 628.6 ps (a spine register); spine 555.4 to 628.6 ps, slices' registers 514.6 to 608.8 ps | not run | `make check-flat`, runs/top_route_3.rst |
-| Idle standard-cell power, share of full load | at most 15% | 18.11% on the routed netlists of top run 5 (second pass) and slice build B | not run | `make check-idle-power`, runs/idle_power_2.rst |
-| Static IR drop, per rail | at most 3% (slice 0.6%, top 2.4%) | slice 0.447% (build D sign-off); top 1.41% VDD, 1.64% VSS (run 5 second pass sign-off); run 6's second pass passed sign-off's IR check, its figure not kept | not run | runs/slice_route_3.rst, runs/top_route_3.rst, runs/top_route_4.rst |
+| Insertion delay, `clk` to registers, SS with OCV | at most 595 ps | 614.4 ps (a spine register); spine 540.7 to 614.4 ps, slices' registers 505.2 to 593.0 ps (run 6 and build D, cc640f7) | not run | `make check-flat`, runs/top_route_4.rst |
+| Idle standard-cell power, share of full load | at most 15% | 18.01% on the routed netlists of top run 6 (swap pass) and slice build D (cc640f7) | not run | `make check-idle-power`, runs/idle_power_2.rst |
+| Static IR drop, per rail | at most 3% (slice 0.6%, top 2.4%) | slice 0.447% (build D sign-off); top 1.41% VDD, 1.64% VSS (run 6 full sign-off, cc640f7) | not run | runs/slice_route_3.rst, runs/top_route_4.rst |
 
 Closed against their limits: the slice, signed off (build D); the top's
-setup, hold, slew and routing (run 6 after its swap pass, sign-off's
-checks of those alone), port skew, clock slew, IR drop, DRC and LVS (run 6
-after its second pass, full sign-off run); flat hold (run 5 and build B); the
-throughput, latency, utilization and channel rows above. Open: the rows
-that miss above, each listed in `signoff/pending` with its cause; the
-top's full sign-off run on its final result; flat timing, insertion delay
-and idle power on run 6 and build D; the egress drain ECO at both levels (its
-route, sign-off, flat timing after it and hand-off views), and release
-1.0.
+setup, hold, slew, IR drop, DRC, LVS, port skew, clock slew and routing
+(run 6's full sign-off run, which failed only the record, since renewed);
+the throughput, latency, utilization and channel rows above. Open: the
+rows that miss above, each listed in `signoff/pending` with its cause; a
+full top sign-off run with the renewed record; the egress drain ECO at
+both levels (its route, sign-off, flat timing after it and hand-off
+views), and release 1.0.
 
 ## Using the repository
 
