@@ -16,13 +16,14 @@ A bench run is a run of the testbench (``tb/mxs_tb.sv`` with
 post-route stage (``runs/top_route_3.rst``). The statuses below are from
 those two runs, whose databases are no longer at hand, except where a row
 names a later run. Slice build D (``runs/slice_route_3.rst``), with the
-fixes for build B's two misses, gives SIGNOFF PASS at the slice level.
-Top run 6, on build D (``runs/top_route_4.rst``), missed setup by 10.5 ps
-on one clock gate enable and hold at FF by 8.1 ps on seven endpoints
-after its second post-route pass; after its last and swap passes it meets
-setup (+3.3 ps) and hold (+2.0 ps) in sign-off's slack check, and its full
-sign-off run was stopped before DRC and routing reported. The rows below
-still cite run 5 and build B where they name a top or flat figure.
+fixes for build B's two misses, gives SIGNOFF PASS at the slice level, and
+top run 6 on build D, after the last and swap passes of its post-route
+stage, gives SIGNOFF PASS at the top level (commit 672e4e2,
+``runs/top_route_4.rst``): every check that the rows below name for the
+sign-off runs passes there. Flat timing of run 6 and build D (``make
+check-flat``, commit cc640f7) misses setup by 2.7 ps on one grant path and
+the skew target by up to 11.2 ps. The rows below still cite run 5 and
+build B where they name a top or flat figure.
 
 .. list-table::
    :header-rows: 1

@@ -498,3 +498,13 @@ ideal clocks before the clock tree stage.
      -
      - insertion 614.4 ps
      - top_route_4.rst
+   * - Top run 6 final, full sign-off again (672e4e2), signed off
+     - top
+     - GDS; SIGNOFF PASS
+     - +3.3 (sign-off)
+     - 0.0
+     - +2.0 at worst (sign-off)
+     - 0
+     - 0 router, DRC and LVS pass
+     - 163,270 die
+     - top_route_4.rst

@@ -174,8 +174,12 @@ The figures of that run's placement, routing, power and slack checks
 were written to ``runs/signoff.csv`` by ``signoff run signoff/mxs_top.toml
 --only placement,routing,power,slack --record`` on the same database
 (``build/signoff_top_rec``): cell area 4,280.1 um\ :sup:`2`, wire
-601,259 um, power 451.9 mW, setup +3.3 ps, hold +2.0 ps. A full run with
-that file is still to be made to show SIGNOFF PASS.
+601,259 um, power 451.9 mW, setup +3.3 ps, hold +2.0 ps. The full run
+again with that file (``make top-signoff`` at commit 672e4e2, on the same
+database)::
+
+  PASS  record       23 of 23 items passed, 0 s
+  SIGNOFF PASS mxs_top: 31 passed; not applicable: frozen, antenna, faults
 
 Flat timing of run 6 and slice build D
 --------------------------------------

@@ -1,0 +1,54 @@
+Egress drain ECO of the top
+===========================
+
+The drain changes the spine's clock control as well as the slice
+(``eco/rtl.patch``): in the stop sequence the root clock gate closes only
+once no slice has an address cell queued for a disabled output, which
+takes a new register, ``u_spine/u_clock_control/drained_q``, and the OR
+trees of the slices' ``stat_voq_busy`` bits under ``EGRESS_ENABLE``. ``make eco-top`` resynthesizes the patched top RTL on
+the ECO'd slice's views, copies the changed cones into the routed top of
+``build/top_eco`` (top run 6 after its swap pass) with the same stage as
+the slice (``eco/stage.tcl``, incremental route), then repairs, routes,
+fills and writes GDS in ``build/eco/top``.
+
+Trial on the frozen slice's views
+---------------------------------
+
+To try the top's part of the stage before the slice's route had finished,
+``make eco-top`` ran at commit cc640f7 with the frozen slice (build D) in
+place of the ECO'd one and with folders of its own (``ECO_TOP_WORK=
+build/eco/top_trial``, ``ECO_TOP_SYNTH=build/eco/top_synth_trial``,
+``ECO_TOP_VIEWS=build/eco/top_views_trial``, 4 threads). Its figures are
+a trial's, not the ECO's result. The stage's own timing of the frozen top
+on the trial views, before the patch::
+
+  frozen, slow setup: worst slack 3.3 ps
+  frozen, slow hold: worst slack 24.4 ps
+  frozen, fast hold: worst slack -0.0 ps, total negative slack -0.0 ps
+  frozen: mean register clock arrival 580.6 ps over 2686 registers, with the port driver
+
+The patch::
+
+  cones: 6163 endpoints: 1 changed, 1 added, 0 removed
+  cones: functional reduction: 26391 of 26392 pairs equal
+  cones: 1 registers, 0 gate enables and 0 macro inputs changed, 1 registers added
+  cones: 34 cells copied, 83 nets reused, 2 pins moved, 6 dead cells to remove
+  [INFO FLW-1306] Patch: 35 cells added, 6 removed, 124 nets touched, 6 nets dropped
+  [INFO FLW-1318] Wire length, half perimeter: 554787 um frozen, 564475 um patched and legalized
+  [INFO FLW-1311] Wires removed from 89 of 124 changed nets
+
+The 34 new gates are OR trees over the eight slices' ``stat_voq_busy``
+bits and the clock control's next state; they lie along the spine from
+y = 27 to 336 um, which is where the 9,688 um of added wire comes from.
+The new register is an ``SDFHx1`` on the clock net and scan enable of
+the nearest spine scan register (``u_register_bridge/reg_valid[6]``), and
+the patched database agrees with the new netlist at all 6,163 endpoints
+(``cones: PASS: every endpoint agrees``). The removed cells are the old cone's
+gates and four hold buffers that only it used.
+
+The patch route of the 89 nets stood at 2,922 markers after its first
+round (16.6 minutes on 4 threads; shorts on M5 and M7 and cut spacing on
+V4 and V6 among them), 98 after the second and 40 after the third. In its
+fourth round the kernel stopped the session for want of memory: 38.1 GB
+resident, beside the slice ECO's route (about 10 GB) on the 47 GB
+machine. The top's stage therefore runs alone.

@@ -13,18 +13,18 @@ slices of about 16,000 cells and 12 SRAMs each, around a spine of about
 
 ![Routed port slice](runs/slice_final.png) ![Routed top](runs/top_final.png)
 
-The design is not signed off as a whole. The slice is: build D (`make
+The design is not signed off as a whole, since the flat targets below
+still miss, but each level is. The slice is: build D (`make
 slice-all`, its route from commit b0d0ffd and its post-route ECO stage from
 commit d9adc46) routes with no marker and gives SIGNOFF PASS at its level,
 with setup +5.8 ps, hold +2.2 ps, no pin over the slew limit and 0.447%
 static IR drop against the slice's 0.6% (`runs/slice_route_3.rst`). The
 top on build D (run 6, `make top-all` at d9adc46, then the last and swap
 passes of its post-route stage at a593de6 and 15279c3) routes with no
-marker; its full sign-off run (commit cc640f7) passed 30 checks, DRC, LVS,
-IR drop, slack (setup +3.3 ps, hold +2.0 ps), electrical and routing among
-them, and failed only the record, whose cell area was run 5's. Those
-figures are now recorded in `runs/signoff.csv` (`runs/top_route_4.rst`).
-Flat timing on run 6 and build D misses setup by 2.7 ps on one grant path
+marker and gives SIGNOFF PASS at its level (`make top-signoff` at commit
+672e4e2: 31 checks passed, DRC, LVS, IR drop, slack with setup +3.3 ps
+and hold +2.0 ps, electrical, clocks and routing among them;
+`runs/top_route_4.rst`). Flat timing on run 6 and build D misses setup by 2.7 ps on one grant path
 and scan-shift hold by 2.4 ps on one scan input, the 30 ps request and
 grant skew target by up to 11.2 ps and the insertion delay limit by
 19.4 ps; idle power is 18.01% against 15% (`runs/idle_power_2.rst`). The
@@ -42,24 +42,23 @@ is empty where its stage has not finished on that level.
 | Workload throughput (lowest of 16 ports) | at least 99% | 100.00% | not measured | bench `workload`, slice sign-off of run v3 |
 | Idle latency, last ingress beat to first egress beat | at most 25 cycles | 20 (13 to 20 by slot phase) | not measured | bench `idle_latency`, slice sign-off of run v3 |
 | Buffer cells left after a disabled port drains | at most 0 | - | 0 (`FIGURE drain_left_cells`, both levels, RTL) | `make eco-bench`, commit ef4d7fd |
-| Setup at 900 MHz, SS with 5% OCV | slack at least 0 | slice +5.8 ps (build D sign-off, d9adc46); top +3.3 ps (run 6 after its swap pass, full sign-off at cc640f7); flat -2.7 ps on 1 endpoint (run 6 and build D, cc640f7) | not run | runs/slice_route_3.rst, runs/top_route_4.rst, `make check-flat` |
-| Hold, SS and FF | slack at least 0 | slice +2.2 ps (build D sign-off); top +2.0 ps at worst over SS, TT and FF (run 6 after its swap pass, full sign-off at cc640f7); flat in func +15.7 ps at SS, +2.7 ps at FF, +5.6 ps at TT, in scan shift -2.4 ps at FF on 1 endpoint (run 6 and build D, cc640f7) | not run | runs/slice_route_3.rst, runs/top_route_4.rst, `make check-flat` |
+| Setup at 900 MHz, SS with 5% OCV | slack at least 0 | slice +5.8 ps (build D sign-off, d9adc46); top +3.3 ps (run 6 after its swap pass, SIGNOFF PASS at 672e4e2); flat -2.7 ps on 1 endpoint (run 6 and build D, cc640f7) | not run | runs/slice_route_3.rst, runs/top_route_4.rst, `make check-flat` |
+| Hold, SS and FF | slack at least 0 | slice +2.2 ps (build D sign-off); top +2.0 ps at worst over SS, TT and FF (run 6 after its swap pass, SIGNOFF PASS at 672e4e2); flat in func +15.7 ps at SS, +2.7 ps at FF, +5.6 ps at TT, in scan shift -2.4 ps at FF on 1 endpoint (run 6 and build D, cc640f7) | not run | runs/slice_route_3.rst, runs/top_route_4.rst, `make check-flat` |
 | Request and grant skew, flat at SS | within 30 ps | request up to 41.2 ps, grant down to -39.7 ps (run 6 and build D, cc640f7) | not run | `make check-flat`, runs/top_route_4.rst |
 | Starting slice utilization | 53% | 53.0% | kept by the ECO's frozen outline | `make check-slice`, run v3 |
 | Widest plain channel in the slice | at most 10 um | 9.7 um | kept | `make check-slice`, run v3 |
 | SLVT share of cells | at most 25% | 9.32% slice, 0.63% top, 8.09% in all (slice v3 and top run 2; not measured again since) | not run | `make check-slvt-final` |
 | Insertion delay, `clk` to registers, SS with OCV | at most 595 ps | 614.4 ps (a spine register); spine 540.7 to 614.4 ps, slices' registers 505.2 to 593.0 ps (run 6 and build D, cc640f7) | not run | `make check-flat`, runs/top_route_4.rst |
 | Idle standard-cell power, share of full load | at most 15% | 18.01% on the routed netlists of top run 6 (swap pass) and slice build D (cc640f7) | not run | `make check-idle-power`, runs/idle_power_2.rst |
-| Static IR drop, per rail | at most 3% (slice 0.6%, top 2.4%) | slice 0.447% (build D sign-off); top 1.41% VDD, 1.64% VSS (run 6 full sign-off, cc640f7) | not run | runs/slice_route_3.rst, runs/top_route_4.rst |
+| Static IR drop, per rail | at most 3% (slice 0.6%, top 2.4%) | slice 0.447% (build D sign-off); top 1.41% VDD, 1.64% VSS (run 6, SIGNOFF PASS at 672e4e2) | not run | runs/slice_route_3.rst, runs/top_route_4.rst |
 
-Closed against their limits: the slice, signed off (build D); the top's
-setup, hold, slew, IR drop, DRC, LVS, port skew, clock slew and routing
-(run 6's full sign-off run, which failed only the record, since renewed);
-the throughput, latency, utilization and channel rows above. Open: the
-rows that miss above, each listed in `signoff/pending` with its cause; a
-full top sign-off run with the renewed record; the egress drain ECO at
-both levels (its route, sign-off, flat timing after it and hand-off
-views), and release 1.0.
+Closed against their limits: the slice, signed off (build D); the top,
+signed off (run 6); the throughput, latency, utilization and channel rows
+above. Open: the flat rows that miss above (flat setup and scan-shift
+hold, request and grant skew, insertion delay) and idle power, each listed
+in `signoff/pending` with its cause; the egress drain ECO at both levels
+(its route, sign-off, flat timing after it and hand-off views), and
+release 1.0.
 
 ## Using the repository
 
