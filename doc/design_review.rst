@@ -210,13 +210,15 @@ build B where they name a top or flat figure.
        within 30 ps of it.
      - The timing of the ``mxs_top`` sign-off run (port budgets and port
        skew)
-     - Fails, nearly closed. In the sign-off of top run 5 after the
-       second pass of its post-route stage, port skew passes at every
-       corner and the grant half misses setup by 17.5 ps on five slice
-       grant pins, counted with 70 ps of setup uncertainty at the slice
-       pins (run 2: 102.7 ps on 53). Flat timing with both levels'
-       parasitics misses setup by 16.7 ps on three of those paths
-       (``runs/top_route_3.rst``).
+     - Passes at the top's sign-off, misses flat by 2.7 ps. In the
+       sign-off of top run 6 after its swap pass (SIGNOFF PASS, commit
+       672e4e2) port skew passes at every corner and the grant half
+       meets setup, counted with 70 ps of setup uncertainty at the slice
+       pins (run 5: -17.5 ps on five slice grant pins; run 2: -102.7 ps
+       on 53). Flat timing with both levels' parasitics misses setup by
+       2.7 ps on one grant path (run 5: 16.7 ps on three), and the
+       request and grant skew target by up to 11.2 ps
+       (``runs/top_route_4.rst``).
 
 Egress drain ECO
 ----------------
