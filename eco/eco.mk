@@ -78,7 +78,7 @@ ECO_SLICE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES
 ECO_SLICE_STAGE = $(ECO_SLICE_ORFS) WORK_HOME=$(CURDIR)/$(ECO_SLICE_WORK) SKIP_REPORT_METRICS=1
 ECO_SLICE_INPUTS = $(ECO_SLICE_FROZEN)/6_final.odb $(ECO_SLICE_FROZEN)/6_final.spef \
 	$(ECO_SLICE_FROZEN)/scan_chains.txt $(ECO_SLICE_FILES) \
-	eco/eco.mk eco/stage.tcl eco/patch.tcl eco/cones.py eco/dump.tcl eco/extract.tcl eco/design.py \
+	eco/eco.mk eco/stage.tcl eco/patch.tcl eco/cones.py eco/dump.tcl eco/extract.tcl eco/design.py eco/finish.tcl \
 	flow/mxs_slice/config.mk flow/mxs_slice/eco_procs.tcl flow/mxs_slice/eco_route.tcl flow/mxs_slice/global_route.tcl flow/common/clock.tcl \
 	flow/common/rename_clock_nets.tcl constraints/mxs_slice.func.sdc constraints/mxs_slice.common.sdc
 
@@ -134,6 +134,20 @@ eco-slice-resume:
 	$(ECO_SLICE_STAGE) run RUN_SCRIPT=eco/stage.tcl RUN_LOG_NAME_STEM=6_0_eco_from_$(ECO_SLICE_FROM) \
 	  $(ECO_RESUME_VARIABLE_$(ECO_SLICE_FROM))=$(CURDIR)/$(ECO_SLICE_KEPT) \
 	  ECO_THREADS=$(ECO_SLICE_THREADS) ECO_REPAIR=$(ECO_REPAIR)
+	$(ECO_SLICE_STAGE) do-6_report
+	$(ECO_SLICE_STAGE) do-gds
+	sha256sum $(ECO_SLICE_INPUTS) > $(ECO_SLICE_WORK)/inputs.sha256
+
+# Finish the slice's stage without a further route, from the database that
+# a route session saved with markers left (eco/finish.tcl), when the route
+# is stopped for time; ECO_SLICE_ROUTED names that database. Sign-off's
+# routing and DRC checks judge what is left.
+ECO_SLICE_ROUTED ?= $(ECO_SLICE_WORK)/objects/asap7/mxs_slice/base/eco_route_from_1.odb
+.PHONY: eco-slice-finish
+eco-slice-finish:
+	@test -f $(ECO_SLICE_ROUTED) || { echo "eco-slice-finish: no database $(ECO_SLICE_ROUTED)"; exit 2; }
+	$(ECO_SLICE_STAGE) run RUN_SCRIPT=eco/finish.tcl RUN_LOG_NAME_STEM=6_0_eco_finish \
+	  ECO_FINISH_FROM=$(CURDIR)/$(ECO_SLICE_ROUTED)
 	$(ECO_SLICE_STAGE) do-6_report
 	$(ECO_SLICE_STAGE) do-gds
 	sha256sum $(ECO_SLICE_INPUTS) > $(ECO_SLICE_WORK)/inputs.sha256
