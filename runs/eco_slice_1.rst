@@ -216,6 +216,54 @@ Runs
   on estimates (commit 2728692), so ``make eco-slice`` no longer stops
   there; that has not been run.
 
+* Run 10 (worktree of cc640f7, ``make eco-slice ECO_SLICE_THREADS=8``,
+  on build D): the synthesis, proof, patch, placement and estimated
+  repair repeated run 9's figures exactly (5,043 cells added, 3,377
+  removed; setup +6.2 ps at SS and hold +3.9 ps at FF on estimates), and so
+  did the route of the whole slice, round for round, to 350 markers, and
+  the extracted timing of ``patched.odb`` (setup -145.1 ps at SS, 84 slew
+  pins). Its markers lie where run 8's did: 151 of the 293 that the
+  report's boxes give are in the 10 x 10 um window at (30, 120) um and 76
+  in the one below it, north and east of VOQ memory 7. In the repaired
+  placement that 10 x 20 um window holds 858 copied cells, 309 of the
+  frozen slice's gates, 103 of its hold buffers and 119 fanout counter
+  flip-flops; its 5 um bins are 73 to 76% full, where the frozen slice's
+  were 55 to 62%.
+
+  The run was stopped once ``patched.odb`` was written and resumed from
+  it with commit 097c935, whose repair route runs in sessions of its own
+  (``make eco-slice-resume ECO_SLICE_FROM=patched ECO_SLICE_THREADS=8``).
+  The repair gave run 9's figures (setup +5.1 ps at SS, hold +34.4 /
+  +11.0 ps, 2 slew pins) and routed 386 of 421 changed nets again. Its
+  first session ran 17 rounds::
+
+    12229, 4405, 3524, 2712, 2252, 2016, 1913, 1671, 1587, 1401, 823, 728, 650, 606, 490, 382, 373
+
+  The last rounds ran on one thread for up to 15 minutes each, on the
+  one worker over the packed window. Of the 373 markers, 309 have their
+  box in the report's usual form; 248 of those are in the two windows
+  above and 290 in x 20 to 40 um, y 110 to 130 um, and they are end of
+  line keep-out on M2 to M4 (166), shorts on M2 to M4 (73), end of line
+  spacing (47) and cut spacing on V3 and V4 (18). The second session, with the
+  wires of those markers' 197 nets off, stood at 4,984, 2,272 and 1,926
+  markers after three rounds; it was stopped at 03:46 to leave time for
+  the top's ECO, and the stage was finished from the first session's
+  database with ``make eco-slice-finish`` (commit 5d06978), which fills,
+  extracts and writes the result without a further route.
+
+  Placement trials on run 10's repaired database, each judged at global
+  route (scripts not kept): global placement of the numbered gates of
+  the bins over 70% and of the ring around them at a density of 0.6 cut
+  those bins from 75 to 30 but added 9% of wire (160,018 to 173,998 um),
+  and its global route was still in its extra rounds against overflow when
+  it was stopped; legalizing those
+  cells with a site of padding added 7% of wire and left 78 bins over
+  70%; partial blockages at 60% over the bins that the frozen cells fill
+  did not move the copied cells; global placement of the copied cells
+  with three sites of padding took the window back to 55 to 60% for 8%
+  more wire (172,562 um), global route overflow 106 and 15,554 markers
+  after the first round (350 as placed: 14,388). None was taken.
+
 Not done or not checked
 -----------------------
 
