@@ -264,6 +264,17 @@ Runs
   more wire (172,562 um), global route overflow 106 and 15,554 markers
   after the first round (350 as placed: 14,388). None was taken.
 
+.. image:: eco_slice_place.png
+
+The placement of run 10's result (``openroad -python
+flow/mxs_slice/image.py`` on ``build/eco/slice``'s ``6_final.odb``):
+fanout counter flip-flops cyan, free list brown, copied and other
+numbered cells grey. The packed window is in the grey and cyan block
+above and right of the VOQ column's top memory. The rows east of the free
+list, x 60 to 100 um, stay nearly empty: the copied cones are placed next
+to the fanout counter flip-flops that they feed, which keep their frozen
+places in the cyan block.
+
 Not done or not checked
 -----------------------
 
