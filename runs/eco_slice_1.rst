@@ -275,13 +275,55 @@ list, x 60 to 100 um, stay nearly empty: the copied cones are placed next
 to the fanout counter flip-flops that they feed, which keep their frozen
 places in the cyan block.
 
+Result of run 10 and its sign-off
+---------------------------------
+
+``make eco-slice-finish`` (commit 5d06978) on the first repair-route
+session's database (``eco_route_from_1.odb``, 373 markers)::
+
+  [WARNING FLW-1372] Finished without a further route from .../eco_route_from_1.odb
+  [INFO FLW-1220] after, slow setup: worst slack -62.2 ps, total negative slack -15391.6 ps
+  [INFO FLW-1220] after, slow hold: worst slack 34.5 ps, total negative slack 0.0 ps
+  [INFO FLW-1220] after, fast setup: worst slack 85.7 ps, total negative slack 0.0 ps
+  [INFO FLW-1220] after, fast hold: worst slack 10.4 ps, total negative slack 0.0 ps
+  [INFO FLW-1221] after: 17 pins over the slew limit
+  [INFO FLW-1222] after: mean register clock arrival 243.9 ps over 2329 registers, with the port driver
+
+``make eco-slice-check``: the result agrees with the new netlist at all
+3,471 endpoints (``cones: PASS: every endpoint agrees``, seed 11), and the
+frozen slice differs from it (the finding that the check must give).
+
+``make eco-slice-signoff`` (``signoff run signoff/mxs_slice_eco.toml``,
+commit 5d06978)::
+
+  SIGNOFF FAIL mxs_slice_eco (not signed off): 22 passed; failed: equiv, routing, drc, lvs, slack, electrical, goals, record
+  figures: bench_drain_left_cells=0 synth_cells=16213 die_area_um2=16482 cell_area_um2=2951.6 wire_length_um=2.0919e+05 power_mw=55.614 setup_slack_ns=-0.062195 hold_slack_ns=0.010608
+
+Passed: frozen (outline, pins, pin order and the places of every named
+cell kept), bench with ``drain_left_cells`` 0, gatesim, mutants, coverage,
+placement, macros, grid, IR drop (0.447%, 3.13 mV, against 0.6%), power
+(55.6 mW, frozen 55.3 mW), clocks, corners and the constraint checks.
+Failed: routing (373 markers), DRC (32 findings) and LVS (46 shorts), all
+in the packed window; setup -62.2 ps at SS on 548 endpoints; 17 slew pins;
+the goal on setup; equivalence, which leaves the next state of the 32
+CRC registers undecided; and the record, which has no row for the ECO.
+Each is a row of ``signoff/pending`` with its figure. Against the frozen
+slice (build D): cells 20,165 to 22,564 placed, cell area 2,714.3 to
+2,951.6 um\ :sup:`2` (utilization 55.9% to 57.4%), wire 177,027 to
+209,194 um, setup +5.8 to -62.2 ps, hold +2.2 to +10.6 ps.
+
+What would close it: the copied fanout counter cones need room that the
+frozen window has not got, and the trials above that spread them cost
+8% or more of wire. Not tried for want of time: removing the frozen hold
+buffers of the window that the new cones no longer need (103 of them
+stand there), and routing the window's nets in a session of their own
+with the rest fixed.
+
 Not done or not checked
 -----------------------
 
-* No run of the stage has finished its route, so the ECO'd slice has no
-  sign-off (``signoff/mxs_slice_eco.toml``), no ``make eco-slice-check``
-  and no hand-off views yet, and the top's ECO (``make eco-top``) has not
-  run on the routed top. On the top's synthesized netlist the cone
+* Run 10's route was stopped after one session of the repair route, so
+  its result has 373 router markers; it is not signed off. On the top's synthesized netlist the cone
   comparison finds one changed endpoint and one added register
   (``u_spine/u_clock_control/drained_q``), and then stops, as it should,
   since that netlist has no scan register to take the new one's clock and
