@@ -231,9 +231,12 @@ cases run in the self-test of the patched copy (``make eco-model``), and the
 bench runs for the ECO are in its bench patch, ``eco/bench.patch``. ``make
 eco-bench`` (commit ef4d7fd) passed every run at both levels on the
 patched copy, 15 items at the slice and 16 at the top, with
-``FIGURE drain_left_cells 0``. The drain ECO has not yet been run on a
-routed database to the end (``runs/eco_slice_1.rst``): run 9, on slice
-build D, is the furthest so far.
+``FIGURE drain_left_cells 0``. On the routed slice, ECO run 10 on build D
+(``runs/eco_slice_1.rst``) reached a result whose sign-off passes frozen,
+bench (``drain_left_cells`` 0), gate-level simulation and IR drop and
+fails on routing, DRC, LVS and setup in one packed window, each listed in
+``signoff/pending``; the top's ECO has no result yet
+(``runs/eco_top_1.rst``).
 
 .. list-table::
    :header-rows: 1
