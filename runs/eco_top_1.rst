@@ -52,3 +52,35 @@ V4 and V6 among them), 98 after the second and 40 after the third. In its
 fourth round the kernel stopped the session for want of memory: 38.1 GB
 resident, beside the slice ECO's route (about 10 GB) on the 47 GB
 machine. The top's stage therefore runs alone.
+
+Run 1 on the ECO'd slice
+------------------------
+
+``make eco-top ECO_TOP_THREADS=4`` at commit 5d06978, alone on the
+machine but for light jobs, from 03:50, on the views of slice ECO run 10
+(``runs/eco_slice_1.rst``). The patch is the trial's, cell for cell, and
+proves equal to the new netlist at all 6,163 endpoints. The stage's timing
+of the frozen top on the ECO'd slice's views, and after each step::
+
+  frozen, slow setup: worst slack -58.7 ps, total negative slack -3958.4 ps
+  frozen, fast hold: worst slack 6.7 ps
+  patched, slow setup: worst slack -281.6 ps, total negative slack -3959.3 ps
+  patched, slow hold: worst slack -0.6 ps
+  patched, fast hold: worst slack -10.4 ps
+  patched: 62 pins over the slew limit
+  repair, slow setup: worst slack -29.3 ps, total negative slack -138.1 ps
+  repair, slow hold: worst slack 31.6 ps
+  repair, fast hold: worst slack 10.1 ps
+  repair: 32 pins over the slew limit
+
+The frozen top misses setup by 58.7 ps on the ECO'd slice's views before
+any change of its own: those views carry the slice's own -62.2 ps and
+its changed input checks. The patch route took the 89 nets to 0 markers in
+six rounds (2,922, 98, 40, 1, 1, 0). The new OR trees read the eight
+slices' ``stat_voq_busy`` bits from along the whole spine, which took setup
+to -281.6 ps until the repair split those nets (trunks of 124 to 196 um
+driven from a BUFx12f beside the far slice), resized 756 cells and added
+49 hold buffers. The repair's worst endpoint left is
+``u_slice_5/ingress_valid`` at -29.3 ps, where sizing alone reaches no
+further. The repair route of 613 nets (440 of them unrouted) runs in
+sessions of its own from 04:41.
