@@ -508,3 +508,23 @@ ideal clocks before the clock tree stage.
      - 0 router, DRC and LVS pass
      - 163,270 die
      - top_route_4.rst
+   * - Drain ECO run 10 on slice build D (cc640f7, resumed at 097c935, finished at 5d06978)
+     - slice ECO
+     - GDS from the repair route's first session; sign-off FAIL (routing, DRC, LVS, slack, electrical, equiv undecided)
+     - -62.2 (sign-off)
+     - -15,390
+     - +10.6 at worst (sign-off)
+     - 0
+     - 373 router, 32 DRC
+     - 16,482 die
+     - eco_slice_1.rst
+   * - Top ECO trial on the frozen slice's views (cc640f7)
+     - top ECO
+     - patch route, stopped for memory in its fourth round
+     -
+     -
+     -
+     -
+     - 40 router after three rounds
+     -
+     - eco_top_1.rst
