@@ -84,3 +84,13 @@ driven from a BUFx12f beside the far slice), resized 756 cells and added
 ``u_slice_5/ingress_valid`` at -29.3 ps, where sizing alone reaches no
 further. The repair route of 613 nets (440 of them unrouted) runs in
 sessions of its own from 04:41.
+
+At 04:57 the machine had 2 GB left: the stage's session, waiting for its
+route session, still held 21.1 GB, and the route session had reached
+19.5 GB and was growing. The stage's session was stopped (``kill -9``)
+so that the route session, which writes to the same log, could go on by
+itself; ``make`` therefore reports the stage as failed, and its report and
+GDS steps are run by hand once the route session ends. The route
+session's first round stood at 12,103 markers. Fix, not yet made: the
+stage ends after it writes ``6_0_eco_placed.odb``, and make starts the
+route sessions from a session that holds no database.
