@@ -94,3 +94,28 @@ GDS steps are run by hand once the route session ends. The route
 session's first round stood at 12,103 markers. Fix, not yet made: the
 stage ends after it writes ``6_0_eco_placed.odb``, and make starts the
 route sessions from a session that holds no database.
+
+The route session ran on alone and routed the 613 nets to no marker in
+eight rounds (12,103, 632, 326, 56, 51, 51, then 0), by 06:02. It then
+filled, extracted and timed the result::
+
+  [INFO FLW-1209] No router marker after the route
+  [INFO FLW-1220] after, slow setup: worst slack -26.2 ps, total negative slack -257.8 ps
+  [INFO FLW-1220] after, slow hold: worst slack 25.5 ps, total negative slack 0.0 ps
+  [INFO FLW-1220] after, fast setup: worst slack 200.8 ps, total negative slack 0.0 ps
+  [INFO FLW-1220] after, fast hold: worst slack 9.2 ps, total negative slack 0.0 ps
+  [INFO FLW-1221] after: 1 pins over the slew limit
+  [INFO FLW-1222] after: mean register clock arrival 599.9 ps over 2687 registers, with the port driver
+
+These are the stage's own figures on its own extraction; the result was
+not judged by sign-off. Before its report and GDS steps were run,
+``make -n eco-top-stage``, meant only to print those steps' command
+lines, ran the recipe's one shell line in full, since it calls
+``$(MAKE)``: the line's ``rm -rf`` removed the results, logs, reports and
+objects of ``build/eco/top``, the routed database among them. The
+resynthesized netlist and the slice views survive. So the top ECO has no
+database, no sign-off (``make eco-top-signoff``), no flat timing after the
+ECO (``make check-flat-eco``) and no hand-off views. It is redone with
+``make eco-top ECO_TOP_THREADS=4`` alone on the machine, about 2 hours
+15 minutes (synthesis and views 10 minutes, patch route 35, repair 15,
+repair route 80), then its sign-off.
