@@ -528,3 +528,13 @@ ideal clocks before the clock tree stage.
      - 40 router after three rounds
      -
      - eco_top_1.rst
+   * - Top ECO run 1 on slice ECO run 10 (5d06978)
+     - top ECO
+     - routed and timed by the stage; database removed before GDS and sign-off
+     - -26.2 (stage)
+     - -257.8
+     - +25.5 / +9.2 (stage)
+     - 0
+     - 0 router
+     -
+     - eco_top_1.rst

@@ -35,9 +35,11 @@ finished from there: the result matches the new netlist at every endpoint
 and keeps outline, pins and every named cell's place, but its sign-off
 fails on 373 router markers, the DRC and LVS shorts that they make and
 setup at -62.2 ps, all from one window where the copied fanout counter
-cones pack the rows. The top's ECO on that slice's views (`make eco-top`)
-has no result yet; `runs/eco_top_1.rst` says how far it has come. Release
-1.0 has not been made.
+cones pack the rows. The top's ECO on that slice's views (`make eco-top`,
+`runs/eco_top_1.rst`) routed to no marker and timed itself at setup
+-26.2 ps and hold +9.2 ps, but its database was removed before its
+report, GDS and sign-off, so it has no sign-off, no flat timing after the
+ECO and no hand-off views. Release 1.0 has not been made.
 
 ## Targets
 
@@ -49,8 +51,8 @@ is empty where its stage has not finished on that level.
 | Workload throughput (lowest of 16 ports) | at least 99% | 100.00% | slice 100% (ECO run 10 sign-off bench, 5d06978); top not run | bench `workload`, slice sign-off of run v3 |
 | Idle latency, last ingress beat to first egress beat | at most 25 cycles | 20 (13 to 20 by slot phase) | slice 20 (ECO run 10 sign-off bench, 5d06978); top not run | bench `idle_latency`, slice sign-off of run v3 |
 | Buffer cells left after a disabled port drains | at most 0 | - | 0 (`FIGURE drain_left_cells`, both levels, RTL); 0 in the ECO slice's sign-off bench (run 10, 5d06978) | `make eco-bench`, commit ef4d7fd |
-| Setup at 900 MHz, SS with 5% OCV | slack at least 0 | slice +5.8 ps (build D sign-off, d9adc46); top +3.3 ps (run 6 after its swap pass, SIGNOFF PASS at 672e4e2); flat -2.7 ps on 1 endpoint (run 6 and build D, cc640f7) | slice -62.2 ps on 548 endpoints (ECO run 10, finished from one repair-route session, sign-off at 5d06978); top and flat not run | runs/slice_route_3.rst, runs/top_route_4.rst, `make check-flat` |
-| Hold, SS and FF | slack at least 0 | slice +2.2 ps (build D sign-off); top +2.0 ps at worst over SS, TT and FF (run 6 after its swap pass, SIGNOFF PASS at 672e4e2); flat in func +15.7 ps at SS, +2.7 ps at FF, +5.6 ps at TT, in scan shift -2.4 ps at FF on 1 endpoint (run 6 and build D, cc640f7) | slice +10.6 ps (ECO run 10 sign-off); top and flat not run | runs/slice_route_3.rst, runs/top_route_4.rst, `make check-flat` |
+| Setup at 900 MHz, SS with 5% OCV | slack at least 0 | slice +5.8 ps (build D sign-off, d9adc46); top +3.3 ps (run 6 after its swap pass, SIGNOFF PASS at 672e4e2); flat -2.7 ps on 1 endpoint (run 6 and build D, cc640f7) | slice -62.2 ps on 548 endpoints (ECO run 10, finished from one repair-route session, sign-off at 5d06978); top -26.2 ps (top ECO run 1, the stage's own timing, not signed off); flat not run | runs/slice_route_3.rst, runs/top_route_4.rst, `make check-flat` |
+| Hold, SS and FF | slack at least 0 | slice +2.2 ps (build D sign-off); top +2.0 ps at worst over SS, TT and FF (run 6 after its swap pass, SIGNOFF PASS at 672e4e2); flat in func +15.7 ps at SS, +2.7 ps at FF, +5.6 ps at TT, in scan shift -2.4 ps at FF on 1 endpoint (run 6 and build D, cc640f7) | slice +10.6 ps (ECO run 10 sign-off); top +9.2 ps at FF (top ECO run 1, the stage's own timing, not signed off); flat not run | runs/slice_route_3.rst, runs/top_route_4.rst, `make check-flat` |
 | Request and grant skew, flat at SS | within 30 ps | request up to 41.2 ps, grant down to -39.7 ps (run 6 and build D, cc640f7) | not run | `make check-flat`, runs/top_route_4.rst |
 | Starting slice utilization | 53% | 53.0% | kept by the ECO's frozen outline | `make check-slice`, run v3 |
 | Widest plain channel in the slice | at most 10 um | 9.7 um | kept | `make check-slice`, run v3 |
