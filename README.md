@@ -56,7 +56,7 @@ is empty where its stage has not finished on that level.
 | Request and grant skew, flat at SS | within 30 ps | request up to 41.2 ps, grant down to -39.7 ps (run 6 and build D, cc640f7) | not run | `make check-flat`, runs/top_route_4.rst |
 | Starting slice utilization | 53% | 53.0% | kept by the ECO's frozen outline | `make check-slice`, run v3 |
 | Widest plain channel in the slice | at most 10 um | 9.7 um | kept | `make check-slice`, run v3 |
-| SLVT share of cells | at most 25% | 9.32% slice, 0.63% top, 8.09% in all (slice v3 and top run 2; not measured again since) | not run | `make check-slvt-final` |
+| SLVT share of cells | at most 25% | 11.12% slice, 1.43% top, 9.71% in all (slice build D and top run 6, `make check-slvt-final` at 47a671f) | 14.51% on the ECO slice (run 10, `scripts/slvt_share.py` on its database at 47a671f); top not run | `make check-slvt-final` |
 | Insertion delay, `clk` to registers, SS with OCV | at most 595 ps | 614.4 ps (a spine register); spine 540.7 to 614.4 ps, slices' registers 505.2 to 593.0 ps (run 6 and build D, cc640f7) | not run | `make check-flat`, runs/top_route_4.rst |
 | Idle standard-cell power, share of full load | at most 15% | 18.01% on the routed netlists of top run 6 (swap pass) and slice build D (cc640f7) | not run | `make check-idle-power`, runs/idle_power_2.rst |
 | Static IR drop, per rail | at most 3% (slice 0.6%, top 2.4%) | slice 0.447% (build D sign-off); top 1.41% VDD, 1.64% VSS (run 6, SIGNOFF PASS at 672e4e2) | slice 0.447% (ECO run 10 sign-off); top not run | runs/slice_route_3.rst, runs/top_route_4.rst |
