@@ -610,7 +610,8 @@ and lengths to ``scan_chains.txt`` beside its results.
    * - 16, 17
      - The spine
      - ``clk``
-     - 2,686 flip-flops in chains 16 to 18 together, top run 2
+     - 2,686 flip-flops in chains 16 to 18 together (top run 2, and top
+       run 6's sign-off counts 2,686 registers)
    * - 18
      - The APB slave
      - ``pclk``
@@ -619,9 +620,9 @@ and lengths to ``scan_chains.txt`` beside its results.
 The scan flip-flop has only an inverted output, so each stage of a chain
 inverts the bit that it passes on. Your patterns must allow for it.
 ``make check-scan-shift`` shifts through every chain of both levels' final
-netlists. On top run 2 and slice v3 it passed for all 19 chains, 21,230
-flip-flops, 16 chains of them through the slices' netlists
-(``runs/top_route_1.rst``).
+netlists. On top run 6 and slice build D (commit 47a671f) it passed for
+all 19 chains, 21,230 flip-flops, 16 chains of them through the slices'
+netlists.
 
 After the egress drain ECO
 --------------------------
@@ -654,6 +655,10 @@ models differ inside, since ``sched_free`` now reaches its flip-flop
 through one gate and the phase 6 request leaves out a drained output. The
 port budgets above apply unchanged.
 
-The routed databases of both levels with the ECO are still to be built.
-Their views, clock arrivals, timing and IR figures will come from those
-runs, and none is given here yet.
+The slice with the ECO has been routed once, as ECO run 10
+(``runs/eco_slice_1.rst``), and its views built with ``make
+handoff-slice-eco``, with the outline and pin check passing. That slice is
+not signed off: 373 router markers and the shorts that they make are left
+in one window, and its setup at SS is -62.2 ps, so use its views for
+planning only. The top with the ECO has no database at hand
+(``runs/eco_top_1.rst``), so its views are not built.
