@@ -538,3 +538,13 @@ ideal clocks before the clock tree stage.
      - 0 router
      -
      - eco_top_1.rst
+   * - Own checks and hand-off views on slice build D, top run 6 and ECO run 10's slice (caddb66, 028c9fc, 47a671f)
+     - both
+     - SLVT share and scan shift pass; frozen views of both levels and the ECO slice's views built and checked
+     -
+     -
+     -
+     -
+     -
+     - SLVT 9.71% in all
+     - top_route_4.rst

@@ -212,3 +212,34 @@ the skews from 43.5 / -45.3 to 41.2 / -39.7 ps. New: one hold miss of
 2.4 ps at FF in scan shift, from the ``scan_in[17]`` port to the first
 stage of the core reset synchronizer, which the top's sign-off (with its
 own port budgets) passes at +2.0 ps or more. Not changed in this run.
+
+Own checks and hand-off views on the final databases
+----------------------------------------------------
+
+On slice build D (``build/flow/slice_eco``) and top run 6
+(``build/top_eco``), commit 47a671f; each check also gave its finding on
+its bad case (``tests/cases``), as it must::
+
+  make check-slvt-final
+  mxs_slice         8   20165   2243   4026  13896   11.12   136589     12
+  mxs_top           1   27594    394  11759  15441    1.43   642348      8
+  total                188914  18338  43967 126609    9.71
+  slvt: PASS SLVT share at most 25% of cells at every level and in total
+
+  make check-scan-shift
+  scan_shift: PASS mxs_slice: 2 chains, 2318 flip-flops shifted and checked
+  scan_shift: PASS mxs_top: 19 chains, 21230 flip-flops shifted and checked
+
+``make handoff-slice`` and ``make handoff-top`` (commit caddb66) built
+the frozen views of both levels, and ``make handoff-slice-eco`` (commit
+028c9fc) those of ECO run 10's slice::
+
+  handoff check: 12 views of mxs_slice pass
+  handoff mxs_slice frozen: done, build/handoff/mxs_slice/frozen/manifest.txt
+  handoff check: 12 views of mxs_top pass
+  handoff mxs_top frozen: done, build/handoff/mxs_top/frozen/manifest.txt
+  handoff check: outline and 623 pins the same as in build/handoff/mxs_slice/frozen/mxs_slice.lef
+  handoff mxs_slice eco: done, build/handoff/mxs_slice/eco/manifest.txt
+
+The ECO top's views were not built, since it has no database
+(``runs/eco_top_1.rst``).
