@@ -76,9 +76,13 @@ ECO_SLICE_FILES = $(sort $(wildcard $(ECO_SLICE_RTL)/common/*.sv)) $(sort $(wild
 ECO_SLICE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(ECO_SLICE_THREADS) \
 	DONT_USE_CELLS="$(DONT_USE)" DESIGN_CONFIG=flow/mxs_slice/config.mk
 ECO_SLICE_STAGE = $(ECO_SLICE_ORFS) WORK_HOME=$(CURDIR)/$(ECO_SLICE_WORK) SKIP_REPORT_METRICS=1
+# The repair route, which make starts once the stage's session has ended
+# (eco/route.tcl); without the repair the stage routes and writes its
+# result itself
+ECO_ROUTE_STEP = $(if $(filter 0,$(ECO_REPAIR)),true,$(1) run RUN_SCRIPT=$(CURDIR)/eco/route.tcl RUN_LOG_NAME_STEM=6_0_eco_route)
 ECO_SLICE_INPUTS = $(ECO_SLICE_FROZEN)/6_final.odb $(ECO_SLICE_FROZEN)/6_final.spef \
 	$(ECO_SLICE_FROZEN)/scan_chains.txt $(ECO_SLICE_FILES) \
-	eco/eco.mk eco/stage.tcl eco/patch.tcl eco/cones.py eco/dump.tcl eco/extract.tcl eco/design.py eco/finish.tcl \
+	eco/eco.mk eco/stage.tcl eco/patch.tcl eco/cones.py eco/dump.tcl eco/extract.tcl eco/design.py eco/finish.tcl eco/route.tcl \
 	flow/mxs_slice/config.mk flow/mxs_slice/eco_procs.tcl flow/mxs_slice/eco_route.tcl flow/mxs_slice/global_route.tcl flow/common/clock.tcl \
 	flow/common/rename_clock_nets.tcl constraints/mxs_slice.func.sdc constraints/mxs_slice.common.sdc
 
@@ -114,6 +118,8 @@ eco-slice-stage:
 	  ECO_FROZEN=$(CURDIR)/$(ECO_SLICE_FROZEN) ECO_NEW_NETLIST=$(CURDIR)/$(ECO_SLICE_NEW)/netlist.txt \
 	  ECO_THREADS=$(ECO_SLICE_THREADS) ECO_ROUTE=$(ECO_SLICE_ROUTE) ECO_REPAIR=$(ECO_REPAIR) \
 	  ECO_PLACE_DENSITY=$(ECO_PLACE_DENSITY) && \
+	echo "eco-slice: repair route" && \
+	$(call ECO_ROUTE_STEP,$(ECO_SLICE_STAGE)) && \
 	echo "eco-slice: final report and GDS" && \
 	$(ECO_SLICE_STAGE) do-6_report && \
 	$(ECO_SLICE_STAGE) do-gds && \
@@ -134,6 +140,7 @@ eco-slice-resume:
 	$(ECO_SLICE_STAGE) run RUN_SCRIPT=eco/stage.tcl RUN_LOG_NAME_STEM=6_0_eco_from_$(ECO_SLICE_FROM) \
 	  $(ECO_RESUME_VARIABLE_$(ECO_SLICE_FROM))=$(CURDIR)/$(ECO_SLICE_KEPT) \
 	  ECO_THREADS=$(ECO_SLICE_THREADS) ECO_REPAIR=$(ECO_REPAIR)
+	$(call ECO_ROUTE_STEP,$(ECO_SLICE_STAGE))
 	$(ECO_SLICE_STAGE) do-6_report
 	$(ECO_SLICE_STAGE) do-gds
 	sha256sum $(ECO_SLICE_INPUTS) > $(ECO_SLICE_WORK)/inputs.sha256
@@ -178,7 +185,7 @@ ECO_TOP_STAGE = TMPDIR=/tmp $(ECO_TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" \
 	WORK_HOME=$(CURDIR)/$(ECO_TOP_WORK) SKIP_REPORT_METRICS=1
 ECO_TOP_INPUTS = $(ECO_TOP_FROZEN)/6_final.odb $(ECO_TOP_FROZEN)/6_final.spef $(ECO_TOP_FROZEN)/scan_chains.txt \
 	$(ECO_TOP_SLICE_DB) $(ECO_TOP_FILES) eco/eco.mk eco/stage.tcl eco/patch.tcl eco/cones.py eco/dump.tcl eco/extract.tcl \
-	eco/design.py flow/mxs_top/config.mk flow/mxs_top/abstract.tcl flow/mxs_slice/eco_procs.tcl flow/mxs_slice/eco_route.tcl \
+	eco/design.py eco/route.tcl flow/mxs_top/config.mk flow/mxs_top/abstract.tcl flow/mxs_slice/eco_procs.tcl flow/mxs_slice/eco_route.tcl \
 	flow/mxs_top/global_route.tcl flow/common/clock.tcl constraints/mxs_top.func.sdc constraints/mxs_top.common.sdc
 
 .PHONY: eco-top eco-top-stage eco-top-views eco-top-synth eco-top-signoff
@@ -219,6 +226,8 @@ eco-top-stage:
 	  ECO_FROZEN=$(CURDIR)/$(ECO_TOP_FROZEN) ECO_NEW_NETLIST=$(CURDIR)/$(ECO_TOP_NEW)/netlist.txt \
 	  ECO_THREADS=$(ECO_TOP_THREADS) ECO_ROUTE=$(ECO_TOP_ROUTE) ECO_REPAIR=$(ECO_REPAIR) \
 	  ECO_PLACE_DENSITY=$(ECO_PLACE_DENSITY) && \
+	echo "eco-top: repair route" && \
+	$(call ECO_ROUTE_STEP,$(ECO_TOP_STAGE)) && \
 	echo "eco-top: final report and GDS" && \
 	$(ECO_TOP_STAGE) do-6_report && \
 	$(ECO_TOP_STAGE) do-gds && \

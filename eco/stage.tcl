@@ -279,16 +279,17 @@ if {$post_repair} {
   legalize_changed $block $placed
   set repaired [unroute_changed $block $placed $marked]
 
-  # Route those nets in OpenROAD sessions of their own, as the slice's own
-  # post-route stage does: a session that ends with router markers or stops
-  # with DRT-1231 hands their nets to the next one, which starts from the
-  # database that it saved. In one session, run 9's repair route stood at
-  # 13,076 markers after its first round and 2,094 after its seventh. The
-  # route script fills, extracts, times and writes the stage's result.
+  # Those nets are routed in OpenROAD sessions of their own, as the slice's
+  # own post-route stage does: a session that ends with router markers or
+  # stops with DRT-1231 hands their nets to the next one, which starts from
+  # the database that it saved. In one session, run 9's repair route stood
+  # at 13,076 markers after its first round and 2,094 after its seventh.
+  # make starts them (eco/route.tcl) once this session has ended, so that
+  # no idle session holds the database beside them. The route script fills,
+  # extracts, times and writes the stage's result.
   global_route -end_incremental
   write_db $::env(RESULTS_DIR)/6_0_eco_placed.odb
   utl::info FLW 1314 "Repair: $repaired nets routed again"
-  eco_route_sessions $::eco_dir/../flow/mxs_slice/eco_route.tcl $::env(RESULTS_DIR)/6_0_eco_placed.odb 4
   exit
 }
 
