@@ -80,9 +80,12 @@ ECO_SLICE_STAGE = $(ECO_SLICE_ORFS) WORK_HOME=$(CURDIR)/$(ECO_SLICE_WORK) SKIP_R
 # (eco/route.tcl); without the repair the stage routes and writes its
 # result itself
 ECO_ROUTE_STEP = $(if $(filter 0,$(ECO_REPAIR)),true,$(1) run RUN_SCRIPT=$(CURDIR)/eco/route.tcl RUN_LOG_NAME_STEM=6_0_eco_route)
+# The threshold swap pass on the routed result (eco/swap.tcl), which keeps
+# every footprint and wire
+ECO_SWAP_STEP = $(1) run RUN_SCRIPT=$(CURDIR)/eco/swap.tcl RUN_LOG_NAME_STEM=6_0_eco_swap
 ECO_SLICE_INPUTS = $(ECO_SLICE_FROZEN)/6_final.odb $(ECO_SLICE_FROZEN)/6_final.spef \
 	$(ECO_SLICE_FROZEN)/scan_chains.txt $(ECO_SLICE_FILES) \
-	eco/eco.mk eco/stage.tcl eco/patch.tcl eco/cones.py eco/dump.tcl eco/extract.tcl eco/design.py eco/finish.tcl eco/route.tcl \
+	eco/eco.mk eco/stage.tcl eco/patch.tcl eco/cones.py eco/dump.tcl eco/extract.tcl eco/design.py eco/finish.tcl eco/route.tcl eco/swap.tcl \
 	flow/mxs_slice/config.mk flow/mxs_slice/eco_procs.tcl flow/mxs_slice/eco_route.tcl flow/mxs_slice/global_route.tcl flow/common/clock.tcl \
 	flow/common/rename_clock_nets.tcl constraints/mxs_slice.func.sdc constraints/mxs_slice.common.sdc
 
@@ -120,6 +123,8 @@ eco-slice-stage:
 	  ECO_PLACE_DENSITY=$(ECO_PLACE_DENSITY) && \
 	echo "eco-slice: repair route" && \
 	$(call ECO_ROUTE_STEP,$(ECO_SLICE_STAGE)) && \
+	echo "eco-slice: threshold swap pass" && \
+	$(call ECO_SWAP_STEP,$(ECO_SLICE_STAGE)) && \
 	echo "eco-slice: final report and GDS" && \
 	$(ECO_SLICE_STAGE) do-6_report && \
 	$(ECO_SLICE_STAGE) do-gds && \
@@ -141,6 +146,7 @@ eco-slice-resume:
 	  $(ECO_RESUME_VARIABLE_$(ECO_SLICE_FROM))=$(CURDIR)/$(ECO_SLICE_KEPT) \
 	  ECO_THREADS=$(ECO_SLICE_THREADS) ECO_REPAIR=$(ECO_REPAIR)
 	$(call ECO_ROUTE_STEP,$(ECO_SLICE_STAGE))
+	$(call ECO_SWAP_STEP,$(ECO_SLICE_STAGE))
 	$(ECO_SLICE_STAGE) do-6_report
 	$(ECO_SLICE_STAGE) do-gds
 	sha256sum $(ECO_SLICE_INPUTS) > $(ECO_SLICE_WORK)/inputs.sha256
@@ -149,12 +155,27 @@ eco-slice-resume:
 # a route session saved with markers left (eco/finish.tcl), when the route
 # is stopped for time; ECO_SLICE_ROUTED names that database. Sign-off's
 # routing and DRC checks judge what is left.
+# ECO_SLICE_CONTINUE=N routes on from that database first, in one session
+# of N rounds that keeps every wire and starts from the markers that it has
+# (flow/mxs_slice/eco_route.tcl with nothing listed to take off), where the
+# sessions that took the marked nets' wires off started again from
+# thousands.
 ECO_SLICE_ROUTED ?= $(ECO_SLICE_WORK)/objects/asap7/mxs_slice/base/eco_route_from_1.odb
+ECO_SLICE_CONTINUE ?= 0
+ECO_CONTINUE_LIST = $(CURDIR)/$(ECO_SLICE_WORK)/objects/asap7/mxs_slice/base/eco_continue_unroute.txt
 .PHONY: eco-slice-finish
 eco-slice-finish:
 	@test -f $(ECO_SLICE_ROUTED) || { echo "eco-slice-finish: no database $(ECO_SLICE_ROUTED)"; exit 2; }
+ifeq ($(ECO_SLICE_CONTINUE),0)
 	$(ECO_SLICE_STAGE) run RUN_SCRIPT=eco/finish.tcl RUN_LOG_NAME_STEM=6_0_eco_finish \
 	  ECO_FINISH_FROM=$(CURDIR)/$(ECO_SLICE_ROUTED)
+else
+	@mkdir -p $(dir $(ECO_CONTINUE_LIST)) && : > $(ECO_CONTINUE_LIST)
+	ECO_ROUTE_FROM=$(CURDIR)/$(ECO_SLICE_ROUTED) ECO_ROUTE_UNROUTE=$(ECO_CONTINUE_LIST) ECO_ROUTE_LAST=1 \
+	  $(ECO_SLICE_STAGE) DETAILED_ROUTE_END_ITERATION=$(ECO_SLICE_CONTINUE) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/mxs_slice/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_continue
+endif
+	$(call ECO_SWAP_STEP,$(ECO_SLICE_STAGE))
 	$(ECO_SLICE_STAGE) do-6_report
 	$(ECO_SLICE_STAGE) do-gds
 	sha256sum $(ECO_SLICE_INPUTS) > $(ECO_SLICE_WORK)/inputs.sha256
@@ -185,7 +206,7 @@ ECO_TOP_STAGE = TMPDIR=/tmp $(ECO_TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" \
 	WORK_HOME=$(CURDIR)/$(ECO_TOP_WORK) SKIP_REPORT_METRICS=1
 ECO_TOP_INPUTS = $(ECO_TOP_FROZEN)/6_final.odb $(ECO_TOP_FROZEN)/6_final.spef $(ECO_TOP_FROZEN)/scan_chains.txt \
 	$(ECO_TOP_SLICE_DB) $(ECO_TOP_FILES) eco/eco.mk eco/stage.tcl eco/patch.tcl eco/cones.py eco/dump.tcl eco/extract.tcl \
-	eco/design.py eco/route.tcl flow/mxs_top/config.mk flow/mxs_top/abstract.tcl flow/mxs_slice/eco_procs.tcl flow/mxs_slice/eco_route.tcl \
+	eco/design.py eco/route.tcl eco/swap.tcl flow/mxs_top/config.mk flow/mxs_top/abstract.tcl flow/mxs_slice/eco_procs.tcl flow/mxs_slice/eco_route.tcl \
 	flow/mxs_top/global_route.tcl flow/common/clock.tcl constraints/mxs_top.func.sdc constraints/mxs_top.common.sdc
 
 .PHONY: eco-top eco-top-stage eco-top-views eco-top-synth eco-top-signoff
@@ -228,6 +249,8 @@ eco-top-stage:
 	  ECO_PLACE_DENSITY=$(ECO_PLACE_DENSITY) && \
 	echo "eco-top: repair route" && \
 	$(call ECO_ROUTE_STEP,$(ECO_TOP_STAGE)) && \
+	echo "eco-top: threshold swap pass" && \
+	$(call ECO_SWAP_STEP,$(ECO_TOP_STAGE)) && \
 	echo "eco-top: final report and GDS" && \
 	$(ECO_TOP_STAGE) do-6_report && \
 	$(ECO_TOP_STAGE) do-gds && \
