@@ -259,6 +259,20 @@ eco-top-stage:
 eco-top-signoff:
 	signoff run signoff/mxs_top_eco.toml --out $(ECO_DIR)/signoff_top
 
+# The threshold swap pass, report and GDS alone, on a stage's routed result
+# (for a result routed before the pass was part of the stage)
+.PHONY: eco-slice-swap eco-top-swap
+eco-slice-swap:
+	@test -f $(ECO_SLICE_RESULTS)/6_1_fill.odb || { echo "eco-slice-swap: no routed result in $(ECO_SLICE_RESULTS)"; exit 2; }
+	$(call ECO_SWAP_STEP,$(ECO_SLICE_STAGE))
+	$(ECO_SLICE_STAGE) do-6_report
+	$(ECO_SLICE_STAGE) do-gds
+eco-top-swap:
+	@test -f $(ECO_TOP_RESULTS)/6_1_fill.odb || { echo "eco-top-swap: no routed result in $(ECO_TOP_RESULTS)"; exit 2; }
+	$(call ECO_SWAP_STEP,$(ECO_TOP_STAGE))
+	$(ECO_TOP_STAGE) do-6_report
+	$(ECO_TOP_STAGE) do-gds
+
 # Every endpoint of the ECO'd slice against the resynthesized netlist, by
 # random patterns; the frozen slice must differ
 ECO_SLICE_CHECK = $(ECO_DIR)/slice_check
