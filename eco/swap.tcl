@@ -91,8 +91,10 @@ proc failing_path_cells {} {
                -endpoint_path_count 1 -slack_max 0]
   foreach path_end $paths {
     foreach pin [[$path_end path] pins] {
-      set inst [[sta::sta_to_db_pin $pin] getInst]
-      dict incr counts [$inst getName]
+      # A port has no instance: the path ends there
+      set db_pin [sta::sta_to_db_pin $pin]
+      if {$db_pin eq "NULL" || $db_pin eq ""} break
+      dict incr counts [[$db_pin getInst] getName]
       if {[get_property $pin is_register_clock]} break
     }
   }
