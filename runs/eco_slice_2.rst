@@ -52,8 +52,8 @@ next test compares against before the hold test ran, and a swap that then
 failed hold was undone with the figures left at its values. Trial 6 renews
 them only once a swap is kept: 759 cells went to faster twins and 69
 clock cells to slower ones in four rounds (17.1 minutes), leaving 18
-endpoints below zero, the worst at -21.3 ps. The 17 pins over the slew limit stay: a faster driver did not
-bring any under it. SLVT went from 14.5% to 16.6% of the cells.
+endpoints below zero, the worst at -21.3 ps. The 17 pins over the slew
+limit stay: a faster driver did not bring any under it. SLVT went from 14.5% to 16.6% of the cells.
 
 Route on
 --------
@@ -67,9 +67,54 @@ A trial on 6 threads (``build/eco_trial/cont``) went::
 
   373, 373, 373, 345, 323, 312, 307, 301, 301, 276, 245, 193, 191, 168, 168, 168, 153, 162, 162, 113, 101, 97, 92
 
-and was stopped at 08:17 by the memory guard beside the top's ECO stage
-(which peaks at 37.3 GB after its patch route), in its 24th round.
-The same command in ``build/eco_b/slice`` repeats that sequence round
-for round.
+and was stopped in its 24th round by a guard that stops it below 9 GB
+of free memory, beside the top's ECO stage (whose run 2 the kernel had
+stopped at 37.3 GB in its patch route's fourth round,
+``runs/eco_top_2.rst``). The same command in ``build/eco_b/slice``
+repeats that sequence round for round.
 
-RESULT_PLACEHOLDER
+Run 10b
+-------
+
+``make eco-slice-finish ECO_SLICE_WORK=build/eco_b/slice
+ECO_SLICE_CONTINUE=30 ECO_SLICE_THREADS=6``, started at commit a987b13
+from a clean worktree, its swap step reading ``eco/swap.tcl`` of commit
+b548cef (the same pass with a port ending a path's cell list). Its log::
+
+  route on, 31 rounds: 373 ... 92, 91, 73, 73, 64, 63, 61, 61, 61
+  [WARNING FLW-1208] 61 router markers remain after the route
+  [INFO FLW-1220] after, slow setup: worst slack -63.5 ps, total negative slack -16280.7 ps
+  [INFO FLW-1391] Swap round 1: 551 failing endpoints, 744 of 1771 cells on their paths to faster twins, 48 clock cells to slower, setup at SS -43.1 ps, total -1667.6 ps
+  [INFO FLW-1391] Swap round 2: 166 failing endpoints, 32 of 574 cells on their paths to faster twins, 16 clock cells to slower, setup at SS -14.2 ps, total -87.7 ps
+  [INFO FLW-1391] Swap round 3: 18 failing endpoints, 1 of 88 cells on their paths to faster twins, 0 clock cells to slower, setup at SS -12.9 ps, total -80.6 ps
+  [INFO FLW-1392] 777 cells swapped faster and 64 clock cells slower for setup, 0 drivers faster for slew
+  [INFO FLW-1220] after swap, slow setup: worst slack -12.9 ps, total negative slack -80.6 ps
+  [INFO FLW-1220] after swap, fast hold: worst slack 10.4 ps, total negative slack 0.0 ps
+  [INFO FLW-1220] after swap, typical hold: worst slack 15.0 ps, total negative slack 0.0 ps
+  [INFO FLW-1220] after swap, slow hold: worst slack 29.1 ps, total negative slack 0.0 ps
+  [INFO FLW-1221] after swap: 17 pins over the slew limit
+  [INFO FLW-1223] after swap: SL 3753 cells, 16.6%
+
+Against run 10: router markers 373 to 61, setup at SS -62.2 to -12.9 ps
+(total -15.39 ns to -80.6 ps, 18 endpoints), hold at FF +10.4 ps in
+both, 17 slew pins in both, SLVT 14.5% to 16.6%, the mean register clock
+arrival 243.9 to 263.2 ps (the capture edges moved later). These are the
+stage's own figures. Its sign-off (``signoff run
+signoff/mxs_slice_eco.toml -D eco=build/eco_b --out
+build/eco_b/signoff_slice``) was started at 11:42 and had not ended when
+this record was written; it is not judged here. The top's ECO was built
+and signed off on run 10, not on run 10b.
+
+Not done
+--------
+
+* Run 10b's sign-off, and the top's ECO, flat timing and hand-off views
+  on it.
+* The 61 markers and the 17 slew pins (15 at FF on the free list's scan
+  enable pins) are not fixed; the slew drivers' faster twins did not
+  bring any pin under the limit, so a larger driver or a split, with a
+  route, is what is left.
+* A ``make eco-slice`` from scratch does not give run 10b: its repair
+  route runs its four sessions in turn, and run 10's second session went
+  back to thousands of markers. Run 10b is run 10's first session, then
+  ``eco-slice-finish`` with ``ECO_SLICE_CONTINUE=30``.

@@ -548,3 +548,43 @@ ideal clocks before the clock tree stage.
      -
      - SLVT 9.71% in all
      - top_route_4.rst
+   * - Top ECO run 2 on slice ECO run 10 (8ec3702)
+     - top ECO
+     - stopped by the kernel at 37.3 GB in its patch route's fourth round, beside slice trials
+     -
+     -
+     -
+     -
+     -
+     -
+     - eco_top_2.rst
+   * - Slice ECO swap trials 1 to 6 on run 10's result (a987b13)
+     - slice ECO
+     - threshold swap pass developed; trial 6 (figures renewed only after the hold test) taken
+     - -21.3 (stage)
+     - -110.5
+     - +10.4 (stage)
+     - 17
+     -
+     - SLVT 16.6%
+     - eco_slice_2.rst
+   * - Slice ECO run 10b: route on 30 rounds and swap pass (a987b13, swap b548cef)
+     - slice ECO
+     - 373 to 61 markers; setup -62.2 to -12.9 ps; sign-off not ended when recorded
+     - -12.9 (stage)
+     - -80.6
+     - +10.4 (stage)
+     - 17
+     - 61 router
+     - SLVT 16.6%
+     - eco_slice_2.rst
+   * - Top ECO run 3 on slice ECO run 10, swap pass (8ec3702, b548cef)
+     - top ECO
+     - routed to 0 markers; swap pass to setup +0.8 ps; SIGNOFF FAIL, 24 passed (frozen, macros, drc, electrical, rebuilt, levels, record); hand-off views built
+     - +0.8
+     - 0
+     - +9.5
+     - 4
+     - 0 router, 48 DRC
+     - IR 1.65%
+     - eco_top_2.rst

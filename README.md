@@ -35,11 +35,18 @@ finished from there: the result matches the new netlist at every endpoint
 and keeps outline, pins and every named cell's place, but its sign-off
 fails on 373 router markers, the DRC and LVS shorts that they make and
 setup at -62.2 ps, all from one window where the copied fanout counter
-cones pack the rows. The top's ECO on that slice's views (`make eco-top`,
-`runs/eco_top_1.rst`) routed to no marker and timed itself at setup
--26.2 ps and hold +9.2 ps, but its database was removed before its
-report, GDS and sign-off, so it has no sign-off, no flat timing after the
-ECO and no hand-off views. Release 1.0 has not been made.
+cones pack the rows. Run 10b (`runs/eco_slice_2.rst`) routed on from
+there to 61 markers and took setup to -12.9 ps with a threshold swap
+pass, by the stage's own timing; its sign-off had not ended when this
+was written. The top's ECO on run 10's views (run 3, `make eco-top` at
+8ec3702, then `make eco-top-swap` and `make eco-top-signoff` at b548cef,
+`runs/eco_top_2.rst`) routes with no marker and times at setup +0.8 ps
+and hold +9.5 ps in its sign-off, with LVS, IR drop (1.65%) and routing
+passing, but gives SIGNOFF FAIL on placement changes of 34 input buffers,
+4 slew pins, a slice LEF that differs from the layout's, 48 M4 DRC
+findings, the slice's failing sign-off, a missing power sources file and
+the record. Its hand-off views are built (`make handoff-top-eco`).
+Release 1.0 has not been made.
 
 ## Targets
 
@@ -49,26 +56,26 @@ measured it.
 
 | Target | Limit | Frozen design | After the drain ECO | Run |
 |---|---|---|---|---|
-| Workload throughput (lowest of 16 ports) | at least 99% | 100.00% (bench in the sign-off of slice build D, d9adc46, and of top run 6, 672e4e2) | slice 100% (ECO run 10 sign-off bench, 5d06978); top not run | bench `workload`, runs/slice_route_3.rst, runs/top_route_4.rst |
-| Idle latency, last ingress beat to first egress beat | at most 25 cycles | 20 (13 to 20 by slot phase; bench in the sign-off of slice build D and of top run 6) | slice 20 (ECO run 10 sign-off bench, 5d06978); top not run | bench `idle_latency`, runs/slice_route_3.rst, runs/top_route_4.rst |
+| Workload throughput (lowest of 16 ports) | at least 99% | 100.00% (bench in the sign-off of slice build D, d9adc46, and of top run 6, 672e4e2) | slice 100% (ECO run 10 sign-off bench, 5d06978); top 100% (top ECO run 3 sign-off bench, b548cef) | bench `workload`, runs/slice_route_3.rst, runs/top_route_4.rst |
+| Idle latency, last ingress beat to first egress beat | at most 25 cycles | 20 (13 to 20 by slot phase; bench in the sign-off of slice build D and of top run 6) | slice 20 (ECO run 10 sign-off bench, 5d06978); top 20 (top ECO run 3 sign-off bench, b548cef) | bench `idle_latency`, runs/slice_route_3.rst, runs/top_route_4.rst |
 | Buffer cells left after a disabled port drains | at most 0 | - | 0 (`FIGURE drain_left_cells`, both levels, RTL); 0 in the ECO slice's sign-off bench (run 10, 5d06978) | `make eco-bench`, commit ef4d7fd |
-| Setup at 900 MHz, SS with 5% OCV | slack at least 0 | slice +5.8 ps (build D sign-off, d9adc46); top +3.3 ps (run 6 after its swap pass, SIGNOFF PASS at 672e4e2); flat -2.7 ps on 1 endpoint (run 6 and build D, cc640f7) | slice -62.2 ps on 548 endpoints (ECO run 10, finished from one repair-route session, sign-off at 5d06978); top -26.2 ps (top ECO run 1, the stage's own timing, not signed off); flat not run | runs/slice_route_3.rst, runs/top_route_4.rst, `make check-flat` |
-| Hold, SS and FF | slack at least 0 | slice +2.2 ps (build D sign-off); top +2.0 ps at worst over SS, TT and FF (run 6 after its swap pass, SIGNOFF PASS at 672e4e2); flat in func +15.7 ps at SS, +2.7 ps at FF, +5.6 ps at TT, in scan shift -2.4 ps at FF on 1 endpoint (run 6 and build D, cc640f7) | slice +10.6 ps (ECO run 10 sign-off); top +9.2 ps at FF (top ECO run 1, the stage's own timing, not signed off); flat not run | runs/slice_route_3.rst, runs/top_route_4.rst, `make check-flat` |
+| Setup at 900 MHz, SS with 5% OCV | slack at least 0 | slice +5.8 ps (build D sign-off, d9adc46); top +3.3 ps (run 6 after its swap pass, SIGNOFF PASS at 672e4e2); flat -2.7 ps on 1 endpoint (run 6 and build D, cc640f7) | slice -62.2 ps on 548 endpoints (ECO run 10, finished from one repair-route session, sign-off at 5d06978); top +0.8 ps (top ECO run 3 after its swap pass, SIGNOFF FAIL on other checks, b548cef); slice run 10b -12.9 ps (stage's own timing, a987b13/b548cef); flat not recorded | runs/slice_route_3.rst, runs/top_route_4.rst, `make check-flat` |
+| Hold, SS and FF | slack at least 0 | slice +2.2 ps (build D sign-off); top +2.0 ps at worst over SS, TT and FF (run 6 after its swap pass, SIGNOFF PASS at 672e4e2); flat in func +15.7 ps at SS, +2.7 ps at FF, +5.6 ps at TT, in scan shift -2.4 ps at FF on 1 endpoint (run 6 and build D, cc640f7) | slice +10.6 ps (ECO run 10 sign-off); top +9.5 ps at FF (top ECO run 3 sign-off, b548cef); flat not recorded | runs/slice_route_3.rst, runs/top_route_4.rst, `make check-flat` |
 | Request and grant skew, flat at SS | within 30 ps | request up to 41.2 ps, grant down to -39.7 ps (run 6 and build D, cc640f7) | not run | `make check-flat`, runs/top_route_4.rst |
 | Starting slice utilization | 53% | 53.0% (slice v3; the outline is unchanged since, and the die area goal of 16,490 um2 passes in build D's sign-off at 16,482 um2) | kept by the ECO's frozen outline | `make check-slice`, run v3 |
 | Widest plain channel in the slice | at most 10 um | 9.7 um (slice v3; the macro placement is unchanged since) | kept | `make check-slice`, run v3 |
-| SLVT share of cells | at most 25% | 11.12% slice, 1.43% top, 9.71% in all (slice build D and top run 6, `make check-slvt-final` at 47a671f) | 14.51% on the ECO slice (run 10, `scripts/slvt_share.py` on its database at 47a671f); top not run | `make check-slvt-final` |
+| SLVT share of cells | at most 25% | 11.12% slice, 1.43% top, 9.71% in all (slice build D and top run 6, `make check-slvt-final` at 47a671f) | 14.51% on the ECO slice (run 10, `scripts/slvt_share.py` on its database at 47a671f), 16.6% on run 10b (the stage's count); top 3.2% (top ECO run 3, the stage's count) | `make check-slvt-final` |
 | Insertion delay, `clk` to registers, SS with OCV | at most 595 ps | 614.4 ps (a spine register); spine 540.7 to 614.4 ps, slices' registers 505.2 to 593.0 ps (run 6 and build D, cc640f7) | not run | `make check-flat`, runs/top_route_4.rst |
 | Idle standard-cell power, share of full load | at most 15% | 18.01% on the routed netlists of top run 6 (swap pass) and slice build D (cc640f7) | not run | `make check-idle-power`, runs/idle_power_2.rst |
-| Static IR drop, per rail | at most 3% (slice 0.6%, top 2.4%) | slice 0.447% (build D sign-off); top 1.41% VDD, 1.64% VSS (run 6, SIGNOFF PASS at 672e4e2) | slice 0.447% (ECO run 10 sign-off); top not run | runs/slice_route_3.rst, runs/top_route_4.rst |
+| Static IR drop, per rail | at most 3% (slice 0.6%, top 2.4%) | slice 0.447% (build D sign-off); top 1.41% VDD, 1.64% VSS (run 6, SIGNOFF PASS at 672e4e2) | slice 0.447% (ECO run 10 sign-off); top 1.65% (top ECO run 3 sign-off, b548cef) | runs/slice_route_3.rst, runs/top_route_4.rst |
 
 Closed against their limits: the slice, signed off (build D); the top,
 signed off (run 6); the throughput, latency, utilization and channel rows
 above. Open: the flat rows that miss above (flat setup and scan-shift
 hold, request and grant skew, insertion delay) and idle power, each listed
 in `signoff/pending` with its cause; the egress drain ECO at both levels
-(its route, sign-off, flat timing after it and hand-off views), and
-release 1.0.
+(the slice's routing and sign-off, the top's sign-off misses, flat timing
+after it), and release 1.0.
 
 ## Using the repository
 
@@ -104,7 +111,7 @@ A step that fails does not stop the ones after it.
 |---|---|
 | `make slice-all` | Port slice from the RTL to GDS, in `build/flow/slice`, then its post-route ECO stage (clock tree to SLVT, slew, hold) in `build/flow/slice_eco`, whose result the top and sign-off read; `slice-synth` to `slice-final` and `slice-eco` run one stage each |
 | `make top-eco` | Post-route stage of the routed top (clock balance on sign-off's parasitics, port registers, port wires, slew, setup, hold), in two passes: `top-eco-1` on the routed top in `build/top_eco_1`, `top-eco-2` on that in `build/top_eco` |
-| `make eco-slice`, `make eco-top` | The egress drain ECO on the routed slice and top: the patched RTL resynthesized, its changed cones copied into the frozen database, placed, repaired and routed (`eco/stage.tcl`), in `build/eco/slice` and `build/eco/top`; `eco-slice-resume ECO_SLICE_FROM=placed` starts again from the repaired database, `eco-slice-check` compares the result with the new netlist, `eco-slice-signoff` and `eco-top-signoff` run the sign-off command on `signoff/mxs_slice_eco.toml` and `signoff/mxs_top_eco.toml` |
+| `make eco-slice`, `make eco-top` | The egress drain ECO on the routed slice and top: the patched RTL resynthesized, its changed cones copied into the frozen database, placed, repaired and routed (`eco/stage.tcl`), in `build/eco/slice` and `build/eco/top`; `eco-slice-resume ECO_SLICE_FROM=placed` starts again from the repaired database, `eco-slice-finish ECO_SLICE_CONTINUE=N` finishes from a saved route session's database, routing on N rounds, `eco-slice-swap` and `eco-top-swap` run the threshold swap pass, report and GDS alone, `eco-slice-check` compares the result with the new netlist, `eco-slice-signoff` and `eco-top-signoff` run the sign-off command on `signoff/mxs_slice_eco.toml` and `signoff/mxs_top_eco.toml` |
 | `make eco-source eco-bench eco-model eco-four-state` | The egress drain ECO's patches (`eco/`) applied to a copy in `build/eco/src`, and its bench runs, model self-test and four-state check |
 | `make handoff` | Hand-off views of both levels before and after the egress drain ECO, in `build/handoff` |
 | `make top-all` | Slice views from the routed slice, then the top from the RTL to GDS, in `build/top`, then its post-route stage in `build/top_eco`, whose result sign-off, the checks and the hand-off read; `top-cts` to `top-final` and `top-eco` run one stage each |
