@@ -67,5 +67,16 @@ SS). Failed, each a row of ``signoff/pending``::
 Not examined for want of time: whether the DRC findings lie in the top's
 own wiring or in the merged slice GDS, and why the slice LEF written with
 the views differs from the one that the layout was made with.
-``make check-flat-eco`` and ``make handoff-top-eco`` were started at
-11:40 on this result; their results are not recorded here.
+``make handoff-top-eco`` built the top's views after the ECO (12 views
+pass their checks). ``make check-flat-eco`` (both ECO sign-off runs,
+b548cef)::
+
+  func, slow:        setup wns -62.2 tns -123150.6 violations 4385; hold wns 33.5
+  func, fast:        setup wns 236.8; hold wns 9.5
+  func, typical:     setup wns 162.4; hold wns 17.3
+  scan_shift, fast:  hold wns -3.1 violations 1 (slow +37.4, typical +13.1)
+  skew request paths 160 min -27.3 max 32.8; grant paths 128 min -31.0 max 20.9 (30.0 ps target)
+  insertion worst 634.8 limit 595.0
+
+The flat setup miss is slice run 10's own (-62.2 ps) in all eight
+slices; run 10b (-12.9 ps) is not under the top yet.

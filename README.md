@@ -59,8 +59,8 @@ measured it.
 | Workload throughput (lowest of 16 ports) | at least 99% | 100.00% (bench in the sign-off of slice build D, d9adc46, and of top run 6, 672e4e2) | slice 100% (ECO run 10 sign-off bench, 5d06978); top 100% (top ECO run 3 sign-off bench, b548cef) | bench `workload`, runs/slice_route_3.rst, runs/top_route_4.rst |
 | Idle latency, last ingress beat to first egress beat | at most 25 cycles | 20 (13 to 20 by slot phase; bench in the sign-off of slice build D and of top run 6) | slice 20 (ECO run 10 sign-off bench, 5d06978); top 20 (top ECO run 3 sign-off bench, b548cef) | bench `idle_latency`, runs/slice_route_3.rst, runs/top_route_4.rst |
 | Buffer cells left after a disabled port drains | at most 0 | - | 0 (`FIGURE drain_left_cells`, both levels, RTL); 0 in the ECO slice's sign-off bench (run 10, 5d06978) | `make eco-bench`, commit ef4d7fd |
-| Setup at 900 MHz, SS with 5% OCV | slack at least 0 | slice +5.8 ps (build D sign-off, d9adc46); top +3.3 ps (run 6 after its swap pass, SIGNOFF PASS at 672e4e2); flat -2.7 ps on 1 endpoint (run 6 and build D, cc640f7) | slice -62.2 ps on 548 endpoints (ECO run 10, finished from one repair-route session, sign-off at 5d06978); top +0.8 ps (top ECO run 3 after its swap pass, SIGNOFF FAIL on other checks, b548cef); slice run 10b -12.9 ps (stage's own timing, a987b13/b548cef); flat not recorded | runs/slice_route_3.rst, runs/top_route_4.rst, `make check-flat` |
-| Hold, SS and FF | slack at least 0 | slice +2.2 ps (build D sign-off); top +2.0 ps at worst over SS, TT and FF (run 6 after its swap pass, SIGNOFF PASS at 672e4e2); flat in func +15.7 ps at SS, +2.7 ps at FF, +5.6 ps at TT, in scan shift -2.4 ps at FF on 1 endpoint (run 6 and build D, cc640f7) | slice +10.6 ps (ECO run 10 sign-off); top +9.5 ps at FF (top ECO run 3 sign-off, b548cef); flat not recorded | runs/slice_route_3.rst, runs/top_route_4.rst, `make check-flat` |
+| Setup at 900 MHz, SS with 5% OCV | slack at least 0 | slice +5.8 ps (build D sign-off, d9adc46); top +3.3 ps (run 6 after its swap pass, SIGNOFF PASS at 672e4e2); flat -2.7 ps on 1 endpoint (run 6 and build D, cc640f7) | slice -62.2 ps on 548 endpoints (ECO run 10, finished from one repair-route session, sign-off at 5d06978); top +0.8 ps (top ECO run 3 after its swap pass, SIGNOFF FAIL on other checks, b548cef); slice run 10b -12.9 ps (stage's own timing, a987b13/b548cef); flat -62.2 ps on 4,385 endpoints (top ECO run 3 with slice run 10, `make check-flat-eco` at b548cef) | runs/slice_route_3.rst, runs/top_route_4.rst, `make check-flat` |
+| Hold, SS and FF | slack at least 0 | slice +2.2 ps (build D sign-off); top +2.0 ps at worst over SS, TT and FF (run 6 after its swap pass, SIGNOFF PASS at 672e4e2); flat in func +15.7 ps at SS, +2.7 ps at FF, +5.6 ps at TT, in scan shift -2.4 ps at FF on 1 endpoint (run 6 and build D, cc640f7) | slice +10.6 ps (ECO run 10 sign-off); top +9.5 ps at FF (top ECO run 3 sign-off, b548cef); flat in func +33.5 / +9.5 / +17.3 ps at SS / FF / TT, in scan shift -3.1 ps at FF on 1 endpoint (`make check-flat-eco` at b548cef) | runs/slice_route_3.rst, runs/top_route_4.rst, `make check-flat` |
 | Request and grant skew, flat at SS | within 30 ps | request up to 41.2 ps, grant down to -39.7 ps (run 6 and build D, cc640f7) | not run | `make check-flat`, runs/top_route_4.rst |
 | Starting slice utilization | 53% | 53.0% (slice v3; the outline is unchanged since, and the die area goal of 16,490 um2 passes in build D's sign-off at 16,482 um2) | kept by the ECO's frozen outline | `make check-slice`, run v3 |
 | Widest plain channel in the slice | at most 10 um | 9.7 um (slice v3; the macro placement is unchanged since) | kept | `make check-slice`, run v3 |
