@@ -61,11 +61,11 @@ measured it.
 | Buffer cells left after a disabled port drains | at most 0 | - | 0 (`FIGURE drain_left_cells`, both levels, RTL); 0 in the ECO slice's sign-off bench (run 10, 5d06978) | `make eco-bench`, commit ef4d7fd |
 | Setup at 900 MHz, SS with 5% OCV | slack at least 0 | slice +5.8 ps (build D sign-off, d9adc46); top +3.3 ps (run 6 after its swap pass, SIGNOFF PASS at 672e4e2); flat -2.7 ps on 1 endpoint (run 6 and build D, cc640f7) | slice -62.2 ps on 548 endpoints (ECO run 10, finished from one repair-route session, sign-off at 5d06978); top +0.8 ps (top ECO run 3 after its swap pass, SIGNOFF FAIL on other checks, b548cef); slice run 10b -12.9 ps (stage's own timing, a987b13/b548cef); flat -62.2 ps on 4,385 endpoints (top ECO run 3 with slice run 10, `make check-flat-eco` at b548cef) | runs/slice_route_3.rst, runs/top_route_4.rst, `make check-flat` |
 | Hold, SS and FF | slack at least 0 | slice +2.2 ps (build D sign-off); top +2.0 ps at worst over SS, TT and FF (run 6 after its swap pass, SIGNOFF PASS at 672e4e2); flat in func +15.7 ps at SS, +2.7 ps at FF, +5.6 ps at TT, in scan shift -2.4 ps at FF on 1 endpoint (run 6 and build D, cc640f7) | slice +10.6 ps (ECO run 10 sign-off); top +9.5 ps at FF (top ECO run 3 sign-off, b548cef); flat in func +33.5 / +9.5 / +17.3 ps at SS / FF / TT, in scan shift -3.1 ps at FF on 1 endpoint (`make check-flat-eco` at b548cef) | runs/slice_route_3.rst, runs/top_route_4.rst, `make check-flat` |
-| Request and grant skew, flat at SS | within 30 ps | request up to 41.2 ps, grant down to -39.7 ps (run 6 and build D, cc640f7) | not run | `make check-flat`, runs/top_route_4.rst |
+| Request and grant skew, flat at SS | within 30 ps | request up to 41.2 ps, grant down to -39.7 ps (run 6 and build D, cc640f7) | request up to 32.8 ps, grant down to -31.0 ps (top ECO run 3 with slice ECO run 10, `make check-flat-eco` at b548cef) | `make check-flat`, runs/top_route_4.rst |
 | Starting slice utilization | 53% | 53.0% (slice v3; the outline is unchanged since, and the die area goal of 16,490 um2 passes in build D's sign-off at 16,482 um2) | kept by the ECO's frozen outline | `make check-slice`, run v3 |
 | Widest plain channel in the slice | at most 10 um | 9.7 um (slice v3; the macro placement is unchanged since) | kept | `make check-slice`, run v3 |
 | SLVT share of cells | at most 25% | 11.12% slice, 1.43% top, 9.71% in all (slice build D and top run 6, `make check-slvt-final` at 47a671f) | 14.51% on the ECO slice (run 10, `scripts/slvt_share.py` on its database at 47a671f), 16.6% on run 10b (the stage's count); top 3.2% (top ECO run 3, the stage's count) | `make check-slvt-final` |
-| Insertion delay, `clk` to registers, SS with OCV | at most 595 ps | 614.4 ps (a spine register); spine 540.7 to 614.4 ps, slices' registers 505.2 to 593.0 ps (run 6 and build D, cc640f7) | not run | `make check-flat`, runs/top_route_4.rst |
+| Insertion delay, `clk` to registers, SS with OCV | at most 595 ps | 614.4 ps (a spine register); spine 540.7 to 614.4 ps, slices' registers 505.2 to 593.0 ps (run 6 and build D, cc640f7) | 634.8 ps (a spine register; top ECO run 3 with slice ECO run 10, `make check-flat-eco` at b548cef) | `make check-flat`, runs/top_route_4.rst |
 | Idle standard-cell power, share of full load | at most 15% | 18.01% on the routed netlists of top run 6 (swap pass) and slice build D (cc640f7) | not run | `make check-idle-power`, runs/idle_power_2.rst |
 | Static IR drop, per rail | at most 3% (slice 0.6%, top 2.4%) | slice 0.447% (build D sign-off); top 1.41% VDD, 1.64% VSS (run 6, SIGNOFF PASS at 672e4e2) | slice 0.447% (ECO run 10 sign-off); top 1.65% (top ECO run 3 sign-off, b548cef) | runs/slice_route_3.rst, runs/top_route_4.rst |
 
