@@ -235,8 +235,17 @@ patched copy, 15 items at the slice and 16 at the top, with
 (``runs/eco_slice_1.rst``) reached a result whose sign-off passes frozen,
 bench (``drain_left_cells`` 0), gate-level simulation and IR drop and
 fails on routing, DRC, LVS and setup in one packed window, each listed in
-``signoff/pending``; the top's ECO has no result yet
-(``runs/eco_top_1.rst``).
+``signoff/pending``. Slice run 10b (``runs/eco_slice_2.rst``, route on
+and threshold swap) is not signed off either (SIGNOFF OPEN, 21 passed,
+bench ``drain_left_cells`` 0 among them). The top's ECO, run 3 on slice
+run 10 (``runs/eco_top_2.rst``, commit b548cef), gives SIGNOFF FAIL with
+24 checks passed: bench (``drain_left_cells`` 0, every run passing),
+gate-level simulation, equivalence, LVS, routing, slack (setup +0.8 ps,
+hold +9.5 ps) and IR drop among them; its misses (placement changes,
+slew, the slice's abstract, DRC, the slice's sign-off, a missing file,
+the record) are rows of ``signoff/pending``. The bench runs that the rows
+below name therefore ran and passed in the sign-off of both ECO levels as
+well as in ``make eco-bench``.
 
 .. list-table::
    :header-rows: 1

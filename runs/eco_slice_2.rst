@@ -98,19 +98,20 @@ b548cef (the same pass with a port ending a path's cell list). Its log::
 Against run 10: router markers 373 to 61, setup at SS -62.2 to -12.9 ps
 (total -15.39 ns to -80.6 ps, 18 endpoints), hold at FF +10.4 ps in
 both, 17 slew pins in both, SLVT 14.5% to 16.6%, the mean register clock
-arrival 243.9 to 263.2 ps (the capture edges moved later). Its sign-off (``signoff run signoff/mxs_slice_eco.toml -D
-eco=build/eco_b --out build/eco_b/signoff_slice``, b548cef)::
+arrival 243.9 to 263.2 ps (the capture edges moved later). Its
+sign-off (``signoff run signoff/mxs_slice_eco.toml -D eco=build/eco_b
+--out build/eco_b/signoff_slice``, b548cef)::
 
   SIGNOFF OPEN mxs_slice_eco (not signed off): 21 passed; open: equiv, routing, drc, lvs, slack, electrical, goals, record
 
-against run 10's: LVS shorts 46 to 7, setup -62.2 ps on 548 endpoints
-to -12.9 ps on 28 (``drain_next_q[1]`` to ``u_free_list.free_count[5]``),
-hold +10.9 ps, DRC findings still in the window (6 M4.AUX.3, 2 M4.S.1
-and more), the router's markers there (x 33 to 34, y 116 to 128 um), 17
-slew pins (15 at FF on ``u_free_list.free_q[*]/SE``, 332.6 ps at worst),
-and the CRC registers' equivalence undecided as before. Each stays a row
-of ``signoff/pending`` (``eco_slice_10b`` and the ``mxs_slice_eco`` rows
-of run 10). The top's ECO was built
+Against run 10's sign-off: router markers 373 to 61 (60 of them in x 20
+to 40 um, y 110 to 130 um), DRC findings 32 to 10 (6 M4.AUX.3, 2 M4.S.1,
+2 M4.S.2, in the same window), LVS shorts 46 to 7, setup -62.2 ps on 548
+endpoints to -12.9 ps on 28 (``drain_next_q[1]`` to
+``u_free_list.free_count[5]``), hold +10.9 ps, 17 slew pins (15 at FF on
+``u_free_list.free_q[*]/SE``, 332.6 ps at worst), and the CRC registers'
+equivalence undecided as before. Each is a ``mxs_slice_eco`` row of
+``signoff/pending`` with these figures. The top's ECO was built
 and signed off on run 10, not on run 10b.
 
 Not done

@@ -570,7 +570,7 @@ ideal clocks before the clock tree stage.
      - eco_slice_2.rst
    * - Slice ECO run 10b: route on 30 rounds and swap pass (a987b13, swap b548cef)
      - slice ECO
-     - 373 to 61 markers; setup -62.2 to -12.9 ps; sign-off not ended when recorded
+     - 373 to 61 markers; setup -62.2 to -12.9 ps; SIGNOFF OPEN, 21 passed (routing, DRC 10, LVS 7 shorts, setup, slew, equiv, goals, record open)
      - -12.9 (stage)
      - -80.6
      - +10.4 (stage)

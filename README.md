@@ -37,8 +37,9 @@ fails on 373 router markers, the DRC and LVS shorts that they make and
 setup at -62.2 ps, all from one window where the copied fanout counter
 cones pack the rows. Run 10b (`runs/eco_slice_2.rst`) routed on from
 there to 61 markers and took setup to -12.9 ps with a threshold swap
-pass, by the stage's own timing; its sign-off had not ended when this
-was written. The top's ECO on run 10's views (run 3, `make eco-top` at
+pass; its sign-off (at b548cef) is not passed either: 21 checks pass,
+and 61 markers, 10 DRC findings, 7 LVS shorts, setup on 28 endpoints and
+17 slew pins stay open. The top's ECO on run 10's views (run 3, `make eco-top` at
 8ec3702, then `make eco-top-swap` and `make eco-top-signoff` at b548cef,
 `runs/eco_top_2.rst`) routes with no marker and times at setup +0.8 ps
 and hold +9.5 ps in its sign-off, with LVS, IR drop (1.65%) and routing
@@ -59,7 +60,7 @@ measured it.
 | Workload throughput (lowest of 16 ports) | at least 99% | 100.00% (bench in the sign-off of slice build D, d9adc46, and of top run 6, 672e4e2) | slice 100% (ECO run 10 sign-off bench, 5d06978); top 100% (top ECO run 3 sign-off bench, b548cef) | bench `workload`, runs/slice_route_3.rst, runs/top_route_4.rst |
 | Idle latency, last ingress beat to first egress beat | at most 25 cycles | 20 (13 to 20 by slot phase; bench in the sign-off of slice build D and of top run 6) | slice 20 (ECO run 10 sign-off bench, 5d06978); top 20 (top ECO run 3 sign-off bench, b548cef) | bench `idle_latency`, runs/slice_route_3.rst, runs/top_route_4.rst |
 | Buffer cells left after a disabled port drains | at most 0 | - | 0 (`FIGURE drain_left_cells`, both levels, RTL); 0 in the ECO slice's sign-off bench (run 10, 5d06978) | `make eco-bench`, commit ef4d7fd |
-| Setup at 900 MHz, SS with 5% OCV | slack at least 0 | slice +5.8 ps (build D sign-off, d9adc46); top +3.3 ps (run 6 after its swap pass, SIGNOFF PASS at 672e4e2); flat -2.7 ps on 1 endpoint (run 6 and build D, cc640f7) | slice -62.2 ps on 548 endpoints (ECO run 10, finished from one repair-route session, sign-off at 5d06978); top +0.8 ps (top ECO run 3 after its swap pass, SIGNOFF FAIL on other checks, b548cef); slice run 10b -12.9 ps (stage's own timing, a987b13/b548cef); flat -62.2 ps on 4,385 endpoints (top ECO run 3 with slice run 10, `make check-flat-eco` at b548cef) | runs/slice_route_3.rst, runs/top_route_4.rst, `make check-flat` |
+| Setup at 900 MHz, SS with 5% OCV | slack at least 0 | slice +5.8 ps (build D sign-off, d9adc46); top +3.3 ps (run 6 after its swap pass, SIGNOFF PASS at 672e4e2); flat -2.7 ps on 1 endpoint (run 6 and build D, cc640f7) | slice -62.2 ps on 548 endpoints (ECO run 10, finished from one repair-route session, sign-off at 5d06978); top +0.8 ps (top ECO run 3 after its swap pass, SIGNOFF FAIL on other checks, b548cef); slice run 10b -12.9 ps on 28 endpoints (its sign-off at b548cef); flat -62.2 ps on 4,385 endpoints (top ECO run 3 with slice run 10, `make check-flat-eco` at b548cef) | runs/slice_route_3.rst, runs/top_route_4.rst, `make check-flat` |
 | Hold, SS and FF | slack at least 0 | slice +2.2 ps (build D sign-off); top +2.0 ps at worst over SS, TT and FF (run 6 after its swap pass, SIGNOFF PASS at 672e4e2); flat in func +15.7 ps at SS, +2.7 ps at FF, +5.6 ps at TT, in scan shift -2.4 ps at FF on 1 endpoint (run 6 and build D, cc640f7) | slice +10.6 ps (ECO run 10 sign-off); top +9.5 ps at FF (top ECO run 3 sign-off, b548cef); flat in func +33.5 / +9.5 / +17.3 ps at SS / FF / TT, in scan shift -3.1 ps at FF on 1 endpoint (`make check-flat-eco` at b548cef) | runs/slice_route_3.rst, runs/top_route_4.rst, `make check-flat` |
 | Request and grant skew, flat at SS | within 30 ps | request up to 41.2 ps, grant down to -39.7 ps (run 6 and build D, cc640f7) | request up to 32.8 ps, grant down to -31.0 ps (top ECO run 3 with slice ECO run 10, `make check-flat-eco` at b548cef) | `make check-flat`, runs/top_route_4.rst |
 | Starting slice utilization | 53% | 53.0% (slice v3; the outline is unchanged since, and the die area goal of 16,490 um2 passes in build D's sign-off at 16,482 um2) | kept by the ECO's frozen outline | `make check-slice`, run v3 |
@@ -70,8 +71,9 @@ measured it.
 | Static IR drop, per rail | at most 3% (slice 0.6%, top 2.4%) | slice 0.447% (build D sign-off); top 1.41% VDD, 1.64% VSS (run 6, SIGNOFF PASS at 672e4e2) | slice 0.447% (ECO run 10 sign-off); top 1.65% (top ECO run 3 sign-off, b548cef) | runs/slice_route_3.rst, runs/top_route_4.rst |
 
 Closed against their limits: the slice, signed off (build D); the top,
-signed off (run 6); the throughput, latency, utilization and channel rows
-above. Open: the flat rows that miss above (flat setup and scan-shift
+signed off (run 6); the throughput, latency, utilization, channel and
+SLVT rows above, and the drain's buffer cells left (0 in the bench of both
+levels' ECO sign-off runs, with their other checks not passed). Open: the flat rows that miss above (flat setup and scan-shift
 hold, request and grant skew, insertion delay) and idle power, each listed
 in `signoff/pending` with its cause; the egress drain ECO at both levels
 (the slice's routing and sign-off, the top's sign-off misses, flat timing
