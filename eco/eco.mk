@@ -245,6 +245,7 @@ eco-top-stage:
 	echo "eco-top: patch of $(ECO_TOP_FROZEN)/6_final.odb" && \
 	$(ECO_TOP_STAGE) run RUN_SCRIPT=$(CURDIR)/eco/stage.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	  ECO_FROZEN=$(CURDIR)/$(ECO_TOP_FROZEN) ECO_NEW_NETLIST=$(CURDIR)/$(ECO_TOP_NEW)/netlist.txt \
+	  ECO_RELINK_LEFS=$(ECO_TOP_VIEWS)/mxs_slice.lef \
 	  ECO_THREADS=$(ECO_TOP_THREADS) ECO_ROUTE=$(ECO_TOP_ROUTE) ECO_REPAIR=$(ECO_REPAIR) \
 	  ECO_PLACE_DENSITY=$(ECO_PLACE_DENSITY) && \
 	echo "eco-top: repair route" && \

@@ -106,6 +106,13 @@ if {[info exists ::env(ECO_RESUME_PLACED)]} {
   # Load the frozen routed database
   set frozen $::env(ECO_FROZEN)
   read_db $frozen/6_final.odb
+  # The top places and routes against the ECO'd slice's abstract, not the
+  # frozen one that its database holds
+  if {[info exists ::env(ECO_RELINK_LEFS)]} {
+    foreach lef $::env(ECO_RELINK_LEFS) {
+      relink_macro_view $lef
+    }
+  }
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_dont_use $::env(DONT_USE_CELLS)
   set block [ord::get_db_block]

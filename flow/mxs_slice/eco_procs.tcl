@@ -423,6 +423,41 @@ proc eco_route_markers {report} {
   utl::error FLW 1237 "$count router markers: their nets are routed again in a session of its own"
 }
 
+# Link the block's instances of a hard macro to the view in a LEF file,
+# when the database still holds the view that the layout was first made
+# with: a frozen database keeps the masters it was read with, and the top's
+# ECO must place and route against the ECO'd slice's abstract (its
+# obstructions reach 48 nm lower and 120 nm higher than the frozen one's).
+# The LEF is read into a library of its own under a copy's name, every
+# instance of the old master is swapped to the new one of the same name,
+# and the old master is destroyed, so that the name finds the new view.
+proc relink_macro_view {lef} {
+  set db [ord::get_db]
+  set name [file rootname [file tail $lef]]
+  set old [$db findMaster $name]
+  if {$old eq "NULL"} {
+    utl::error FLW 1400 "No master $name in the database to link to $lef"
+  }
+  set copy $::env(OBJECTS_DIR)/${name}_view.lef
+  file copy -force $lef $copy
+  read_lef -library $copy
+  set new [[$db findLib ${name}_view] findMaster $name]
+  if {$new eq "NULL"} {
+    utl::error FLW 1401 "$lef has no MACRO $name"
+  }
+  set swapped 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getMaster] eq $old} {
+      if {![$inst swapMaster $new]} {
+        utl::error FLW 1402 "Instance [$inst getName] could not take the view of $lef"
+      }
+      incr swapped
+    }
+  }
+  odb::dbMaster_destroy $old
+  utl::info FLW 1403 "Linked $swapped instances of $name to the view in $lef"
+}
+
 # Take the tree builder's wide-spacing rule off the clock nets before a
 # global route of the whole block. With the rule, the global router meets
 # congestion by dropping it from one net at a time and starting its rounds
