@@ -180,6 +180,26 @@ endif
 	$(ECO_SLICE_STAGE) do-gds
 	sha256sum $(ECO_SLICE_INPUTS) > $(ECO_SLICE_WORK)/inputs.sha256
 
+# Mend the stage's routed and filled result in place: the repair on its
+# extracted parasitics (slew, then setup by sizing, then hold), one route
+# session that keeps every wire and starts from the markers that the
+# database has, then the swap pass, report and GDS. The result it starts
+# from is kept as mend_from.odb and mend_from.spef.
+ECO_MEND_ROUNDS ?= 30
+ECO_MEND_KEPT = $(ECO_SLICE_WORK)/objects/asap7/mxs_slice/base/mend_from
+.PHONY: eco-slice-mend
+eco-slice-mend:
+	@test -f $(ECO_SLICE_RESULTS)/6_1_fill.odb || { echo "eco-slice-mend: no routed result in $(ECO_SLICE_RESULTS)"; exit 2; }
+	cp $(ECO_SLICE_RESULTS)/6_1_fill.odb $(ECO_MEND_KEPT).odb
+	cp $(ECO_SLICE_WORK)/objects/asap7/mxs_slice/base/eco.spef $(ECO_MEND_KEPT).spef
+	$(ECO_SLICE_STAGE) run RUN_SCRIPT=eco/stage.tcl RUN_LOG_NAME_STEM=6_0_eco_mend \
+	  ECO_MEND=$(CURDIR)/$(ECO_MEND_KEPT).odb ECO_MEND_SPEF=$(CURDIR)/$(ECO_MEND_KEPT).spef \
+	  ECO_THREADS=$(ECO_SLICE_THREADS) ECO_REPAIR=1
+	ECO_ROUTE_SESSIONS=1 $(call ECO_ROUTE_STEP,$(ECO_SLICE_STAGE) DETAILED_ROUTE_END_ITERATION=$(ECO_MEND_ROUNDS))
+	$(call ECO_SWAP_STEP,$(ECO_SLICE_STAGE))
+	$(ECO_SLICE_STAGE) do-6_report
+	$(ECO_SLICE_STAGE) do-gds
+
 eco-slice-signoff:
 	signoff run signoff/mxs_slice_eco.toml --out $(ECO_DIR)/signoff_slice
 

@@ -102,6 +102,23 @@ if {[info exists ::env(ECO_RESUME_PLACED)]} {
   source $::env(PRE_GLOBAL_ROUTE_TCL)
   load_timing $work/patched.spef
   summarize patched
+} elseif {[info exists ::env(ECO_MEND)]} {
+  # Mend a routed and filled result of this stage (make eco-slice-mend): the
+  # repair below on the parasitics extracted from it, with the fillers
+  # taken out so that sized cells can be legalized. The nets with router
+  # markers keep their wires: the route session starts from the markers
+  # that the database has, which taking those nets' wires off had raised
+  # from 373 to 4,984 in run 10 (runs/eco_slice_2.rst).
+  read_db $::env(ECO_MEND)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_dont_use $::env(DONT_USE_CELLS)
+  set block [ord::get_db_block]
+  source $::env(FASTROUTE_TCL)
+  source $::env(PRE_GLOBAL_ROUTE_TCL)
+  remove_fillers
+  load_timing $::env(ECO_MEND_SPEF)
+  summarize routed
+  set keep_marked 1
 } else {
   # Load the frozen routed database
   set frozen $::env(ECO_FROZEN)
@@ -281,7 +298,7 @@ if {$post_repair} {
   # The patch route's leftover markers: their nets are routed again with
   # the repair's, as the slice's own post-route stage does
   set patch_report $::env(REPORTS_DIR)/6_eco_patch_route_drc.rpt
-  set marked [expr {[file exists $patch_report] ? [marker_nets $patch_report] : {}}]
+  set marked [expr {[file exists $patch_report] && ![info exists keep_marked] ? [marker_nets $patch_report] : {}}]
   utl::info FLW 1307 "[llength $marked] nets with a marker after the patch route are routed again"
   legalize_changed $block $placed
   set repaired [unroute_changed $block $placed $marked]

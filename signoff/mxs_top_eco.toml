@@ -20,12 +20,16 @@ gds = "$eco/top/results/asap7/mxs_top/base/6_final.gds"
 
 # Outline, pins and the slices' places are kept. The patch replaces the
 # cones of the spine's registers that the drain changes and sweeps the
-# gates and buffers left without loads, all with numbered names.
+# gates and buffers left without loads. The repair on the ECO'd slice's
+# views then sizes gates, hold buffers and port input buffers on the paths
+# that it mends, and a larger cell is legalized a few sites from where the
+# smaller one stood (top ECO run 3: 59 hold buffers, 30 input buffers and 2
+# numbered spine gates, each moved at most 1.4 um).
 [frozen]
 start = "$frozen/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["_*_", "place*", "hold*"]
-reason = "the patch replaces the logic cones of the spine registers that the drain changes and sweeps the gates and buffers left without loads"
+except = ["hold*", "input*", "*/_*_"]
+reason = "the repair sizes the hold buffers, port input buffers and numbered gates on the paths that it mends, and legalizes each larger cell a few sites from the smaller one's place; the patch's own cells are new"
 
 [[goal]]
 figure = "bench_drain_left_cells"
@@ -152,7 +156,9 @@ output_ns = [0.0, 0.35]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
-# The bump feed points of the frozen top's floorplan, which the ECO keeps
+# The bump feed points of the frozen top's floorplan, which the ECO keeps.
+# The floorplan stage of the frozen top writes them; its post-route stage,
+# which the ECO starts from, keeps the floorplan and does not copy them.
 [[rebuilt]]
 committed = "signoff/mxs_top.power.toml"
-built = "$frozen/power_sources.toml"
+built = "build/top/results/asap7/mxs_top/base/power_sources.toml"
