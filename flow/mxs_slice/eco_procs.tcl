@@ -198,12 +198,22 @@ proc split_loads {net size} {
       -buffer_name slew_split -net_name slew_split_net]
     set distance [trunk_reach $db_net $centre]
     if {$distance > 40.0} {
-      # A far group gets a repeater halfway
+      # A far group gets a chain of repeaters from its buffer back toward
+      # the driver, at most 60 um apart. One repeater halfway left 192 um
+      # to a BUFx4f and 200 um of trunk on the top's 390 um stat_voq_busy
+      # nets, 399 and 351 ps of slew after the route (top ECO run 3).
+      set segments [expr {max(2, int(ceil($distance / 60.0)))}]
       lassign [[net_driver $db_net] getAvgXY] found x y
-      set half [list [expr {($x + [lindex $centre 0]) / 2.0 / $dbu}] [expr {($y + [lindex $centre 1]) / 2.0 / $dbu}]]
-      insert_buffer -load_pins [list [get_pins [get_full_name $buffer]/A]] -buffer_cell BUFx4f_ASAP7_75t_$flavor \
-        -location $half -buffer_name slew_split -net_name slew_split_net
-      set distance [expr {$distance / 2.0}]
+      lassign $centre cx cy
+      set load [get_pins [get_full_name $buffer]/A]
+      for {set k 1} {$k < $segments} {incr k} {
+        set f [expr {double($k) / $segments}]
+        set place [list [expr {($cx + ($x - $cx) * $f) / $dbu}] [expr {($cy + ($y - $cy) * $f) / $dbu}]]
+        set repeater [insert_buffer -load_pins [list $load] -buffer_cell BUFx4f_ASAP7_75t_$flavor \
+          -location $place -buffer_name slew_split -net_name slew_split_net]
+        set load [get_pins [get_full_name $repeater]/A]
+      }
+      set distance [expr {$distance / $segments}]
     }
     set reach [expr {max($reach, $distance)}]
   }
