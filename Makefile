@@ -211,8 +211,8 @@ check-flat: check-flat-design
 # Flat timing after the egress drain ECO, from both ECO sign-off runs
 .PHONY: check-flat-eco
 check-flat-eco:
-	$(MAKE) --no-print-directory check-flat-design FLAT_OUT=build/flat/eco \
-		FLAT_TOP_OUT=build/eco/signoff_top FLAT_SLICE_OUT=build/eco/signoff_slice
+	$(MAKE) --no-print-directory check-flat-design FLAT_OUT=$(ECO_DIR)/flat \
+		FLAT_TOP_OUT=$(ECO_DIR)/signoff_top FLAT_SLICE_OUT=$(ECO_DIR)/signoff_slice
 
 FLAT_OUT ?= build/flat/design
 .PHONY: check-flat-design

@@ -201,7 +201,7 @@ eco-slice-mend:
 	$(ECO_SLICE_STAGE) do-gds
 
 eco-slice-signoff:
-	signoff run signoff/mxs_slice_eco.toml --out $(ECO_DIR)/signoff_slice
+	signoff run signoff/mxs_slice_eco.toml -D eco=$(ECO_DIR) --out $(ECO_DIR)/signoff_slice
 
 # Top ECO on the routed top, prepared for its database: the spine's stop
 # sequence by the same cone copy, and the top reading the ECO'd slice's
@@ -278,7 +278,7 @@ eco-top-stage:
 	mv $(ECO_TOP_WORK)/inputs.new $(ECO_TOP_WORK)/inputs.sha256
 
 eco-top-signoff:
-	signoff run signoff/mxs_top_eco.toml --out $(ECO_DIR)/signoff_top
+	signoff run signoff/mxs_top_eco.toml -D eco=$(ECO_DIR) --out $(ECO_DIR)/signoff_top
 
 # The threshold swap pass, report and GDS alone, on a stage's routed result
 # (for a result routed before the pass was part of the stage)

@@ -4,12 +4,12 @@
 # each after its post-route stage
 HANDOFF_SLICE_FROZEN ?= build/flow/slice_eco/results/asap7/mxs_slice/base
 HANDOFF_TOP_FROZEN ?= build/top_eco/results/asap7/mxs_top/base
-HANDOFF_SLICE_ECO ?= build/eco/slice/results/asap7/mxs_slice/base
-HANDOFF_TOP_ECO ?= build/eco/top/results/asap7/mxs_top/base
+HANDOFF_SLICE_ECO ?= $(ECO_DIR)/slice/results/asap7/mxs_slice/base
+HANDOFF_TOP_ECO ?= $(ECO_DIR)/top/results/asap7/mxs_top/base
 
 # Slice models that each top was built on
 HANDOFF_TOP_FROZEN_VIEWS ?= build/top/slice
-HANDOFF_TOP_ECO_VIEWS ?= build/eco/top_views
+HANDOFF_TOP_ECO_VIEWS ?= $(ECO_DIR)/top_views
 
 HANDOFF_THREADS ?= 4
 
