@@ -588,3 +588,13 @@ ideal clocks before the clock tree stage.
      - 0 router, 48 DRC
      - IR 1.65%
      - eco_top_2.rst
+   * - Top ECO run 4 on slice ECO run 10b (d8d3007, sign-off b12a8a0)
+     - top ECO
+     - slice LEF linked, slew split chains; routed to 0 markers; swap pass to setup -17.6 ps; SIGNOFF FAIL, 23 passed (slack at the slices' ingress_valid pins; drc in the slices' window, levels, record open); flat setup -12.9 ps, insertion 646.9 ps
+     - -17.5
+     - -105.1
+     - +26.6 / +7.5
+     - 0
+     - 0 router, 20 DRC (slice's)
+     - IR 1.65%
+     - eco_top_3.rst
