@@ -237,13 +237,20 @@ bench (``drain_left_cells`` 0), gate-level simulation and IR drop and
 fails on routing, DRC, LVS and setup in one packed window, each listed in
 ``signoff/pending``. Slice run 10b (``runs/eco_slice_2.rst``, route on
 and threshold swap) is not signed off either (SIGNOFF OPEN, 21 passed,
-bench ``drain_left_cells`` 0 among them). The top's ECO, run 3 on slice
-run 10 (``runs/eco_top_2.rst``, commit b548cef), gives SIGNOFF FAIL with
+bench ``drain_left_cells`` 0 among them), nor is run 10c, its mend
+(``runs/eco_slice_3.rst``, sign-off at b12a8a0, bench and gate-level
+simulation passing among its checks), with fewer router markers, shorts
+and slew pins left in the same window. The top's ECO, run 3 on slice
+run 10 (``runs/eco_top_2.rst``, commit b548cef), gave SIGNOFF FAIL with
 24 checks passed: bench (``drain_left_cells`` 0, every run passing),
 gate-level simulation, equivalence, LVS, routing, slack (setup +0.8 ps,
-hold +9.5 ps) and IR drop among them; its misses (placement changes,
-slew, the slice's abstract, DRC, the slice's sign-off, a missing file,
-the record) are rows of ``signoff/pending``. The bench runs that the rows
+hold +9.5 ps) and IR drop among them. Run 4 on slice run 10b
+(``runs/eco_top_3.rst``, sign-off at b12a8a0) passes the frozen, macros,
+electrical and rebuilt checks that run 3 failed, with the bench (every
+run passing, ``drain_left_cells`` 0), gate-level simulation, mutants,
+equivalence, LVS and routing; it misses setup by 17.5 ps at the slices'
+``ingress_valid`` pins, and its DRC findings lie in the slice's packed
+window; each miss is a row of ``signoff/pending``. The bench runs that the rows
 below name therefore ran and passed in the sign-off of both ECO levels as
 well as in ``make eco-bench``.
 

@@ -598,3 +598,13 @@ ideal clocks before the clock tree stage.
      - 0 router, 20 DRC (slice's)
      - IR 1.65%
      - eco_top_3.rst
+   * - Slice ECO run 10c, mend of run 10b (b12a8a0)
+     - slice ECO
+     - repair on run 10b's parasitics (3 scan enable nets and one data net split), one route session keeping every wire, swap pass; SIGNOFF OPEN, 22 passed
+     - -13.8
+     - -44.5
+     - +25.5 / +10.7
+     - 1 slew pin
+     - 34 router, 9 DRC, 2 shorts
+     - SLVT 16.8%
+     - eco_slice_3.rst

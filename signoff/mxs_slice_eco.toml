@@ -18,12 +18,14 @@ gds = "$eco/slice/results/asap7/mxs_slice/base/6_final.gds"
 # The frozen routed slice. Its outline, pins and macros stay where they are.
 # The patch removes the gates of the cones that it replaces and the buffers
 # that only they fed, all of which carry Yosys's or the repair's numbered
-# names, while every other cell is locked in place.
+# names, while every other cell is locked in place. The mend of run 10c
+# (make eco-slice-mend, runs/eco_slice_3.rst) sized one register for slew,
+# SDFHx1 to SDFHx2, and legalization put it one row up (0.54 um).
 [frozen]
 start = "build/flow/slice_eco/results/asap7/mxs_slice/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["_*_", "place*", "hold*"]
-reason = "the patch replaces the logic cones of the registers that the drain changes and sweeps the gates and buffers left without loads"
+except = ["_*_", "place*", "hold*", "u_buffer.held_data_q*117*$_DFF_P_"]
+reason = "the patch replaces the logic cones of the registers that the drain changes and sweeps the gates and buffers left without loads; the mend's slew repair sized held_data_q[117], whose net _02460_ was over its slew target, and the larger register was legalized one row up"
 
 [[goal]]
 figure = "bench_drain_left_cells"

@@ -1,6 +1,8 @@
-# Placement picture of a slice database
+# Placement picture of a slice database. A router report given as a third
+# argument draws each marker as a black square of 1.5 um around its box.
 
 import os
+import re
 import struct
 import sys
 import zlib
@@ -20,6 +22,7 @@ COLORS = {
     "u_regs": (110, 110, 110),
 }
 LOGIC = (185, 185, 185)
+MARKER = (0, 0, 0)
 MACRO = (235, 235, 215)
 EDGE = (40, 40, 40)
 
@@ -70,6 +73,17 @@ def main():
             continue
         module = inst.getName().split(".")[0].split("[")[0].lstrip("\\")
         fill(inst.getBBox(), COLORS.get(module, LOGIC))
+
+    # Router markers, from the report's "bbox = (x0, y0) - (x1, y1)" lines
+    if len(sys.argv) > 3:
+        boxes = re.findall(r"bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)",
+                           open(sys.argv[3]).read())
+        for x0, y0, x1, y1 in boxes:
+            cx = (float(x0) + float(x1)) / 2
+            cy = (float(y0) + float(y1)) / 2
+            fill(odb.Rect(int((cx - 0.75) * dbu), int((cy - 0.75) * dbu),
+                          int((cx + 0.75) * dbu), int((cy + 0.75) * dbu)), MARKER)
+        print(f"Drew {len(boxes)} router markers", flush=True)
 
     write_png(path, width, height, pixels)
     print(f"Wrote {path} ({width} x {height})", flush=True)
