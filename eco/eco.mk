@@ -187,13 +187,22 @@ endif
 # from is kept as mend_from.odb and mend_from.spef.
 ECO_MEND_ROUNDS ?= 30
 ECO_MEND_KEPT = $(ECO_SLICE_WORK)/objects/asap7/mxs_slice/base/mend_from
+# Edits of the mend's own, sourced after its snapshot (eco/mend.tcl), with
+# their settings: ECO_MEND_SPREAD (bins, markers or none), and the route
+# report whose markers the markers spread reads, kept before the route
+ECO_MEND_EDITS ?=
+ECO_MEND_SPREAD ?= none
+ECO_MEND_MARKERS = $(ECO_MEND_KEPT)_drc.rpt
 .PHONY: eco-slice-mend
 eco-slice-mend:
 	@test -f $(ECO_SLICE_RESULTS)/6_1_fill.odb || { echo "eco-slice-mend: no routed result in $(ECO_SLICE_RESULTS)"; exit 2; }
 	cp $(ECO_SLICE_RESULTS)/6_1_fill.odb $(ECO_MEND_KEPT).odb
 	cp $(ECO_SLICE_WORK)/objects/asap7/mxs_slice/base/eco.spef $(ECO_MEND_KEPT).spef
+	cp $(ECO_SLICE_WORK)/reports/asap7/mxs_slice/base/6_eco_route_drc.rpt $(ECO_MEND_MARKERS)
 	$(ECO_SLICE_STAGE) run RUN_SCRIPT=eco/stage.tcl RUN_LOG_NAME_STEM=6_0_eco_mend \
 	  ECO_MEND=$(CURDIR)/$(ECO_MEND_KEPT).odb ECO_MEND_SPEF=$(CURDIR)/$(ECO_MEND_KEPT).spef \
+	  ECO_MEND_EDITS=$(if $(ECO_MEND_EDITS),$(abspath $(ECO_MEND_EDITS))) ECO_MEND_SPREAD=$(ECO_MEND_SPREAD) \
+	  ECO_MEND_MARKERS=$(CURDIR)/$(ECO_MEND_MARKERS) \
 	  ECO_THREADS=$(ECO_SLICE_THREADS) ECO_REPAIR=1
 	ECO_ROUTE_SESSIONS=1 $(call ECO_ROUTE_STEP,$(ECO_SLICE_STAGE) DETAILED_ROUTE_END_ITERATION=$(ECO_MEND_ROUNDS))
 	$(call ECO_SWAP_STEP,$(ECO_SLICE_STAGE))

@@ -253,6 +253,12 @@ if {$post_repair} {
   set placed [placement_snapshot $block]
   global_route -start_incremental
 
+  # A mend's own edits (make eco-slice-mend ECO_MEND_EDITS=FILE), after the
+  # snapshot, so that the cells they move or rewire count as changed
+  if {[info exists ::env(ECO_MEND_EDITS)] && $::env(ECO_MEND_EDITS) ne ""} {
+    source $::env(ECO_MEND_EDITS)
+  }
+
   # Walk the clock trees from the clock pins through buffers and gates, so
   # that the slew repair leaves them alone
   set clock_nets [dict create]
