@@ -608,3 +608,13 @@ ideal clocks before the clock tree stage.
      - 34 router, 9 DRC, 2 shorts
      - SLVT 16.8%
      - eco_slice_3.rst
+   * - Slice ECO run 10d, second mend, on run 10c (48b090f)
+     - slice ECO
+     - ingress_valid's two hold buffers moved to the beat_valid branch (view setup at SS 155.7 to 107.8 ps), mend repair, one route session of 20 rounds, swap pass; spreads by padding (runs d, e) stopped unrouted; SIGNOFF OPEN, 23 passed
+     - -2.1
+     - -2.1
+     - +25.5 / +10.7
+     - 0
+     - 13 router, 2 DRC, 1 short
+     - SLVT 16.8%
+     - eco_slice_4.rst
