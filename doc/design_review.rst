@@ -240,7 +240,11 @@ and threshold swap) is not signed off either (SIGNOFF OPEN, 21 passed,
 bench ``drain_left_cells`` 0 among them), nor is run 10c, its mend
 (``runs/eco_slice_3.rst``, sign-off at b12a8a0, bench and gate-level
 simulation passing among its checks), with fewer router markers, shorts
-and slew pins left in the same window. The top's ECO, run 3 on slice
+and slew pins left in the same window, nor run 10d, its second mend
+(``runs/eco_slice_4.rst``, SIGNOFF OPEN with 23 checks passed at
+da4ac82: 13 router markers, 2 DRC findings, 1 short and setup -2.1 ps on
+one endpoint left, with frozen, electrical, bench and gate-level
+simulation passing). The top's ECO, run 3 on slice
 run 10 (``runs/eco_top_2.rst``, commit b548cef), gave SIGNOFF FAIL with
 24 checks passed: bench (``drain_left_cells`` 0, every run passing),
 gate-level simulation, equivalence, LVS, routing, slack (setup +0.8 ps,
