@@ -618,3 +618,13 @@ ideal clocks before the clock tree stage.
      - 13 router, 2 DRC, 1 short
      - SLVT 16.8%
      - eco_slice_4.rst
+   * - Top ECO run 5 on slice ECO run 10d (48b090f, sign-off e6fb596)
+     - top ECO
+     - slice view's setup at ingress_valid 107.8 ps; routed to 0 markers; swap pass to setup +0.3 ps; sign-off 27 passed, failing only on run 4's two timing rows (removed); drc (slice's 2 findings in two slices), levels, record open; flat setup -2.1 ps, insertion 663.1 ps
+     - +2.3
+     - 0
+     - +35.6 / +10.2
+     - 0
+     - 0 router, 4 DRC (slice's)
+     - IR 1.65%
+     - eco_top_4.rst

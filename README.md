@@ -39,20 +39,26 @@ cones pack the rows. Run 10b (`runs/eco_slice_2.rst`) routed on from
 there to 61 markers and took setup to -12.9 ps with a threshold swap
 pass. Run 10c (`runs/eco_slice_3.rst`, `make eco-slice-mend
 ECO_DIR=build/eco_c` at b12a8a0) mended 10b on its own parasitics: 34
-markers, 1 slew pin (17), 2 LVS shorts (7), 9 DRC findings (10), setup
--13.8 ps on 7 endpoints (28); its sign-off is not passed (SIGNOFF OPEN, 22 passed).
-The top's ECO run 4 on run 10b's views (`make eco-top ECO_DIR=build/eco_b`
-at d8d3007, sign-off at b12a8a0, `runs/eco_top_3.rst`) routes with no
-marker and passes 23 checks, frozen, macros, electrical, LVS, routing and
-IR drop among them, but misses setup by 17.5 ps at the eight slices'
-`ingress_valid` pins, where the patch lengthened the slice's path into
-the ingress stamp gate's enable; its DRC findings are the slice's, in the
-packed window. Flat timing after the ECO (`make check-flat-eco
-ECO_DIR=build/eco_b`) misses setup by 12.9 ps (slice run 10b's own paths),
-scan-shift hold by 2.3 ps, skew and insertion delay. The hand-off views
-after the ECO are built (`make handoff-top-eco handoff-slice-eco
-ECO_DIR=build/eco_b`, 12 views each pass their checks). Run 10c is not
-under the top.
+markers, 9 DRC findings, 2 LVS shorts, setup -13.8 ps on 7 endpoints.
+Run 10d (`runs/eco_slice_4.rst`, `make eco-slice-mend ECO_DIR=build/eco_f
+ECO_MEND_EDITS=eco/mend.tcl ECO_MEND_SPREAD=none ECO_MEND_ROUNDS=20` at
+48b090f) mended 10c again and moved two of `ingress_valid`'s hold buffers
+off the path to the ingress stamp gate's enable: 13 markers, 2 DRC
+findings, 1 short, setup -2.1 ps on 1 endpoint, no slew pin; SIGNOFF
+OPEN with 23 checks passed (sign-off at da4ac82), the open ones listed in
+`signoff/pending`. The top's ECO run 5 on run 10d's views (`make eco-top
+ECO_DIR=build/eco_f` at 48b090f, sign-off at e6fb596, `runs/eco_top_4.rst`)
+routes with no marker and meets setup and hold in its sign-off (+2.3 ps
+at SS, +10.2 ps at FF): that sign-off gave SIGNOFF FAIL with 27
+passed, failing only on run 4's two timing rows in `signoff/pending`,
+which are now removed; open are the slice's two DRC findings, seen
+inside two slices, the levels row (the slice is OPEN) and the record. Flat timing after the ECO (`make check-flat-eco
+ECO_DIR=build/eco_f`) misses setup by 2.1 ps (slice run 10d's own path
+in each slice), scan-shift hold by 3.0 ps, skew and insertion delay. The
+hand-off views of the slice after the ECO are built from run 10d (`make
+handoff-slice-eco ECO_DIR=build/eco_f`, 12 views pass their checks);
+so are the top's, from run 5 (`make handoff-top-eco ECO_DIR=build/eco_f`,
+12 views pass their checks).
 Release 1.0 has not been made.
 
 ## Targets
@@ -63,18 +69,18 @@ measured it.
 
 | Target | Limit | Frozen design | After the drain ECO | Run |
 |---|---|---|---|---|
-| Workload throughput (lowest of 16 ports) | at least 99% | 100.00% (bench in the sign-off of slice build D, d9adc46, and of top run 6, 672e4e2) | slice 100% (ECO run 10c sign-off bench, b12a8a0); top 100% (top ECO run 4 sign-off bench, b12a8a0) | bench `workload`, runs/slice_route_3.rst, runs/top_route_4.rst |
-| Idle latency, last ingress beat to first egress beat | at most 25 cycles | 20 (13 to 20 by slot phase; bench in the sign-off of slice build D and of top run 6) | slice 20 (ECO run 10c sign-off bench, b12a8a0); top 20 (top ECO run 4 sign-off bench, b12a8a0) | bench `idle_latency`, runs/slice_route_3.rst, runs/top_route_4.rst |
-| Buffer cells left after a disabled port drains | at most 0 | - | 0 (`FIGURE drain_left_cells`, both levels, RTL, `make eco-bench` at ef4d7fd); 0 in the sign-off bench of slice ECO run 10c and top ECO run 4 (b12a8a0) | `make eco-bench`, commit ef4d7fd |
-| Setup at 900 MHz, SS with 5% OCV | slack at least 0 | slice +5.8 ps (build D sign-off, d9adc46); top +3.3 ps (run 6 after its swap pass, SIGNOFF PASS at 672e4e2); flat -2.7 ps on 1 endpoint (run 6 and build D, cc640f7) | slice -13.8 ps on 7 endpoints (ECO run 10c, sign-off at b12a8a0; run 10b -12.9 ps on 28, run 10 -62.2 ps on 548); top -17.5 ps on the 8 slices' `ingress_valid` pins (top ECO run 4 on slice run 10b, sign-off at b12a8a0; run 3 on slice run 10: +0.8 ps); flat -12.9 ps on 145 endpoints (top ECO run 4 with slice run 10b, `make check-flat-eco ECO_DIR=build/eco_b` at b12a8a0) | runs/slice_route_3.rst, runs/top_route_4.rst, `make check-flat` |
-| Hold, SS and FF | slack at least 0 | slice +2.2 ps (build D sign-off); top +2.0 ps at worst over SS, TT and FF (run 6 after its swap pass, SIGNOFF PASS at 672e4e2); flat in func +15.7 ps at SS, +2.7 ps at FF, +5.6 ps at TT, in scan shift -2.4 ps at FF on 1 endpoint (run 6 and build D, cc640f7) | slice +10.7 ps at FF (ECO run 10c sign-off); top +7.5 ps at FF, +26.6 ps at SS (top ECO run 4 sign-off, b12a8a0); flat in func +14.8 / +3.5 / +4.5 ps at SS / FF / TT, in scan shift -2.3 ps at FF on 1 endpoint (`make check-flat-eco ECO_DIR=build/eco_b` at b12a8a0) | runs/slice_route_3.rst, runs/top_route_4.rst, `make check-flat` |
-| Request and grant skew, flat at SS | within 30 ps | request up to 41.2 ps, grant down to -39.7 ps (run 6 and build D, cc640f7) | request up to 43.4 ps, grant down to -42.6 ps (top ECO run 4 with slice ECO run 10b, `make check-flat-eco ECO_DIR=build/eco_b` at b12a8a0; run 3 with run 10: 32.8 and -31.0 ps) | `make check-flat`, runs/top_route_4.rst |
+| Workload throughput (lowest of 16 ports) | at least 99% | 100.00% (bench in the sign-off of slice build D, d9adc46, and of top run 6, 672e4e2) | slice 100% (ECO run 10d sign-off bench, da4ac82); top 100% (top ECO run 5 sign-off bench, e6fb596) | bench `workload`, runs/slice_route_3.rst, runs/top_route_4.rst |
+| Idle latency, last ingress beat to first egress beat | at most 25 cycles | 20 (13 to 20 by slot phase; bench in the sign-off of slice build D and of top run 6) | slice 20 (ECO run 10d sign-off bench, da4ac82); top 20 (top ECO run 5 sign-off bench, e6fb596) | bench `idle_latency`, runs/slice_route_3.rst, runs/top_route_4.rst |
+| Buffer cells left after a disabled port drains | at most 0 | - | 0 (`FIGURE drain_left_cells`, both levels, RTL, `make eco-bench` at ef4d7fd); 0 in the sign-off bench of slice ECO run 10d (da4ac82) and top ECO run 5 (e6fb596) | `make eco-bench`, commit ef4d7fd |
+| Setup at 900 MHz, SS with 5% OCV | slack at least 0 | slice +5.8 ps (build D sign-off, d9adc46); top +3.3 ps (run 6 after its swap pass, SIGNOFF PASS at 672e4e2); flat -2.7 ps on 1 endpoint (run 6 and build D, cc640f7) | slice -2.1 ps on 1 endpoint (ECO run 10d, sign-off at da4ac82; run 10c -13.8 ps on 7, run 10 -62.2 ps on 548); top +2.3 ps (top ECO run 5 on slice run 10d, sign-off at e6fb596; run 4 on run 10b: -17.5 ps at the slices' `ingress_valid` pins); flat -2.1 ps on 8 endpoints, slice run 10d's own path in each slice (top ECO run 5 with slice run 10d, `make check-flat-eco ECO_DIR=build/eco_f` at e6fb596) | runs/slice_route_3.rst, runs/top_route_4.rst, `make check-flat` |
+| Hold, SS and FF | slack at least 0 | slice +2.2 ps (build D sign-off); top +2.0 ps at worst over SS, TT and FF (run 6 after its swap pass, SIGNOFF PASS at 672e4e2); flat in func +15.7 ps at SS, +2.7 ps at FF, +5.6 ps at TT, in scan shift -2.4 ps at FF on 1 endpoint (run 6 and build D, cc640f7) | slice +10.7 ps at FF (ECO run 10d sign-off); top +10.2 ps at FF, +35.6 ps at SS, +18.7 ps at TT (top ECO run 5 sign-off, e6fb596); flat in func +23.0 / +8.9 / +14.6 ps at SS / FF / TT, in scan shift -3.0 ps at FF on 1 endpoint (`make check-flat-eco ECO_DIR=build/eco_f` at e6fb596) | runs/slice_route_3.rst, runs/top_route_4.rst, `make check-flat` |
+| Request and grant skew, flat at SS | within 30 ps | request up to 41.2 ps, grant down to -39.7 ps (run 6 and build D, cc640f7) | request up to 37.4 ps, grant down to -36.6 ps (top ECO run 5 with slice ECO run 10d, `make check-flat-eco ECO_DIR=build/eco_f` at e6fb596; run 4 with run 10b: 43.4 and -42.6 ps) | `make check-flat`, runs/top_route_4.rst |
 | Starting slice utilization | 53% | 53.0% (slice v3; the outline is unchanged since, and the die area goal of 16,490 um2 passes in build D's sign-off at 16,482 um2) | kept by the ECO's frozen outline | `make check-slice`, run v3 |
 | Widest plain channel in the slice | at most 10 um | 9.7 um (slice v3; the macro placement is unchanged since) | kept | `make check-slice`, run v3 |
-| SLVT share of cells | at most 25% | 11.12% slice, 1.43% top, 9.71% in all (slice build D and top run 6, `make check-slvt-final` at 47a671f) | 16.8% on slice ECO run 10c (the stage's count), 16.6% on run 10b, 14.51% on run 10 (`scripts/slvt_share.py` at 47a671f); top 3.3% (top ECO run 4, the stage's count) | `make check-slvt-final` |
-| Insertion delay, `clk` to registers, SS with OCV | at most 595 ps | 614.4 ps (a spine register); spine 540.7 to 614.4 ps, slices' registers 505.2 to 593.0 ps (run 6 and build D, cc640f7) | 646.9 ps (a slice register; top ECO run 4 with slice ECO run 10b, `make check-flat-eco ECO_DIR=build/eco_b` at b12a8a0; run 3 with run 10: 634.8 ps) | `make check-flat`, runs/top_route_4.rst |
+| SLVT share of cells | at most 25% | 11.12% slice, 1.43% top, 9.71% in all (slice build D and top run 6, `make check-slvt-final` at 47a671f) | 16.8% on slice ECO run 10d and 10c (the stage's count), 14.51% on run 10 (`scripts/slvt_share.py` at 47a671f); top 2.4% (top ECO run 5, the stage's count) | `make check-slvt-final` |
+| Insertion delay, `clk` to registers, SS with OCV | at most 595 ps | 614.4 ps (a spine register); spine 540.7 to 614.4 ps, slices' registers 505.2 to 593.0 ps (run 6 and build D, cc640f7) | 663.1 ps (a slice register; top ECO run 5 with slice ECO run 10d, `make check-flat-eco ECO_DIR=build/eco_f` at e6fb596; run 4 with run 10b: 646.9 ps) | `make check-flat`, runs/top_route_4.rst |
 | Idle standard-cell power, share of full load | at most 15% | 18.01% on the routed netlists of top run 6 (swap pass) and slice build D (cc640f7) | not run | `make check-idle-power`, runs/idle_power_2.rst |
-| Static IR drop, per rail | at most 3% (slice 0.6%, top 2.4%) | slice 0.447% (build D sign-off); top 1.41% VDD, 1.64% VSS (run 6, SIGNOFF PASS at 672e4e2) | slice 0.447% (ECO run 10c sign-off, b12a8a0); top 1.65% (top ECO run 4 sign-off, b12a8a0) | runs/slice_route_3.rst, runs/top_route_4.rst |
+| Static IR drop, per rail | at most 3% (slice 0.6%, top 2.4%) | slice 0.447% (build D sign-off); top 1.41% VDD, 1.64% VSS (run 6, SIGNOFF PASS at 672e4e2) | slice 0.447% (ECO run 10d sign-off, da4ac82); top 1.65% (top ECO run 5 sign-off, e6fb596) | runs/slice_route_3.rst, runs/top_route_4.rst |
 
 Closed against their limits: the slice, signed off (build D); the top,
 signed off (run 6); the throughput, latency, utilization, channel and
@@ -82,9 +88,9 @@ SLVT rows above, and the drain's buffer cells left (0 in the bench of both
 levels' ECO sign-off runs, with their other checks not passed). Open: the flat rows that miss above (flat setup and scan-shift
 hold, request and grant skew, insertion delay) and idle power, each listed
 in `signoff/pending` with its cause; the egress drain ECO at both levels
-(the slice's routing, DRC, LVS shorts, setup and one slew pin in its
-packed window; the top's setup at the slices' `ingress_valid` pins; flat
-timing after it; run 10c not yet under the top), and release 1.0.
+(the slice's routing, DRC, LVS short and setup in its packed window,
+and its CRC equivalence tool: row; the top's levels row and the slice's DRC findings inside it; flat timing after
+it), and release 1.0.
 
 ## Using the repository
 
