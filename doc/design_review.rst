@@ -254,7 +254,12 @@ electrical and rebuilt checks that run 3 failed, with the bench (every
 run passing, ``drain_left_cells`` 0), gate-level simulation, mutants,
 equivalence, LVS and routing; it misses setup by 17.5 ps at the slices'
 ``ingress_valid`` pins, and its DRC findings lie in the slice's packed
-window; each miss is a row of ``signoff/pending``. The bench runs that the rows
+window. Run 5 on slice run 10d (``runs/eco_top_4.rst``, sign-off at
+e6fb596) meets setup (+2.3 ps) and hold (+10.2 ps) and passes 27 checks,
+bench (every run passing, ``drain_left_cells`` 0), gate-level
+simulation, mutants, equivalence, LVS and routing among them; its DRC
+findings are the slice's two, and the levels check reads the slice's
+OPEN sign-off. Each miss is a row of ``signoff/pending``. The bench runs that the rows
 below name therefore ran and passed in the sign-off of both ECO levels as
 well as in ``make eco-bench``.
 
