@@ -72,6 +72,14 @@ ECO_REPAIR ?= 1
 # markers after its fourth round; 0.6 leaves 7, for 1% more wire
 # (156,196 um against 154,797).
 ECO_PLACE_DENSITY ?= 0.6
+# Cells of the frozen slice placed again with the patch's (eco/stage.tcl):
+# inside the window (x0 y0 x1 y1 in um), the numbered gates, hold and
+# placement buffers, and the registers that the patterns name. Empty, the
+# frozen cells all stay.
+ECO_SPREAD_WINDOW ?=
+ECO_SPREAD_REGISTERS ?=
+ECO_PLACE_SETTINGS = ECO_PLACE_DENSITY="$(ECO_PLACE_DENSITY)" ECO_SPREAD_WINDOW="$(ECO_SPREAD_WINDOW)" \
+	ECO_SPREAD_REGISTERS="$(ECO_SPREAD_REGISTERS)"
 ECO_SLICE_FILES = $(sort $(wildcard $(ECO_SLICE_RTL)/common/*.sv)) $(sort $(wildcard $(ECO_SLICE_RTL)/slice/*.sv))
 ECO_SLICE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(ECO_SLICE_THREADS) \
 	DONT_USE_CELLS="$(DONT_USE)" DESIGN_CONFIG=flow/mxs_slice/config.mk
@@ -85,7 +93,7 @@ ECO_ROUTE_STEP = $(if $(filter 0,$(ECO_REPAIR)),true,$(1) run RUN_SCRIPT=$(CURDI
 ECO_SWAP_STEP = $(1) run RUN_SCRIPT=$(CURDIR)/eco/swap.tcl RUN_LOG_NAME_STEM=6_0_eco_swap
 ECO_SLICE_INPUTS = $(ECO_SLICE_FROZEN)/6_final.odb $(ECO_SLICE_FROZEN)/6_final.spef \
 	$(ECO_SLICE_FROZEN)/scan_chains.txt $(ECO_SLICE_FILES) \
-	eco/eco.mk eco/stage.tcl eco/patch.tcl eco/cones.py eco/dump.tcl eco/extract.tcl eco/design.py eco/finish.tcl eco/route.tcl eco/swap.tcl \
+	eco/eco.mk eco/stage.tcl eco/bins.tcl eco/patch.tcl eco/cones.py eco/dump.tcl eco/extract.tcl eco/design.py eco/finish.tcl eco/route.tcl eco/swap.tcl \
 	flow/mxs_slice/config.mk flow/mxs_slice/eco_procs.tcl flow/mxs_slice/eco_route.tcl flow/mxs_slice/global_route.tcl flow/common/clock.tcl \
 	flow/common/rename_clock_nets.tcl constraints/mxs_slice.func.sdc constraints/mxs_slice.common.sdc
 
@@ -106,6 +114,7 @@ eco-slice: $(if $(filter $(ECO_SOURCE),$(ECO_SLICE_COPY)),eco-source)
 eco-slice-stage:
 	@mkdir -p $(ECO_SLICE_WORK)
 	@sha256sum $(ECO_SLICE_INPUTS) > $(ECO_SLICE_WORK)/inputs.new
+	@echo '$(ECO_PLACE_SETTINGS) ECO_SLICE_ROUTE=$(ECO_SLICE_ROUTE)' >> $(ECO_SLICE_WORK)/inputs.new
 	@if cmp -s $(ECO_SLICE_WORK)/inputs.new $(ECO_SLICE_WORK)/inputs.sha256 \
 	    && test -f $(ECO_SLICE_RESULTS)/6_final.gds; then \
 	  echo "eco-slice: inputs unchanged since the last run"; exit 0; \
@@ -120,7 +129,7 @@ eco-slice-stage:
 	$(ECO_SLICE_STAGE) run RUN_SCRIPT=eco/stage.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	  ECO_FROZEN=$(CURDIR)/$(ECO_SLICE_FROZEN) ECO_NEW_NETLIST=$(CURDIR)/$(ECO_SLICE_NEW)/netlist.txt \
 	  ECO_THREADS=$(ECO_SLICE_THREADS) ECO_ROUTE=$(ECO_SLICE_ROUTE) ECO_REPAIR=$(ECO_REPAIR) \
-	  ECO_PLACE_DENSITY=$(ECO_PLACE_DENSITY) && \
+	  $(ECO_PLACE_SETTINGS) && \
 	echo "eco-slice: repair route" && \
 	$(call ECO_ROUTE_STEP,$(ECO_SLICE_STAGE)) && \
 	echo "eco-slice: threshold swap pass" && \
@@ -131,11 +140,12 @@ eco-slice-stage:
 	mv $(ECO_SLICE_WORK)/inputs.new $(ECO_SLICE_WORK)/inputs.sha256
 
 # Start the stage again from a database that an earlier run kept:
-# ECO_SLICE_FROM=placed (patched and repaired on estimates, before the route
-# of the whole slice) or patched (routed, before the repair on extracted
-# wires)
+# ECO_SLICE_FROM=patched_raw (patched, before its placement), placed
+# (patched and repaired on estimates, before the route of the whole slice)
+# or patched (routed, before the repair on extracted wires)
 ECO_SLICE_FROM ?= patched
 ECO_SLICE_KEPT = $(ECO_SLICE_WORK)/objects/asap7/mxs_slice/base/$(ECO_SLICE_FROM).odb
+ECO_RESUME_VARIABLE_patched_raw = ECO_RESUME_RAW
 ECO_RESUME_VARIABLE_placed = ECO_RESUME_PLACED
 ECO_RESUME_VARIABLE_patched = ECO_RESUME
 .PHONY: eco-slice-resume
@@ -144,12 +154,27 @@ eco-slice-resume:
 	@test -f $(ECO_SLICE_KEPT) || { echo "eco-slice-resume: no database $(ECO_SLICE_KEPT)"; exit 2; }
 	$(ECO_SLICE_STAGE) run RUN_SCRIPT=eco/stage.tcl RUN_LOG_NAME_STEM=6_0_eco_from_$(ECO_SLICE_FROM) \
 	  $(ECO_RESUME_VARIABLE_$(ECO_SLICE_FROM))=$(CURDIR)/$(ECO_SLICE_KEPT) \
-	  ECO_THREADS=$(ECO_SLICE_THREADS) ECO_REPAIR=$(ECO_REPAIR)
+	  ECO_THREADS=$(ECO_SLICE_THREADS) ECO_REPAIR=$(ECO_REPAIR) ECO_FROZEN=$(CURDIR)/$(ECO_SLICE_FROZEN) \
+	  ECO_ROUTE=$(ECO_SLICE_ROUTE) $(ECO_PLACE_SETTINGS)
 	$(call ECO_ROUTE_STEP,$(ECO_SLICE_STAGE))
 	$(call ECO_SWAP_STEP,$(ECO_SLICE_STAGE))
 	$(ECO_SLICE_STAGE) do-6_report
 	$(ECO_SLICE_STAGE) do-gds
 	sha256sum $(ECO_SLICE_INPUTS) > $(ECO_SLICE_WORK)/inputs.sha256
+
+# A placement of the patch judged at global route (ECO_PLACE_ONLY in
+# eco/stage.tcl), from the patched database before placement that a run of
+# make eco-slice kept, with the settings above; ECO_TRIAL_NAME names its
+# log and database
+ECO_TRIAL_NAME ?= spread_trial
+.PHONY: eco-slice-place-trial
+eco-slice-place-trial:
+	@test -f $(ECO_SLICE_WORK)/objects/asap7/mxs_slice/base/patched_raw.odb || \
+	  { echo "eco-slice-place-trial: no patched_raw.odb in $(ECO_SLICE_WORK)"; exit 2; }
+	$(ECO_SLICE_STAGE) run RUN_SCRIPT=eco/stage.tcl RUN_LOG_NAME_STEM=6_0_eco_$(ECO_TRIAL_NAME) \
+	  ECO_RESUME_RAW=$(CURDIR)/$(ECO_SLICE_WORK)/objects/asap7/mxs_slice/base/patched_raw.odb \
+	  ECO_FROZEN=$(CURDIR)/$(ECO_SLICE_FROZEN) ECO_ROUTE=$(ECO_SLICE_ROUTE) ECO_PLACE_ONLY=1 \
+	  ECO_TRIAL_NAME=$(ECO_TRIAL_NAME) $(ECO_PLACE_SETTINGS)
 
 # Finish the slice's stage without a further route, from the database that
 # a route session saved with markers left (eco/finish.tcl), when the route
@@ -234,7 +259,7 @@ ECO_TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$
 ECO_TOP_STAGE = TMPDIR=/tmp $(ECO_TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" \
 	WORK_HOME=$(CURDIR)/$(ECO_TOP_WORK) SKIP_REPORT_METRICS=1
 ECO_TOP_INPUTS = $(ECO_TOP_FROZEN)/6_final.odb $(ECO_TOP_FROZEN)/6_final.spef $(ECO_TOP_FROZEN)/scan_chains.txt \
-	$(ECO_TOP_SLICE_DB) $(ECO_TOP_FILES) eco/eco.mk eco/stage.tcl eco/patch.tcl eco/cones.py eco/dump.tcl eco/extract.tcl \
+	$(ECO_TOP_SLICE_DB) $(ECO_TOP_FILES) eco/eco.mk eco/stage.tcl eco/bins.tcl eco/patch.tcl eco/cones.py eco/dump.tcl eco/extract.tcl \
 	eco/design.py eco/route.tcl eco/swap.tcl flow/mxs_top/config.mk flow/mxs_top/abstract.tcl flow/mxs_slice/eco_procs.tcl flow/mxs_slice/eco_route.tcl \
 	flow/mxs_top/global_route.tcl flow/common/clock.tcl constraints/mxs_top.func.sdc constraints/mxs_top.common.sdc
 

@@ -6,6 +6,7 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set ::eco_dir [file dirname [file normalize [info script]]]
 source $::eco_dir/../flow/mxs_slice/eco_procs.tcl
 source $::eco_dir/patch.tcl
+source $::eco_dir/bins.tcl
 
 # Half-perimeter wire length of every signal net, in um
 proc total_hpwl {block} {
@@ -119,6 +120,23 @@ if {[info exists ::env(ECO_RESUME_PLACED)]} {
   load_timing $::env(ECO_MEND_SPEF)
   summarize routed
   set keep_marked 1
+} elseif {[info exists ::env(ECO_RESUME_RAW)]} {
+  # Place the patch again, from the patched database before placement that
+  # an earlier run of this stage kept (patched_raw.odb), with the frozen
+  # slice's parasitics for the nets that they cover
+  read_db $::env(ECO_RESUME_RAW)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_dont_use $::env(DONT_USE_CELLS)
+  set block [ord::get_db_block]
+  load_timing $::env(ECO_FROZEN)/6_final.spef
+  source [file rootname $::env(ECO_RESUME_RAW)].tcl
+  source $::env(FASTROUTE_TCL)
+  source $::env(PRE_GLOBAL_ROUTE_TCL)
+  set route [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : "incremental"}]
+  if {$route eq "incremental"} {
+    utl::error FLW 1331 "ECO_RESUME_RAW needs ECO_ROUTE full or all"
+  }
+  set incremental 0
 } else {
   # Load the frozen routed database
   set frozen $::env(ECO_FROZEN)
@@ -167,18 +185,50 @@ if {[info exists ::env(ECO_RESUME_PLACED)]} {
   exec python3 $::eco_dir/cones.py $work/patched_netlist.txt $::env(ECO_NEW_NETLIST) \
     --liberty {*}$liberty --skip-outputs scan_out* --check --seed 7 >@ stdout 2>@ stderr
 
+  # Kept with what the placement below reads, so that ECO_RESUME_RAW can
+  # place the patch again (not after an incremental global route start)
+  if {!$incremental} {
+    write_db $work/patched_raw.odb
+    set channel [open $work/patched_raw.tcl w]
+    foreach variable {placed added patch_nets frozen_hpwl} {
+      puts $channel [list set $variable [set $variable]]
+    }
+    close $channel
+  }
+}
+
+if {![info exists ::env(ECO_RESUME_PLACED)] && ![info exists ::env(ECO_RESUME)] && ![info exists ::env(ECO_MEND)]} {
   # Place the copied cells among the others, which stay where they are:
   # global placement of the new cells alone, from the places that the patch
   # gave them. On the slice's patch it took the wire length from 170,421 to
   # 154,797 um before legalization (133,474 um frozen).
   utl::info FLW 1319 [format "Wire length, half perimeter: %.0f um as patched" [total_hpwl $block]]
+  #
+  # ECO_SPREAD_WINDOW (x0 y0 x1 y1 in um) places more cells again with
+  # them: inside the window, the cells that the frozen check lets move
+  # (numbered gates, hold and placement buffers) and the registers that
+  # ECO_SPREAD_REGISTERS names. Without it the slice's copied fanout
+  # counter cones packed the 5 um bins above VOQ memory 7 to 73-76%, where
+  # the route of runs 8 to 10 kept its last hundreds of markers
+  # (runs/eco_slice_1.rst), since the counters that they feed stayed put.
+  set spread_window [expr {[info exists ::env(ECO_SPREAD_WINDOW)] ? $::env(ECO_SPREAD_WINDOW) : ""}]
+  set spread_registers [expr {[info exists ::env(ECO_SPREAD_REGISTERS)] ? $::env(ECO_SPREAD_REGISTERS) : ""}]
+  if {$spread_window ne ""} {
+    report_window_fill "before the placement" [bin_fill $block 5.0] 5.0 $spread_window
+  }
   set locked {}
+  set freed 0
   foreach inst [$block getInsts] {
     if {[dict exists $placed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      if {$spread_window ne "" && [spread_cell $inst $spread_window $spread_registers]} {
+        incr freed
+        continue
+      }
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
   }
+  utl::info FLW 1330 "Global placement of the new cells with $freed cells of the frozen slice"
   global_placement -skip_initial_place -density $::env(ECO_PLACE_DENSITY) -pad_left 0 -pad_right 0
   foreach inst $locked {
     $inst setPlacementStatus PLACED
@@ -197,6 +247,23 @@ if {[info exists ::env(ECO_RESUME_PLACED)]} {
   }
   utl::info FLW 1318 [format "Wire length, half perimeter: %.0f um frozen, %.0f um patched and legalized" \
     $frozen_hpwl [total_hpwl $block]]
+  if {$spread_window ne ""} {
+    report_window_fill "after the placement" [bin_fill $block 5.0] 5.0 $spread_window
+  }
+  # ECO_PLACE_ONLY=1 judges the placement at global route: every wire off,
+  # a global route of the whole block, its overflow in the log, and the
+  # placed database kept as spread_trial.odb (or ECO_TRIAL_NAME.odb)
+  if {[info exists ::env(ECO_PLACE_ONLY)] && $::env(ECO_PLACE_ONLY)} {
+    foreach net [$block getNets] {
+      if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    clear_clock_ndr $block
+    write_db $work/[expr {[info exists ::env(ECO_TRIAL_NAME)] ? $::env(ECO_TRIAL_NAME) : "spread_trial"}].odb
+    global_route -allow_congestion -verbose
+    exit
+  }
   if {$route eq "all"} {
     set rerouted 0
     foreach net [$block getNets] {
