@@ -78,8 +78,11 @@ ECO_PLACE_DENSITY ?= 0.6
 # frozen cells all stay.
 ECO_SPREAD_WINDOW ?=
 ECO_SPREAD_REGISTERS ?=
+# ECO_RECTIFY=1 lets the patch change routed gates in place where they
+# match new ones (eco/cones.py --rectify)
+ECO_RECTIFY ?= 0
 ECO_PLACE_SETTINGS = ECO_PLACE_DENSITY="$(ECO_PLACE_DENSITY)" ECO_SPREAD_WINDOW="$(ECO_SPREAD_WINDOW)" \
-	ECO_SPREAD_REGISTERS="$(ECO_SPREAD_REGISTERS)"
+	ECO_SPREAD_REGISTERS="$(ECO_SPREAD_REGISTERS)" ECO_RECTIFY=$(ECO_RECTIFY)
 ECO_SLICE_FILES = $(sort $(wildcard $(ECO_SLICE_RTL)/common/*.sv)) $(sort $(wildcard $(ECO_SLICE_RTL)/slice/*.sv))
 ECO_SLICE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(ECO_SLICE_THREADS) \
 	DONT_USE_CELLS="$(DONT_USE)" DESIGN_CONFIG=flow/mxs_slice/config.mk

@@ -159,6 +159,11 @@ if {[info exists ::env(ECO_RESUME_PLACED)]} {
   set liberty [lsearch -all -inline -not [glob $::env(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*VT_SS_*.lib*] *SRAM*]
   set cones [list python3 $::eco_dir/cones.py $work/frozen_netlist.txt $::env(ECO_NEW_NETLIST) \
     --liberty {*}$liberty --skip-outputs scan_out* --work $work/proof]
+  # ECO_RECTIFY=1 changes matched routed gates in place (eco/cones.py
+  # --rectify) rather than copying their new cones
+  if {[info exists ::env(ECO_RECTIFY)] && $::env(ECO_RECTIFY)} {
+    lappend cones --rectify
+  }
   exec {*}$cones --chains $frozen/scan_chains.txt --patch $work/patch.txt \
     --chains-out $::env(RESULTS_DIR)/scan_chains.txt --report $::env(REPORTS_DIR)/6_eco_cones.txt >@ stdout 2>@ stderr
 
