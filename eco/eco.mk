@@ -96,7 +96,7 @@ ECO_ROUTE_STEP = $(if $(filter 0,$(ECO_REPAIR)),true,$(1) run RUN_SCRIPT=$(CURDI
 ECO_SWAP_STEP = $(1) run RUN_SCRIPT=$(CURDIR)/eco/swap.tcl RUN_LOG_NAME_STEM=6_0_eco_swap
 ECO_SLICE_INPUTS = $(ECO_SLICE_FROZEN)/6_final.odb $(ECO_SLICE_FROZEN)/6_final.spef \
 	$(ECO_SLICE_FROZEN)/scan_chains.txt $(ECO_SLICE_FILES) \
-	eco/eco.mk eco/stage.tcl eco/bins.tcl eco/patch.tcl eco/cones.py eco/dump.tcl eco/extract.tcl eco/design.py eco/finish.tcl eco/route.tcl eco/swap.tcl \
+	eco/eco.mk eco/stage.tcl eco/bins.tcl eco/window_nets.tcl eco/patch.tcl eco/cones.py eco/dump.tcl eco/extract.tcl eco/design.py eco/finish.tcl eco/route.tcl eco/swap.tcl \
 	flow/mxs_slice/config.mk flow/mxs_slice/eco_procs.tcl flow/mxs_slice/eco_route.tcl flow/mxs_slice/global_route.tcl flow/common/clock.tcl \
 	flow/common/rename_clock_nets.tcl constraints/mxs_slice.func.sdc constraints/mxs_slice.common.sdc
 
@@ -208,6 +208,31 @@ endif
 	$(ECO_SLICE_STAGE) do-gds
 	sha256sum $(ECO_SLICE_INPUTS) > $(ECO_SLICE_WORK)/inputs.sha256
 
+# Route again around the last route's markers: every net with a wire within
+# ECO_WINDOW_MARGIN um of a marker of the stage's route report loses its
+# wires (eco/window_nets.tcl), and one route session of ECO_WINDOW_ROUNDS
+# rounds routes them, fills, extracts and times the result; then the swap
+# pass, report and GDS. The result it starts from is kept as
+# window_from_fill.odb and its report as window_from_drc.rpt.
+ECO_WINDOW_MARGIN ?= 1.0
+ECO_WINDOW_ROUNDS ?= 20
+ECO_WINDOW_KEPT = $(ECO_SLICE_WORK)/objects/asap7/mxs_slice/base/window_from
+.PHONY: eco-slice-window
+eco-slice-window:
+	@test -f $(ECO_SLICE_RESULTS)/6_1_fill.odb || { echo "eco-slice-window: no routed result in $(ECO_SLICE_RESULTS)"; exit 2; }
+	cp $(ECO_SLICE_RESULTS)/6_1_fill.odb $(ECO_WINDOW_KEPT)_fill.odb
+	cp $(ECO_SLICE_WORK)/reports/asap7/mxs_slice/base/6_eco_route_drc.rpt $(ECO_WINDOW_KEPT)_drc.rpt
+	$(ECO_SLICE_STAGE) run RUN_SCRIPT=$(CURDIR)/eco/window_nets.tcl RUN_LOG_NAME_STEM=6_0_eco_window_nets \
+	  ECO_WINDOW_DB=$(CURDIR)/$(ECO_WINDOW_KEPT)_fill.odb ECO_WINDOW_REPORT=$(CURDIR)/$(ECO_WINDOW_KEPT)_drc.rpt \
+	  ECO_WINDOW_MARGIN=$(ECO_WINDOW_MARGIN) ECO_WINDOW_OUT=$(CURDIR)/$(ECO_WINDOW_KEPT).odb \
+	  ECO_WINDOW_LIST=$(CURDIR)/$(ECO_WINDOW_KEPT)_nets.txt
+	ECO_ROUTE_FROM=$(CURDIR)/$(ECO_WINDOW_KEPT).odb ECO_ROUTE_UNROUTE=$(CURDIR)/$(ECO_WINDOW_KEPT)_nets.txt \
+	  ECO_ROUTE_LAST=1 $(ECO_SLICE_STAGE) DETAILED_ROUTE_END_ITERATION=$(ECO_WINDOW_ROUNDS) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/mxs_slice/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_window
+	$(call ECO_SWAP_STEP,$(ECO_SLICE_STAGE))
+	$(ECO_SLICE_STAGE) do-6_report
+	$(ECO_SLICE_STAGE) do-gds
+
 # Mend the stage's routed and filled result in place: the repair on its
 # extracted parasitics (slew, then setup by sizing, then hold), one route
 # session that keeps every wire and starts from the markers that the
@@ -262,7 +287,7 @@ ECO_TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$
 ECO_TOP_STAGE = TMPDIR=/tmp $(ECO_TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" \
 	WORK_HOME=$(CURDIR)/$(ECO_TOP_WORK) SKIP_REPORT_METRICS=1
 ECO_TOP_INPUTS = $(ECO_TOP_FROZEN)/6_final.odb $(ECO_TOP_FROZEN)/6_final.spef $(ECO_TOP_FROZEN)/scan_chains.txt \
-	$(ECO_TOP_SLICE_DB) $(ECO_TOP_FILES) eco/eco.mk eco/stage.tcl eco/bins.tcl eco/patch.tcl eco/cones.py eco/dump.tcl eco/extract.tcl \
+	$(ECO_TOP_SLICE_DB) $(ECO_TOP_FILES) eco/eco.mk eco/stage.tcl eco/bins.tcl eco/window_nets.tcl eco/patch.tcl eco/cones.py eco/dump.tcl eco/extract.tcl \
 	eco/design.py eco/route.tcl eco/swap.tcl flow/mxs_top/config.mk flow/mxs_top/abstract.tcl flow/mxs_slice/eco_procs.tcl flow/mxs_slice/eco_route.tcl \
 	flow/mxs_top/global_route.tcl flow/common/clock.tcl constraints/mxs_top.func.sdc constraints/mxs_top.common.sdc
 
