@@ -96,9 +96,13 @@ ECO_ROUTE_STEP = $(if $(filter 0,$(ECO_REPAIR)),true,$(1) run RUN_SCRIPT=$(CURDI
 ECO_SWAP_STEP = $(1) run RUN_SCRIPT=$(CURDIR)/eco/swap.tcl RUN_LOG_NAME_STEM=6_0_eco_swap
 ECO_SLICE_INPUTS = $(ECO_SLICE_FROZEN)/6_final.odb $(ECO_SLICE_FROZEN)/6_final.spef \
 	$(ECO_SLICE_FROZEN)/scan_chains.txt $(ECO_SLICE_FILES) \
-	eco/eco.mk eco/stage.tcl eco/bins.tcl eco/window_nets.tcl eco/patch.tcl eco/cones.py eco/dump.tcl eco/extract.tcl eco/design.py eco/finish.tcl eco/route.tcl eco/swap.tcl \
+	eco/eco.mk eco/stage.tcl eco/bins.tcl eco/window_nets.tcl eco/mend_paths.tcl eco/patch.tcl eco/cones.py eco/dump.tcl eco/extract.tcl eco/design.py eco/finish.tcl eco/route.tcl eco/swap.tcl \
 	flow/mxs_slice/config.mk flow/mxs_slice/eco_procs.tcl flow/mxs_slice/eco_route.tcl flow/mxs_slice/global_route.tcl flow/common/clock.tcl \
 	flow/common/rename_clock_nets.tcl constraints/mxs_slice.func.sdc constraints/mxs_slice.common.sdc
+
+# The inputs' content and the placement settings, which decide whether the
+# stage runs again
+ECO_SLICE_HASH = sha256sum $(ECO_SLICE_INPUTS) && echo '$(ECO_PLACE_SETTINGS) ECO_SLICE_ROUTE=$(ECO_SLICE_ROUTE)'
 
 .PHONY: eco-slice eco-slice-stage eco-slice-synth eco-slice-signoff
 
@@ -116,8 +120,7 @@ eco-slice: $(if $(filter $(ECO_SOURCE),$(ECO_SLICE_COPY)),eco-source)
 
 eco-slice-stage:
 	@mkdir -p $(ECO_SLICE_WORK)
-	@sha256sum $(ECO_SLICE_INPUTS) > $(ECO_SLICE_WORK)/inputs.new
-	@echo '$(ECO_PLACE_SETTINGS) ECO_SLICE_ROUTE=$(ECO_SLICE_ROUTE)' >> $(ECO_SLICE_WORK)/inputs.new
+	@{ $(ECO_SLICE_HASH); } > $(ECO_SLICE_WORK)/inputs.new
 	@if cmp -s $(ECO_SLICE_WORK)/inputs.new $(ECO_SLICE_WORK)/inputs.sha256 \
 	    && test -f $(ECO_SLICE_RESULTS)/6_final.gds; then \
 	  echo "eco-slice: inputs unchanged since the last run"; exit 0; \
@@ -163,7 +166,7 @@ eco-slice-resume:
 	$(call ECO_SWAP_STEP,$(ECO_SLICE_STAGE))
 	$(ECO_SLICE_STAGE) do-6_report
 	$(ECO_SLICE_STAGE) do-gds
-	sha256sum $(ECO_SLICE_INPUTS) > $(ECO_SLICE_WORK)/inputs.sha256
+	{ $(ECO_SLICE_HASH); } > $(ECO_SLICE_WORK)/inputs.sha256
 
 # A placement of the patch judged at global route (ECO_PLACE_ONLY in
 # eco/stage.tcl), from the patched database before placement that a run of
@@ -206,7 +209,7 @@ endif
 	$(call ECO_SWAP_STEP,$(ECO_SLICE_STAGE))
 	$(ECO_SLICE_STAGE) do-6_report
 	$(ECO_SLICE_STAGE) do-gds
-	sha256sum $(ECO_SLICE_INPUTS) > $(ECO_SLICE_WORK)/inputs.sha256
+	{ $(ECO_SLICE_HASH); } > $(ECO_SLICE_WORK)/inputs.sha256
 
 # Route again around the last route's markers: every net with a wire within
 # ECO_WINDOW_MARGIN um of a marker of the stage's route report loses its
@@ -287,7 +290,7 @@ ECO_TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$
 ECO_TOP_STAGE = TMPDIR=/tmp $(ECO_TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" \
 	WORK_HOME=$(CURDIR)/$(ECO_TOP_WORK) SKIP_REPORT_METRICS=1
 ECO_TOP_INPUTS = $(ECO_TOP_FROZEN)/6_final.odb $(ECO_TOP_FROZEN)/6_final.spef $(ECO_TOP_FROZEN)/scan_chains.txt \
-	$(ECO_TOP_SLICE_DB) $(ECO_TOP_FILES) eco/eco.mk eco/stage.tcl eco/bins.tcl eco/window_nets.tcl eco/patch.tcl eco/cones.py eco/dump.tcl eco/extract.tcl \
+	$(ECO_TOP_SLICE_DB) $(ECO_TOP_FILES) eco/eco.mk eco/stage.tcl eco/bins.tcl eco/patch.tcl eco/cones.py eco/dump.tcl eco/extract.tcl \
 	eco/design.py eco/route.tcl eco/swap.tcl flow/mxs_top/config.mk flow/mxs_top/abstract.tcl flow/mxs_slice/eco_procs.tcl flow/mxs_slice/eco_route.tcl \
 	flow/mxs_top/global_route.tcl flow/common/clock.tcl constraints/mxs_top.func.sdc constraints/mxs_top.common.sdc
 
