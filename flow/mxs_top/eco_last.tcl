@@ -54,7 +54,12 @@ proc pin_slack {pin corner check} {
 }
 
 # Hold endpoints left under 3 ps at any corner: a BUFx2 in front of the pin
-# where setup at SS keeps 25 ps to spare, the delay of a BUFx2 at SS
+# where setup at SS keeps 25 ps to spare, the delay of an RVT BUFx2 at SS,
+# or an SLVT BUFx2 where it keeps 15 ps. The swap pass (eco_swap.tcl) then
+# picks each buffer's threshold voltage on the routed wires. On the rebuilt
+# top of build E the 25 ps bar alone left hold at -4.8 and -3.6 ps at FF
+# on u_slice_0 and u_slice_1's ingress_valid pins, whose setup at SS had
+# 20.4 and 18.5 ps (runs/top_route_5.rst).
 set hold_pins [dict create]
 foreach corner {fast typical slow} {
   foreach path [find_timing_paths -path_delay min -scenes $corner -slack_max 3 \
@@ -69,20 +74,21 @@ foreach corner {fast typical slow} {
 set inserted 0
 dict for {pin slack} $hold_pins {
   set setup [pin_slack [get_pins $pin] slow max]
-  if {$setup eq "" || $setup < 25.0} {
+  if {$setup eq "" || $setup < 15.0} {
     utl::warn FLW 1360 [format "Hold %.1f ps at %s left: setup at SS has %s ps" $slack $pin $setup]
     continue
   }
+  set buffer_cell [expr {$setup >= 25.0 ? "BUFx2_ASAP7_75t_R" : "BUFx2_ASAP7_75t_SL"}]
   set iterm [$block findITerm $pin]
   set box [$iterm getBBox]
   set x [expr {[$box xCenter] / double([$block getDbUnitsPerMicron])}]
   set y [expr {[$box yCenter] / double([$block getDbUnitsPerMicron])}]
   incr inserted
-  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $pin] -location [list $x $y] \
+  insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins $pin] -location [list $x $y] \
     -buffer_name hold_last_$inserted -net_name hold_last_net_$inserted
   lappend ::eco_nets hold_last_net_$inserted
-  utl::info FLW 1361 [format "Delay buffer hold_last_%d in front of %s (hold %.1f ps, setup at SS %.1f ps)" \
-    $inserted $pin $slack $setup]
+  utl::info FLW 1361 [format "Delay buffer hold_last_%d (%s) in front of %s (hold %.1f ps, setup at SS %.1f ps)" \
+    $inserted $buffer_cell $pin $slack $setup]
 }
 dict set figures repair [top_figures repair]
 

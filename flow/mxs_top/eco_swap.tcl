@@ -1,6 +1,6 @@
 # Top post-route ECO, threshold swap pass: each delay buffer of the last
-# pass (hold_last_*) whose endpoint misses setup at SS goes to its SLVT
-# twin where hold at every corner keeps a positive slack. The twin has the
+# pass (hold_last_*) whose endpoint misses setup at SS or hold at any
+# corner takes the twin (SLVT, LVT or RVT) that meets both. The twin has the
 # same footprint and pins, so the routing and the extracted parasitics
 # stand. In run 6 the last pass's BUFx2 (RVT) took 31 ps at SS in front of
 # u_slice_5/ingress_valid, which had 26.2 ps of setup, and sign-off's setup
@@ -35,34 +35,51 @@ proc pin_slack {pin corner check} {
 
 set db [ord::get_db]
 set swapped 0
+# Each delay buffer whose pin misses setup at SS or hold at any corner takes
+# the threshold voltage, of SLVT, LVT and RVT, that meets both with the
+# most setup; where none does, the one with the largest worst of the two.
+# Run 6 needed SLVT for setup; on the rebuilt top of build E the SLVT twin
+# left hold at -1.2 ps at FF where the RVT one missed setup by 4.8 ps
+# (runs/top_route_5.rst).
+proc buffer_slacks {pin} {
+  set setup [pin_slack $pin slow max]
+  set hold [tcl::mathfunc::min {*}[lmap corner {fast typical slow} { pin_slack $pin $corner min }]]
+  return [list $setup $hold]
+}
 foreach inst [$block getInsts] {
   if {![string match hold_last_* [$inst getName]]} continue
   set loads [get_pins -of_objects [get_nets -of_objects [get_pins [$inst getName]/Y]] -filter "direction==input"]
-  foreach pin $loads {
-    set setup [pin_slack $pin slow max]
-    if {$setup eq "" || $setup >= 0} continue
-    set master [$inst getMaster]
-    set twin [$db findMaster [twin_name [$master getName] SL]]
+  if {[llength $loads] != 1} continue
+  set pin [lindex $loads 0]
+  set master [$inst getMaster]
+  lassign [buffer_slacks $pin] setup hold
+  if {$setup eq "" || ($setup >= 0 && $hold >= 0)} continue
+  set best $master
+  set best_key [list [expr {min($setup, $hold) >= 0}] [expr {min($setup, $hold) >= 0 ? $setup : min($setup, $hold)}]]
+  set tried {}
+  foreach flavor {SL L R} {
+    set twin [$db findMaster [twin_name [$master getName] $flavor]]
     if {$twin eq "NULL"} {
-      utl::error FLW 1362 "No SLVT twin of [$master getName]"
+      utl::error FLW 1362 "No $flavor twin of [$master getName]"
     }
     $inst swapMaster $twin
-    set new_setup [pin_slack $pin slow max]
-    set holds [lmap corner {fast typical slow} { pin_slack $pin $corner min }]
-    if {$new_setup > $setup && [tcl::mathfunc::min {*}$holds] > 0} {
-      incr swapped
-      utl::info FLW 1363 [format "%s to %s: setup at SS at %s from %.1f to %.1f ps, hold at FF, TT, SS %s ps" \
-        [$inst getName] [$twin getName] [get_full_name $pin] $setup $new_setup \
-        [join [lmap h $holds { format %.1f $h }] ", "]]
-    } else {
-      $inst swapMaster $master
-      utl::warn FLW 1364 [format "%s kept: as %s, setup at SS %.1f ps and hold %s ps at %s" \
-        [$inst getName] [$twin getName] $new_setup [join [lmap h $holds { format %.1f $h }] ", "] \
-        [get_full_name $pin]]
+    lassign [buffer_slacks $pin] twin_setup twin_hold
+    lappend tried [format "%s %.1f / %.1f" $flavor $twin_setup $twin_hold]
+    set key [list [expr {min($twin_setup, $twin_hold) >= 0}] \
+               [expr {min($twin_setup, $twin_hold) >= 0 ? $twin_setup : min($twin_setup, $twin_hold)}]]
+    if {[lindex $key 0] > [lindex $best_key 0] || ([lindex $key 0] == [lindex $best_key 0] && [lindex $key 1] > [lindex $best_key 1])} {
+      set best $twin
+      set best_key $key
     }
   }
+  $inst swapMaster $best
+  if {$best ne $master} {
+    incr swapped
+  }
+  utl::info FLW 1363 [format "%s at %s: %s kept (was %s; setup at SS / worst hold, ps: %s)" \
+    [$inst getName] [get_full_name $pin] [$best getName] [$master getName] [join $tried ", "]]
 }
-utl::info FLW 1365 "$swapped delay buffers swapped to SLVT"
+utl::info FLW 1365 "$swapped delay buffers swapped to another threshold voltage"
 dict set figures after [top_figures after]
 report_figures $figures
 
