@@ -74,7 +74,7 @@ foreach corner {fast typical slow} {
 set inserted 0
 dict for {pin slack} $hold_pins {
   set setup [pin_slack [get_pins $pin] slow max]
-  if {$setup eq "" || $setup < 15.0} {
+  if {$setup eq "" || $setup < 15.0 || ($setup < 25.0 && $slack >= 0.0)} {
     utl::warn FLW 1360 [format "Hold %.1f ps at %s left: setup at SS has %s ps" $slack $pin $setup]
     continue
   }
