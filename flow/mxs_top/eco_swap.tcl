@@ -76,6 +76,28 @@ foreach inst [$block getInsts] {
   if {$best ne $master} {
     incr swapped
   }
+  # Where no voltage meets both and setup has slack, the buffer's driver,
+  # if the buffer is its only load, takes the slower voltage that meets both
+  lassign [buffer_slacks $pin] setup hold
+  set input_net [[$inst findITerm A] getNet]
+  set driver [net_driver $input_net]
+  if {$hold < 0 && $setup > 0 && $driver ne "" && [llength [$input_net getITerms]] == 2} {
+    set driver_inst [$driver getInst]
+    set driver_master [$driver_inst getMaster]
+    foreach flavor {L R} {
+      set twin [$db findMaster [twin_name [$driver_master getName] $flavor]]
+      if {$twin eq "NULL" || $twin eq $driver_master} continue
+      $driver_inst swapMaster $twin
+      lassign [buffer_slacks $pin] twin_setup twin_hold
+      if {$twin_setup >= 0 && $twin_hold >= 0} {
+        incr swapped
+        utl::info FLW 1366 [format "%s, driving %s, to %s: setup at SS %.1f ps, worst hold %.1f ps" \
+          [$driver_inst getName] [$inst getName] [$twin getName] $twin_setup $twin_hold]
+        break
+      }
+      $driver_inst swapMaster $driver_master
+    }
+  }
   utl::info FLW 1363 [format "%s at %s: %s kept (was %s; setup at SS / worst hold, ps: %s)" \
     [$inst getName] [get_full_name $pin] [$best getName] [$master getName] [join $tried ", "]]
 }
