@@ -53,28 +53,6 @@ proc pin_slack {pin corner check} {
   return [get_property [lindex $paths 0] slack]
 }
 
-# Clock nets with a pin over the slew limit at SS get a repeater halfway
-# between their driver and their loads. On the rebuilt top of build E a
-# BUFx24 of the tree's delay padding drove five crossbar clock gates 130 to
-# 165 um from it, whose clock pins had 328 and 325 ps (runs/top_route_5.rst).
-set slow_clock_nets [dict create]
-set report $::env(OBJECTS_DIR)/eco_clock_slew_slow.rpt
-report_check_types -max_slew -violators -scenes slow > $report
-set channel [open $report r]
-while {[gets $channel line] >= 0} {
-  if {[regexp {^(\S+)\s.*\(VIOLATED\)} $line -> name]} {
-    set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
-    if {[llength $net] == 1 && [string match *clock* [get_full_name $net]]} {
-      dict set slow_clock_nets [get_full_name $net] $net
-    }
-  }
-}
-close $channel
-dict for {name net} $slow_clock_nets {
-  repeat_halfway $net
-  lappend ::eco_nets $name
-}
-
 # Hold endpoints left under 3 ps at any corner: a BUFx2 in front of the pin
 # where setup at SS keeps 25 ps to spare, the delay of an RVT BUFx2 at SS,
 # or an SLVT BUFx2 where it keeps 15 ps. The swap pass (eco_swap.tcl) then
