@@ -227,7 +227,7 @@ check-flat-design:
 .PHONY: signoff
 SIGNOFF_STEPS = slice-all slice-signoff top-all top-signoff check-slice check-slvt-final \
 	check-four-state check-scan-shift check-stitch check-flat check-idle-power \
-	eco-slice eco-slice-check eco-slice-signoff eco-top eco-top-signoff check-flat-eco handoff
+	eco-slice-closed eco-slice-check eco-slice-signoff eco-top eco-top-signoff check-flat-eco handoff
 signoff:
 	@rm -f build/signoff_steps.txt
 	@for step in $(SIGNOFF_STEPS); do \

@@ -244,7 +244,12 @@ and slew pins left in the same window, nor run 10d, its second mend
 (``runs/eco_slice_4.rst``, SIGNOFF OPEN with 23 checks passed at
 da4ac82: 13 router markers, 2 DRC findings, 1 short and setup -2.1 ps on
 one endpoint left, with frozen, electrical, bench and gate-level
-simulation passing). The top's ECO, run 3 on slice
+simulation passing). Run 11b on slice build E (``runs/eco_slice_5.rst``,
+the fanout counters placed again with their cones, then a mend) passes
+slack, DRC, LVS, electrical, bench (``drain_left_cells`` 0), gate-level
+simulation and mutants in its sign-off, with 7 router markers at two
+memories' edges, the CRC equivalence ``tool:`` row and the record open.
+The top's ECO, run 3 on slice
 run 10 (``runs/eco_top_2.rst``, commit b548cef), gave SIGNOFF FAIL with
 24 checks passed: bench (``drain_left_cells`` 0, every run passing),
 gate-level simulation, equivalence, LVS, routing, slack (setup +0.8 ps,

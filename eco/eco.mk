@@ -75,9 +75,10 @@ ECO_PLACE_DENSITY ?= 0.6
 # Cells of the frozen slice placed again with the patch's (eco/stage.tcl):
 # inside the window (x0 y0 x1 y1 in um), the numbered gates, hold and
 # placement buffers, and the registers that the patterns name. Empty, the
-# frozen cells all stay.
-ECO_SPREAD_WINDOW ?=
-ECO_SPREAD_REGISTERS ?=
+# frozen cells all stay. The slice's window holds the fanout counters and
+# their cones above VOQ memory 7 (run 11, runs/eco_slice_5.rst).
+ECO_SPREAD_WINDOW ?= 10 95 65 139.5
+ECO_SPREAD_REGISTERS ?= u_fanout.count_q*
 # ECO_RECTIFY=1 lets the patch change routed gates in place where they
 # match new ones (eco/cones.py --rectify)
 ECO_RECTIFY ?= 0
@@ -264,6 +265,22 @@ eco-slice-mend:
 	$(call ECO_SWAP_STEP,$(ECO_SLICE_STAGE))
 	$(ECO_SLICE_STAGE) do-6_report
 	$(ECO_SLICE_STAGE) do-gds
+
+# The slice's ECO as run 11 closed it (runs/eco_slice_5.rst): the stage on
+# 6 threads, the mend that straightens the failing setup paths
+# (eco/mend_paths.tcl, 20 rounds) and the route around the last markers,
+# each on 7 threads
+.PHONY: eco-slice-closed
+eco-slice-closed:
+	$(MAKE) --no-print-directory eco-slice ECO_SLICE_THREADS=6
+	@if cmp -s $(ECO_SLICE_WORK)/inputs.sha256 $(ECO_SLICE_WORK)/closed.sha256; then \
+	  echo "eco-slice-closed: mended and routed again since the stage's last run"; \
+	else \
+	  rm -f $(ECO_SLICE_WORK)/closed.sha256 && \
+	  $(MAKE) --no-print-directory eco-slice-mend ECO_SLICE_THREADS=7 ECO_MEND_EDITS=eco/mend_paths.tcl ECO_MEND_ROUNDS=20 && \
+	  $(MAKE) --no-print-directory eco-slice-window ECO_SLICE_THREADS=7 && \
+	  cp $(ECO_SLICE_WORK)/inputs.sha256 $(ECO_SLICE_WORK)/closed.sha256; \
+	fi
 
 eco-slice-signoff:
 	signoff run signoff/mxs_slice_eco.toml -D eco=$(ECO_DIR) --out $(ECO_DIR)/signoff_slice

@@ -628,3 +628,43 @@ ideal clocks before the clock tree stage.
      - 0 router, 4 DRC (slice's)
      - IR 1.65%
      - eco_top_4.rst
+   * - Slice build E, rebuilt on a new machine (make slice-all at c40f35a)
+     - slice
+     - route to 0 markers in 9 rounds; post-route stage in two route sessions (DRT-1231 on count_q[494]/SE in the first); SIGNOFF PASS, 28 passed
+     - +5.5
+     - 0
+     - +36.9 / +2.3
+     - 0
+     - 0
+     - IR 0.447%, 2,714.3 cell area
+     - top_route_5.rst
+   * - Top run 7 on slice build E (make top-all at c40f35a)
+     - top
+     - route to 0 markers; last pass left u_slice_0/1 ingress_valid hold under its 25 ps setup bar, swap pass kept RVT at u_slice_2/3; two crossbar clock gate pins at 328 and 325 ps slew; not signed off
+     - -4.8
+     - -9.3
+     - +33.9 / -4.8
+     - 0
+     - 0
+     - 2 slew pins
+     - top_route_5.rst
+   * - Slice ECO run 11 on build E (b296a59)
+     - slice ECO
+     - fanout counters and the window's numbered gates placed again with the patch (3,657 frozen cells), wire +0.4% on run 10's placement; route of the whole slice to 5 markers (run 10: 350); repair route sessions; swap pass
+     - -53.2
+     - -87.1
+     - +23.6 / +9.0
+     - 0
+     - 5 router (memory edges)
+     - wire 158,212 um HPWL
+     - eco_slice_5.rst
+   * - Slice ECO run 11b, mend of run 11 with failing paths straightened (afdf361)
+     - slice ECO
+     - 5 cells moved between their path neighbours (eco_cell_750: 146 um of detour), mend repair, one route session of 20 rounds, swap pass; sign-off passes slack, LVS, DRC, electrical, bench, gatesim, mutants, IR; routing (7 markers), equiv (tool:), record open
+     - +3.3
+     - 0
+     - +23.0 / +9.1
+     - 0
+     - 7 router (memory edges), 0 DRC, 0 shorts
+     - SLVT 16.1%, IR 0.448%
+     - eco_slice_5.rst

@@ -19,16 +19,17 @@ gds = "$eco/slice/results/asap7/mxs_slice/base/6_final.gds"
 # The patch removes the gates of the cones that it replaces and the buffers
 # that only they fed, all of which carry Yosys's or the repair's numbered
 # names, and places the fanout counter registers again with their new
-# cones, while every other cell is locked in place. The mend of run 10c
-# (make eco-slice-mend, runs/eco_slice_3.rst) sized one register for slew,
-# SDFHx1 to SDFHx2, and legalization put it one row up (0.54 um); run 10d's
-# mend (runs/eco_slice_4.rst) sized beat_data[28] the same way, and
-# legalization put it one site west (0.054 um).
+# cones, while every other cell is locked in place. The repair after the
+# route sizes a few registers up, and legalization moves each by one to
+# three sites or one row (run 11b, runs/eco_slice_5.rst).
 [frozen]
 start = "build/flow/slice_eco/results/asap7/mxs_slice/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["_*_", "place*", "hold*", "u_fanout.count_q*", "u_buffer.held_data_q*117*$_DFF_P_", "u_ingress.beat_data*28*$_DFF_P_"]
-reason = "the patch replaces the logic cones of the registers that the drain changes and sweeps the gates and buffers left without loads; the drain changes the input of every fanout counter, so the 512 counter registers are placed again with their new cones and the numbered gates around them (ECO_SPREAD_WINDOW), since the cones kept beside the counters' frozen places packed the rows past routing (runs/eco_slice_1.rst); the mend's slew repair sized held_data_q[117], whose net _02460_ was over its slew target, and the larger register was legalized one row up; the second mend sized beat_data[28], whose net _01874_ was over its slew target, and legalized it one site west"
+except = ["_*_", "place*", "hold*", "u_fanout.count_q*", "u_buffer.held_data_q*117*$_DFF_P_",
+          "u_buffer.held_data_q*125*$_DFF_P_", "g_voq*4*.u_voq.head_valid$_SDFF_PP0_",
+          "u_ingress.finish_bitmap_q*4*$_DFF_P_", "u_ingress.finish_bitmap_q*6*$_DFF_P_",
+          "u_scheduler.match_outputs_q*1*$_SDFFE_PP0N_"]
+reason = "the patch replaces the logic cones of the registers that the drain changes and sweeps the gates and buffers left without loads; the drain changes the input of every fanout counter, so the 512 counter registers are placed again with their new cones and the numbered gates around them (ECO_SPREAD_WINDOW), since the cones kept beside the counters' frozen places packed the rows past routing (runs/eco_slice_1.rst); the repair after the route sized six registers up, held_data_q[117] and [125], g_voq[4]'s head_valid, finish_bitmap_q[4] and [6] and match_outputs_q[1] (SDFHx1 to SDFHx2 or SDFHx4), and legalization put each larger register one to three sites west, or held_data_q[117] one row up"
 
 [[goal]]
 figure = "bench_drain_left_cells"

@@ -14,51 +14,53 @@ slices of about 16,000 cells and 12 SRAMs each, around a spine of about
 ![Routed port slice](runs/slice_final.png) ![Routed top](runs/top_final.png)
 
 The design is not signed off as a whole, since the flat targets below
-still miss, but each level is. The slice is: build D (`make
-slice-all`, its route from commit b0d0ffd and its post-route ECO stage from
-commit d9adc46) routes with no marker and gives SIGNOFF PASS at its level,
-with setup +5.8 ps, hold +2.2 ps, no pin over the slew limit and 0.447%
-static IR drop against the slice's 0.6% (`runs/slice_route_3.rst`). The
-top on build D (run 6, `make top-all` at d9adc46, then the last and swap
-passes of its post-route stage at a593de6 and 15279c3) routes with no
-marker and gives SIGNOFF PASS at its level (`make top-signoff` at commit
-672e4e2: 31 checks passed, DRC, LVS, IR drop, slack with setup +3.3 ps
-and hold +2.0 ps, electrical, clocks and routing among them;
-`runs/top_route_4.rst`). Flat timing on run 6 and build D misses setup by 2.7 ps on one grant path
-and scan-shift hold by 2.4 ps on one scan input, the 30 ps request and
-grant skew target by up to 11.2 ps and the insertion delay limit by
-19.4 ps; idle power is 18.01% against 15% (`runs/idle_power_2.rst`). The
-egress drain ECO is specified, reviewed, modelled and tested on the
-patched RTL. On the slice (run 10, `runs/eco_slice_1.rst`) its route was
-stopped for time after one session of the repair route and the stage
-finished from there: the result matches the new netlist at every endpoint
-and keeps outline, pins and every named cell's place, but its sign-off
-fails on 373 router markers, the DRC and LVS shorts that they make and
-setup at -62.2 ps, all from one window where the copied fanout counter
-cones pack the rows. Run 10b (`runs/eco_slice_2.rst`) routed on from
-there to 61 markers and took setup to -12.9 ps with a threshold swap
-pass. Run 10c (`runs/eco_slice_3.rst`, `make eco-slice-mend
-ECO_DIR=build/eco_c` at b12a8a0) mended 10b on its own parasitics: 34
-markers, 9 DRC findings, 2 LVS shorts, setup -13.8 ps on 7 endpoints.
-Run 10d (`runs/eco_slice_4.rst`, `make eco-slice-mend ECO_DIR=build/eco_f
-ECO_MEND_EDITS=eco/mend.tcl ECO_MEND_SPREAD=none ECO_MEND_ROUNDS=20` at
-48b090f) mended 10c again and moved two of `ingress_valid`'s hold buffers
-off the path to the ingress stamp gate's enable: 13 markers, 2 DRC
-findings, 1 short, setup -2.1 ps on 1 endpoint, no slew pin; SIGNOFF
-OPEN with 23 checks passed (sign-off at da4ac82), the open ones listed in
-`signoff/pending`. The top's ECO run 5 on run 10d's views (`make eco-top
-ECO_DIR=build/eco_f` at 48b090f, sign-off at e6fb596, `runs/eco_top_4.rst`)
-routes with no marker and meets setup and hold in its sign-off (+2.3 ps
-at SS, +10.2 ps at FF): that sign-off gave SIGNOFF FAIL with 27
-passed, failing only on run 4's two timing rows in `signoff/pending`,
-which are now removed; open are the slice's two DRC findings, seen
-inside two slices, the levels row (the slice is OPEN) and the record. Flat timing after the ECO (`make check-flat-eco
-ECO_DIR=build/eco_f`) misses setup by 2.1 ps (slice run 10d's own path
-in each slice), scan-shift hold by 3.0 ps, skew and insertion delay. The
-hand-off views of the slice after the ECO are built from run 10d (`make
-handoff-slice-eco ECO_DIR=build/eco_f`, 12 views pass their checks);
-so are the top's, from run 5 (`make handoff-top-eco ECO_DIR=build/eco_f`,
-12 views pass their checks).
+still miss. On the machine that built them, each level was signed off:
+slice build D (`make slice-all`, its route from commit b0d0ffd and its
+post-route ECO stage from commit d9adc46; setup +5.8 ps, hold +2.2 ps,
+0.447% static IR drop against the slice's 0.6%, `runs/slice_route_3.rst`)
+and top run 6 on it (`make top-all` at d9adc46, then the last and swap
+passes of its post-route stage at a593de6 and 15279c3; `make top-signoff`
+at 672e4e2: 31 checks passed, setup +3.3 ps, hold +2.0 ps,
+`runs/top_route_4.rst`). That machine was replaced, and both levels were
+built again from commit c40f35a (`runs/top_route_5.rst`): slice build E
+gives SIGNOFF PASS again (setup +5.5 ps, hold +2.3 ps, IR 0.447%), but top
+run 7 on it does not close: its last two post-route passes, written
+against run 6's figures, left setup -4.8 ps at SS and hold -4.8 ps at FF
+at slice `ingress_valid` pins and two crossbar clock gate pins at 328
+and 325 ps slew against 320 ps. The passes now choose each delay
+buffer's threshold voltage by setup and hold together (commits 1533fcf to
+e98030b); run 7b, which reruns them, is recorded in the same file. Flat
+timing on run 6 and build D misses setup by 2.7 ps on one grant path and
+scan-shift hold by 2.4 ps on one scan input, the 30 ps request and grant
+skew target by up to 11.2 ps and the insertion delay limit by 19.4 ps;
+idle power is 18.01% against 15% (`runs/idle_power_2.rst`).
+
+The egress drain ECO is specified, reviewed, modelled and tested on the
+patched RTL. On the slice, runs 10 to 10d (`runs/eco_slice_1.rst` to
+`eco_slice_4.rst`, on build D) kept every frozen register in place, and
+the copied fanout counter cones packed the rows beside the counters past
+routing: run 10d, the best, kept 13 router markers, 2 DRC findings, a
+short and setup -2.1 ps. Run 11 on build E (`runs/eco_slice_5.rst`) places
+the 512 counter registers again with their new cones and the numbered
+gates around them (`ECO_SPREAD_WINDOW`, `ECO_SPREAD_REGISTERS`, now the
+defaults), for 0.4% more wire: its route of the whole slice ended with 5
+markers (run 10: 350). Its mend, run 11b (`make eco-slice-mend
+ECO_MEND_EDITS=eco/mend_paths.tcl`, which first moves the cells that
+detour on the failing setup paths), meets setup (+3.3 ps) and hold (+9.1
+ps) and passes DRC, LVS, electrical, bench (`drain_left_cells` 0),
+gate-level simulation, mutants and IR drop in its sign-off; routing (7
+markers at two buffer memories' edges), the CRC equivalence `tool:` row
+and the record stay open. `make eco-slice-closed` strings the stage, the
+mend and a route around the last markers (`make eco-slice-window`)
+together. The top's ECO has not been run on run 11b: its last run, run 5
+on slice run 10d (`runs/eco_top_4.rst`, sign-off at e6fb596), routed with
+no marker and met setup (+2.3 ps) and hold (+10.2 ps), with the slice's
+DRC findings and the levels row open, and flat timing after it
+(`make check-flat-eco ECO_DIR=build/eco_f`) missed setup by 2.1 ps,
+scan-shift hold by 3.0 ps, skew and insertion delay; those databases went
+with the replaced machine. The hand-off views of both levels after the
+ECO were built from runs 10d and 5 (`make handoff-slice-eco
+handoff-top-eco ECO_DIR=build/eco_f`, 12 views each pass their checks).
 Release 1.0 has not been made.
 
 ## Targets
@@ -69,28 +71,31 @@ measured it.
 
 | Target | Limit | Frozen design | After the drain ECO | Run |
 |---|---|---|---|---|
-| Workload throughput (lowest of 16 ports) | at least 99% | 100.00% (bench in the sign-off of slice build D, d9adc46, and of top run 6, 672e4e2) | slice 100% (ECO run 10d sign-off bench, da4ac82); top 100% (top ECO run 5 sign-off bench, e6fb596) | bench `workload`, runs/slice_route_3.rst, runs/top_route_4.rst |
-| Idle latency, last ingress beat to first egress beat | at most 25 cycles | 20 (13 to 20 by slot phase; bench in the sign-off of slice build D and of top run 6) | slice 20 (ECO run 10d sign-off bench, da4ac82); top 20 (top ECO run 5 sign-off bench, e6fb596) | bench `idle_latency`, runs/slice_route_3.rst, runs/top_route_4.rst |
-| Buffer cells left after a disabled port drains | at most 0 | - | 0 (`FIGURE drain_left_cells`, both levels, RTL, `make eco-bench` at ef4d7fd); 0 in the sign-off bench of slice ECO run 10d (da4ac82) and top ECO run 5 (e6fb596) | `make eco-bench`, commit ef4d7fd |
-| Setup at 900 MHz, SS with 5% OCV | slack at least 0 | slice +5.8 ps (build D sign-off, d9adc46); top +3.3 ps (run 6 after its swap pass, SIGNOFF PASS at 672e4e2); flat -2.7 ps on 1 endpoint (run 6 and build D, cc640f7) | slice -2.1 ps on 1 endpoint (ECO run 10d, sign-off at da4ac82; run 10c -13.8 ps on 7, run 10 -62.2 ps on 548); top +2.3 ps (top ECO run 5 on slice run 10d, sign-off at e6fb596; run 4 on run 10b: -17.5 ps at the slices' `ingress_valid` pins); flat -2.1 ps on 8 endpoints, slice run 10d's own path in each slice (top ECO run 5 with slice run 10d, `make check-flat-eco ECO_DIR=build/eco_f` at e6fb596) | runs/slice_route_3.rst, runs/top_route_4.rst, `make check-flat` |
-| Hold, SS and FF | slack at least 0 | slice +2.2 ps (build D sign-off); top +2.0 ps at worst over SS, TT and FF (run 6 after its swap pass, SIGNOFF PASS at 672e4e2); flat in func +15.7 ps at SS, +2.7 ps at FF, +5.6 ps at TT, in scan shift -2.4 ps at FF on 1 endpoint (run 6 and build D, cc640f7) | slice +10.7 ps at FF (ECO run 10d sign-off); top +10.2 ps at FF, +35.6 ps at SS, +18.7 ps at TT (top ECO run 5 sign-off, e6fb596); flat in func +23.0 / +8.9 / +14.6 ps at SS / FF / TT, in scan shift -3.0 ps at FF on 1 endpoint (`make check-flat-eco ECO_DIR=build/eco_f` at e6fb596) | runs/slice_route_3.rst, runs/top_route_4.rst, `make check-flat` |
+| Workload throughput (lowest of 16 ports) | at least 99% | 100.00% (bench in the sign-off of slice build D, d9adc46, and of top run 6, 672e4e2) | slice 100% (ECO run 11b sign-off bench, afdf361's files; run 10d's, da4ac82); top 100% (top ECO run 5 sign-off bench, e6fb596) | bench `workload`, runs/slice_route_3.rst, runs/top_route_4.rst |
+| Idle latency, last ingress beat to first egress beat | at most 25 cycles | 20 (13 to 20 by slot phase; bench in the sign-off of slice build D and of top run 6) | slice 20 (ECO run 11b sign-off bench, afdf361's files; run 10d's, da4ac82); top 20 (top ECO run 5 sign-off bench, e6fb596) | bench `idle_latency`, runs/slice_route_3.rst, runs/top_route_4.rst |
+| Buffer cells left after a disabled port drains | at most 0 | - | 0 (`FIGURE drain_left_cells`, both levels, RTL, `make eco-bench` at ef4d7fd); 0 in the sign-off bench of slice ECO runs 10d (da4ac82) and 11b (afdf361's files) and top ECO run 5 (e6fb596) | `make eco-bench`, commit ef4d7fd |
+| Setup at 900 MHz, SS with 5% OCV | slack at least 0 | slice +5.8 ps (build D sign-off, d9adc46), +5.5 ps (build E, rebuilt at c40f35a, SIGNOFF PASS); top +3.3 ps (run 6 after its swap pass, SIGNOFF PASS at 672e4e2); flat -2.7 ps on 1 endpoint (run 6 and build D, cc640f7); top run 7 on build E (make top-all at c40f35a) -4.8 ps at two slice ingress_valid pins, not signed off | slice +3.3 ps (ECO run 11b on build E, sign-off of afdf361's result); run 10d -2.1 ps on 1 endpoint (sign-off at da4ac82; run 10c -13.8 ps on 7, run 10 -62.2 ps on 548); top +2.3 ps (top ECO run 5 on slice run 10d, sign-off at e6fb596; run 4 on run 10b: -17.5 ps at the slices' `ingress_valid` pins); flat -2.1 ps on 8 endpoints, slice run 10d's own path in each slice (top ECO run 5 with slice run 10d, `make check-flat-eco ECO_DIR=build/eco_f` at e6fb596) | runs/slice_route_3.rst, runs/top_route_4.rst, `make check-flat` |
+| Hold, SS and FF | slack at least 0 | slice +2.2 ps (build D sign-off), +2.3 ps (build E); top +2.0 ps at worst over SS, TT and FF (run 6 after its swap pass, SIGNOFF PASS at 672e4e2); flat in func +15.7 ps at SS, +2.7 ps at FF, +5.6 ps at TT, in scan shift -2.4 ps at FF on 1 endpoint (run 6 and build D, cc640f7); top run 7 on build E -4.8 ps at FF at u_slice_0/ingress_valid | slice +9.1 ps (ECO run 11b sign-off), +10.7 ps at FF (run 10d); top +10.2 ps at FF, +35.6 ps at SS, +18.7 ps at TT (top ECO run 5 sign-off, e6fb596); flat in func +23.0 / +8.9 / +14.6 ps at SS / FF / TT, in scan shift -3.0 ps at FF on 1 endpoint (`make check-flat-eco ECO_DIR=build/eco_f` at e6fb596) | runs/slice_route_3.rst, runs/top_route_4.rst, `make check-flat` |
 | Request and grant skew, flat at SS | within 30 ps | request up to 41.2 ps, grant down to -39.7 ps (run 6 and build D, cc640f7) | request up to 37.4 ps, grant down to -36.6 ps (top ECO run 5 with slice ECO run 10d, `make check-flat-eco ECO_DIR=build/eco_f` at e6fb596; run 4 with run 10b: 43.4 and -42.6 ps) | `make check-flat`, runs/top_route_4.rst |
 | Starting slice utilization | 53% | 53.0% (slice v3; the outline is unchanged since, and the die area goal of 16,490 um2 passes in build D's sign-off at 16,482 um2) | kept by the ECO's frozen outline | `make check-slice`, run v3 |
 | Widest plain channel in the slice | at most 10 um | 9.7 um (slice v3; the macro placement is unchanged since) | kept | `make check-slice`, run v3 |
-| SLVT share of cells | at most 25% | 11.12% slice, 1.43% top, 9.71% in all (slice build D and top run 6, `make check-slvt-final` at 47a671f) | 16.8% on slice ECO run 10d and 10c (the stage's count), 14.51% on run 10 (`scripts/slvt_share.py` at 47a671f); top 2.4% (top ECO run 5, the stage's count) | `make check-slvt-final` |
+| SLVT share of cells | at most 25% | 11.12% slice, 1.43% top, 9.71% in all (slice build D and top run 6, `make check-slvt-final` at 47a671f) | 16.1% on slice ECO run 11b, 16.8% on runs 10d and 10c (the stage's count), 14.51% on run 10 (`scripts/slvt_share.py` at 47a671f); top 2.4% (top ECO run 5, the stage's count) | `make check-slvt-final` |
 | Insertion delay, `clk` to registers, SS with OCV | at most 595 ps | 614.4 ps (a spine register); spine 540.7 to 614.4 ps, slices' registers 505.2 to 593.0 ps (run 6 and build D, cc640f7) | 663.1 ps (a slice register; top ECO run 5 with slice ECO run 10d, `make check-flat-eco ECO_DIR=build/eco_f` at e6fb596; run 4 with run 10b: 646.9 ps) | `make check-flat`, runs/top_route_4.rst |
 | Idle standard-cell power, share of full load | at most 15% | 18.01% on the routed netlists of top run 6 (swap pass) and slice build D (cc640f7) | not run | `make check-idle-power`, runs/idle_power_2.rst |
-| Static IR drop, per rail | at most 3% (slice 0.6%, top 2.4%) | slice 0.447% (build D sign-off); top 1.41% VDD, 1.64% VSS (run 6, SIGNOFF PASS at 672e4e2) | slice 0.447% (ECO run 10d sign-off, da4ac82); top 1.65% (top ECO run 5 sign-off, e6fb596) | runs/slice_route_3.rst, runs/top_route_4.rst |
+| Static IR drop, per rail | at most 3% (slice 0.6%, top 2.4%) | slice 0.447% (build D sign-off, and build E); top 1.41% VDD, 1.64% VSS (run 6, SIGNOFF PASS at 672e4e2) | slice 0.448% (ECO run 11b sign-off), 0.447% (run 10d, da4ac82); top 1.65% (top ECO run 5 sign-off, e6fb596) | runs/slice_route_3.rst, runs/top_route_4.rst |
 
-Closed against their limits: the slice, signed off (build D); the top,
-signed off (run 6); the throughput, latency, utilization, channel and
-SLVT rows above, and the drain's buffer cells left (0 in the bench of both
-levels' ECO sign-off runs, with their other checks not passed). Open: the flat rows that miss above (flat setup and scan-shift
-hold, request and grant skew, insertion delay) and idle power, each listed
-in `signoff/pending` with its cause; the egress drain ECO at both levels
-(the slice's routing, DRC, LVS short and setup in its packed window,
-and its CRC equivalence tool: row; the top's levels row and the slice's DRC findings inside it; flat timing after
-it), and release 1.0.
+Closed against their limits: the slice, signed off (build D, and build E
+rebuilt at c40f35a); the top, signed off (run 6, on the replaced
+machine); the throughput, latency, utilization, channel and SLVT rows
+above, and the drain's buffer cells left (0 in the bench of both levels'
+ECO sign-off runs, with their other checks not passed). Open: the top
+rebuilt on build E (run 7: setup and hold at slice `ingress_valid` pins,
+two clock pins over the slew limit); the flat rows that miss above (flat
+setup and scan-shift hold, request and grant skew, insertion delay) and
+idle power, each listed in `signoff/pending` with its cause; the egress
+drain ECO at both levels (the slice's 7 router markers at two memories'
+edges and its CRC equivalence `tool:` row; the top's ECO on slice run
+11b, not run; flat timing after it), and release 1.0.
 
 ## Using the repository
 
@@ -126,7 +131,7 @@ A step that fails does not stop the ones after it.
 |---|---|
 | `make slice-all` | Port slice from the RTL to GDS, in `build/flow/slice`, then its post-route ECO stage (clock tree to SLVT, slew, hold) in `build/flow/slice_eco`, whose result the top and sign-off read; `slice-synth` to `slice-final` and `slice-eco` run one stage each |
 | `make top-eco` | Post-route stage of the routed top (clock balance on sign-off's parasitics, port registers, port wires, slew, setup, hold), in two passes: `top-eco-1` on the routed top in `build/top_eco_1`, `top-eco-2` on that in `build/top_eco` |
-| `make eco-slice`, `make eco-top` | The egress drain ECO on the routed slice and top: the patched RTL resynthesized, its changed cones copied into the frozen database, placed, repaired and routed (`eco/stage.tcl`), in `build/eco/slice` and `build/eco/top`; `eco-slice-resume ECO_SLICE_FROM=placed` starts again from the repaired database, `eco-slice-finish ECO_SLICE_CONTINUE=N` finishes from a saved route session's database, routing on N rounds, `eco-slice-mend` repairs a routed result on its own parasitics and routes the changed nets in one session that keeps every wire (with `ECO_MEND_EDITS=eco/mend.tcl` it first moves two of `ingress_valid`'s hold buffers to the branch that needs them and, by `ECO_MEND_SPREAD=bins` or `markers`, pads and spreads the cells of the packed window), `ECO_DIR=build/eco_b` (or another folder) runs any of these, the sign-off, `check-flat-eco` and the ECO hand-off views on another ECO folder, `eco-slice-swap` and `eco-top-swap` run the threshold swap pass, report and GDS alone, `eco-slice-check` compares the result with the new netlist, `eco-slice-signoff` and `eco-top-signoff` run the sign-off command on `signoff/mxs_slice_eco.toml` and `signoff/mxs_top_eco.toml` |
+| `make eco-slice`, `make eco-top` | The egress drain ECO on the routed slice and top: the patched RTL resynthesized, its changed cones copied into the frozen database, placed, repaired and routed (`eco/stage.tcl`), in `build/eco/slice` and `build/eco/top`; the slice's stage places the fanout counter registers and the numbered gates around them again with the patch (`ECO_SPREAD_WINDOW`, `ECO_SPREAD_REGISTERS`), `eco-slice-closed` runs the slice's stage, its mend with `eco/mend_paths.tcl` and `eco-slice-window` (every net near the last route's markers routed again), as run 11 did; `eco-slice-place-trial` judges a placement of the patch at global route and `eco-slice-resume ECO_SLICE_FROM=patched_raw` places it again from the patched database, `ECO_SLICE_FROM=placed` starts again from the repaired database, `eco-slice-finish ECO_SLICE_CONTINUE=N` finishes from a saved route session's database, routing on N rounds, `eco-slice-mend` repairs a routed result on its own parasitics and routes the changed nets in one session that keeps every wire (with `ECO_MEND_EDITS=eco/mend_paths.tcl` it first puts the cells that detour on the failing setup paths between their neighbours on the path; with `ECO_MEND_EDITS=eco/mend.tcl`, written for run 10c, it moves two of `ingress_valid`'s hold buffers to the branch that needs them and, by `ECO_MEND_SPREAD=bins` or `markers`, pads and spreads the cells of the packed window), `ECO_DIR=build/eco_b` (or another folder) runs any of these, the sign-off, `check-flat-eco` and the ECO hand-off views on another ECO folder, `eco-slice-swap` and `eco-top-swap` run the threshold swap pass, report and GDS alone, `eco-slice-check` compares the result with the new netlist, `eco-slice-signoff` and `eco-top-signoff` run the sign-off command on `signoff/mxs_slice_eco.toml` and `signoff/mxs_top_eco.toml` |
 | `make eco-source eco-bench eco-model eco-four-state` | The egress drain ECO's patches (`eco/`) applied to a copy in `build/eco/src`, and its bench runs, model self-test and four-state check |
 | `make handoff` | Hand-off views of both levels before and after the egress drain ECO, in `build/handoff` |
 | `make top-all` | Slice views from the routed slice, then the top from the RTL to GDS, in `build/top`, then its post-route stage in `build/top_eco`, whose result sign-off, the checks and the hand-off read; `top-cts` to `top-final` and `top-eco` run one stage each |
