@@ -73,30 +73,45 @@ foreach inst [$block getInsts] {
     }
   }
   $inst swapMaster $best
-  if {$best ne $master} {
-    incr swapped
-  }
-  # Where no voltage meets both and setup has slack, the buffer's driver,
-  # if the buffer is its only load, takes the slower voltage that meets both
+  # Where no voltage meets both, the buffer's driver, if the buffer is its
+  # only load, joins the choice: every pair of the two cells' voltages is
+  # tried, and the pair that meets both with the most setup is kept (on the
+  # rebuilt top, u_slice_2/ingress_valid had setup 3.6 ps and hold -0.02 ps
+  # with an LVT buffer behind an LVT port buffer)
   lassign [buffer_slacks $pin] setup hold
   set input_net [[$inst findITerm A] getNet]
   set driver [net_driver $input_net]
-  if {$hold < 0 && $setup > 0 && $driver ne "" && [llength [$input_net getITerms]] == 2} {
+  if {($setup < 0 || $hold < 0) && $driver ne "" && [llength [$input_net getITerms]] == 2} {
     set driver_inst [$driver getInst]
     set driver_master [$driver_inst getMaster]
-    foreach flavor {L R} {
-      set twin [$db findMaster [twin_name [$driver_master getName] $flavor]]
-      if {$twin eq "NULL" || $twin eq $driver_master} continue
-      $driver_inst swapMaster $twin
-      lassign [buffer_slacks $pin] twin_setup twin_hold
-      if {$twin_setup >= 0 && $twin_hold >= 0} {
-        incr swapped
-        utl::info FLW 1366 [format "%s, driving %s, to %s: setup at SS %.1f ps, worst hold %.1f ps" \
-          [$driver_inst getName] [$inst getName] [$twin getName] $twin_setup $twin_hold]
-        break
+    set chosen ""
+    foreach flavor {SL L R} {
+      set twin [$db findMaster [twin_name [$master getName] $flavor]]
+      $inst swapMaster $twin
+      foreach driver_flavor {SL L R} {
+        set driver_twin [$db findMaster [twin_name [$driver_master getName] $driver_flavor]]
+        if {$driver_twin eq "NULL"} continue
+        $driver_inst swapMaster $driver_twin
+        lassign [buffer_slacks $pin] pair_setup pair_hold
+        lappend tried [format "%s+%s %.1f / %.1f" $flavor $driver_flavor $pair_setup $pair_hold]
+        if {$pair_setup >= 0 && $pair_hold >= 0 && ($chosen eq "" || $pair_setup > [lindex $chosen 2])} {
+          set chosen [list $twin $driver_twin $pair_setup $pair_hold]
+        }
       }
+    }
+    if {$chosen ne ""} {
+      lassign $chosen best driver_best pair_setup pair_hold
+      $inst swapMaster $best
+      $driver_inst swapMaster $driver_best
+      utl::info FLW 1366 [format "%s, driving %s, to %s with it as %s: setup at SS %.1f ps, worst hold %.1f ps" \
+        [$driver_inst getName] [$inst getName] [$driver_best getName] [$best getName] $pair_setup $pair_hold]
+    } else {
+      $inst swapMaster $best
       $driver_inst swapMaster $driver_master
     }
+  }
+  if {[$inst getMaster] ne $master} {
+    incr swapped
   }
   utl::info FLW 1363 [format "%s at %s: %s kept (was %s; setup at SS / worst hold, ps: %s)" \
     [$inst getName] [get_full_name $pin] [$best getName] [$master getName] [join $tried ", "]]
