@@ -148,9 +148,30 @@ of the 7 markers (155 nets) and one route session takes their wires off
 and routes them in up to 20 rounds::
 
   [INFO FLW-1442] 155 nets pass within 1.0 um of 7 markers
-  WINDOW_ROUNDS
+  route: 1407, 187, 119, 103, 63, 62, 62, 27, 27, 14, 13, 13, 6, 6, 3, 3, 3, 3, 3, 3
 
-WINDOW_RESULT
+Three markers are left, all at the north-east corner of ``g_bank[1]``:
+M2 and M3 spacing between ``_02477_`` and the memory at (55.32, 94.80)
+um, and M4 spacing between ``beat_pointer[3]`` and its edge at (55.26,
+91.50) um. ``_02477_`` is a frozen net from ``u_buffer.held_data_q[115]``
+at x 95 um to NAND2 gates at x 52 um, at y 83 um: its route goes round
+the memory's corner rather than over it. After the swap pass: setup
++3.4 ps at SS, hold +11.7 ps at FF and +15.9 ps at TT, no slew pin.
+
+Its sign-off (``signoff run signoff/mxs_slice_eco.toml -D
+eco=build/eco_11c`` on a copy of the result, files of 819b181)::
+
+  SIGNOFF OPEN mxs_slice_eco (not signed off): 27 passed; open: equiv, routing, record; not applicable: antenna, rebuilt, levels, faults
+  figures: ... bench_drain_left_cells=0 ... cell_area_um2=2962.0 wire_length_um=2.1078e+05 power_mw=55.602
+           ... setup_slack_ns=0.003448 hold_slack_ns=0.009018
+
+Frozen, slack (setup +3.4 ps, hold +9.0 ps), DRC, LVS, electrical,
+bench (``drain_left_cells`` 0, throughput 100%, idle latency 20
+cycles), gate-level simulation, mutants, coverage, power (55.6 mW) and IR
+drop (0.449%) pass. Open: routing (the three markers), the equivalence
+check's ``tool:`` row (the CRC's 32 undecided next states, as before) and
+the record. A second route round the markers, 2 um wide (203 nets), was
+started on this result (run 11d).
 
 Not done or not checked
 -----------------------

@@ -668,3 +668,13 @@ ideal clocks before the clock tree stage.
      - 7 router (memory edges), 0 DRC, 0 shorts
      - SLVT 16.1%, IR 0.448%
      - eco_slice_5.rst
+   * - Slice ECO run 11c, every net within 1 um of run 11b's markers routed again (afdf361, sign-off 819b181)
+     - slice ECO
+     - eco/window_nets.tcl lists 155 nets; one route session of 20 rounds; swap pass; SIGNOFF OPEN, 27 passed (routing, equiv tool:, record open)
+     - +3.4
+     - 0
+     - +23.0 / +9.0
+     - 0
+     - 3 router (one memory corner), 0 DRC, 0 shorts
+     - IR 0.449%, 55.6 mW
+     - eco_slice_5.rst

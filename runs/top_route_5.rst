@@ -102,4 +102,25 @@ on run 7's second pass::
   [INFO FLW-1361] Delay buffer hold_last_3 (BUFx2_ASAP7_75t_SL) in front of u_slice_0/ingress_valid (hold -4.8 ps, setup at SS 20.4 ps)
   [INFO FLW-1361] Delay buffer hold_last_4 (BUFx2_ASAP7_75t_SL) in front of u_slice_1/ingress_valid (hold -3.6 ps, setup at SS 18.5 ps)
 
-TOP_RESULT
+and left ``u_slice_4`` to ``u_slice_7`` (hold +0.3 to +2.7 ps at FF, setup
+at SS 17.4 to 19.7 ps) as they were. A first version of this pass also
+buffered those four with SLVT buffers, since hold was under its 3 ps
+margin; it was stopped before its route. A second one repeated the
+crossbar's slow clock net halfway (``repeat_halfway``) after the pass's
+repairs: no slew pin was left, but hold at FF fell to -9.0 ps (TNS -59.8
+ps) on the crossbar's paths behind the later clock, so the repeater was
+taken out again (e98030b). The last pass as committed routed its 8
+changed nets with no marker: setup -4.8 ps at SS, hold +0.3 ps at FF, 2
+slew pins.
+
+The swap pass (8512388)::
+
+  hold_last_228182 at u_slice_3/ingress_valid: BUFx2_ASAP7_75t_L kept (was BUFx2_ASAP7_75t_R; setup at SS / worst hold, ps: SL 8.8 / -1.2, L 3.9 / 0.3, R -4.5 / 2.6)
+  input1083, driving hold_last_128181, to BUFx2_ASAP7_75t_R with it as BUFx2_ASAP7_75t_SL: setup at SS 0.4 ps, worst hold 0.7 ps
+
+(``u_slice_2``'s buffer met neither with LVT, 3.6 / -0.02 ps, so the pair
+of it and its port buffer was chosen among the nine pairs of voltages).
+After it, the stage's figures: setup +0.4 ps at SS, hold +0.3 ps at FF,
+and the two crossbar clock pins still over the slew limit.
+
+TOP_SIGNOFF
