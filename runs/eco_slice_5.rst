@@ -170,8 +170,13 @@ bench (``drain_left_cells`` 0, throughput 100%, idle latency 20
 cycles), gate-level simulation, mutants, coverage, power (55.6 mW) and IR
 drop (0.449%) pass. Open: routing (the three markers), the equivalence
 check's ``tool:`` row (the CRC's 32 undecided next states, as before) and
-the record. A second route round the markers, 2 um wide (203 nets), was
-started on this result (run 11d).
+the record. A second route round the markers, 2 um wide (203 nets; make
+eco-slice-window ECO_WINDOW_MARGIN=2.0 on run 11c's result, run 11d),
+ended with the same 3 after its 20 rounds (1320, 273, 143, 84, 72, 72,
+30, 30, 10, 8, 8, 5, 5, 3, 3, 3, 3, 3, 3, 3), so run 11c stands as the
+slice's ECO result; run 11d's was not signed off. Those three need the
+route of ``_02477_`` taken over the memory rather than round its corner,
+or the cells at the corner moved; neither was tried.
 
 Not done or not checked
 -----------------------

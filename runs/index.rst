@@ -678,3 +678,23 @@ ideal clocks before the clock tree stage.
      - 3 router (one memory corner), 0 DRC, 0 shorts
      - IR 0.449%, 55.6 mW
      - eco_slice_5.rst
+   * - Top run 7b, last and swap passes again on run 7 (8512388, sign-off at 8512388's files)
+     - top
+     - SLVT delay buffers at u_slice_0/1, port and delay buffer voltages chosen in pairs at u_slice_2; SIGNOFF FAIL with 28 passed, electrical only (2 crossbar clock pins at 323.4 / 320.7 ps slew); mutants passes run again alone
+     - +2.9
+     - 0
+     - +33.9 / +1.0
+     - 0
+     - 0
+     - IR 1.644%, 451.9 mW
+     - top_route_5.rst
+   * - Flat timing, top run 7b with slice build E (make check-flat at 7c397c3)
+     - flat
+     - setup and hold pass in func and scan_shift at every corner; request skew 28.0 ps; grant skew -38.1 ps and insertion 654.7 ps miss
+     - +4.3
+     - 0
+     - +29.8 / +3.8
+     -
+     -
+     - insertion 654.7 ps
+     - top_route_5.rst

@@ -123,4 +123,43 @@ of it and its port buffer was chosen among the nine pairs of voltages).
 After it, the stage's figures: setup +0.4 ps at SS, hold +0.3 ps at FF,
 and the two crossbar clock pins still over the slew limit.
 
-TOP_SIGNOFF
+Sign-off of run 7b (``make top-signoff`` from the worktree of 8512388)::
+
+  SIGNOFF FAIL mxs_top (not signed off): 28 passed; failed: mutants, electrical; not applicable: lock, frozen, antenna, faults
+  figures: ... synth_cells=16790 die_area_um2=163266 cell_area_um2=4272.5 wire_length_um=6.031e+05
+           power_mw=451.85 ... setup_slack_ns=0.002859 hold_slack_ns=0.000974 ... ir_drop_pct=1.644
+
+Slack passes (setup +2.9 ps, hold +1.0 ps at worst over every mode and
+corner), and with it DRC, LVS, routing, IR drop (1.644%), clocks, levels,
+goals, bench, gate-level simulation and equivalence. Electrical fails on
+the two crossbar clock pins (323.4 and 320.7 ps at SS, 328.0 and 325.0 ps
+at FF, against 320 ps); it is the row ``mxs_top:electrical`` of
+``signoff/pending``. Mutants did not run: ``prlimit: failed to execute
+.../mutants/bench0/test=errors.sh: Text file busy``, the sign-off
+command starting its own bench script while the machine ran three other
+jobs, as once before (``runs/eco_top_4.rst``). Run again alone (``signoff run signoff/mxs_top.toml --only mutants --out
+build/signoff_top_mutants``), mutants passes (2 of 2 items), so run 7b
+misses only the two clock pins' slew.
+
+Flat timing on run 7b and build E
+---------------------------------
+
+``make check-flat`` (at 7c397c3, on the two sign-off runs' netlists and
+parasitics, joined across the slice pins)::
+
+  func        slow    setup   4.3   hold 29.8   finding
+  func        fast    setup 245.0   hold  3.8   pass
+  func        typical setup 168.9   hold 12.3   pass
+  scan_shift  slow / fast / typical: setup 5517.4 / 5655.8 / 5606.1, hold 46.5 / 19.0 / 29.2, pass
+  insertion spine registers 2626 min 561.1 mean 615.4 max 654.7
+  insertion u_slice_0 ... u_slice_7 registers 2330 each, max 594.2 to 613.4
+  skew request paths 160 min -3.6 max 28.0
+  skew grant paths 128 min -38.1 max 1.9 over the 30.0 ps target
+  insertion worst 654.7 limit 595.0
+
+Setup and hold pass in every mode and corner (run 6 on build D missed
+setup by 2.7 ps and scan-shift hold by 2.4 ps), and the request skew is
+within its 30 ps; the grant skew misses by 8.1 ps and the insertion delay
+by 59.7 ps (run 6: 19.4 ps), both from the spine's registers running
+about 45 ps later than the slices' (the stage's "spine less slice" +42.1
+ps). Both stay rows of ``signoff/pending``.
