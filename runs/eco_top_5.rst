@@ -6,7 +6,7 @@ ECO_TOP_THREADS=4`` from a worktree of 7c397c3: the frozen top is run 7b
 (``runs/top_route_5.rst``), the slice views come from slice ECO run 11c
 (``runs/eco_slice_5.rst``, copied to ``build/eco_11c``).
 
-A first start at 05:05, beside the top's sign-off and the slice's second
+A first start at 05:03, beside the top's sign-off and the slice's second
 route round its markers, was stopped at 05:18 in its patch route, when
 the machine had 1 GB of its 47 GB left (the top ECO's session alone held
 21.3 GB on 4 threads). Its log up to there: the spine's patch repeated
@@ -15,5 +15,5 @@ copied, 35 added and 3 removed, 124 nets touched), the frozen top timed
 with 2 pins over the slew limit (the crossbar clock gates of run 7b),
 and 89 of the 124 changed nets lost their wires for the route.
 
-It was started again at 05:27, alone but for the top's last sign-off
+It was started again at about 05:30, alone but for the top's last sign-off
 checks and the flat timing. ECO_TOP_RESULT
