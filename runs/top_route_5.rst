@@ -163,3 +163,19 @@ within its 30 ps; the grant skew misses by 8.1 ps and the insertion delay
 by 59.7 ps (run 6: 19.4 ps), both from the spine's registers running
 about 45 ps later than the slices' (the stage's "spine less slice" +42.1
 ps). Both stay rows of ``signoff/pending``.
+
+Idle power on run 7b and build E
+--------------------------------
+
+``make check-idle-power`` (at 7c397c3, 287 s): 17.95% of full load
+against 15% (run 6 and build D: 18.01%)::
+
+  top        extracted        27.935     2.356    8.43      94587/95333
+  u_slice_0  extracted         8.719     1.896   21.75      68745/68745
+  slices                      69.721    15.170   21.76
+  total                       97.656    17.526   17.95
+  idle power: logic dynamic 1.566 mW, leakage 0.649 mW, register dynamic 3.699 mW, clock dynamic 11.582 mW, slice output nets dynamic 0.030 mW
+  idle_power: FAIL idle power is 17.95% of full load, over 15%
+
+The clock trees' own switching is still two thirds of the idle power; the
+row ``idle_power`` stays.

@@ -38,8 +38,9 @@ build E (`make check-flat` at 7c397c3) meets setup and hold in every mode
 and corner (setup +4.3 ps, hold +3.8 ps at FF; run 6 and build D missed
 setup by 2.7 ps and scan-shift hold by 2.4 ps) and the request skew (28.0
 ps against 30 ps), and misses the grant skew by 8.1 ps and the insertion
-delay limit by 59.7 ps (654.7 ps); idle power is 18.01% against 15% (run
-6 and build D, `runs/idle_power_2.rst`).
+delay limit by 59.7 ps (654.7 ps); idle power is 17.95% against 15%
+(`make check-idle-power` on run 7b and build E; run 6 and build D: 18.01%,
+`runs/idle_power_2.rst`).
 
 The egress drain ECO is specified, reviewed, modelled and tested on the
 patched RTL. On the slice, runs 10 to 10d (`runs/eco_slice_1.rst` to
@@ -89,7 +90,7 @@ measured it.
 | Widest plain channel in the slice | at most 10 um | 9.7 um (slice v3; the macro placement is unchanged since) | kept | `make check-slice`, run v3 |
 | SLVT share of cells | at most 25% | 11.12% slice, 1.43% top, 9.71% in all (slice build D and top run 6, `make check-slvt-final` at 47a671f) | 16.1% on slice ECO run 11b, 16.8% on runs 10d and 10c (the stage's count), 14.51% on run 10 (`scripts/slvt_share.py` at 47a671f); top 2.4% (top ECO run 5, the stage's count) | `make check-slvt-final` |
 | Insertion delay, `clk` to registers, SS with OCV | at most 595 ps | 614.4 ps (a spine register); spine 540.7 to 614.4 ps, slices' registers 505.2 to 593.0 ps (run 6 and build D, cc640f7); 654.7 ps, spine 561.1 to 654.7 ps (run 7b and build E, 7c397c3) | 663.1 ps (a slice register; top ECO run 5 with slice ECO run 10d, `make check-flat-eco ECO_DIR=build/eco_f` at e6fb596; run 4 with run 10b: 646.9 ps) | `make check-flat`, runs/top_route_4.rst |
-| Idle standard-cell power, share of full load | at most 15% | 18.01% on the routed netlists of top run 6 (swap pass) and slice build D (cc640f7) | not run | `make check-idle-power`, runs/idle_power_2.rst |
+| Idle standard-cell power, share of full load | at most 15% | 18.01% on the routed netlists of top run 6 (swap pass) and slice build D (cc640f7); 17.95% on top run 7b and slice build E (7c397c3) | not run | `make check-idle-power`, runs/idle_power_2.rst |
 | Static IR drop, per rail | at most 3% (slice 0.6%, top 2.4%) | slice 0.447% (build D sign-off, and build E); top 1.41% VDD, 1.64% VSS (run 6, SIGNOFF PASS at 672e4e2), 1.644% (run 7b sign-off) | slice 0.449% (ECO run 11c sign-off), 0.448% (run 11b), 0.447% (run 10d, da4ac82); top 1.65% (top ECO run 5 sign-off, e6fb596) | runs/slice_route_3.rst, runs/top_route_4.rst |
 
 Closed against their limits: the slice, signed off (build D, and build E
