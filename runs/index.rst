@@ -698,3 +698,13 @@ ideal clocks before the clock tree stage.
      -
      - insertion 654.7 ps
      - top_route_5.rst
+   * - Idle power, top run 7b with slice build E (make check-idle-power at 7c397c3)
+     - both
+     - 17.95% of full load (run 6 and build D: 18.01%); clock trees 11.6 of 17.5 idle mW
+     -
+     -
+     -
+     -
+     -
+     - idle 17.95%
+     - top_route_5.rst
