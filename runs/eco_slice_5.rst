@@ -178,6 +178,13 @@ slice's ECO result; run 11d's was not signed off. Those three need the
 route of ``_02477_`` taken over the memory rather than round its corner,
 or the cells at the corner moved; neither was tried.
 
+Hand-off views of run 11c
+-------------------------
+
+``make handoff-slice-eco ECO_DIR=build/eco_11c`` (scripts of 7c397c3)::
+
+  handoff check: 12 views of mxs_slice pass
+
 Not done or not checked
 -----------------------
 

@@ -179,3 +179,9 @@ against 15% (run 6 and build D: 18.01%)::
 
 The clock trees' own switching is still two thirds of the idle power; the
 row ``idle_power`` stays.
+
+Hand-off views of build E and run 7b
+------------------------------------
+
+``make handoff-slice handoff-top`` (scripts of 7c397c3): 12 views of
+``mxs_slice`` pass their checks, and 12 views of ``mxs_top``.

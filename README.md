@@ -69,7 +69,11 @@ DRC findings and the levels row open, and flat timing after it
 scan-shift hold by 3.0 ps, skew and insertion delay; those databases went
 with the replaced machine. The hand-off views of both levels after the
 ECO were built from runs 10d and 5 (`make handoff-slice-eco
-handoff-top-eco ECO_DIR=build/eco_f`, 12 views each pass their checks).
+handoff-top-eco ECO_DIR=build/eco_f`, 12 views each pass their checks);
+on the new machine, those of slice build E, top run 7b and slice ECO run
+11c (`make handoff-slice handoff-top`, `make handoff-slice-eco
+ECO_DIR=build/eco_11c` at 7c397c3's scripts) pass their checks, 12 views
+each.
 Release 1.0 has not been made.
 
 ## Targets
