@@ -16,4 +16,10 @@ with 2 pins over the slew limit (the crossbar clock gates of run 7b),
 and 89 of the 124 changed nets lost their wires for the route.
 
 It was started again at about 05:30, alone but for the top's last sign-off
-checks and the flat timing. ECO_TOP_RESULT
+checks, the flat timing, the idle power check and the hand-off views.
+Its patch route (4 threads) stood at 2,918 markers after its first round,
+which took about 20 minutes; the run was still in the route when this
+record was written, and nothing after the patch is kept in this record's
+figures. The next step is to let it finish, or to run it again alone on 6
+threads (about 90 minutes, up to 37 GB), then ``make eco-top-signoff
+ECO_DIR=build/eco_11c`` and ``make check-flat-eco ECO_DIR=build/eco_11c``.
