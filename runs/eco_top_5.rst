@@ -17,9 +17,27 @@ and 89 of the 124 changed nets lost their wires for the route.
 
 It was started again at about 05:30, alone but for the top's last sign-off
 checks, the flat timing, the idle power check and the hand-off views.
-Its patch route (4 threads) stood at 2,918 markers after its first round,
-which took about 20 minutes; the run was still in the route when this
-record was written, and nothing after the patch is kept in this record's
-figures. The next step is to let it finish, or to run it again alone on 6
-threads (about 90 minutes, up to 37 GB), then ``make eco-top-signoff
-ECO_DIR=build/eco_11c`` and ``make check-flat-eco ECO_DIR=build/eco_11c``.
+Its patch route (4 threads) ran 6 rounds to no marker (2,918, 112, 52,
+1, 1, 0). On its extracted parasitics (``patched``): setup -286.2 ps at SS
+(TNS -2,633.5 ps), hold +29.7 ps at SS and -5.0 ps at FF (TNS -170.7 ps),
+61 slew pins. The repair on them (slew: drivers sized, the 53 to 58 um
+trunks of ``stat_voq_busy`` driven from BUFx12f cells beside their
+slices; setup; hold, 579 buffers at the crossbar's inputs) left setup
+-43.6 ps at SS (TNS -398.4 ps on 19 endpoints), hold +10.0 ps at FF and
+28 slew pins, and took the wires off 1,711 nets for the repair route, whose
+first session was running when this record was written (06:45).
+
+The worst setup endpoint after the repair is ``u_slice_1/ingress_valid``
+(-43.6 ps): slice run 11c keeps the three hold buffers of
+``ingress_valid`` on the segment that both of its branches share, as runs
+10 to 10c did, so its view asks for the port's data early, and frozen top
+run 7b has an SLVT delay buffer in front of ``u_slice_0`` and
+``u_slice_1``'s pins. Run 10d moved two of those buffers to the short
+branch (``eco/mend.tcl``, written for run 10c's cell names) and took the
+view's setup at ``ingress_valid`` from 155.7 to 107.8 ps at SS; run 11c
+needs the same edit, written for its own cells, before the top's ECO is
+run again.
+
+Not finished: the repair route, the swap pass, the report and GDS, the
+sign-off (``make eco-top-signoff ECO_DIR=build/eco_11c``) and flat timing
+after the ECO (``make check-flat-eco ECO_DIR=build/eco_11c``).

@@ -708,3 +708,13 @@ ideal clocks before the clock tree stage.
      -
      - idle 17.95%
      - top_route_5.rst
+   * - Top ECO run 6 on slice ECO run 11c (7c397c3), not finished
+     - top ECO
+     - spine patch as run 5 (35 cells added, 3 removed); patch route to 0 markers; repair on its parasitics to setup -43.6 ps at u_slice_1/ingress_valid (the slice's ingress_valid hold buffers on the shared segment); repair route running at the end of the session
+     - -43.6
+     - -398.4
+     - +39.0 / +10.0
+     - 28 slew pins
+     - 0 router (patch route)
+     -
+     - eco_top_5.rst
