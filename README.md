@@ -61,7 +61,7 @@ with 27 checks passed, frozen, slack (setup +3.4 ps, hold +9.0 ps), DRC,
 LVS, electrical, bench (`drain_left_cells` 0), gate-level simulation,
 mutants and IR drop among them; routing (3 markers), the CRC equivalence
 `tool:` row and the record stay open. `make eco-slice-closed` strings the
-stage, the mend and the route around the last markers together. The top's ECO on run 11c was started at the end of this work (`runs/eco_top_5.rst`); its last finished run, run 5
+stage, the mend and the route around the last markers together. The top's ECO on run 11c (run 6, `runs/eco_top_5.rst`) routed its patch with no marker, and its repair left setup at -43.6 ps at a slice's `ingress_valid` pin, since run 11c keeps that port's hold buffers on the segment that both of its branches share (run 10d had moved them); it was not finished. Its last finished run, run 5
 on slice run 10d (`runs/eco_top_4.rst`, sign-off at e6fb596), routed with
 no marker and met setup (+2.3 ps) and hold (+10.2 ps), with the slice's
 DRC findings and the levels row open, and flat timing after it
