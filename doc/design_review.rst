@@ -23,7 +23,14 @@ stage, gives SIGNOFF PASS at the top level (commit 672e4e2,
 sign-off runs passes there. Flat timing of run 6 and build D (``make
 check-flat``, commit cc640f7) misses setup by 2.7 ps on one grant path and
 the skew target by up to 11.2 ps. The rows below still cite run 5 and
-build B where they name a top or flat figure.
+build B where they name a top or flat figure. Rebuilt from commit c40f35a
+on a new machine (``runs/top_route_5.rst``), slice build E gives SIGNOFF
+PASS again, and top run 7b on it passes every check that the rows name
+(slack: setup +2.9 ps, hold +1.0 ps; mutants run again alone) but fails
+electrical on two crossbar clock pins' slew, so it is not signed off; flat
+timing of run 7b and build E (``make check-flat`` at 7c397c3) meets setup
+and hold in every mode and corner and the request skew, and misses the
+grant skew by 8.1 ps and the insertion delay by 59.7 ps.
 
 .. list-table::
    :header-rows: 1
@@ -218,7 +225,10 @@ build B where they name a top or flat figure.
        on 53). Flat timing with both levels' parasitics misses setup by
        2.7 ps on one grant path (run 5: 16.7 ps on three), and the
        request and grant skew target by up to 11.2 ps
-       (``runs/top_route_4.rst``).
+       (``runs/top_route_4.rst``). On the rebuilt top run 7b and slice
+       build E, the grant half meets setup in the top's sign-off and
+       flat (+4.3 ps at SS), the request skew passes (28.0 ps) and the
+       grant skew misses by 8.1 ps (``runs/top_route_5.rst``).
 
 Egress drain ECO
 ----------------
@@ -248,7 +258,13 @@ simulation passing). Run 11b on slice build E (``runs/eco_slice_5.rst``,
 the fanout counters placed again with their cones, then a mend) passes
 slack, DRC, LVS, electrical, bench (``drain_left_cells`` 0), gate-level
 simulation and mutants in its sign-off, with 7 router markers at two
-memories' edges, the CRC equivalence ``tool:`` row and the record open.
+memories' edges, the CRC equivalence ``tool:`` row and the record open;
+run 11c, which routes the nets near those markers again, gives SIGNOFF OPEN
+with 27 checks passed, frozen, slack, DRC, LVS, bench
+(``drain_left_cells`` 0), gate-level simulation and mutants among them,
+and 3 router markers, the ``tool:`` row and the record open. The top's ECO
+on run 11c (run 6, ``runs/eco_top_5.rst``) was not finished and has no
+sign-off.
 The top's ECO, run 3 on slice
 run 10 (``runs/eco_top_2.rst``, commit b548cef), gave SIGNOFF FAIL with
 24 checks passed: bench (``drain_left_cells`` 0, every run passing),

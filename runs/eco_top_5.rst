@@ -38,6 +38,22 @@ view's setup at ``ingress_valid`` from 155.7 to 107.8 ps at SS; run 11c
 needs the same edit, written for its own cells, before the top's ECO is
 run again.
 
-Not finished: the repair route, the swap pass, the report and GDS, the
-sign-off (``make eco-top-signoff ECO_DIR=build/eco_11c``) and flat timing
-after the ECO (``make check-flat-eco ECO_DIR=build/eco_11c``).
+Where it stood when the session stopped (06:51): the repair route's first
+session (``eco/route.tcl``, 4 threads, started 06:25) was in its first
+round, at 90% with 12,116 violations, 18.8 GB in use. Kept on disk:
+``patched.odb`` and ``patched.spef`` (the routed patch before the repair,
+in ``build/eco_11c/top/objects/asap7/mxs_top/base``) and
+``6_0_eco_placed.odb`` (the repaired database with its guides, in
+``build/eco_11c/top/results/asap7/mxs_top/base``). Nothing after the
+repair is measured, so run 6 has no "after" figures and no sign-off.
+
+To rerun it: ``make eco-top ECO_DIR=build/eco_11c`` from the start (its
+input hash was not written, so it runs again in full), or, from the kept
+repaired database while it is still there, the route step alone
+(``make -f $FLOW_HOME/Makefile`` with the top's settings as ``eco-top``
+passes them, ``run RUN_SCRIPT=eco/route.tcl RUN_LOG_NAME_STEM=6_0_eco_route``)
+and then ``make eco-top-swap ECO_DIR=build/eco_11c`` for the swap pass,
+report and GDS. Since its worst path comes from the slice's
+``ingress_valid`` hold buffers, the slice should be mended first and the
+top's ECO run again on that result; then ``make eco-top-signoff`` and
+``make check-flat-eco`` with the same ``ECO_DIR``.
