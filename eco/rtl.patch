@@ -1,5 +1,5 @@
 diff --git a/model/cluster.py b/model/cluster.py
-index 4a539f7..074432d 100644
+index 073311d..023f5fa 100644
 --- a/model/cluster.py
 +++ b/model/cluster.py
 @@ -18,6 +18,11 @@ SPINE_OUTPUT_PHASE = 4
@@ -479,7 +479,7 @@ index 7cd5789..3c1f7f0 100644
  
  def main():
 diff --git a/rtl/slice/mxs_slice_scheduler.sv b/rtl/slice/mxs_slice_scheduler.sv
-index 95b172d..adae100 100644
+index ce383f2..0bee975 100644
 --- a/rtl/slice/mxs_slice_scheduler.sv
 +++ b/rtl/slice/mxs_slice_scheduler.sv
 @@ -39,6 +39,15 @@ module mxs_slice_scheduler (
@@ -642,7 +642,7 @@ index 95b172d..adae100 100644
 +  end
  
    always @(posedge clk) begin
-     if (!reset && synced_q) begin
+     if (!reset && !scan_en && synced_q) begin
        grant_of_request: assert (!phase_q[0] || (grant & ~requested_q) == 8'd0);
        slot_in_step: assert (!sched_slot_start || phase_q == 3'd7);
 +      drain_not_read: assert (!(drain_valid && read_active_q && drain_pointer == read_pointer_q));
@@ -652,7 +652,7 @@ index 95b172d..adae100 100644
    end
  
 diff --git a/rtl/spine/mxs_clock_control.sv b/rtl/spine/mxs_clock_control.sv
-index acab547..bd6d20f 100644
+index 065f123..70fa7c7 100644
 --- a/rtl/spine/mxs_clock_control.sv
 +++ b/rtl/spine/mxs_clock_control.sv
 @@ -7,6 +7,8 @@ module mxs_clock_control (

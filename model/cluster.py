@@ -85,7 +85,7 @@ class Slice:
             self.take_pointer(cycle)
             self.bitmap = data[0]
             self.cell_reserved = False
-            if not last and self.has_space(range(PORTS)):
+            if not last and self.has_space(outputs_of(self.bitmap)):
                 self.reserve()
             elif not last:
                 self.holding = True

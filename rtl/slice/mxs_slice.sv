@@ -99,6 +99,7 @@ module mxs_slice #(
   mxs_slice_ingress u_ingress (
     .clk               (clk),
     .reset             (reset_q),
+    .reset_pin         (!rst_n),
     .scan_en           (scan_en),
     .ingress_valid     (ingress_valid),
     .ingress_last      (ingress_last),

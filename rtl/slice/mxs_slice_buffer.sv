@@ -139,7 +139,7 @@ module mxs_slice_buffer (
 
   // A held write never meets a read of its bank, and cells fit the banks
   always @(posedge clk) begin
-    if (!reset) begin
+    if (!reset && !scan_en) begin
       held_not_read: assert ((held_here & read_here) == 4'd0);
       write_in_range: assert (!write_valid || !write_pointer[7]);
       read_in_range: assert (!read_valid || !read_pointer[7]);

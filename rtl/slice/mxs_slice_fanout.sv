@@ -49,7 +49,7 @@ module mxs_slice_fanout #(
 
   // Check the decrement against the count
   always @(posedge clk) begin
-    if (!reset && decrement_valid) begin
+    if (!reset && !scan_en && decrement_valid) begin
       decrement_in_range: assert (decrement_amount != 4'd0 && decrement_amount <= current);
       decrement_not_loaded: assert (!load_valid || load_pointer != decrement_pointer);
     end

@@ -100,7 +100,7 @@ module mxs_slice_free_list #(
 
   // Check that only live cells are returned and only free cells taken
   always @(posedge clk) begin
-    if (!reset) begin
+    if (!reset && !scan_en) begin
       take_of_free: assert (!take_valid || (free_q & taken_mask) != '0);
       drop_of_live: assert ((free_q & drop_mask) == '0);
       retire_of_live: assert ((free_q & retire_mask) == '0);

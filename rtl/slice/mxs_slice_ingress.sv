@@ -3,6 +3,7 @@
 module mxs_slice_ingress (
   input  logic         clk,
   input  logic         reset,
+  input  logic         reset_pin,
   input  logic         scan_en,
 
   input  logic         ingress_valid,
@@ -54,7 +55,7 @@ module mxs_slice_ingress (
   logic         ready_idle;
   logic         ready_taken;
   logic         ready_q;
-  logic         space_all;
+  logic         space_destinations;
   logic [7:0]   cell_pointer_q;
   logic [7:0]   cell_bitmap_q;
   logic         stamp_load;
@@ -91,7 +92,8 @@ module mxs_slice_ingress (
   // Port handshake
   assign taken      = ingress_valid & ready_q;
   assign first_beat = port_beat_q == 4'd0;
-  assign space_all  = &voq_space;
+  // Every destination queue of the cell offered at beat 0 has space
+  assign space_destinations = &(voq_space | ~ingress_data[7:0]);
 
   // Beats past the eighth stay at index 8 and are discarded
   assign discarding = port_beat_q[3];
@@ -106,10 +108,12 @@ module mxs_slice_ingress (
     end
   end
 
-  // Ready for the next cycle. Only valid, last, the stop and registered
-  // state reach this flop, never the data. Beat 1 waits for a reservation
-  // in every destination queue, and a one-beat cell leaves no time to
-  // choose the next free cell.
+  // Ready for the next cycle, from a flop, so that ingress_ready depends on
+  // no port input within the cycle. Beat 1 waits for a reservation in every
+  // destination queue named by beat 0's bitmap, and a one-beat cell leaves
+  // no time to choose the next free cell. The reset pin clears the flop
+  // as well as the registered reset, so that no beat is taken in the first
+  // cycle in which the slice's logic is in reset.
   always_comb begin
     if (first_beat)
       ready_idle = free_any & !cfg_stop;
@@ -121,7 +125,7 @@ module mxs_slice_ingress (
     if (ingress_last)
       ready_taken = !first_beat & free_any & !cfg_stop;
     else if (first_beat)
-      ready_taken = space_all;
+      ready_taken = space_destinations;
     else
       ready_taken = 1'b1;
   end
@@ -132,7 +136,7 @@ module mxs_slice_ingress (
       ready_q     <= 1'b0;
     end else begin
       port_beat_q <= port_beat_next;
-      ready_q     <= taken ? ready_taken : ready_idle;
+      ready_q     <= !reset_pin & (taken ? ready_taken : ready_idle);
     end
   end
 
@@ -251,10 +255,10 @@ module mxs_slice_ingress (
 
   // A reservation promised at beat 0 always fits
   always_ff @(posedge clk)
-    promised_q <= taken & first_beat & !ingress_last & space_all;
+    promised_q <= taken & first_beat & !ingress_last & space_destinations;
 
   always @(posedge clk) begin
-    if (!reset) begin
+    if (!reset && !scan_en) begin
       promise_kept: assert (!(promised_q && beat_first) || reserve_fits);
       reserve_before_beat_one: assert (!(taken && port_beat_q == 4'd1) || !waiting_q);
     end

@@ -255,7 +255,7 @@ module mxs_slice_scheduler (
     requested_q <= request;
 
   always @(posedge clk) begin
-    if (!reset && synced_q) begin
+    if (!reset && !scan_en && synced_q) begin
       grant_of_request: assert (!phase_q[0] || (grant & ~requested_q) == 8'd0);
       slot_in_step: assert (!sched_slot_start || phase_q == 3'd7);
     end

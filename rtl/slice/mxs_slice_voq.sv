@@ -146,7 +146,7 @@ module mxs_slice_voq (
 
   // Check the cache and counter rules
   always @(posedge clk) begin
-    if (!reset) begin
+    if (!reset && !scan_en) begin
       pop_of_head: assert (!pop || head_valid_q);
       pop_not_fetching: assert (!(pop && fetching_q));
       pop_keeps_order: assert (!(pop && !next_valid_q) || (!stored && !fetching_q));

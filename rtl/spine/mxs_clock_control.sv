@@ -84,7 +84,9 @@ module mxs_clock_control (
   assign clock_enable = clock_enable_q;
   assign clock_running = gate_open_q;
   assign stopping = ~clock_enable_q & gate_open_q;
-  assign cfg_stop = ~clock_enable_q;
+  // Hold the slices' ingress stopped through a core reset as well, since
+  // clock_enable_q is set on its first edge, before the slices act on it
+  assign cfg_stop = ~clock_enable_q | core_reset;
   assign schedule_halt = halt_q;
   assign gated_edge = gated_edge_q;
 
