@@ -74,6 +74,13 @@ if {$trial eq ""} {
   global_route -start_incremental
 }
 
+# Repeat clock nets over 90% of the 320 ps slew limit at SS ahead of the
+# balance, so that the pass balances and repairs on them and the next pass
+# times them routed
+repeat_slow_clock_nets [dict get $tree nets] [expr {0.9 * 320.0}]
+set tree [clock_tree]
+set taps [spine_taps $tree]
+
 # Pad early slice clock pins, which must stand within 20 ps of one another
 balance_slice_pins $slice_pins 20.0
 

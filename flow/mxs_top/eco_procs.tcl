@@ -498,6 +498,25 @@ proc repair_clock_slew {nets limit} {
   }
 }
 
+# Put a repeater halfway on clock nets with few loads, none of them a slice,
+# whose pins slew over the limit at SS. Their slew comes from the wire, since the driver is
+# already the largest buffer (run 7: a BUFx24 of the tree's padding drove
+# five crossbar clock gates 130 to 165 um from it, at 328 ps).
+proc repeat_slow_clock_nets {nets limit} {
+  foreach net $nets {
+    set loads [net_loads $net]
+    if {[llength $loads] == 0 || [llength $loads] > 24} continue
+    if {[llength [lsearch -all -inline -not [lmap iterm $loads { [[$iterm getInst] getMaster] isBlock }] 0]]} continue
+    set worst 0.0
+    foreach iterm $loads {
+      set worst [expr {max($worst, [corner_slew [pin_of $iterm] slow])}]
+    }
+    if {$worst <= $limit} continue
+    utl::info FLW 1333 [format "Clock net %s: %.1f ps at SS on %d loads" [$net getName] $worst [llength $loads]]
+    repeat_halfway [sta::find_net [$net getName]]
+  }
+}
+
 # Signal nets whose driver is over its capacitance limit, clock nets aside
 proc capacitance_violators {clock_nets} {
   set report $::env(OBJECTS_DIR)/eco_capacitance.rpt
