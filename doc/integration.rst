@@ -512,12 +512,13 @@ Resets
 
 ``rst_n`` (core) and ``presetn`` (APB) are asynchronous and active low. Each
 is synchronized inside, and every flip-flop resets synchronously, so its
-clock must run while the reset is asserted. Hold each reset for at least
-three cycles of its clock.
+clock must run while the reset is asserted. Hold ``rst_n`` low for at least
+eight cycles of ``clk``, so that ``ingress_ready`` is low before ``rst_n``
+rises, and ``presetn`` for at least three cycles of ``pclk``.
 
 The first reset after power-up must assert ``rst_n`` and ``presetn``
-together, for at least three cycles of each clock and with both clocks
-running, because only that sets the credit counters. Then:
+together, for at least eight cycles of ``clk`` and three of ``pclk`` and with
+both clocks running, because only that sets the credit counters. Then:
 
 #. Release both resets. ``ingress_ready`` rises once the slices are out of
    reset.
@@ -571,15 +572,15 @@ Stopping the cluster clock
 The root clock gate lets a spare cluster draw no clock power. To stop it:
 
 #. Write 0 to ``CONTROL``. Every input finishes its cell in progress and
-   then holds ``ingress_ready`` low. You may keep offering beats, because
-   none is taken.
+   then holds ``ingress_ready`` low. No input starts a cell after the write
+   has completed. You may keep offering beats, because none is taken.
 #. Read ``STATUS`` until it reads 0 (``CLOCK_RUNNING`` and ``STOPPING``
    both low). The cells already scheduled leave the egress ports first.
 
-While the clock is stopped, only ``CONTROL``, ``STATUS`` and ``CREDIT_o``
-can be accessed, and other accesses end with ``apb_pslverr``. The credit
-counters still count, so the downstream buffers can keep returning credits.
-Cells left in the queues stay there.
+While the clock is stopping or stopped, only ``CONTROL``, ``STATUS`` and
+``CREDIT_o`` can be accessed, and accesses to the other registers end with
+``apb_pslverr``. The credit counters still count, so the downstream buffers
+can keep returning credits. Cells left in the queues stay there.
 
 To restart, write 1 to ``CONTROL``. The gate opens at once, and ingress and
 scheduling resume from the next slot. A core reset also opens the gate.

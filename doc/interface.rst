@@ -191,10 +191,11 @@ again from the next one.
 
 - Before beat 0 it is high when the slice has a free buffer cell, is not
   stopped and is not in reset.
-- After beat 0 it stays high if every virtual output queue (VOQ) of the slice
-  had an unreserved entry when beat 0 was taken. The slice then reserves one
-  entry in each destination VOQ. If some VOQ had none, ``ingress_ready`` is low
-  from beat 1 until an entry is reserved in every destination VOQ.
+- After beat 0 it stays high if every virtual output queue (VOQ) named in
+  beat 0's bitmap had an unreserved entry when beat 0 was taken. The slice
+  then reserves one entry in each destination VOQ. If some destination VOQ
+  had none, ``ingress_ready`` is low from beat 1 until an entry is reserved
+  in every destination VOQ.
 - After the last beat it is high again once the next buffer cell is ready. At
   line rate this costs no cycle. A cell of one beat can cost one idle cycle.
 - During a core reset and until the slice leaves reset it is low.
@@ -255,10 +256,11 @@ input that is not yet matched in the slot requests every free, enabled and
 unmatched output whose VOQ head holds the input's oldest address cell among
 those outputs. Each output grants the oldest request. Age is the current slot
 number minus the address cell's timestamp, modulo 4096, so the order is exact
-for address cells younger than 4096 slots. The slot number counts from 0 at
-the end of a core reset and advances at every phase 0. Two heads of one input
-can hold equal timestamps for different cells only once a cell is 4096 slots
-old, and the input then treats the lower buffer pointer as the older cell. Between requests of equal age an
+for address cells younger than 4096 slots. The slot number is 0 from the end
+of a core reset and advances at the end of every phase 7, so phase 0 belongs
+to the new slot. Two heads of one input can hold equal timestamps for
+different cells only once a cell is 4096 slots old, and the input then treats
+the lower buffer pointer as the older cell. Between requests of equal age an
 output grants the first input at or after its rotating pointer. After every
 grant, whether it was decided by age or by the pointer, the output moves its
 pointer to one past the granted input. A core reset sets every pointer to
@@ -302,18 +304,19 @@ Ordering rules
      - The counter is cleared and the event is not counted.
    * - An APB access while the core is in reset
      - It ends with ``apb_pslverr`` high and has no effect.
-   * - An APB access that spans the end of a core reset
+   * - An APB access that spans the end of a core reset that took effect
      - It ends with ``apb_pslverr`` high and has no effect.
-   * - An APB access that spans the start of a core reset
+   * - An APB access that spans the start of a core reset that took effect
      - Either it ends with ``apb_pslverr`` high and has no effect, or the core
        had completed it before the reset and it ends without an error. A write
        that completed so is then cleared by the reset like every other core
        register.
-   * - An APB access to a register other than ``CONTROL``, ``STATUS`` or
-       ``CREDIT_o``, or to any address from 0x100 up, while the cluster clock
-       is stopped or stopping
-     - It ends with ``apb_pslverr`` high and has no effect. An unused global
-       address below 0x100 still reads as zero without an error.
+   * - An APB access to ``ID``, ``EGRESS_ENABLE``, ``VOQ_BUSY_LOW``,
+       ``VOQ_BUSY_HIGH`` or any address from 0x100 to 0x2FF (the slice
+       registers) while the cluster clock is stopped or stopping
+     - It ends with ``apb_pslverr`` high and has no effect. An address with
+       no register outside 0x100 to 0x2FF still reads as zero without an
+       error.
 
 APB
 ---
@@ -324,8 +327,9 @@ a four-phase request and acknowledge handshake. A transfer takes about six
 ``pclk`` cycles. ``apb_prdata`` is zero except when ``apb_pready`` is high on
 a read. ``apb_pslverr`` is high only with ``apb_pready``, and only when the
 access had no effect. An address with no register reads as zero and ignores
-writes, without an error. Unused bits read as zero, and a write to a
-read-only register is ignored without an error.
+writes, without an error, except from 0x100 to 0x2FF while the cluster clock
+is stopped or stopping (see the ordering rules). Unused bits read as zero,
+and a write to a read-only register is ignored without an error.
 
 Registers
 ---------
@@ -432,9 +436,11 @@ Resets
 
 ``rst_n`` and ``presetn`` are asynchronous and active low. Each is
 synchronized inside the cluster, and every flip-flop resets synchronously, so
-the clock of the domain must run while its reset is asserted. Hold a reset for
-at least three cycles of its clock. A shorter core reset may or may not take
-effect, and every APB access still ends as the ordering rules say.
+the clock of the domain must run while its reset is asserted. Hold ``rst_n``
+low for at least eight cycles of ``clk``, so that ``ingress_ready`` is low
+before ``rst_n`` rises, and ``presetn`` for at least three cycles of ``pclk``.
+A shorter core reset may or may not take effect, and a beat taken while
+``ingress_ready`` is still high after ``rst_n`` rises may be lost.
 ``ingress_ready`` and ``egress_valid`` are low within eight cycles after
 ``rst_n`` falls.
 
@@ -467,15 +473,15 @@ rises and completes it with the usual wait states.
 The core-reset status that the APB slave sees is held for 64 ``clk`` cycles
 after the core reset ends, which is more than three ``pclk`` cycles, and the
 core acts on a request only after that status has ended and it has seen the
-request low. So an access that spans the end of a core reset ends with
-``apb_pslverr`` and no effect however short the reset. Accesses end with
-``apb_pslverr`` until up to 200 ns after ``rst_n`` rises (64 cycles, the
+request low. So an access that spans the end of a core reset that took
+effect ends with ``apb_pslverr`` and no effect, however short the reset.
+Accesses end with ``apb_pslverr`` until up to 200 ns after ``rst_n`` rises (64 cycles, the
 synchronizers and the handshake). An access that starts later completes
 normally.
 
-The first reset after power-up must assert ``rst_n`` and ``presetn`` together
-for at least three cycles of each clock, because only that sets the credit
-counters.
+The first reset after power-up must assert ``rst_n`` and ``presetn`` together,
+for at least eight cycles of ``clk`` and three of ``pclk``, because only that
+sets the credit counters.
 
 Cluster clock gate
 ------------------
@@ -485,7 +491,8 @@ the gate control, the credit counters and the core side of the APB bridge.
 Clearing ``CONTROL.CLOCK_ENABLE`` starts this sequence:
 
 #. Every input port finishes the cell in progress and then holds
-   ``ingress_ready`` low.
+   ``ingress_ready`` low. No input starts a cell after the write has
+   completed.
 #. Once no input is inside a cell and every accepted cell has reached its
    VOQs, the scheduler grants nothing from the next slot on.
 #. Once the last scheduled cell has left every egress port and no register
@@ -660,7 +667,8 @@ enters and leaves reset one cycle after the spine's slice reset register and
 two cycles after the spine's own logic. The spine relies on this when it gives
 back credits in a core reset. A first beat that was in the spine's output
 register in the last cycle before the spine's logic was reset still leaves the
-egress port.
+egress port. ``ingress_ready`` does not wait for the slice's register. If
+``rst_n`` is low in cycle *k*, ``ingress_ready`` is low from cycle *k*\ +1.
 
 Slot interface timing
 ~~~~~~~~~~~~~~~~~~~~~
