@@ -258,7 +258,7 @@ eco-slice-mend:
 	cp $(ECO_SLICE_WORK)/reports/asap7/mxs_slice/base/6_eco_route_drc.rpt $(ECO_MEND_MARKERS)
 	$(ECO_SLICE_STAGE) run RUN_SCRIPT=eco/stage.tcl RUN_LOG_NAME_STEM=6_0_eco_mend \
 	  ECO_MEND=$(CURDIR)/$(ECO_MEND_KEPT).odb ECO_MEND_SPEF=$(CURDIR)/$(ECO_MEND_KEPT).spef \
-	  ECO_MEND_EDITS=$(if $(ECO_MEND_EDITS),$(abspath $(ECO_MEND_EDITS))) ECO_MEND_SPREAD=$(ECO_MEND_SPREAD) \
+	  ECO_MEND_EDITS="$(abspath $(ECO_MEND_EDITS))" ECO_MEND_SPREAD=$(ECO_MEND_SPREAD) \
 	  ECO_MEND_MARKERS=$(CURDIR)/$(ECO_MEND_MARKERS) \
 	  ECO_THREADS=$(ECO_SLICE_THREADS) ECO_REPAIR=1
 	ECO_ROUTE_SESSIONS=1 $(call ECO_ROUTE_STEP,$(ECO_SLICE_STAGE) DETAILED_ROUTE_END_ITERATION=$(ECO_MEND_ROUNDS))
@@ -268,8 +268,9 @@ eco-slice-mend:
 
 # The slice's ECO as run 11 closed it (runs/eco_slice_5.rst): the stage on
 # 6 threads, the mend that straightens the failing setup paths
-# (eco/mend_paths.tcl, 20 rounds) and the route around the last markers,
-# each on 7 threads
+# (eco/mend_paths.tcl) and moves port hold chains to their short branch
+# (eco/port_holds.tcl) with 20 rounds of routing, and the route around the
+# last markers, each on 7 threads
 .PHONY: eco-slice-closed
 eco-slice-closed:
 	$(MAKE) --no-print-directory eco-slice ECO_SLICE_THREADS=6
@@ -277,7 +278,7 @@ eco-slice-closed:
 	  echo "eco-slice-closed: mended and routed again since the stage's last run"; \
 	else \
 	  rm -f $(ECO_SLICE_WORK)/closed.sha256 && \
-	  $(MAKE) --no-print-directory eco-slice-mend ECO_SLICE_THREADS=7 ECO_MEND_EDITS=eco/mend_paths.tcl ECO_MEND_ROUNDS=20 && \
+	  $(MAKE) --no-print-directory eco-slice-mend ECO_SLICE_THREADS=7 ECO_MEND_EDITS="eco/mend_paths.tcl eco/port_holds.tcl" ECO_MEND_ROUNDS=20 && \
 	  $(MAKE) --no-print-directory eco-slice-window ECO_SLICE_THREADS=7 && \
 	  cp $(ECO_SLICE_WORK)/inputs.sha256 $(ECO_SLICE_WORK)/closed.sha256; \
 	fi

@@ -325,10 +325,13 @@ if {$post_repair} {
   set placed [placement_snapshot $block]
   global_route -start_incremental
 
-  # A mend's own edits (make eco-slice-mend ECO_MEND_EDITS=FILE), after the
-  # snapshot, so that the cells they move or rewire count as changed
-  if {[info exists ::env(ECO_MEND_EDITS)] && $::env(ECO_MEND_EDITS) ne ""} {
-    source $::env(ECO_MEND_EDITS)
+  # A mend's own edits (make eco-slice-mend ECO_MEND_EDITS="FILE ..."), in
+  # order after the snapshot, so that the cells they move or rewire count
+  # as changed
+  if {[info exists ::env(ECO_MEND_EDITS)]} {
+    foreach edit $::env(ECO_MEND_EDITS) {
+      source $edit
+    }
   }
 
   # Walk the clock trees from the clock pins through buffers and gates, so
