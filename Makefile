@@ -174,6 +174,31 @@ check-scan-shift:
 	scripts/expect_finding.sh scripts/scan_shift.py --level scan_small tests/cases/scan_small_open.v \
 		tests/cases/scan_small_chains.txt --simulator icarus --work build/scan_shift/scan_small_open_icarus
 
+# Scan shift through every chain of both levels after the egress drain ECO,
+# each level against the chain file that the ECO's stage wrote beside its
+# results, since the stage splices the new registers into the chains. The
+# length of every chain before and after the ECO comes first. The small
+# two-level case must pass with its block's spliced chain file and fail
+# with the chain file from before the splice.
+.PHONY: check-scan-shift-eco scan-chain-lengths-eco
+scan-chain-lengths-eco:
+	scripts/chain_lengths.py \
+		--level mxs_top $(ECO_TOP_FROZEN)/scan_chains.txt $(ECO_TOP_RESULTS)/scan_chains.txt \
+		--level mxs_slice $(ECO_SLICE_FROZEN)/scan_chains.txt $(ECO_SLICE_RESULTS)/scan_chains.txt
+
+check-scan-shift-eco: scan-chain-lengths-eco
+	scripts/scan_shift.py --level mxs_slice $(ECO_SLICE_RESULTS)/6_final.v $(ECO_SLICE_RESULTS)/scan_chains.txt \
+		--work $(ECO_DIR)/scan_shift/mxs_slice
+	scripts/scan_shift.py --level mxs_top $(ECO_TOP_RESULTS)/6_final.v $(ECO_TOP_RESULTS)/scan_chains.txt \
+		--level mxs_slice $(ECO_SLICE_RESULTS)/6_final.v $(ECO_SLICE_RESULTS)/scan_chains.txt \
+		--work $(ECO_DIR)/scan_shift/mxs_top
+	scripts/scan_shift.py --level scan_pair tests/cases/scan_pair.v tests/cases/scan_pair_chains.txt \
+		--level scan_small tests/cases/scan_small_spliced.v tests/cases/scan_small_spliced.txt \
+		--work $(ECO_DIR)/scan_shift/scan_pair_spliced
+	scripts/expect_finding.sh scripts/scan_shift.py --level scan_pair tests/cases/scan_pair.v \
+		tests/cases/scan_pair_chains.txt --level scan_small tests/cases/scan_small_spliced.v \
+		tests/cases/scan_small_chains.txt --work $(ECO_DIR)/scan_shift/scan_pair_unspliced
+
 # Flat timing of both levels from each level's sign-off output, every mode
 # and corner, with the insertion delay at the slow corner
 FLAT_TOP_OUT ?= build/signoff_top
@@ -227,7 +252,8 @@ check-flat-design:
 .PHONY: signoff
 SIGNOFF_STEPS = slice-all slice-signoff top-all top-signoff check-slice check-slvt-final \
 	check-four-state check-scan-shift check-stitch check-flat check-idle-power \
-	eco-slice-closed eco-slice-check eco-slice-signoff eco-top eco-top-signoff check-flat-eco handoff
+	eco-slice-closed eco-slice-check eco-slice-signoff eco-top eco-top-signoff check-scan-shift-eco \
+	check-flat-eco handoff
 signoff:
 	@rm -f build/signoff_steps.txt
 	@for step in $(SIGNOFF_STEPS); do \
