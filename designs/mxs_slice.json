@@ -60,13 +60,13 @@
       "+test=idle_latency",
       "+test=multicast",
       "+test=credits",
-      "+test=full",
+      "+test=full,full_voq_rate",
       "+test=errors",
       "+test=egress_disable",
       "+test=apb",
-      "+test=core_reset",
-      "+test=apb_reset",
-      "+test=clock_gate",
+      "+test=core_reset,reset_entry",
+      "+test=apb_reset,scan_shift",
+      "+test=clock_gate,stopped_reset",
       "+test=order"
     ],
     "instance": "dut.u_slice_0"

@@ -111,6 +111,12 @@ module mxs_tb;
   always @(posedge clk)
     cycle <= cycle + 1;
 
+  // Split a clk period into high and low times of whole picoseconds
+  function automatic void set_clk_period(real period);
+    clk_high = real'($rtoi(period * 500.0 + 0.5)) / 1000.0;
+    clk_low = real'($rtoi(period * 1000.0 + 0.5)) / 1000.0 - clk_high;
+  endfunction
+
   // Stop a run that has failed many times over
   always @(posedge clk)
     if (error_count >= 100) begin
@@ -1565,7 +1571,253 @@ module mxs_tb;
       check_end(1000);
     endtask
 
+    // Core resets of the stopped cluster, every source holding beat 0
+    task automatic run_stopped_reset();
+      int lengths [2];
+      int cells_left [PORTS];
+      real delay;
+
+      set_delays(2, 8);
+      power_on(4);
+      expect_buffers_free("after reset");
+      lengths = '{8, 20};
+
+      foreach (lengths[n]) begin
+        note("traffic on every input");
+        for (int p = 0; p < PORTS; p++)
+          for (int k = 0; k < 60; k++)
+            send(p, random_bitmap(40));
+        wait_cycles(150 + 29 * n);
+        note("clock stop with traffic waiting");
+        stop_clock();
+
+        // Check that every source offers beat 0
+        for (int p = 0; p < PORTS; p++) begin
+          if (source_stream[p].size() == 0 || source_stream[p][0].index != 0 || !ingress_valid[p])
+            fail($sformatf("input %0d does not offer beat 0 with the clock stopped", p));
+          cells_left[p] = source_stream[p].size() / 8;
+        end
+
+        // Reset with the sources offering, and watch the ready bits
+        note($sformatf("core reset of %0d cycles with the clock stopped", lengths[n]));
+        fork
+          core_reset(lengths[n]);
+          begin
+            wait (!rst_n);
+            stop_expected = 0;
+            cells_barred = 0;
+            stop_requested = 0;
+            while (!rst_n) begin
+              @(posedge clk);
+              for (int p = 0; p < PORTS; p++)
+                if (ingress_ready[p] && !rst_n)
+                  fail($sformatf("input %0d: ingress_ready high in a core reset of the stopped cluster", p));
+            end
+          end
+        join
+        while (ingress_ready != 8'hFF && cycle < rise_cycle + 64)
+          @(posedge clk);
+        if (ingress_ready != 8'hFF)
+          fail($sformatf("inputs 0b%08b not ready 64 cycles after the reset", ~ingress_ready));
+        note($sformatf("every input ready %0d cycles after rst_n rose", cycle - rise_cycle));
+
+        // Every cell offered after the reset is stored and leaves
+        wait_drained(6000);
+        wait_apb_ready(delay);
+        for (int p = 0; p < PORTS; p++) begin
+          if (u_scoreboard.count(p, DROPS_FORMAT) != 0 || u_scoreboard.count(p, CELLS_ACCEPTED) != cells_left[p])
+            fail($sformatf("input %0d: %0d of %0d cells stored after the reset, %0d dropped as short", p,
+                           u_scoreboard.count(p, CELLS_ACCEPTED), cells_left[p], u_scoreboard.count(p, DROPS_FORMAT)));
+          expect_reg(slice_address(p, DROPS_FORMAT), 0, $sformatf("DROPS_FORMAT of slice %0d after the reset", p));
+          expect_reg(slice_address(p, CELLS_ACCEPTED), cells_left[p],
+                     $sformatf("CELLS_ACCEPTED of slice %0d after the reset", p));
+        end
+      end
+
+      check_end(2000);
+    endtask
+
+    // Core resets in full traffic, every output inside a cell
+    task automatic run_reset_entry();
+      int cuts_before;
+      int cuts;
+
+      set_delays(1, 4);
+      power_on(16);
+      expect_buffers_free("after reset");
+      cuts_before = u_scoreboard.cuts_checked;
+
+      // Each reset lands on another beat of the cells under way
+      for (int n = 0; n < 4; n++) begin
+        note("rotating permutation at line rate");
+        for (int k = 0; k < 40; k++)
+          for (int p = 0; p < PORTS; p++)
+            send(p, 8'(1 << ((p + k) % PORTS)));
+        wait_cycles(150 + 3 * n);
+        core_reset(8 + 5 * n);
+        wait_drained(6000);
+      end
+
+      // The checker needs cut cells to see when each slice entered reset
+      cuts = u_scoreboard.cuts_checked - cuts_before;
+      note($sformatf("%0d cells cut short, each checked against its input's ingress_ready", cuts));
+      if (cuts < 2 * PORTS)
+        fail($sformatf("the resets cut only %0d cells short, too few to check ingress_ready", cuts));
+
+      check_end(2000);
+    endtask
+
+    // Line rate to one output while another VOQ of the input is full
+    task automatic run_full_voq_rate();
+      localparam int INPUT = 2;
+      localparam int HELD = 6;
+      localparam int OPEN = 1;
+      localparam int CELLS = 100;
+      int     beats;
+      int     cells;
+      int     slow;
+      int     head;
+      longint first;
+      longint last;
+      longint start;
+      logic [7:0] bitmap;
+
+      set_delays(1, 4);
+      power_on(0);
+      for (int o = 0; o < PORTS; o++)
+        if (o != HELD) begin
+          receiver_capacity[o] = 16;
+          receiver_grant[o] = 16;
+        end
+      wait_cycles(24);
+      expect_buffers_free("after reset");
+
+      note($sformatf("input %0d fills its VOQ for output %0d, which has no credit, then sends %0d cells to output %0d",
+                     INPUT, HELD, CELLS, OPEN));
+      for (int k = 0; k < 64; k++)
+        send(INPUT, 8'(1 << HELD));
+      for (int k = 0; k < CELLS; k++)
+        send(INPUT, 8'(1 << OPEN));
+
+      // Time every cell to the open output at the port
+      beats = 0;
+      cells = 0;
+      slow = 0;
+      first = 0;
+      last = -1;
+      start = -1;
+      while (cells < CELLS) begin
+        @(posedge clk);
+        if (ingress_valid[INPUT] && ingress_ready[INPUT]) begin
+          if (beats == 0) begin
+            bitmap = ingress_data[128*INPUT +: 8];
+            if (bitmap == 8'(1 << OPEN) && last >= 0 && cycle != last + 1) begin
+              slow++;
+              if (slow <= 5)
+                fail($sformatf("input %0d: beat 0 of cell %0d to output %0d taken %0d cycles after the last beat before",
+                               INPUT, cells, OPEN, cycle - last));
+            end
+            first = cycle;
+            if (bitmap == 8'(1 << OPEN) && start < 0)
+              start = cycle;
+          end
+          beats++;
+          if (ingress_last[INPUT]) begin
+            if (bitmap == 8'(1 << OPEN)) begin
+              if (cycle - first != 7) begin
+                slow++;
+                if (slow <= 5)
+                  fail($sformatf("input %0d: cell %0d to output %0d took 8 beats in %0d cycles", INPUT, cells, OPEN,
+                                 cycle - first + 1));
+              end
+              last = cycle;
+              cells++;
+            end
+            beats = 0;
+          end
+        end
+      end
+      note($sformatf("%0d cells in %0d cycles, %0d of them slow", CELLS, last - start + 1, slow));
+
+      // Check that the VOQ was full all along
+      note($sformatf("one more cell to output %0d waits at beat 1", HELD));
+      send(INPUT, 8'(1 << HELD));
+      wait_stalled(100, 2000);
+      head = source_stream[INPUT].size() != 0 ? int'(source_stream[INPUT][0].index) : -1;
+      if (!(head == 1 && ingress_valid[INPUT] && !ingress_ready[INPUT]))
+        fail($sformatf("input %0d waits at beat %0d, not at beat 1 before its full VOQ", INPUT, head));
+      if (u_scoreboard.pending(INPUT, HELD) != 64)
+        fail($sformatf("%0d cells queued for output %0d, not 64", u_scoreboard.pending(INPUT, HELD), HELD));
+      check_voq_busy();
+
+      // Open the held output and drain
+      receiver_capacity[HELD] = 16;
+      receiver_grant[HELD] = 16;
+      check_end(8000);
+    endtask
+
+    // Scan shift at 100 MHz with cells inside, then a power-on reset
+    task automatic run_scan_shift();
+      localparam int SHIFT_CYCLES = 400;
+
+      set_delays(4, 12);
+      power_on(4);
+      expect_buffers_free("after reset");
+
+      // Leave cells in the VOQs and on the way out
+      note("traffic with output 2 held");
+      receiver_hold[2] = 1;
+      for (int p = 0; p < PORTS; p++)
+        for (int k = 0; k < 30; k++)
+          send(p, random_bitmap(50));
+      while (!sources_idle())
+        @(posedge clk);
+      wait_cycles(2);
+
+      // Shift random data with ingress and APB idle
+      note($sformatf("scan shift for %0d cycles at 100 MHz", SHIFT_CYCLES));
+      checks_on = 0;
+      apb_checks_on = 0;
+      @(negedge clk);
+      set_clk_period(10.0);
+      scan_en = 1;
+      repeat (SHIFT_CYCLES) begin
+        @(negedge clk);
+        scan_in = 19'($urandom());
+      end
+
+      // Hold the design's assertions off from the end of the shift until the
+      // reset has reached the slices. A netlist's shifted registers leave
+      // the cluster in a state that no reset has cleared yet.
+      note("scan shift done, power-on reset");
+      scan_en = 0;
+      scan_in = '0;
+      set_clk_period(clk_period);
+      fork
+        hold_assertions();
+      join_none
+      power_on(8);
+      expect_buffers_free("after the scan shift");
+
+      note("traffic after the scan shift");
+      for (int p = 0; p < PORTS; p++)
+        for (int k = 0; k < 20; k++)
+          send(p, random_bitmap(40));
+      check_end(4000);
+    endtask
+
     // Run selection
+
+    // Controls back to their defaults before the next run of a list
+    function automatic void restore_defaults();
+      source_gap_percent = '{default: 0};
+      source_hold_index = '{default: -1};
+      stop_expected = 0;
+      stop_requested = 0;
+      cells_barred = 0;
+      u_scoreboard.log_deliveries = 0;
+      u_scoreboard.deliveries.delete();
+    endfunction
 
     // Simulated time limit of each run, about three times its length
     function automatic real watchdog_ns(string name);
@@ -1582,6 +1834,10 @@ module mxs_tb;
         "apb_reset": return 30_000;
         "clock_gate": return 60_000;
         "order": return 40_000;
+        "stopped_reset": return 30_000;
+        "reset_entry": return 30_000;
+        "full_voq_rate": return 20_000;
+        "scan_shift": return 30_000;
         default: return 10_000;
       endcase
     endfunction
@@ -1598,17 +1854,30 @@ module mxs_tb;
 
   endclass
 
+  // Names of a list such as core_reset,reset_entry
+  function automatic void split_names(string text, ref string names [$]);
+    int start;
+    start = 0;
+    for (int i = 0; i <= text.len(); i++)
+      if (i == text.len() || text[i] == ",") begin
+        if (i > start)
+          names.push_back(text.substr(start, i - 1));
+        start = i + 1;
+      end
+  endfunction
+
   initial begin
     sequencer seq;
     cell_t check;
+    string tests [$];
+    real limit;
 
     seq = new();
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", clk_period));
     void'($urandom(seed));
-    clk_high = real'($rtoi(clk_period * 500.0 + 0.5)) / 1000.0;
-    clk_low = real'($rtoi(clk_period * 1000.0 + 0.5)) / 1000.0 - clk_high;
+    set_clk_period(clk_period);
     note($sformatf("run %s, seed %0d, clk period %0.3f ns", test_name, seed, clk_period));
 
     // Known answer of the CRC
@@ -1617,41 +1886,59 @@ module mxs_tb;
     if (crc32(check, 9) != 32'hCBF4_3926)
       fail("the bench's CRC-32 is wrong");
 
-    // Watchdog
+    // Watchdog over every run of the list
+    split_names(test_name, tests);
+    limit = 0;
+    foreach (tests[n])
+      limit += seq.watchdog_ns(tests[n]);
     fork
       begin
-        #(seq.watchdog_ns(test_name));
+        #(limit);
         fail($sformatf("watchdog: run %s still going at %0.0f ns", test_name, $realtime));
         seq.finish_run();
       end
     join_none
 
-    case (test_name)
-      "workload": seq.run_workload();
-      "idle_latency": seq.run_idle_latency();
-      "multicast": seq.run_multicast();
-      "credits": seq.run_credits();
-      "full": seq.run_full();
-      "errors": seq.run_errors();
-      "egress_disable": seq.run_egress_disable();
-      "apb": seq.run_apb();
-      "core_reset": seq.run_core_reset();
-      "apb_reset": seq.run_apb_reset();
-      "clock_gate": seq.run_clock_gate();
-      "order": seq.run_order();
-      default: fail($sformatf("no run is called %s", test_name));
-    endcase
+    // Runs one after another, each from its own power-on reset
+    foreach (tests[n]) begin
+      if (n != 0) begin
+        note($sformatf("run %s", tests[n]));
+        seq.restore_defaults();
+      end
+      case (tests[n])
+        "workload": seq.run_workload();
+        "idle_latency": seq.run_idle_latency();
+        "multicast": seq.run_multicast();
+        "credits": seq.run_credits();
+        "full": seq.run_full();
+        "errors": seq.run_errors();
+        "egress_disable": seq.run_egress_disable();
+        "apb": seq.run_apb();
+        "core_reset": seq.run_core_reset();
+        "apb_reset": seq.run_apb_reset();
+        "clock_gate": seq.run_clock_gate();
+        "order": seq.run_order();
+        "stopped_reset": seq.run_stopped_reset();
+        "reset_entry": seq.run_reset_entry();
+        "full_voq_rate": seq.run_full_voq_rate();
+        "scan_shift": seq.run_scan_shift();
+        default: fail($sformatf("no run is called %s", tests[n]));
+      endcase
+    end
     seq.finish_run();
   end
 
   // Hold the design's own assertions off until the power-on reset has
   // passed the spine's synchronizer. A gate-level spine starts from a
   // random state, so the slices see no reset for the first edges.
-  initial begin
+  task automatic hold_assertions();
     $assertoff(0, dut);
     repeat (6) @(posedge pclk);
     $asserton(0, dut);
-  end
+  endtask
+
+  initial
+    hold_assertions();
 
   // Core clock from +period_ns, APB clock at 100 MHz with its own phase
   initial begin

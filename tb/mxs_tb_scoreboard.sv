@@ -45,6 +45,7 @@ module mxs_tb_scoreboard (
   longint beats_out [PORTS] = '{default: 0};
   int     first_beats [PORTS] = '{default: 0};
   int     cut [PORTS] = '{default: 0};
+  int     cuts_checked = 0;
   bit     log_deliveries = 0;
   delivery_t deliveries [$];
 
@@ -60,6 +61,8 @@ module mxs_tb_scoreboard (
   int     since_rise = 0;
   int     since_release = 0;
   int     quiet [PORTS] = '{default: 0};
+  logic [7:0] ready_before = '0;
+  bit     ready_barred [PORTS] = '{default: 0};
   realtime edge_time = 0;
 
   // Slot phase of first beats, and the cell each input sent last
@@ -273,6 +276,8 @@ module mxs_tb_scoreboard (
         fail($sformatf("input %0d: ingress_ready high in a core reset", source));
       if (ready && stop_expected)
         fail($sformatf("input %0d: ingress_ready high while the cluster clock is stopped", source));
+      if (ready && ready_barred[source])
+        fail($sformatf("input %0d: ingress_ready high again after its slice entered the core reset", source));
       if (valid && !ready && frame_beats[source] >= 8 && reset_cycles == 0 && !orphan_window)
         fail($sformatf("input %0d: beat %0d of a long cell was not taken at full rate", source, frame_beats[source]));
     end
@@ -295,6 +300,17 @@ module mxs_tb_scoreboard (
       if (beat[128])
         close_frame(source);
     end
+  endfunction
+
+  // The last beat of a cell that a core reset cuts short leaves in the
+  // first cycle in which its slice's logic is in reset, one cycle after the
+  // slice's rst_n pin fell. The input of that slice must already be stopped
+  // in that cycle, and stay stopped while rst_n is low.
+  function automatic void check_cut(int port);
+    cuts_checked++;
+    if (ready_before[port])
+      fail($sformatf("input %0d: ingress_ready high in the first cycle of its slice's core reset", port));
+    ready_barred[port] = !rst_n;
   endfunction
 
   // First beats leave in one slot phase while the slot counter runs
@@ -353,10 +369,12 @@ module mxs_tb_scoreboard (
         out_beats[port] = 0;
       end
     end else if (out_beats[port] != 0) begin
-      if (orphan_window)
+      if (orphan_window) begin
         cut[port]++;
-      else
+        check_cut(port);
+      end else begin
         fail($sformatf("output %0d: egress_valid fell after %0d beats of a cell", port, out_beats[port]));
+      end
       out_beats[port] = 0;
     end
   endfunction
@@ -384,6 +402,7 @@ module mxs_tb_scoreboard (
       if (reset_cycles != 0)
         frame_beats = '{default: 0};
       reset_cycles = 0;
+      ready_barred = '{default: 0};
       if (orphan_window && since_rise > ORPHAN_CYCLES)
         close_orphans();
     end
@@ -392,6 +411,7 @@ module mxs_tb_scoreboard (
       watch_ingress(p);
     for (int o = 0; o < PORTS; o++)
       watch_egress(o);
+    ready_before = ingress_ready;
   end
 
 endmodule
