@@ -53,3 +53,24 @@ slice-eco:
 
 slice-eco-latency:
 	$(SLICE_ECO_LATENCY)
+
+# Route again every net within SLICE_WINDOW_MARGIN um of the markers that
+# the stage's last route session left, in one more session, then the final
+# report, GDS and latency. The sessions route the marked nets alone, and
+# at a memory's pin edge the router then takes the same way each time.
+SLICE_WINDOW_MARGIN ?= 1
+SLICE_WINDOW_KEPT = $(SLICE_ECO_WORK)/objects/asap7/mxs_slice/base/window
+.PHONY: slice-eco-window
+slice-eco-window:
+	@test -f $(SLICE_ECO_RESULTS)/6_1_fill.odb || { echo "slice-eco-window: no routed result in $(SLICE_ECO_RESULTS)"; exit 2; }
+	cp $(SLICE_ECO_RESULTS)/6_1_fill.odb $(SLICE_WINDOW_KEPT)_fill.odb
+	cp $(SLICE_ECO_WORK)/reports/asap7/mxs_slice/base/6_eco_route_drc.rpt $(SLICE_WINDOW_KEPT)_drc.rpt
+	$(SLICE_ECO) run RUN_SCRIPT=$(CURDIR)/eco/window_nets.tcl RUN_LOG_NAME_STEM=6_0_eco_window_nets \
+	  ECO_WINDOW_DB=$(CURDIR)/$(SLICE_WINDOW_KEPT)_fill.odb ECO_WINDOW_REPORT=$(CURDIR)/$(SLICE_WINDOW_KEPT)_drc.rpt \
+	  ECO_WINDOW_MARGIN=$(SLICE_WINDOW_MARGIN) ECO_WINDOW_OUT=$(CURDIR)/$(SLICE_WINDOW_KEPT).odb \
+	  ECO_WINDOW_LIST=$(CURDIR)/$(SLICE_WINDOW_KEPT)_nets.txt
+	ECO_ROUTE_FROM=$(CURDIR)/$(SLICE_WINDOW_KEPT).odb ECO_ROUTE_UNROUTE=$(CURDIR)/$(SLICE_WINDOW_KEPT)_nets.txt \
+	  ECO_ROUTE_LAST=1 $(SLICE_ECO) run RUN_SCRIPT=flow/mxs_slice/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_window
+	$(SLICE_ECO) do-6_report
+	$(SLICE_ECO) do-gds
+	$(SLICE_ECO_LATENCY)

@@ -310,14 +310,38 @@ proc report_route_markers {report} {
 # the first one's markers (slice build D: 8,013 markers in its first round
 # and 304 after the last), so the next attempt is a session of its own
 # (eco_route_sessions).
+# Bar V4 over each memory for the route, inside the 30 nm column of its
+# pins. Memory M4 is all obstruction, yet the router dropped a VIA45 from an
+# M5 track 46 nm inside a bank's pin edge onto it, in every session of build
+# F's post-route stage (net _02424_ against g_bank[2]). Returns the
+# blockages, which the caller takes off after the route.
+proc block_memory_vias {} {
+  set block [ord::get_db_block]
+  set cut [[[ord::get_db] getTech] findLayer V4]
+  set margin [expr {round(0.03 * [$block getDbUnitsPerMicron])}]
+  set blockages {}
+  foreach inst [$block getInsts] {
+    if {![string match fakeram* [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    lappend blockages [odb::dbObstruction_create $block $cut [expr {[$box xMin] + $margin}] \
+      [expr {[$box yMin] + $margin}] [expr {[$box xMax] - $margin}] [expr {[$box yMax] - $margin}]]
+  }
+  utl::info FLW 1238 "V4 barred over [llength $blockages] memories for the route"
+  return $blockages
+}
+
 proc eco_detailed_route {report} {
   set echo $::env(OBJECTS_DIR)/[file rootname [file tail $report]].log
+  set blockages [block_memory_vias]
   utl::teeFileBegin $echo
   set failed [catch {
     detailed_route -output_drc $report \
       -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
   } message]
   utl::teeFileEnd
+  foreach blockage $blockages {
+    odb::dbObstruction_destroy $blockage
+  }
   if {!$failed} {
     return
   }
