@@ -97,6 +97,9 @@ slice-all:
 	$(MAKE) --no-print-directory slice-route
 	$(MAKE) --no-print-directory slice-final
 	$(MAKE) --no-print-directory slice-eco
+	@if grep -q "violation type" $(SLICE_ECO_WORK)/reports/asap7/mxs_slice/base/6_eco_route_drc.rpt; then \
+	  $(MAKE) --no-print-directory slice-eco-window SLICE_WINDOW_MARGIN=2; \
+	fi
 
 slice-clean:
 	$(SLICE) clean_all
