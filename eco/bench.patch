@@ -1,7 +1,7 @@
-diff -ruN a/tb/mxs_tb.sv b/tb/mxs_tb.sv
---- a/tb/mxs_tb.sv	2026-12-21 11:29:33.889301650 +0000
-+++ b/tb/mxs_tb.sv	2026-12-21 12:12:27.917304716 +0000
-@@ -193,7 +193,102 @@
+diff -u a/tb/mxs_tb.sv b/tb/mxs_tb.sv
+--- a/tb/mxs_tb.sv
++++ b/tb/mxs_tb.sv
+@@ -199,7 +199,102 @@
  
      task automatic set_egress_enable(logic [7:0] value);
        set_reg(ADDR_EGRESS_ENABLE, 32'(value), "EGRESS_ENABLE");
@@ -104,7 +104,7 @@ diff -ruN a/tb/mxs_tb.sv b/tb/mxs_tb.sv
      endtask
  
      // Release both resets with the downstream buffers empty, then give credits
-@@ -362,6 +457,7 @@
+@@ -368,6 +463,7 @@
      task automatic check_end(int limit);
        note("draining");
        wait_drained(limit);
@@ -112,7 +112,7 @@ diff -ruN a/tb/mxs_tb.sv b/tb/mxs_tb.sv
  
        // Every buffer is empty again, so BUFFER_FREE must read the full size
        for (int p = 0; p < PORTS; p++)
-@@ -814,50 +910,420 @@
+@@ -820,50 +916,420 @@
            fail($sformatf("input %0d: the run made too few bad cells to test", p));
      endtask
  
@@ -563,7 +563,7 @@ diff -ruN a/tb/mxs_tb.sv b/tb/mxs_tb.sv
      endtask
  
      // A write during a core reset pulse either takes effect with no error or
-@@ -1145,13 +1611,50 @@
+@@ -1151,13 +1617,50 @@
        end
        for (int p = 0; p < PORTS; p++)
          expect_reg(slice_address(p, BUFFER_FREE), 0, $sformatf("BUFFER_FREE of full slice %0d", p));
@@ -617,7 +617,7 @@ diff -ruN a/tb/mxs_tb.sv b/tb/mxs_tb.sv
      task automatic run_apb_reset();
        logic [31:0] value;
        logic [31:0] unused;
-@@ -1165,7 +1668,7 @@
+@@ -1171,7 +1674,7 @@
        expect_buffers_free("after reset");
        set_egress_enable(8'hBF);
  
@@ -626,7 +626,7 @@ diff -ruN a/tb/mxs_tb.sv b/tb/mxs_tb.sv
        for (int p = 0; p < PORTS; p++)
          for (int k = 0; k < 150; k++)
            send(p, 8'(1 << $urandom_range(7)));
-@@ -1225,8 +1728,10 @@
+@@ -1231,8 +1734,10 @@
  
        while (!sources_idle())
          @(posedge clk);
@@ -638,7 +638,7 @@ diff -ruN a/tb/mxs_tb.sv b/tb/mxs_tb.sv
      endtask
  
      // Clear CLOCK_ENABLE and wait for the gate to close
-@@ -1385,10 +1890,78 @@
+@@ -1391,10 +1896,78 @@
        for (int p = 0; p < PORTS; p++)
          for (int k = 0; k < 10; k++)
            send(p, random_bitmap(40));
@@ -717,7 +717,7 @@ diff -ruN a/tb/mxs_tb.sv b/tb/mxs_tb.sv
      // Order of the inputs seen at one output
      function automatic bit same_order(int seen [$], int want [$]);
        if (seen.size() != want.size())
-@@ -1441,7 +2014,7 @@
+@@ -1447,7 +2020,7 @@
  
      // Inputs 2k and 2k+1 send to two outputs from stamps one slot apart, in
      // an order in which each input holds the older stamp at every slot
@@ -726,7 +726,7 @@ diff -ruN a/tb/mxs_tb.sv b/tb/mxs_tb.sv
      task automatic stamp_round(int round);
        localparam bit SECOND [10] = '{0, 1, 0, 1, 0, 0, 1, 0, 1, 0};
        delivery_t record;
-@@ -1449,15 +2022,15 @@
+@@ -1455,15 +2028,15 @@
        int want [$];
        int output_of;
  
@@ -745,7 +745,7 @@ diff -ruN a/tb/mxs_tb.sv b/tb/mxs_tb.sv
  
        // Compare the inputs seen at every output with the stamp order
        while (u_scoreboard.deliveries.size() != 0) begin
-@@ -1474,7 +2047,10 @@
+@@ -1480,7 +2053,10 @@
        end
      endtask
  
@@ -757,7 +757,7 @@ diff -ruN a/tb/mxs_tb.sv b/tb/mxs_tb.sv
      task automatic run_order();
        localparam longint AGED_SLOT = 498;
        int     order [$];
-@@ -1483,36 +2059,40 @@
+@@ -1489,36 +2065,40 @@
        longint taken [PORTS];
  
        set_delays(2, 6);
@@ -805,7 +805,7 @@ diff -ruN a/tb/mxs_tb.sv b/tb/mxs_tb.sv
        order.delete();
        while (u_scoreboard.deliveries.size() != 0) begin
          record = u_scoreboard.deliveries.pop_front();
-@@ -1524,24 +2104,23 @@
+@@ -1530,24 +2110,23 @@
        // Equal ages go by the rotating pointer, which a grant to input 4 sets to 5
        note("rotating pointer at output 0");
        send(4, 8'h01);
@@ -836,7 +836,7 @@ diff -ruN a/tb/mxs_tb.sv b/tb/mxs_tb.sv
  
        order.delete();
        taken = '{default: 0};
-@@ -1561,6 +2140,8 @@
+@@ -1567,6 +2146,8 @@
        for (int round = 0; round < 4; round++)
          stamp_round(round);
        u_scoreboard.log_deliveries = 0;
@@ -845,7 +845,7 @@ diff -ruN a/tb/mxs_tb.sv b/tb/mxs_tb.sv
  
        check_end(1000);
      endtask
-@@ -1576,7 +2157,7 @@
+@@ -1828,7 +2409,7 @@
          "credits": return 40_000;
          "full": return 55_000;
          "errors": return 30_000;
@@ -854,18 +854,18 @@ diff -ruN a/tb/mxs_tb.sv b/tb/mxs_tb.sv
          "apb": return 80_000;
          "core_reset": return 80_000;
          "apb_reset": return 30_000;
-@@ -1633,7 +2214,7 @@
-       "credits": seq.run_credits();
-       "full": seq.run_full();
-       "errors": seq.run_errors();
--      "egress_disable": seq.run_egress_disable();
-+      "drain": seq.run_drain();
-       "apb": seq.run_apb();
-       "core_reset": seq.run_core_reset();
-       "apb_reset": seq.run_apb_reset();
-diff -ruN a/tb/mxs_tb_pkg.sv b/tb/mxs_tb_pkg.sv
---- a/tb/mxs_tb_pkg.sv	2026-12-21 11:29:33.889402573 +0000
-+++ b/tb/mxs_tb_pkg.sv	2026-12-21 11:36:05.331271885 +0000
+@@ -1912,7 +2493,7 @@
+         "credits": seq.run_credits();
+         "full": seq.run_full();
+         "errors": seq.run_errors();
+-        "egress_disable": seq.run_egress_disable();
++        "drain": seq.run_drain();
+         "apb": seq.run_apb();
+         "core_reset": seq.run_core_reset();
+         "apb_reset": seq.run_apb_reset();
+diff -u a/tb/mxs_tb_pkg.sv b/tb/mxs_tb_pkg.sv
+--- a/tb/mxs_tb_pkg.sv
++++ b/tb/mxs_tb_pkg.sv
 @@ -33,6 +33,11 @@
    // with a few cycles to spare.
    localparam int RESET_ENTRY_CYCLES = 8;
@@ -878,9 +878,9 @@ diff -ruN a/tb/mxs_tb_pkg.sv b/tb/mxs_tb_pkg.sv
    // Mark in byte 1 of every bench cell, followed by the input in byte 2 and
    // the sequence number in bytes 3 to 6
    localparam logic [7:0] TAG_MARK = 8'hC5;
-diff -ruN a/tb/mxs_tb_scoreboard.sv b/tb/mxs_tb_scoreboard.sv
---- a/tb/mxs_tb_scoreboard.sv	2026-12-21 11:29:33.889468556 +0000
-+++ b/tb/mxs_tb_scoreboard.sv	2026-12-21 12:00:16.670683111 +0000
+diff -u a/tb/mxs_tb_scoreboard.sv b/tb/mxs_tb_scoreboard.sv
+--- a/tb/mxs_tb_scoreboard.sv
++++ b/tb/mxs_tb_scoreboard.sv
 @@ -33,6 +33,16 @@
    longint orphan_keys [$];
    bit     orphan_window = 0;
@@ -898,7 +898,7 @@ diff -ruN a/tb/mxs_tb_scoreboard.sv b/tb/mxs_tb_scoreboard.sv
    // Counts since the last core reset, as the slice counters keep them
    int     accepted [PORTS] = '{default: 0};
    int     sent [PORTS] = '{default: 0};
-@@ -80,6 +90,22 @@
+@@ -83,6 +93,22 @@
      return expected[port][source].size();
    endfunction
  
@@ -921,7 +921,7 @@ diff -ruN a/tb/mxs_tb_scoreboard.sv b/tb/mxs_tb_scoreboard.sv
    function automatic int count(int source, int word);
      case (word)
        CELLS_ACCEPTED: return accepted[source];
-@@ -108,6 +134,11 @@
+@@ -111,6 +137,11 @@
        for (int p = 0; p < PORTS; p++)
          while (expected[o][p].size() != 0)
            orphan[expected[o][p].pop_front() * 8 + longint'(o)] = 1;
@@ -933,7 +933,7 @@ diff -ruN a/tb/mxs_tb_scoreboard.sv b/tb/mxs_tb_scoreboard.sv
      expected_at = '{default: 0};
      expected_all = 0;
      for (int p = 0; p < PORTS; p++) begin
-@@ -143,7 +174,9 @@
+@@ -146,7 +177,9 @@
      copies_left[key] = popcount(content[7:0]);
      taken_cycle[key] = cycle;
      for (int o = 0; o < PORTS; o++)
@@ -944,7 +944,7 @@ diff -ruN a/tb/mxs_tb_scoreboard.sv b/tb/mxs_tb_scoreboard.sv
          expected[o][source].push_back(key);
          expected_at[o]++;
          expected_all++;
-@@ -193,6 +226,63 @@
+@@ -196,6 +229,63 @@
        end
    endfunction
  
@@ -1008,7 +1008,7 @@ diff -ruN a/tb/mxs_tb_scoreboard.sv b/tb/mxs_tb_scoreboard.sv
    function automatic void deliver(int port);
      cell_t  content;
      longint key;
-@@ -206,9 +296,23 @@
+@@ -209,9 +299,23 @@
        return;
      end
  
@@ -1033,7 +1033,7 @@ diff -ruN a/tb/mxs_tb_scoreboard.sv b/tb/mxs_tb_scoreboard.sv
      if (expected[port][source].size() != 0 && expected[port][source][0] == key)
        skipped = 0;
      else
-@@ -226,25 +330,15 @@
+@@ -229,25 +333,15 @@
        end
      end
  
@@ -1064,7 +1064,7 @@ diff -ruN a/tb/mxs_tb_scoreboard.sv b/tb/mxs_tb_scoreboard.sv
        return;
      end
  
-@@ -338,6 +432,9 @@
+@@ -354,6 +448,9 @@
          out_first[port] = cycle;
          first_beats[port]++;
          check_slot(port);
@@ -1074,27 +1074,27 @@ diff -ruN a/tb/mxs_tb_scoreboard.sv b/tb/mxs_tb_scoreboard.sv
        end
        if (out_beats[port] < 8)
          out_cell[port][128*out_beats[port] +: 128] = egress_data[128*port +: 128];
-diff -ruN a/designs/mxs_slice.json b/designs/mxs_slice.json
---- a/designs/mxs_slice.json	2026-12-21 11:29:33.889574794 +0000
-+++ b/designs/mxs_slice.json	2026-12-21 11:44:36.416356582 +0000
+diff -u a/designs/mxs_slice.json b/designs/mxs_slice.json
+--- a/designs/mxs_slice.json
++++ b/designs/mxs_slice.json
 @@ -62,7 +62,7 @@
        "+test=credits",
-       "+test=full",
+       "+test=full,full_voq_rate",
        "+test=errors",
 -      "+test=egress_disable",
 +      "+test=drain",
        "+test=apb",
-       "+test=core_reset",
-       "+test=apb_reset",
-diff -ruN a/designs/mxs_top.json b/designs/mxs_top.json
---- a/designs/mxs_top.json	2026-12-21 11:29:33.889631638 +0000
-+++ b/designs/mxs_top.json	2026-12-21 11:44:36.417185585 +0000
+       "+test=core_reset,reset_entry",
+       "+test=apb_reset,scan_shift",
+diff -u a/designs/mxs_top.json b/designs/mxs_top.json
+--- a/designs/mxs_top.json
++++ b/designs/mxs_top.json
 @@ -74,7 +74,7 @@
        "+test=credits",
-       "+test=full",
+       "+test=full,full_voq_rate",
        "+test=errors",
 -      "+test=egress_disable",
 +      "+test=drain",
        "+test=apb",
-       "+test=core_reset",
-       "+test=apb_reset",
+       "+test=core_reset,reset_entry",
+       "+test=apb_reset,scan_shift",
