@@ -229,6 +229,55 @@ grant skew by 8.1 ps and the insertion delay by 59.7 ps.
        build E, the grant half meets setup in the top's sign-off and
        flat (+4.3 ps at SS), the request skew passes (28.0 ps) and the
        grant skew misses by 8.1 ps (``runs/top_route_5.rst``).
+   * - S6
+     - A slice acted on its reset pin one cycle late, while ``ingress_ready``
+       stayed high in its first reset cycle, and a stopped cluster raised
+       ``ingress_ready`` for one cycle as a core reset began, because
+       ``cfg_stop`` fell before the slices were in reset. Every input lost
+       the beat 0 then taken, and its cell was dropped as short.
+     - high
+     - The ready flip-flop is cleared from the slice's ``rst_n`` pin as
+       well as from the registered reset, and ``cfg_stop`` is held through
+       a core reset (commit c2caa8c). ``rst_n`` must be held low for eight
+       cycles of ``clk``.
+     - Bench runs ``reset_entry`` (``ingress_ready`` low from the cycle
+       after a slice's reset pin falls, checked in every run) and
+       ``stopped_reset`` (a core reset of the stopped cluster with every
+       source holding beat 0)
+     - Both fail on the RTL before c2caa8c and pass on it, and in the
+       sign-off bench and gate-level simulation of slice build F
+   * - S7
+     - An input lost one cycle per cell while any one of its VOQs was
+       full, since beat 1 waited for space in all eight VOQs rather than in
+       the cell's destinations (88.9% of line rate to every output).
+     - medium
+     - Beat 1 waits only for the VOQs that beat 0's bitmap names. Eight data
+       bits reach the ready flip-flop, and ``ingress_ready`` still comes
+       from a flip-flop.
+     - Bench run ``full_voq_rate`` (100 cells to one output beside a full
+       VOQ, timed at the port)
+     - Fails before c2caa8c (8 beats in 9 cycles), passes on it
+   * - S8
+     - The slice's immediate assertions fired during a scan shift, which
+       leaves the function undefined until the next reset.
+     - low
+     - The assertions are qualified by ``scan_en`` as well as by the reset.
+       No netlist changes.
+     - Bench run ``scan_shift`` (400 cycles of shift at 100 MHz with
+       random ``scan_in``, then a reset and traffic)
+     - Fails before c2caa8c (``decrement_in_range``), passes on it
+   * - S9
+     - No check shifted through the chains that the drain ECO links again
+       (slice chain 0 and one spine chain).
+     - medium
+     - ``make check-scan-shift-eco`` shifts every chain of both ECO
+       netlists against the ECO's own ``scan_chains.txt``, in ``make
+       signoff`` after the ECO's sign-off.
+     - ``make check-scan-shift-eco``, and its two-level case in
+       ``tests/cases/scan_pair.v`` that must fail on the chain file from
+       before the splice
+     - The case passes and fails as required; the check has not run on
+       this build's ECO netlists
 
 Egress drain ECO
 ----------------
