@@ -141,7 +141,7 @@ A step that fails does not stop the ones after it.
 
 | Command | Does |
 |---|---|
-| `make slice-all` | Port slice from the RTL to GDS, in `build/flow/slice`, then its post-route ECO stage (clock tree to SLVT, slew, hold) in `build/flow/slice_eco`, whose result the top and sign-off read; `slice-synth` to `slice-final` and `slice-eco` run one stage each |
+| `make slice-all` | Port slice from the RTL to GDS, in `build/flow/slice`, then its post-route ECO stage (clock tree to SLVT, slew, hold) in `build/flow/slice_eco`, whose result the top and sign-off read, and, when that stage's route leaves a marker, a route of every net within 2 um of it (`slice-eco-window`); `slice-synth` to `slice-final` and `slice-eco` run one stage each |
 | `make top-eco` | Post-route stage of the routed top (clock balance on sign-off's parasitics, port registers, port wires, slew, setup, hold), in two passes: `top-eco-1` on the routed top in `build/top_eco_1`, `top-eco-2` on that in `build/top_eco` |
 | `make eco-slice`, `make eco-top` | The egress drain ECO on the routed slice and top: the patched RTL resynthesized, its changed cones copied into the frozen database, placed, repaired and routed (`eco/stage.tcl`), in `build/eco/slice` and `build/eco/top`; the slice's stage places the fanout counter registers and the numbered gates around them again with the patch (`ECO_SPREAD_WINDOW`, `ECO_SPREAD_REGISTERS`), `eco-slice-closed` runs the slice's stage, its mend with `eco/mend_paths.tcl` and `eco-slice-window` (every net near the last route's markers routed again), as run 11 did; `eco-slice-place-trial` judges a placement of the patch at global route and `eco-slice-resume ECO_SLICE_FROM=patched_raw` places it again from the patched database, `ECO_SLICE_FROM=placed` starts again from the repaired database, `eco-slice-finish ECO_SLICE_CONTINUE=N` finishes from a saved route session's database, routing on N rounds, `eco-slice-mend` repairs a routed result on its own parasitics and routes the changed nets in one session that keeps every wire (with `ECO_MEND_EDITS=eco/mend_paths.tcl` it first puts the cells that detour on the failing setup paths between their neighbours on the path; with `ECO_MEND_EDITS=eco/mend.tcl`, written for run 10c, it moves two of `ingress_valid`'s hold buffers to the branch that needs them and, by `ECO_MEND_SPREAD=bins` or `markers`, pads and spreads the cells of the packed window), `ECO_DIR=build/eco_b` (or another folder) runs any of these, the sign-off, `check-flat-eco` and the ECO hand-off views on another ECO folder, `eco-slice-swap` and `eco-top-swap` run the threshold swap pass, report and GDS alone, `eco-slice-check` compares the result with the new netlist, `eco-slice-signoff` and `eco-top-signoff` run the sign-off command on `signoff/mxs_slice_eco.toml` and `signoff/mxs_top_eco.toml` |
 | `make eco-source eco-bench eco-model eco-four-state` | The egress drain ECO's patches (`eco/`) applied to a copy in `build/eco/src`, and its bench runs, model self-test and four-state check |
@@ -162,16 +162,25 @@ cannot run, and each make target also runs it on a bad input in
 | `make check-slvt SLVT_STAGE=6_final` | SLVT share of the cells per level and in total (25%) | `slvt_share_heavy.v` |
 | `make check-four-state` | No control output unknown after reset, in Icarus | `four_state_unreset.sv` |
 | `make check-scan-shift` | A shift through every chain of both levels' final netlists, against `scan_chains.txt` | `scan_small_swapped.txt`, `scan_small_open.v` |
+| `make check-scan-shift-eco` | The same through every chain of both levels' netlists after the drain ECO, against the ECO's own `scan_chains.txt`, with each chain's length before and after (`make scan-chain-lengths-eco`) | `scan_pair.v` with `scan_small_chains.txt` |
 | `make check-flat` | Flat timing of the top with all eight slices from the sign-off runs' netlists and parasitics, joined across the slice pins (`scripts/spef_stitch.py`), every mode and corner, and the insertion delay from `clk` (595 ps); `check-flat-eco` does the same from the ECO's sign-off runs | `flat_slice_unextracted.spef`, `insertion_source_latency.sdc` |
 | `make check-stitch` | The join of the two levels' parasitics on a two-slice case with known totals | `flat_slice_unextracted.spef` |
 | `make check-idle-power` | Idle standard-cell power as a share of full load, from the workload's two windows (15%) | `idle_power_busy_idle.txt` |
 
 ## RTL freeze
 
-The RTL is frozen at commit 35b4b40 (`rtl/`, with the testbench and the
-design descriptions that match it). After it, an RTL change needs a
-reason from a report, a review finding or a failing test, named in its
-commit.
+The RTL was frozen at commit 35b4b40 (`rtl/`, with the testbench and the
+design descriptions that match it) and changed once since, at commit
+c2caa8c, for review findings S6 to S8 (`doc/design_review.rst`), each
+with a bench run that fails before it. Both levels were laid out again
+from that commit. An RTL change needs a reason from a report, a review
+finding or a failing test, named in its commit.
+
+Scripts written for the layouts before c2caa8c stay in the tree and are
+not run by the build or CI: `eco/mend.tcl` names cells of slice ECO run
+10c on build D and runs at commit 03520d6 (`make eco-slice-mend
+ECO_MEND_EDITS=eco/mend.tcl`); `eco/port_holds.tcl` is its general form
+on the current build.
 
 ## Layout of the repository
 
