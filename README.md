@@ -13,101 +13,46 @@ slices of about 16,000 cells and 12 SRAMs each, around a spine of about
 
 ![Routed port slice](runs/slice_final.png) ![Routed top](runs/top_final.png)
 
-The design is not signed off as a whole, since the flat targets below
-still miss. On the machine that built them, each level was signed off:
-slice build D (`make slice-all`, its route from commit b0d0ffd and its
-post-route ECO stage from commit d9adc46; setup +5.8 ps, hold +2.2 ps,
-0.447% static IR drop against the slice's 0.6%, `runs/slice_route_3.rst`)
-and top run 6 on it (`make top-all` at d9adc46, then the last and swap
-passes of its post-route stage at a593de6 and 15279c3; `make top-signoff`
-at 672e4e2: 31 checks passed, setup +3.3 ps, hold +2.0 ps,
-`runs/top_route_4.rst`). That machine was replaced, and both levels were
-built again from commit c40f35a (`runs/top_route_5.rst`): slice build E
-gives SIGNOFF PASS again (setup +5.5 ps, hold +2.3 ps, IR 0.447%), but top
-run 7 on it did not close, since its last two post-route passes, written
-against run 6's figures, left setup -4.8 ps at SS and hold -4.8 ps at FF
-at slice `ingress_valid` pins. The passes now choose each delay buffer's
-threshold voltage, and its port buffer's where one cell is not enough, by
-setup and hold together (commits 1533fcf to 8512388). Run 7b, the same
-top with those two passes run again, gives SIGNOFF FAIL with 28 checks
-passed (setup +2.9 ps, hold +1.0 ps, DRC, LVS, IR drop 1.644% among them;
-mutants, whose bench did not start beside other runs, passes run again
-alone): it misses only the slew limit on two crossbar clock gate pins
-(323.4 and 320.7 ps at SS against 320 ps). Flat timing on run 7b and
-build E (`make check-flat` at 7c397c3) meets setup and hold in every mode
-and corner (setup +4.3 ps, hold +3.8 ps at FF; run 6 and build D missed
-setup by 2.7 ps and scan-shift hold by 2.4 ps) and the request skew (28.0
-ps against 30 ps), and misses the grant skew by 8.1 ps and the insertion
-delay limit by 59.7 ps (654.7 ps); idle power is 17.95% against 15%
-(`make check-idle-power` on run 7b and build E; run 6 and build D: 18.01%,
-`runs/idle_power_2.rst`).
-
-The egress drain ECO is specified, reviewed, modelled and tested on the
-patched RTL. On the slice, runs 10 to 10d (`runs/eco_slice_1.rst` to
-`eco_slice_4.rst`, on build D) kept every frozen register in place, and
-the copied fanout counter cones packed the rows beside the counters past
-routing: run 10d, the best, kept 13 router markers, 2 DRC findings, a
-short and setup -2.1 ps. Run 11 on build E (`runs/eco_slice_5.rst`) places
-the 512 counter registers again with their new cones and the numbered
-gates around them (`ECO_SPREAD_WINDOW`, `ECO_SPREAD_REGISTERS`, now the
-defaults), for 0.4% more wire: its route of the whole slice ended with 5
-markers (run 10: 350). Its mend, run 11b (`make eco-slice-mend
-ECO_MEND_EDITS=eco/mend_paths.tcl`, which first moves the cells that
-detour on the failing setup paths), meets setup (+3.3 ps) and hold (+9.1
-ps) with 7 router markers left at two buffer memories' edges; run 11c
-routes every net within 1 um of them again (`make eco-slice-window`) and
-leaves 3, at one memory's corner. Run 11c's sign-off gives SIGNOFF OPEN
-with 27 checks passed, frozen, slack (setup +3.4 ps, hold +9.0 ps), DRC,
-LVS, electrical, bench (`drain_left_cells` 0), gate-level simulation,
-mutants and IR drop among them; routing (3 markers), the CRC equivalence
-`tool:` row and the record stay open. `make eco-slice-closed` strings the
-stage, the mend and the route around the last markers together. The top's ECO on run 11c (run 6, `runs/eco_top_5.rst`) routed its patch with no marker, and its repair left setup at -43.6 ps at a slice's `ingress_valid` pin, since run 11c keeps that port's hold buffers on the segment that both of its branches share (run 10d had moved them); it was not finished. Its last finished run, run 5
-on slice run 10d (`runs/eco_top_4.rst`, sign-off at e6fb596), routed with
-no marker and met setup (+2.3 ps) and hold (+10.2 ps), with the slice's
-DRC findings and the levels row open, and flat timing after it
-(`make check-flat-eco ECO_DIR=build/eco_f`) missed setup by 2.1 ps,
-scan-shift hold by 3.0 ps, skew and insertion delay; those databases went
-with the replaced machine. The hand-off views of both levels after the
-ECO were built from runs 10d and 5 (`make handoff-slice-eco
-handoff-top-eco ECO_DIR=build/eco_f`, 12 views each pass their checks);
-on the new machine, those of slice build E, top run 7b and slice ECO run
-11c (`make handoff-slice handoff-top`, `make handoff-slice-eco
-ECO_DIR=build/eco_11c` at 7c397c3's scripts) pass their checks, 12 views
-each.
-Release 1.0 has not been made.
+The design is not signed off. The RTL changed at commit c2caa8c (ingress
+ready during a reset, line rate beside a full VOQ, assertions in scan
+shift), so both levels are being laid out again from it. Slice build F
+(`make slice-all` at c2caa8c, `runs/slice_route_4.rst`) passes 28 of its
+sign-off checks (setup +11.7 ps, hold +1.4 ps, DRC, LVS, bench and
+gate-level simulation with the new runs among them) and fails static IR
+drop, 0.745% against the slice's 0.6%, at a chain of seven BUFx24 clock
+padding buffers stacked in one column beside `u_buffer.g_bank[0]`. The
+top on build F (run 8, `make top-all`) and the slice's drain ECO on it
+(run 12, `make eco-slice-closed`) had not finished when this was
+written; their state is in `signoff/pending`. Figures marked "RTL before
+c2caa8c" below are from slice build E and top run 7b, whose layouts are
+of the earlier RTL and no longer at hand.
 
 ## Targets
 
-Each figure names the run and commit that made it. "Not run" in the
-drain ECO's column means that no run of that level with the ECO has
-measured it.
+Each figure names the run and commit that made it.
 
 | Target | Limit | Frozen design | After the drain ECO | Run |
 |---|---|---|---|---|
-| Workload throughput (lowest of 16 ports) | at least 99% | 100.00% (bench in the sign-off of slice build D, d9adc46, and of top run 6, 672e4e2) | slice 100% (ECO runs 11b and 11c sign-off bench; run 10d's, da4ac82); top 100% (top ECO run 5 sign-off bench, e6fb596) | bench `workload`, runs/slice_route_3.rst, runs/top_route_4.rst |
-| Idle latency, last ingress beat to first egress beat | at most 25 cycles | 20 (13 to 20 by slot phase; bench in the sign-off of slice build D and of top run 6) | slice 20 (ECO runs 11b and 11c sign-off bench; run 10d's, da4ac82); top 20 (top ECO run 5 sign-off bench, e6fb596) | bench `idle_latency`, runs/slice_route_3.rst, runs/top_route_4.rst |
-| Buffer cells left after a disabled port drains | at most 0 | - | 0 (`FIGURE drain_left_cells`, both levels, RTL, `make eco-bench` at ef4d7fd); 0 in the sign-off bench of slice ECO runs 10d (da4ac82), 11b and 11c (819b181) and top ECO run 5 (e6fb596) | `make eco-bench`, commit ef4d7fd |
-| Setup at 900 MHz, SS with 5% OCV | slack at least 0 | slice +5.8 ps (build D sign-off, d9adc46), +5.5 ps (build E, rebuilt at c40f35a, SIGNOFF PASS); top +3.3 ps (run 6 after its swap pass, SIGNOFF PASS at 672e4e2); flat -2.7 ps on 1 endpoint (run 6 and build D, cc640f7); top run 7b on build E +2.9 ps (sign-off of 8512388's passes; run 7, make top-all at c40f35a: -4.8 ps); flat +4.3 ps (run 7b and build E, 7c397c3) | slice +3.4 ps (ECO run 11c on build E, sign-off at 819b181), +3.3 ps (run 11b); run 10d -2.1 ps on 1 endpoint (sign-off at da4ac82; run 10c -13.8 ps on 7, run 10 -62.2 ps on 548); top +2.3 ps (top ECO run 5 on slice run 10d, sign-off at e6fb596; run 4 on run 10b: -17.5 ps at the slices' `ingress_valid` pins); flat -2.1 ps on 8 endpoints, slice run 10d's own path in each slice (top ECO run 5 with slice run 10d, `make check-flat-eco ECO_DIR=build/eco_f` at e6fb596) | runs/slice_route_3.rst, runs/top_route_4.rst, `make check-flat` |
-| Hold, SS and FF | slack at least 0 | slice +2.2 ps (build D sign-off), +2.3 ps (build E); top +2.0 ps at worst over SS, TT and FF (run 6 after its swap pass, SIGNOFF PASS at 672e4e2); flat in func +15.7 ps at SS, +2.7 ps at FF, +5.6 ps at TT, in scan shift -2.4 ps at FF on 1 endpoint (run 6 and build D, cc640f7); top run 7b on build E +1.0 ps (run 7: -4.8 ps at FF); flat on run 7b and build E +3.8 ps at FF in func, +19.0 ps in scan shift (7c397c3) | slice +9.0 ps (ECO run 11c sign-off), +9.1 ps (run 11b), +10.7 ps at FF (run 10d); top +10.2 ps at FF, +35.6 ps at SS, +18.7 ps at TT (top ECO run 5 sign-off, e6fb596); flat in func +23.0 / +8.9 / +14.6 ps at SS / FF / TT, in scan shift -3.0 ps at FF on 1 endpoint (`make check-flat-eco ECO_DIR=build/eco_f` at e6fb596) | runs/slice_route_3.rst, runs/top_route_4.rst, `make check-flat` |
-| Request and grant skew, flat at SS | within 30 ps | request up to 41.2 ps, grant down to -39.7 ps (run 6 and build D, cc640f7); request -3.6 to 28.0 ps, grant down to -38.1 ps (run 7b and build E, 7c397c3) | request up to 37.4 ps, grant down to -36.6 ps (top ECO run 5 with slice ECO run 10d, `make check-flat-eco ECO_DIR=build/eco_f` at e6fb596; run 4 with run 10b: 43.4 and -42.6 ps) | `make check-flat`, runs/top_route_4.rst |
-| Starting slice utilization | 53% | 53.0% (slice v3; the outline is unchanged since, and the die area goal of 16,490 um2 passes in build D's sign-off at 16,482 um2) | kept by the ECO's frozen outline | `make check-slice`, run v3 |
-| Widest plain channel in the slice | at most 10 um | 9.7 um (slice v3; the macro placement is unchanged since) | kept | `make check-slice`, run v3 |
-| SLVT share of cells | at most 25% | 11.12% slice, 1.43% top, 9.71% in all (slice build D and top run 6, `make check-slvt-final` at 47a671f) | 16.1% on slice ECO run 11b, 16.8% on runs 10d and 10c (the stage's count), 14.51% on run 10 (`scripts/slvt_share.py` at 47a671f); top 2.4% (top ECO run 5, the stage's count) | `make check-slvt-final` |
-| Insertion delay, `clk` to registers, SS with OCV | at most 595 ps | 614.4 ps (a spine register); spine 540.7 to 614.4 ps, slices' registers 505.2 to 593.0 ps (run 6 and build D, cc640f7); 654.7 ps, spine 561.1 to 654.7 ps (run 7b and build E, 7c397c3) | 663.1 ps (a slice register; top ECO run 5 with slice ECO run 10d, `make check-flat-eco ECO_DIR=build/eco_f` at e6fb596; run 4 with run 10b: 646.9 ps) | `make check-flat`, runs/top_route_4.rst |
-| Idle standard-cell power, share of full load | at most 15% | 18.01% on the routed netlists of top run 6 (swap pass) and slice build D (cc640f7); 17.95% on top run 7b and slice build E (7c397c3) | not run | `make check-idle-power`, runs/idle_power_2.rst |
-| Static IR drop, per rail | at most 3% (slice 0.6%, top 2.4%) | slice 0.447% (build D sign-off, and build E); top 1.41% VDD, 1.64% VSS (run 6, SIGNOFF PASS at 672e4e2), 1.644% (run 7b sign-off) | slice 0.449% (ECO run 11c sign-off), 0.448% (run 11b), 0.447% (run 10d, da4ac82); top 1.65% (top ECO run 5 sign-off, e6fb596) | runs/slice_route_3.rst, runs/top_route_4.rst |
+| Workload throughput (lowest of 16 ports) | at least 99% | 100.00% (sign-off bench of slice build F, 48ca243) | 100% (`make eco-bench` at df21611, both levels, RTL) | bench `workload`, runs/slice_route_4.rst |
+| Idle latency, last ingress beat to first egress beat | at most 25 cycles | 20 (sign-off bench of slice build F) | 20 (`make eco-bench`, RTL) | bench `idle_latency` |
+| Buffer cells left after a disabled port drains | at most 0 | - | 0 (`FIGURE drain_left_cells`, both levels, RTL, `make eco-bench` at df21611) | `make eco-bench` |
+| Setup at 900 MHz, SS with 5% OCV | slack at least 0 | slice +11.7 ps (build F sign-off); top and flat not measured on c2caa8c (RTL before c2caa8c: top +2.9 ps, flat +4.3 ps) | not measured on c2caa8c | runs/slice_route_4.rst, runs/top_route_5.rst |
+| Hold, SS and FF | slack at least 0 | slice +1.4 ps (build F sign-off); top and flat not measured on c2caa8c (RTL before c2caa8c: top +1.0 ps, flat +3.8 ps in func, +19.0 ps in scan shift) | not measured on c2caa8c | runs/slice_route_4.rst, runs/top_route_5.rst |
+| Request and grant skew, flat at SS | within 30 ps | not measured on c2caa8c (RTL before c2caa8c: request -3.6 to 28.0 ps, grant down to -38.1 ps) | not measured on c2caa8c | `make check-flat`, runs/top_route_5.rst |
+| Starting slice utilization | 53% | 53.0% (slice v3; the outline is unchanged, and build F's sign-off gives 16,482 um2 against the die area goal of 16,490 um2) | kept by the ECO's frozen outline | `make check-slice`, run v3 |
+| Widest plain channel in the slice | at most 10 um | 9.7 um (slice v3; the macro placement is unchanged) | kept | `make check-slice`, run v3 |
+| SLVT share of cells | at most 25% | slice 9.4% (build F, the post-route stage's count, FLW-1223); top not measured on c2caa8c (RTL before c2caa8c: 1.43%) | not measured on c2caa8c | `make check-slvt-final` |
+| Insertion delay, `clk` to registers, SS with OCV | at most 595 ps | not measured on c2caa8c (RTL before c2caa8c: 654.7 ps, spine 561.1 to 654.7 ps) | not measured on c2caa8c | `make check-flat`, runs/top_route_5.rst |
+| Idle standard-cell power, share of full load | at most 15% | not measured on c2caa8c (RTL before c2caa8c: 17.95%) | not run | `make check-idle-power`, runs/idle_power_2.rst |
+| Static IR drop, per rail | at most 3% (slice 0.6%, top 2.4%) | slice 0.745% VDD, 0.610% VSS (build F sign-off, fails); top not measured on c2caa8c (RTL before c2caa8c: 1.644%) | not measured on c2caa8c | runs/slice_route_4.rst |
 
-Closed against their limits: the slice, signed off (build D, and build E
-rebuilt at c40f35a); the top, signed off (run 6, on the replaced
-machine); flat setup and hold (run 7b and build E); the throughput,
-latency, utilization, channel and SLVT rows above, and the drain's buffer
-cells left (0 in the bench of both levels' ECO sign-off runs, with their
-other checks not passed). Open: the top rebuilt on build E (run 7b: two
-clock pins over the slew limit); the flat grant skew and insertion delay
-and idle power, each listed in `signoff/pending` with its cause; the
-egress drain ECO at both levels (the slice's 3 router markers at one
-memory's corner and its CRC equivalence `tool:` row; the top's ECO on
-slice run 11c, not finished; flat timing after it), and release 1.0.
+Closed against their limits on c2caa8c: the slice's setup, hold, DRC,
+LVS, electrical and bench; the throughput, latency, utilization, channel
+and SLVT rows above, and the drain's buffer cells left in the patched
+RTL's bench. Open: the slice's IR drop; the top, flat timing, skew,
+insertion delay and idle power on build F; the egress drain ECO's layout
+at both levels, its sign-off, flat timing and hand-off views; release
+1.0. `signoff/pending` lists each miss with its figure.
 
 ## Using the repository
 
