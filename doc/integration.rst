@@ -11,14 +11,16 @@ and protocols are specified in the interface specification, and the design
 and floorplan behind them in the plan. This guide gives what you need to
 place, connect and time the cluster, and to rebuild it from the slice.
 
-The cluster is not signed off as a whole. The slice is: slice build D
-(``runs/slice_route_3.rst``) gives SIGNOFF PASS. The top on build D (run
-6, ``runs/top_route_4.rst``) passed every check of its full sign-off run
-but the record, whose cell area was an earlier run's and has since been
-recorded again. Flat timing, insertion delay and idle power still miss
-their targets by small margins; ``signoff/pending`` lists each with its
-figure. Every figure below names the run that gave it. A figure from a
-plan or a trial is marked as such.
+The cluster is not signed off. The RTL changed at commit c2caa8c, and
+both levels are being laid out again from it. Slice build F
+(``runs/slice_route_4.rst``) meets timing, DRC and LVS and misses its IR
+drop share (0.745% against 0.6%). The top and the drain ECO have no
+finished layout of that RTL yet, so no hand-off database of the current
+RTL exists at the top, and the top's figures below come from top run 7b
+on slice build E, a layout of the RTL before c2caa8c, marked so.
+``signoff/pending`` lists each miss with its figure. Every figure below
+names the run that gave it. A figure from a plan or a trial is marked as
+such.
 
 Hand-off views
 --------------
@@ -63,9 +65,9 @@ every part whose database exists, lists each part's status in
 inputs have the same content as at its last build is not built again. The
 views of a part are written to a ``.partial`` folder and moved into place
 only after the check below has passed. Each part runs five OpenROAD
-sessions of 4 threads (``HANDOFF_THREADS``). For slice build D they took
-under 3 minutes, for top run 6 about 10 minutes (``make handoff-slice``
-and ``make handoff-top`` at commit caddb66, both with every check passing).
+sessions of 4 threads (``HANDOFF_THREADS``). They take under 3 minutes
+for the slice and about 10 minutes for the top (slice build E and top run
+7b, ``make handoff-slice handoff-top`` at 7c397c3, every check passing).
 
 Each folder holds these files, with ``LEVEL`` for ``mxs_slice`` or
 ``mxs_top``:
@@ -228,34 +230,27 @@ below count from that arrival.
      - Run
    * - ``clk`` pin to the slice clock pins
      - 300 ps
-     - 318.8 ps at SS on placement estimates
-     - Top run 6, clock tree stage (``runs/top_route_4.rst``)
+     - About 330 ps at SS
+     - RTL before c2caa8c (``runs/top_route_5.rst``)
    * - Slice clock pin to its registers, mean of the late arrival
      - 260 ps
-     - 240.8 ps at SS, 195.9 ps at TT, 173.2 ps at FF
-     - Slice build D, the views that top run 6 read
-       (``runs/slice_route_3.rst``)
-   * - Slice clock pin to its registers, midway between early and late
-       (the slice budgets' reference)
-     -
-     - 224.6 ps at SS, 182.9 ps at TT, 161.8 ps at FF
-     - ``mxs_slice.clock.txt`` of ``make handoff-slice`` on build D
-   * - ``clk`` pin to the spine's registers, midway between early and late
-     -
-     - 526.2 ps at SS, 427.4 ps at TT, 369.1 ps at FF
-     - ``mxs_top.clock.txt`` of ``make handoff-top`` on top run 6
+     - 259.3 ps at SS, 208.2 ps at TT, 182.1 ps at FF
+     - Slice build F, the views that the top reads
+       (``build/top/slice/mxs_slice_*_clock.txt``)
    * - ``clk`` pin to every register, flat, SS with 5% OCV
      - 560 ps, limit 595 ps
-     - Slices' registers 505.2 to 593.0 ps, spine's 540.7 to 614.4 ps
-     - ``make check-flat`` on top run 6 and slice build D
-       (``runs/top_route_4.rst``)
+     - Slices' registers 519.7 to 613.4 ps, spine's 561.1 to 654.7 ps
+       (mean 615.4 ps)
+     - ``make check-flat`` on top run 7b and slice build E, RTL before
+       c2caa8c (``runs/top_route_5.rst``)
 
 The late mean is the figure that the top's clock tree pads the spine's
 branches to. It is measured with one corner's Liberty alone on the routed
 parasitics and includes the 5% late derate. The trunk from ``clk`` to the
 slice pins is over its 300 ps share, which with the slices' own tree puts
-the latest spine registers 19.4 ps over the flat limit; ``signoff/pending``
-carries it. For any database that you hand off, ``LEVEL.clock.txt`` gives
+the latest spine registers 59.7 ps over the flat limit (RTL before
+c2caa8c). The midway arrival, which the budgets count from, is in each
+level's ``LEVEL.clock.txt``. For any database that you hand off, ``LEVEL.clock.txt`` gives
 the arrival at each corner.
 
 Timing budgets
@@ -352,11 +347,10 @@ and the budget outside.
 
 In ``scan_shift`` every slice port has 4,500 ps outside, the cluster's 4 ns
 and 500 ps for the wire to the farthest slice. The wire figures are
-estimates from the floorplan. Flat timing of top run 6 with slice build D
-missed setup by 2.7 ps on one grant path (from the spine's slot timer to
-``u_slice_6``'s ``grant_q[4]``) and the 30 ps request and grant skew
-target by up to 11.2 and 9.7 ps, and passed hold in ``func`` at every
-corner (``runs/top_route_4.rst``).
+estimates from the floorplan. Flat timing of top run 7b with slice build
+E (RTL before c2caa8c) met setup and hold in both modes at every corner
+and the request skew (28.0 ps), and missed the grant skew by 8.1 ps
+(``runs/top_route_5.rst``).
 
 Pin sides and layers
 --------------------
@@ -470,18 +464,18 @@ drops, so the shares add up to the cluster's limit.
    * - Slice
      - 0.6%
      - 4.2 mV
-     - 0.447% (3.13 mV)
-     - Sign-off of slice build D (``runs/slice_route_3.rst``)
+     - 0.745% on VDD (5.21 mV), 0.610% on VSS (4.27 mV), over the share
+       at one stacked clock buffer column
+     - Sign-off of slice build F (``runs/slice_route_4.rst``)
    * - Top
      - 2.4%
      - 16.8 mV
-     - 1.41% on VDD (9.86 mV, at ``u_slice_3``), 1.64% on VSS (11.5 mV,
-       at ``u_slice_7``)
-     - Sign-off of top run 6 (``runs/top_route_4.rst``)
+     - 1.644% at most
+     - Sign-off of top run 7b, RTL before c2caa8c (``runs/top_route_5.rst``)
    * - Cluster
      - 3.0%
      - 21.0 mV
-     - 2.09% at most, the sum of the two
+     - 2.39% at most, the sum of the two rows above
      -
 
 The slice's grid has M5 strap pairs down its VOQ column and beside bank 0;
@@ -495,14 +489,14 @@ a 20 um pitch over the bumps.
      - Power
      - Run
    * - Workload, all ports at line rate
-     - 451.9 mW for the cluster, counting each slice at its own run's
-       55.34 mW
-     - Sign-off of top run 6 and slice build D (``runs/signoff.csv``)
+     - 55.6 mW a slice; the cluster's total is not measured on c2caa8c
+       (run 6 and build D, RTL before it: 451.9 mW)
+     - Sign-off of slice build F (``runs/slice_route_4.rst``)
    * - Idle, clocks running, no cells (standard cells)
-     - 17.6 mW, 18.01% of full load against 15%; the clock trees' own
-       switching is 11.7 mW of it
-     - ``make check-idle-power`` on top run 6 and slice build D
-       (``runs/idle_power_2.rst``, ``signoff/pending``)
+     - 17.95% of full load against 15%, most of it the clock trees' own
+       switching
+     - ``make check-idle-power`` on top run 7b and slice build E, RTL
+       before c2caa8c (``runs/top_route_5.rst``)
    * - Root clock gate closed
      - Not measured
      -
@@ -600,30 +594,40 @@ and lengths to ``scan_chains.txt`` beside its results.
      - Runs through
      - Clock
      - Length
+     - After the drain ECO
    * - 2\ *p*
      - The south half of slice *p*'s flip-flops
      - ``clk``
-     - 1,159 (``runs/slice_place_1.rst``)
+     - 1,159 (slice build F)
+     - 1,170, with the ECO's 11 new flip-flops (slice ECO run 12's stage)
    * - 2\ *p* + 1
      - The north half of slice *p*'s flip-flops
      - ``clk``
-     - 1,159 (``runs/slice_place_1.rst``)
+     - 1,159 (slice build F)
+     - 1,159
    * - 16, 17
      - The spine
      - ``clk``
-     - 2,686 flip-flops in chains 16 to 18 together (top run 2, and top
-       run 6's sign-off counts 2,686 registers)
+     - 2,686 flip-flops in chains 16 to 18 together (top run 7b, RTL
+       before c2caa8c)
+     - One more, the ECO's ``drained_q`` in the clock control (not yet
+       built on c2caa8c)
    * - 18
      - The APB slave
      - ``pclk``
      -
+     - Unchanged
 
 The scan flip-flop has only an inverted output, so each stage of a chain
 inverts the bit that it passes on. Your patterns must allow for it.
 ``make check-scan-shift`` shifts through every chain of both levels' final
-netlists. On top run 6 and slice build D (commit 47a671f) it passed for
-all 19 chains, 21,230 flip-flops, 16 chains of them through the slices'
-netlists.
+netlists, and ``make check-scan-shift-eco`` through those after the drain
+ECO against the ECO's own ``scan_chains.txt``, printing each chain's
+length before and after. ``scripts/chain_lengths.py`` gave the slice's
+lengths above from build F and ECO run 12's stage. Neither shift has run
+on the layouts of c2caa8c yet. On the RTL before it (top run 6 and slice
+build D, commit 47a671f) the frozen shift passed for all 19 chains,
+21,230 flip-flops.
 
 After the egress drain ECO
 --------------------------
@@ -656,10 +660,8 @@ models differ inside, since ``sched_free`` now reaches its flip-flop
 through one gate and the phase 6 request leaves out a drained output. The
 port budgets above apply unchanged.
 
-The slice with the ECO has been routed once, as ECO run 10
-(``runs/eco_slice_1.rst``), and its views built with ``make
-handoff-slice-eco``, with the outline and pin check passing. That slice is
-not signed off: 373 router markers and the shorts that they make are left
-in one window, and its setup at SS is -62.2 ps, so use its views for
-planning only. The top with the ECO has no database at hand
-(``runs/eco_top_1.rst``), so its views are not built.
+The drain ECO of slice build F (run 12, ``make eco-slice-closed``) had not
+finished when these notes were written, and the top's ECO has not run on
+c2caa8c, so no ``eco`` views of the current RTL exist. Build them with
+``make handoff-slice-eco handoff-top-eco`` once both ECO sign-off runs
+pass.
