@@ -33,6 +33,15 @@ set row_offset [expr {$row_start + 0.5 - $core_x0}]
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 \
   -offset [format %.3f $row_offset] -number_of_straps 1
 
+# Add the same pair inside the rows east of bank 0, at the west end of its
+# pin channel. The regular pairs there run over the bank, 2.6 um short of
+# the rows, and the clock tree stacks its pad buffers at that row end
+# (build F: 0.745% under a column of seven BUFx24).
+set bank_row_start [expr {$bank_x0 + $bank_width + $halo}]
+set bank_row_offset [expr {$bank_row_start + 0.5 - $core_x0}]
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 \
+  -offset [format %.3f $bank_row_offset] -number_of_straps 1
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
