@@ -83,8 +83,21 @@ cell placed at its net's driver (``pad_early`` in
 top of the last. The drop comes from those seven rails' current at the
 channel's edge, not from the grid as a whole.
 
-Not done: the padding's fix (a shared pad sized for its loads, or placed
-beside its driver rather than on it) changes the clock tree, so it needs
-the slice laid out again from the clock tree stage and the top after it;
-this build was kept, and the top and the drain ECO went on from it. The
-miss stands in ``signoff/pending``.
+The fix
+-------
+
+The rows east of bank 0 start at x = 47.29 um, and the nearest M5 strap
+pairs stand at 44.5 um, over the bank, and at 49.9 um, so those rails are
+fed from 2.6 um east, while the clock tree legalizes every pad of the tap
+whose centre lies over bank 0 to that row end. A trial of the clock tree
+stage with shared pads placed halfway between their driver and their
+members (on the placed build F, 3 threads) left the same column, since
+that halfway point lies over the bank too: the densest 3 um window of
+BUFx24 clock buffers went from 11 to 9, and seven stayed at x = 47.41 um.
+The grid gets one more strap pair 0.5 um inside those rows instead
+(commit fc0337d, as the VOQ column's rows got in run v3), at 47.73 and
+47.92 um in the floorplan of build G. Build G (``make slice-all`` at
+fc0337d) had not finished when this record was written. The drain ECO
+run 12 on build F was stopped in its patch route, since its frozen slice
+is replaced, after its stage had copied 5,223 cells and placed the
+counters again (28 bins over 66% in the window before, 2 after).
