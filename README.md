@@ -20,10 +20,11 @@ shift), so both levels are being laid out again from it. Slice build F
 sign-off checks (setup +11.7 ps, hold +1.4 ps, DRC, LVS, bench and
 gate-level simulation with the new runs among them) and fails static IR
 drop, 0.745% against the slice's 0.6%, at a chain of seven BUFx24 clock
-padding buffers stacked in one column beside `u_buffer.g_bank[0]`. The
-top on build F (run 8, `make top-all`) and the slice's drain ECO on it
-(run 12, `make eco-slice-closed`) had not finished when this was
-written; their state is in `signoff/pending`. Figures marked "RTL before
+padding buffers stacked at a row end beside `u_buffer.g_bank[0]`, 2.6 um
+from the nearest strap pair. The grid now has a strap pair inside those
+rows (commit fc0337d), and build G (`make slice-all` at fc0337d) had not
+finished when this was written; the top and the drain ECO are to be built
+on it, and their state is in `signoff/pending`. Figures marked "RTL before
 c2caa8c" below are from slice build E and top run 7b, whose layouts are
 of the earlier RTL and no longer at hand.
 
