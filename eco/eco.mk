@@ -223,16 +223,7 @@ ECO_WINDOW_ROUNDS ?= 20
 ECO_WINDOW_KEPT = $(ECO_SLICE_WORK)/objects/asap7/mxs_slice/base/window_from
 .PHONY: eco-slice-window
 eco-slice-window:
-	@test -f $(ECO_SLICE_RESULTS)/6_1_fill.odb || { echo "eco-slice-window: no routed result in $(ECO_SLICE_RESULTS)"; exit 2; }
-	cp $(ECO_SLICE_RESULTS)/6_1_fill.odb $(ECO_WINDOW_KEPT)_fill.odb
-	cp $(ECO_SLICE_WORK)/reports/asap7/mxs_slice/base/6_eco_route_drc.rpt $(ECO_WINDOW_KEPT)_drc.rpt
-	$(ECO_SLICE_STAGE) run RUN_SCRIPT=$(CURDIR)/eco/window_nets.tcl RUN_LOG_NAME_STEM=6_0_eco_window_nets \
-	  ECO_WINDOW_DB=$(CURDIR)/$(ECO_WINDOW_KEPT)_fill.odb ECO_WINDOW_REPORT=$(CURDIR)/$(ECO_WINDOW_KEPT)_drc.rpt \
-	  ECO_WINDOW_MARGIN=$(ECO_WINDOW_MARGIN) ECO_WINDOW_OUT=$(CURDIR)/$(ECO_WINDOW_KEPT).odb \
-	  ECO_WINDOW_LIST=$(CURDIR)/$(ECO_WINDOW_KEPT)_nets.txt
-	ECO_ROUTE_FROM=$(CURDIR)/$(ECO_WINDOW_KEPT).odb ECO_ROUTE_UNROUTE=$(CURDIR)/$(ECO_WINDOW_KEPT)_nets.txt \
-	  ECO_ROUTE_LAST=1 $(ECO_SLICE_STAGE) DETAILED_ROUTE_END_ITERATION=$(ECO_WINDOW_ROUNDS) run \
-	  RUN_SCRIPT=$(CURDIR)/flow/mxs_slice/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_window
+	$(call window_route,$(ECO_SLICE_STAGE),$(ECO_SLICE_RESULTS),$(ECO_SLICE_WORK),$(ECO_WINDOW_KEPT),$(ECO_WINDOW_MARGIN),DETAILED_ROUTE_END_ITERATION=$(ECO_WINDOW_ROUNDS))
 	$(call ECO_SWAP_STEP,$(ECO_SLICE_STAGE))
 	$(ECO_SLICE_STAGE) do-6_report
 	$(ECO_SLICE_STAGE) do-gds

@@ -54,23 +54,31 @@ slice-eco:
 slice-eco-latency:
 	$(SLICE_ECO_LATENCY)
 
-# Route again every net within SLICE_WINDOW_MARGIN um of the markers that
-# the stage's last route session left, in one more session, then the final
-# report, GDS and latency. The sessions route the marked nets alone, and
-# at a memory's pin edge the router then takes the same way each time.
+# Route again every net with a wire within $(5) um of a marker of a routed
+# result's report (eco/window_nets.tcl), in one route session that fills,
+# extracts and times the result: $(1) the stage's make command, $(2) its
+# results, $(3) its work folder, $(4) the stem under which the result, its
+# report and the net list are kept, $(6) router settings. The route
+# sessions take the wires off the marked nets alone, and at a memory's edge
+# the router then takes the same way each time.
+define window_route
+	@test -f $(2)/6_1_fill.odb || { echo "$@: no routed result in $(2)"; exit 2; }
+	cp $(2)/6_1_fill.odb $(4)_fill.odb
+	cp $(3)/reports/asap7/mxs_slice/base/6_eco_route_drc.rpt $(4)_drc.rpt
+	$(1) run RUN_SCRIPT=$(CURDIR)/eco/window_nets.tcl RUN_LOG_NAME_STEM=6_0_eco_window_nets \
+	  ECO_WINDOW_DB=$(CURDIR)/$(4)_fill.odb ECO_WINDOW_REPORT=$(CURDIR)/$(4)_drc.rpt \
+	  ECO_WINDOW_MARGIN=$(5) ECO_WINDOW_OUT=$(CURDIR)/$(4).odb ECO_WINDOW_LIST=$(CURDIR)/$(4)_nets.txt
+	ECO_ROUTE_FROM=$(CURDIR)/$(4).odb ECO_ROUTE_UNROUTE=$(CURDIR)/$(4)_nets.txt ECO_ROUTE_LAST=1 \
+	  $(1) $(6) run RUN_SCRIPT=$(CURDIR)/flow/mxs_slice/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_window
+endef
+
+# The stage's result routed again around the markers that its last session
+# left, then the final report, GDS and latency
 SLICE_WINDOW_MARGIN ?= 1
 SLICE_WINDOW_KEPT = $(SLICE_ECO_WORK)/objects/asap7/mxs_slice/base/window
 .PHONY: slice-eco-window
 slice-eco-window:
-	@test -f $(SLICE_ECO_RESULTS)/6_1_fill.odb || { echo "slice-eco-window: no routed result in $(SLICE_ECO_RESULTS)"; exit 2; }
-	cp $(SLICE_ECO_RESULTS)/6_1_fill.odb $(SLICE_WINDOW_KEPT)_fill.odb
-	cp $(SLICE_ECO_WORK)/reports/asap7/mxs_slice/base/6_eco_route_drc.rpt $(SLICE_WINDOW_KEPT)_drc.rpt
-	$(SLICE_ECO) run RUN_SCRIPT=$(CURDIR)/eco/window_nets.tcl RUN_LOG_NAME_STEM=6_0_eco_window_nets \
-	  ECO_WINDOW_DB=$(CURDIR)/$(SLICE_WINDOW_KEPT)_fill.odb ECO_WINDOW_REPORT=$(CURDIR)/$(SLICE_WINDOW_KEPT)_drc.rpt \
-	  ECO_WINDOW_MARGIN=$(SLICE_WINDOW_MARGIN) ECO_WINDOW_OUT=$(CURDIR)/$(SLICE_WINDOW_KEPT).odb \
-	  ECO_WINDOW_LIST=$(CURDIR)/$(SLICE_WINDOW_KEPT)_nets.txt
-	ECO_ROUTE_FROM=$(CURDIR)/$(SLICE_WINDOW_KEPT).odb ECO_ROUTE_UNROUTE=$(CURDIR)/$(SLICE_WINDOW_KEPT)_nets.txt \
-	  ECO_ROUTE_LAST=1 $(SLICE_ECO) run RUN_SCRIPT=flow/mxs_slice/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_window
+	$(call window_route,$(SLICE_ECO),$(SLICE_ECO_RESULTS),$(SLICE_ECO_WORK),$(SLICE_WINDOW_KEPT),$(SLICE_WINDOW_MARGIN),)
 	$(SLICE_ECO) do-6_report
 	$(SLICE_ECO) do-gds
 	$(SLICE_ECO_LATENCY)
