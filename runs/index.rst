@@ -718,3 +718,53 @@ ideal clocks before the clock tree stage.
      - 0 router (patch route)
      -
      - eco_top_5.rst
+   * - Slice build F (make slice-all at c2caa8c, slice-eco-window at 48ca243)
+     - slice
+     - sign-off: SIGNOFF FAIL, 28 passed, IR drop 0.745% VDD against 0.6% at a stack of seven BUFx24 clock pads; post-route stage's marker on g_bank[2]'s edge cleared by the V4 bar over the memories
+     - +11.7
+     - 0
+     - +38.9 / +1.4
+     -
+     - 0
+     - 2,717 cells
+     - slice_route_4.rst
+   * - Clock tree trial on build F, shared pads halfway to their members (3 threads, not landed)
+     - slice
+     - clock tree stage only: the column at x 47.41 um stayed (densest 3 um window of BUFx24 clock buffers 11 to 9)
+     -
+     -
+     -
+     -
+     -
+     -
+     - slice_route_4.rst
+   * - Top run 8 on build F (make top-all at 48ca243), stopped
+     - top
+     - detailed route stopped at 9,230 then 1,390 violations when build G replaced build F
+     -
+     -
+     -
+     -
+     - 1,390 (round 2)
+     -
+     - slice_route_4.rst
+   * - Slice ECO run 12 on build F (make eco-slice-closed at df21611), stopped
+     - slice ECO
+     - stage: 5,223 cells copied, 28 bins over 66% before the spread, 2 after; stopped in its patch route when build F was replaced
+     -
+     -
+     -
+     -
+     -
+     -
+     - slice_route_4.rst
+   * - Slice build G (make slice-all at fc0337d), running at the stop
+     - slice
+     - extra M5 strap pair east of bank 0 (47.73 / 47.92 um); route ended with 1 marker (M4 spacing, u_buffer.selected[73] at g_bank[0]'s edge); post-route stage in its third route session at the stop, the second having left the same marker
+     -
+     -
+     -
+     -
+     - 1 router
+     -
+     - slice_route_4.rst

@@ -101,3 +101,24 @@ fc0337d) had not finished when this record was written. The drain ECO
 run 12 on build F was stopped in its patch route, since its frozen slice
 is replaced, after its stage had copied 5,223 cells and placed the
 counters again (28 bins over 66% in the window before, 2 after).
+
+Build G at the stop
+-------------------
+
+``make slice-all`` at fc0337d (12 threads, from 22:10) placed the new pair
+at 47.73 and 47.92 um. Its route ran 14 rounds (7,326, 1,438, 1,163, 66,
+8, 7, 7, then 1 for seven rounds) and ended with one marker::
+
+  violation type: Metal Spacing
+    srcs: inst:u_buffer.g_bank\[0\].u_ram.u_ram net:u_buffer.selected\[73\]
+    bbox = (46.2900, 14.4960) - (46.3570, 14.5200) on Layer M4
+
+The post-route stage's first route session stopped with DRT-1231 on two
+scan inputs (``u_regs.u_sent.value[2]``, ``u_free_list.free_q[19]``), as
+in builds C to E; the second ended with the same M4 spacing marker, which
+the V4 bar does not cover, since it is an M4 wire beside the memory's pin
+edge. The third session was running when the session ended, so build G
+has no sign-off. It is rerun by ``make slice-all`` (the route and the
+stage again), or from the routed slice by ``make slice-eco``, then ``make
+slice-eco-window SLICE_WINDOW_MARGIN=2`` if a marker remains, then ``make
+slice-signoff``.
