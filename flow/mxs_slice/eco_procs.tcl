@@ -441,20 +441,95 @@ proc eco_route_sessions {script from attempts} {
 }
 
 # In a route session, after the route: with router markers, and sessions
-# left, save the routed database, list the marked nets for the next session
-# and stop this one
+# left, save the routed database, list for the next session the marked nets
+# and every net with a wire within ECO_ROUTE_WINDOW um (2 unless set) of a
+# marker, and stop this one. With the marked nets alone, the router took the
+# same way past a memory's pin edge in each session (slice builds F and G).
 proc eco_route_markers {report} {
   set count [report_route_markers $report]
   if {$count == 0 || $::env(ECO_ROUTE_LAST)} {
     return $count
   }
+  set margin [expr {[info exists ::env(ECO_ROUTE_WINDOW)] ? $::env(ECO_ROUTE_WINDOW) : 2}]
+  set names [marker_nets $report]
+  foreach name [window_nets [ord::get_db_block] $report $margin] {
+    if {$name ni $names} {
+      lappend names $name
+    }
+  }
   set channel [open $::env(ECO_ROUTE_NEXT) w]
-  foreach name [marker_nets $report] {
+  foreach name $names {
     puts $channel [list net $name]
   }
   close $channel
   write_db $::env(ECO_ROUTE_ROUTED)
-  utl::error FLW 1237 "$count router markers: their nets are routed again in a session of its own"
+  utl::error FLW 1237 "$count router markers: [llength $names] nets within $margin um of them are routed again in a session of its own"
+}
+
+# Whether the box of a wire segment from (ax, ay) to (bx, by) meets one of
+# the windows {x0 y0 x1 y1}
+proc segment_meets_windows {windows ax ay bx by} {
+  set x0 [expr {min($ax, $bx)}]
+  set x1 [expr {max($ax, $bx)}]
+  set y0 [expr {min($ay, $by)}]
+  set y1 [expr {max($ay, $by)}]
+  foreach window $windows {
+    lassign $window wx0 wy0 wx1 wy1
+    if {$x1 >= $wx0 && $x0 <= $wx1 && $y1 >= $wy0 && $y0 <= $wy1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Signal nets with a wire that passes within margin um of a marker of a
+# detailed route report
+proc window_nets {block report margin} {
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {round($margin * $dbu)}]
+  set channel [open $report r]
+  set boxes [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} [read $channel]]
+  close $channel
+  set windows {}
+  foreach {match x0 y0 x1 y1} $boxes {
+    lappend windows [list [expr {round($x0 * $dbu) - $reach}] [expr {round($y0 * $dbu) - $reach}] \
+                          [expr {round($x1 * $dbu) + $reach}] [expr {round($y1 * $dbu) + $reach}]]
+  }
+  if {[llength $windows] == 0} {
+    utl::error FLW 1440 "No router marker in $report"
+  }
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set previous {}
+    set hit 0
+    while {!$hit} {
+      set op [$decoder next]
+      if {$op == $odb::dbWireDecoder_END_DECODE} break
+      if {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+        set point [lrange [$decoder getPoint] 0 1]
+        if {$previous eq ""} {
+          set previous $point
+        }
+        set hit [segment_meets_windows $windows {*}$previous {*}$point]
+        set previous $point
+      } elseif {$op != $odb::dbWireDecoder_VIA && $op != $odb::dbWireDecoder_TECH_VIA} {
+        set previous {}
+      }
+    }
+    if {$hit} {
+      lappend found [$net getName]
+    }
+  }
+  if {[llength $found] == 0} {
+    utl::error FLW 1441 "No wire within $margin um of the markers in $report"
+  }
+  utl::info FLW 1442 "[llength $found] nets pass within $margin um of [llength $windows] markers"
+  return $found
 }
 
 # Link the block's instances of a hard macro to the view in a LEF file,
