@@ -100,6 +100,7 @@ slice-all:
 	@if grep -q "violation type" $(SLICE_ECO_WORK)/reports/asap7/mxs_slice/base/6_eco_route_drc.rpt; then \
 	  $(MAKE) --no-print-directory slice-eco-window SLICE_WINDOW_MARGIN=2; \
 	fi
+	$(MAKE) --no-print-directory slice-eco-slew
 
 slice-clean:
 	$(SLICE) clean_all

@@ -12,7 +12,8 @@ SLICE_ECO = $(ORFS) DESIGN_CONFIG=flow/mxs_slice/config.mk WORK_HOME=$(CURDIR)/$
 SLICE_ECO_DRC = $(subst /results/,/reports/,$(SLICE_RESULTS))/5_route_drc.rpt
 SLICE_ECO_INPUTS = $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.spef $(SLICE_RESULTS)/1_2_yosys.v \
 	$(SLICE_RESULTS)/scan_chains.txt $(SLICE_ECO_DRC) \
-	flow/mxs_slice/eco.mk flow/mxs_slice/eco.tcl flow/mxs_slice/eco_route.tcl flow/mxs_slice/eco_procs.tcl flow/mxs_slice/config.mk \
+	flow/mxs_slice/eco.mk flow/mxs_slice/eco.tcl flow/mxs_slice/eco_route.tcl flow/mxs_slice/eco_procs.tcl \
+	flow/mxs_slice/eco_slew.tcl flow/mxs_slice/config.mk \
 	flow/mxs_slice/global_route.tcl flow/common/clock.tcl flow/common/rename_clock_nets.tcl \
 	flow/mxs_top/abstract.tcl constraints/mxs_slice.func.sdc constraints/mxs_slice.common.sdc
 
@@ -25,7 +26,7 @@ SLICE_ECO_LATENCY = mkdir -p $(SLICE_ECO_VIEWS) && \
 	> $(SLICE_ECO_VIEWS)/abstract_slow.log 2>&1 && \
 	cat $(SLICE_ECO_VIEWS)/mxs_slice_slow_clock.txt
 
-.PHONY: slice-eco slice-eco-latency
+.PHONY: slice-eco slice-eco-latency slice-eco-slew
 
 # The synthesized netlist and the chain list are the routed slice's, since the
 # ECO changes neither the logic nor the chain order
@@ -82,3 +83,18 @@ slice-eco-window:
 	$(SLICE_ECO) do-6_report
 	$(SLICE_ECO) do-gds
 	$(SLICE_ECO_LATENCY)
+
+# The slew pass on the result (flow/mxs_slice/eco_slew.tcl): each net over
+# the slew target gets a larger driver and is routed again, then the final
+# report, GDS and latency. Nothing changes when no net is over.
+SLICE_SLEW_KEPT = $(SLICE_ECO_WORK)/objects/asap7/mxs_slice/base/slew_from
+slice-eco-slew:
+	@test -f $(SLICE_ECO_RESULTS)/6_1_fill.odb || { echo "$@: no routed result in $(SLICE_ECO_RESULTS)"; exit 2; }
+	cp $(SLICE_ECO_RESULTS)/6_1_fill.odb $(SLICE_SLEW_KEPT).odb
+	cp $(SLICE_ECO_WORK)/objects/asap7/mxs_slice/base/eco.spef $(SLICE_SLEW_KEPT).spef
+	$(SLICE_ECO) run RUN_SCRIPT=$(CURDIR)/flow/mxs_slice/eco_slew.tcl RUN_LOG_NAME_STEM=6_0_eco_slew \
+	  ECO_SLEW_FROM=$(CURDIR)/$(SLICE_SLEW_KEPT).odb ECO_SLEW_SPEF=$(CURDIR)/$(SLICE_SLEW_KEPT).spef \
+	  ECO_SLEW_CHANGED=$(CURDIR)/$(SLICE_SLEW_KEPT).changed
+	@if test -f $(SLICE_SLEW_KEPT).changed; then \
+	  $(SLICE_ECO) do-6_report && $(SLICE_ECO) do-gds && $(SLICE_ECO_LATENCY); \
+	fi

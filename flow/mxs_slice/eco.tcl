@@ -15,31 +15,8 @@ set spef $source_dir/6_final.spef
 load_timing $spef
 summarize before
 
-# Walk the clock tree from the clock pin through buffers and gates, down to
-# the registers and memories
-set clock_cells {}
-set clock_nets [dict create]
-set pending [list [$block findNet clk]]
-while {[llength $pending]} {
-  set net [lindex $pending 0]
-  set pending [lrange $pending 1 end]
-  dict set clock_nets [$net getName] 1
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    set master [$inst getMaster]
-    if {[$master isBlock] || $inst in $clock_cells} continue
-    if {[$master findMTerm GCLK] ne "NULL"} {
-      set output GCLK
-    } elseif {[$master findMTerm A] ne "NULL" && [$master findMTerm Y] ne "NULL"} {
-      set output Y
-    } else {
-      continue
-    }
-    lappend clock_cells $inst
-    lappend pending [[$inst findITerm $output] getNet]
-  }
-}
+# The clock tree's buffers and gates, and its nets
+lassign [clock_tree $block] clock_cells clock_nets
 
 # Swap the tree's buffers and pads to their SLVT twins, which have the same
 # footprint and pins, so the routing stands. Two groups take LVT instead.
@@ -107,14 +84,7 @@ set touched [nets_of_changed_cells $block $placed]
 foreach name [marker_nets $::env(ECO_SOURCE_DRC)] {
   dict set touched $name 1
 }
-set destroyed 0
-foreach name [dict keys $touched] {
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
-  }
-}
+set destroyed [remove_wires $block $touched]
 utl::info FLW 1204 "Wires removed from $destroyed of [dict size $touched] changed nets"
 
 # Route the changed nets globally, and save the database with its guides.

@@ -105,6 +105,36 @@ proc size_driver {net target} {
   return 0
 }
 
+# Walk the clock tree from the clock pin through buffers and gates, down to
+# the registers and memories. Returns the tree's cells, and its nets as a
+# dict with the names as keys.
+proc clock_tree {block} {
+  set clock_cells {}
+  set clock_nets [dict create]
+  set pending [list [$block findNet clk]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    dict set clock_nets [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock] || $inst in $clock_cells} continue
+      if {[$master findMTerm GCLK] ne "NULL"} {
+        set output GCLK
+      } elseif {[$master findMTerm A] ne "NULL" && [$master findMTerm Y] ne "NULL"} {
+        set output Y
+      } else {
+        continue
+      }
+      lappend clock_cells $inst
+      lappend pending [[$inst findITerm $output] getNet]
+    }
+  }
+  return [list $clock_cells $clock_nets]
+}
+
 # Every cell's size and place, to tell later which cells an ECO changed
 proc placement_snapshot {block} {
   set placed [dict create]
@@ -147,6 +177,19 @@ proc nets_of_changed_cells {block placed} {
     }
   }
   return $touched
+}
+
+# Take the wires off the nets named as keys of a dict; returns how many had one
+proc remove_wires {block names} {
+  set destroyed 0
+  foreach name [dict keys $names] {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  return $destroyed
 }
 
 # Size up the drivers of the given kind of slow nets, in up to three rounds
@@ -219,6 +262,43 @@ proc split_loads {net size} {
   }
   utl::info FLW 1211 "Split the [llength $entries] loads of net [$db_net getName] into [llength $groups] groups"
   strengthen_trunk $db_net $reach $flavor
+}
+
+# Length of a net's routed wire in um, from its path points
+proc wire_length {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0.0
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set total 0
+  set previous {}
+  while {1} {
+    set op [$decoder next]
+    if {$op == $odb::dbWireDecoder_END_DECODE} break
+    if {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+      set point [lrange [$decoder getPoint] 0 1]
+      if {$previous ne ""} {
+        set total [expr {$total + abs([lindex $point 0] - [lindex $previous 0]) + abs([lindex $point 1] - [lindex $previous 1])}]
+      }
+      set previous $point
+    } elseif {$op != $odb::dbWireDecoder_VIA && $op != $odb::dbWireDecoder_TECH_VIA} {
+      set previous {}
+    }
+  }
+  return [expr {$total / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# Length of a net's global route guides in um, each guide counted along its
+# longer side less one routing cell, where it meets the next
+proc guide_length {net} {
+  set total 0
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    set total [expr {$total + max([$box dx], [$box dy]) - min([$box dx], [$box dy])}]
+  }
+  return [expr {$total / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
 # Driver instance pin of a net, or "" for a port or an undriven net
