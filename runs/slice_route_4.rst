@@ -102,8 +102,8 @@ run 12 on build F was stopped in its patch route, since its frozen slice
 is replaced, after its stage had copied 5,223 cells and placed the
 counters again (28 bins over 66% in the window before, 2 after).
 
-Build G at the stop
--------------------
+Build G
+-------
 
 ``make slice-all`` at fc0337d (12 threads, from 22:10) placed the new pair
 at 47.73 and 47.92 um. Its route ran 14 rounds (7,326, 1,438, 1,163, 66,
@@ -113,12 +113,88 @@ at 47.73 and 47.92 um. Its route ran 14 rounds (7,326, 1,438, 1,163, 66,
     srcs: inst:u_buffer.g_bank\[0\].u_ram.u_ram net:u_buffer.selected\[73\]
     bbox = (46.2900, 14.4960) - (46.3570, 14.5200) on Layer M4
 
-The post-route stage's first route session stopped with DRT-1231 on two
-scan inputs (``u_regs.u_sent.value[2]``, ``u_free_list.free_q[19]``), as
-in builds C to E; the second ended with the same M4 spacing marker, which
-the V4 bar does not cover, since it is an M4 wire beside the memory's pin
-edge. The third session was running when the session ended, so build G
-has no sign-off. It is rerun by ``make slice-all`` (the route and the
-stage again), or from the routed slice by ``make slice-eco``, then ``make
-slice-eco-window SLICE_WINDOW_MARGIN=2`` if a marker remains, then ``make
-slice-signoff``.
+The net runs round the south end of ``g_bank[0]`` on M4 at y = 9.95 um,
+climbs on M5 90 nm east of the memory's pin edge and jogs on M4 at the
+edge, within spacing of the memory's M4 obstruction. The post-route
+stage's first route session stopped with DRT-1231 on two scan inputs
+(``u_regs.u_sent.value[2]``, ``u_free_list.free_q[19]``), as in builds C
+to E; the second ended with the same kind of marker on the same net at
+y = 14.21 um, since a session took the wires off the marked net alone.
+The third session was stopped with the session that ran it (00:15).
+
+The stage was resumed from the second session's routed database, with
+the sessions' new rule (commit dbf0226): a session with markers lists for
+the next one every net with a wire within 2 um of them, here 89 nets
+(``eco/window_nets.tcl`` on the second session's report, then
+``flow/mxs_slice/eco_route.tcl`` with that list, 12 threads, 00:28 to
+00:46). It routed to no marker in 8 rounds (505, 153, then 1 for five
+rounds, 0), and the stage's report, GDS and latency followed (mean
+register latency 274.7 ps at SS).
+
+Sign-off of that result failed electrical: 10 pins over the 320 ps slew
+limit at SS, the worst ``_15730_/A`` at 600.7 ps, on three nets. The stage
+had sized ``_15730_`` (INVx1 to INVx2) for its own output's slew, which
+took the wires off its input net ``_01862_`` (``beat_data[37]``'s QN, six
+pins), and the stage's global route, with the rows full of its new cells
+and every changed net routed at once, sent that net round ``g_bank[3]``
+and along the core's south edge: 61.0 um of wire in the routed slice,
+189.6 um after the stage. The stage checks slew before its route only.
+
+The slew pass (``flow/mxs_slice/eco_slew.tcl``, ``make slice-eco-slew``,
+commit e4a1480, now the last step of ``make slice-all``; run at 6 threads
+beside the top) reads the result with its parasitics and takes every
+signal net over the stage's 288 ps target: nine nets, eight of which got
+the next larger driver (``net2232``, driven by a BUFx24, has none and was
+under the library's limit). After the incremental global route,
+``_01862_``'s guides still ran 189.2 um for a half perimeter of 60.0 um, so
+the pass put a BUFx4f for the far load at the corner of the L from the
+driver that lies outside the memories, (95.62, 100.03) um; that and five
+more such buffers brought ``_01862_`` to 30.8 um of guides and its far
+branch to 44.5 um. The route of the changed nets ended with no marker in
+4 rounds (677, 149, 138, 0), and the pass's own timing read 0 pins over the
+slew limit, setup +8.7 ps, hold +10.0 ps.
+
+``make slice-signoff`` on the result (run at -j 3, 02:27) passed every
+check; IR drop was 0.325% on VDD and 0.399% on VSS, so the pending row of
+build F's IR miss had to go (the run failed only on that stale row). The
+run after the row was removed (``signoff run signoff/mxs_slice.toml -j 3
+--record``, 03:05 to 03:42, the slice's figures in ``runs/signoff.csv``)
+ends::
+
+  PASS  ir           2 of 2 items passed, 1435 s
+  SIGNOFF PASS mxs_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  figures: ... synth_cells=16162 die_area_um2=16482 cell_area_um2=2724.4 wire_length_um=1.7915e+05
+           power_mw=55.664 setup_slack_ns=0.007979 hold_slack_ns=0.008505
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Build F (c2caa8c)
+     - Build G (c2caa8c, grid of fc0337d, slew pass of e4a1480)
+   * - Setup at SS
+     - +11.7 ps
+     - +8.0 ps
+   * - Hold at FF
+     - +1.4 ps
+     - +8.5 ps
+   * - IR drop, VDD / VSS
+     - 0.745% / 0.610% (fails 0.6%)
+     - 0.325% / 0.399%
+   * - Wire
+     - 177,730 um
+     - 179,150 um
+   * - Cell area
+     - 2,717.3 um2
+     - 2,724.4 um2
+   * - Power
+     - 55.6 mW
+     - 55.7 mW
+
+The top's slice views were written again from this result (02:27 to 02:29,
+``flow/mxs_top/abstract.tcl`` a corner a session) and put in place of the
+views written from the stage's result at 01:26, while top run 9 was in its
+global route: its floorplan, placement, clock tree and global route read
+the earlier views, its detailed route and later stages these. The abstract LEF is byte-identical; the Liberty arcs move by
+about 0.1 ps (for example 103.87 to 103.75 ps in the first setup table)
+and the mean register latency from 274.7 to 274.8 ps.
