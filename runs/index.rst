@@ -758,13 +758,13 @@ ideal clocks before the clock tree stage.
      -
      -
      - slice_route_4.rst
-   * - Slice build G (make slice-all at fc0337d), running at the stop
+   * - Slice build G (make slice-all at fc0337d, stage resumed at dbf0226, make slice-eco-slew at e4a1480)
      - slice
-     - extra M5 strap pair east of bank 0 (47.73 / 47.92 um); route ended with 1 marker (M4 spacing, u_buffer.selected[73] at g_bank[0]'s edge); post-route stage in its third route session at the stop, the second having left the same marker
+     - sign-off: SIGNOFF PASS (28 passed); IR 0.325% VDD, 0.399% VSS; the stage's third route session ran the 89 nets within 2 um of the marker to no marker; the slew pass took 9 nets (8 drivers sized, 6 corner buffers) after a first sign-off failed slew on 10 pins (600.7 ps worst)
+     - +8.0
+     - 0
+     - +8.5 (worst of both)
      -
-     -
-     -
-     -
-     - 1 router
-     -
+     - 0
+     - 2,724.4 cells
      - slice_route_4.rst
