@@ -12,12 +12,12 @@ and floorplan behind them in the plan. This guide gives what you need to
 place, connect and time the cluster, and to rebuild it from the slice.
 
 The cluster is not signed off. The RTL changed at commit c2caa8c, and
-both levels are being laid out again from it. Slice build F
-(``runs/slice_route_4.rst``) meets timing, DRC and LVS and misses its IR
-drop share (0.745% against 0.6%). The top and the drain ECO have no
-finished layout of that RTL yet, so no hand-off database of the current
-RTL exists at the top, and the top's figures below come from top run 7b
-on slice build E, a layout of the RTL before c2caa8c, marked so.
+both levels are being laid out again from it. Slice build G
+(``runs/slice_route_4.rst``) is signed off at every target of the slice.
+The top and the drain ECO have no finished layout of that RTL yet, so no
+hand-off database of the current RTL exists at the top, and the top's
+figures below come from top run 7b on slice build E, a layout of the RTL
+before c2caa8c, marked so.
 ``signoff/pending`` lists each miss with its figure. Every figure below
 names the run that gave it. A figure from a plan or a trial is marked as
 such.
@@ -234,8 +234,8 @@ below count from that arrival.
      - RTL before c2caa8c (``runs/top_route_5.rst``)
    * - Slice clock pin to its registers, mean of the late arrival
      - 260 ps
-     - 259.3 ps at SS, 208.2 ps at TT, 182.1 ps at FF
-     - Slice build F, the views that the top reads
+     - 274.8 ps at SS, 220.2 ps at TT, 192.3 ps at FF
+     - Slice build G, the views that the top reads
        (``build/top/slice/mxs_slice_*_clock.txt``)
    * - ``clk`` pin to every register, flat, SS with 5% OCV
      - 560 ps, limit 595 ps
@@ -464,9 +464,8 @@ drops, so the shares add up to the cluster's limit.
    * - Slice
      - 0.6%
      - 4.2 mV
-     - 0.745% on VDD (5.21 mV), 0.610% on VSS (4.27 mV), over the share
-       at one stacked clock buffer column
-     - Sign-off of slice build F (``runs/slice_route_4.rst``)
+     - 0.325% on VDD (2.27 mV), 0.399% on VSS (2.79 mV)
+     - Sign-off of slice build G (``runs/slice_route_4.rst``)
    * - Top
      - 2.4%
      - 16.8 mV
@@ -475,7 +474,7 @@ drops, so the shares add up to the cluster's limit.
    * - Cluster
      - 3.0%
      - 21.0 mV
-     - 2.39% at most, the sum of the two rows above
+     - 2.04% at most, the sum of the two rows above
      -
 
 The slice's grid has M5 strap pairs down its VOQ column and beside bank 0;
@@ -489,9 +488,9 @@ a 20 um pitch over the bumps.
      - Power
      - Run
    * - Workload, all ports at line rate
-     - 55.6 mW a slice; the cluster's total is not measured on c2caa8c
+     - 55.7 mW a slice; the cluster's total is not measured on c2caa8c
        (run 6 and build D, RTL before it: 451.9 mW)
-     - Sign-off of slice build F (``runs/slice_route_4.rst``)
+     - Sign-off of slice build G (``runs/slice_route_4.rst``)
    * - Idle, clocks running, no cells (standard cells)
      - 17.95% of full load against 15%, most of it the clock trees' own
        switching
@@ -598,12 +597,12 @@ and lengths to ``scan_chains.txt`` beside its results.
    * - 2\ *p*
      - The south half of slice *p*'s flip-flops
      - ``clk``
-     - 1,159 (slice build F)
+     - 1,159 (slice build G)
      - 1,170, with the ECO's 11 new flip-flops (slice ECO run 12's stage)
    * - 2\ *p* + 1
      - The north half of slice *p*'s flip-flops
      - ``clk``
-     - 1,159 (slice build F)
+     - 1,159 (slice build G)
      - 1,159
    * - 16, 17
      - The spine
@@ -623,8 +622,9 @@ inverts the bit that it passes on. Your patterns must allow for it.
 ``make check-scan-shift`` shifts through every chain of both levels' final
 netlists, and ``make check-scan-shift-eco`` through those after the drain
 ECO against the ECO's own ``scan_chains.txt``, printing each chain's
-length before and after. ``scripts/chain_lengths.py`` gave the slice's
-lengths above from build F and ECO run 12's stage. Neither shift has run
+length before and after. The slice's lengths above are build G's
+``scan_chains.txt`` and, after the ECO, ``scripts/chain_lengths.py`` on
+ECO run 12's stage (build F, the same RTL). Neither shift has run
 on the layouts of c2caa8c yet. On the RTL before it (top run 6 and slice
 build D, commit 47a671f) the frozen shift passed for all 19 chains,
 21,230 flip-flops.
