@@ -15,18 +15,13 @@ slices of about 16,000 cells and 12 SRAMs each, around a spine of about
 
 The design is not signed off. The RTL changed at commit c2caa8c (ingress
 ready during a reset, line rate beside a full VOQ, assertions in scan
-shift), so both levels are being laid out again from it. Slice build F
-(`make slice-all` at c2caa8c, `runs/slice_route_4.rst`) passes 28 of its
-sign-off checks (setup +11.7 ps, hold +1.4 ps, DRC, LVS, bench and
-gate-level simulation with the new runs among them) and fails static IR
-drop, 0.745% against the slice's 0.6%, at a chain of seven BUFx24 clock
-padding buffers stacked at a row end beside `u_buffer.g_bank[0]`, 2.6 um
-from the nearest strap pair. The grid now has a strap pair inside those
-rows (commit fc0337d), and build G (`make slice-all` at fc0337d) had not
-finished when this was written; the top and the drain ECO are to be built
-on it, and their state is in `signoff/pending`. Figures marked "RTL before
-c2caa8c" below are from slice build E and top run 7b, whose layouts are
-of the earlier RTL and no longer at hand.
+shift), so both levels are being laid out again from it. Slice build G
+(`make slice-all` at fc0337d, its post-route stage resumed at dbf0226 and
+`make slice-eco-slew` at e4a1480; `runs/slice_route_4.rst`) is signed off:
+SIGNOFF PASS, setup +8.0 ps, hold +8.5 ps, IR drop 0.399%. The top and the
+drain ECO are being built on it, and their state is in `signoff/pending`.
+Figures marked "RTL before c2caa8c" below are from slice build E and top
+run 7b, whose layouts are of the earlier RTL and no longer at hand.
 
 ## Targets
 
@@ -34,26 +29,26 @@ Each figure names the run and commit that made it.
 
 | Target | Limit | Frozen design | After the drain ECO | Run |
 |---|---|---|---|---|
-| Workload throughput (lowest of 16 ports) | at least 99% | 100.00% (sign-off bench of slice build F, 48ca243) | 100% (`make eco-bench` at df21611, both levels, RTL) | bench `workload`, runs/slice_route_4.rst |
-| Idle latency, last ingress beat to first egress beat | at most 25 cycles | 20 (sign-off bench of slice build F) | 20 (`make eco-bench`, RTL) | bench `idle_latency` |
+| Workload throughput (lowest of 16 ports) | at least 99% | 100.00% (sign-off bench of slice build G, d7e9fec) | 100% (`make eco-bench` at df21611, both levels, RTL) | bench `workload`, runs/slice_route_4.rst |
+| Idle latency, last ingress beat to first egress beat | at most 25 cycles | 20 (sign-off bench of slice build G) | 20 (`make eco-bench`, RTL) | bench `idle_latency` |
 | Buffer cells left after a disabled port drains | at most 0 | - | 0 (`FIGURE drain_left_cells`, both levels, RTL, `make eco-bench` at df21611) | `make eco-bench` |
-| Setup at 900 MHz, SS with 5% OCV | slack at least 0 | slice +11.7 ps (build F sign-off); top and flat not measured on c2caa8c (RTL before c2caa8c: top +2.9 ps, flat +4.3 ps) | not measured on c2caa8c | runs/slice_route_4.rst, runs/top_route_5.rst |
-| Hold, SS and FF | slack at least 0 | slice +1.4 ps (build F sign-off); top and flat not measured on c2caa8c (RTL before c2caa8c: top +1.0 ps, flat +3.8 ps in func, +19.0 ps in scan shift) | not measured on c2caa8c | runs/slice_route_4.rst, runs/top_route_5.rst |
+| Setup at 900 MHz, SS with 5% OCV | slack at least 0 | slice +8.0 ps (build G sign-off); top and flat not measured on c2caa8c (RTL before c2caa8c: top +2.9 ps, flat +4.3 ps) | not measured on c2caa8c | runs/slice_route_4.rst, runs/top_route_5.rst |
+| Hold, SS and FF | slack at least 0 | slice +8.5 ps (build G sign-off); top and flat not measured on c2caa8c (RTL before c2caa8c: top +1.0 ps, flat +3.8 ps in func, +19.0 ps in scan shift) | not measured on c2caa8c | runs/slice_route_4.rst, runs/top_route_5.rst |
 | Request and grant skew, flat at SS | within 30 ps | not measured on c2caa8c (RTL before c2caa8c: request -3.6 to 28.0 ps, grant down to -38.1 ps) | not measured on c2caa8c | `make check-flat`, runs/top_route_5.rst |
-| Starting slice utilization | 53% | 53.0% (slice v3; the outline is unchanged, and build F's sign-off gives 16,482 um2 against the die area goal of 16,490 um2) | kept by the ECO's frozen outline | `make check-slice`, run v3 |
+| Starting slice utilization | 53% | 53.0% (slice v3; the outline is unchanged, and build G's sign-off gives 16,482 um2 against the die area goal of 16,490 um2) | kept by the ECO's frozen outline | `make check-slice`, run v3 |
 | Widest plain channel in the slice | at most 10 um | 9.7 um (slice v3; the macro placement is unchanged) | kept | `make check-slice`, run v3 |
-| SLVT share of cells | at most 25% | slice 9.4% (build F, the post-route stage's count, FLW-1223); top not measured on c2caa8c (RTL before c2caa8c: 1.43%) | not measured on c2caa8c | `make check-slvt-final` |
+| SLVT share of cells | at most 25% | slice 9.4% (build G, the slew pass's count, FLW-1223); top not measured on c2caa8c (RTL before c2caa8c: 1.43%) | not measured on c2caa8c | `make check-slvt-final` |
 | Insertion delay, `clk` to registers, SS with OCV | at most 595 ps | not measured on c2caa8c (RTL before c2caa8c: 654.7 ps, spine 561.1 to 654.7 ps) | not measured on c2caa8c | `make check-flat`, runs/top_route_5.rst |
 | Idle standard-cell power, share of full load | at most 15% | not measured on c2caa8c (RTL before c2caa8c: 17.95%) | not run | `make check-idle-power`, runs/idle_power_2.rst |
-| Static IR drop, per rail | at most 3% (slice 0.6%, top 2.4%) | slice 0.745% VDD, 0.610% VSS (build F sign-off, fails); top not measured on c2caa8c (RTL before c2caa8c: 1.644%) | not measured on c2caa8c | runs/slice_route_4.rst |
+| Static IR drop, per rail | at most 3% (slice 0.6%, top 2.4%) | slice 0.325% VDD, 0.399% VSS (build G sign-off); top not measured on c2caa8c (RTL before c2caa8c: 1.644%) | not measured on c2caa8c | runs/slice_route_4.rst |
 
-Closed against their limits on c2caa8c: the slice's setup, hold, DRC,
-LVS, electrical and bench; the throughput, latency, utilization, channel
+Closed against their limits on c2caa8c: every target of the slice
+(build G's SIGNOFF PASS); the throughput, latency, utilization, channel
 and SLVT rows above, and the drain's buffer cells left in the patched
-RTL's bench. Open: the slice's IR drop; the top, flat timing, skew,
-insertion delay and idle power on build F; the egress drain ECO's layout
-at both levels, its sign-off, flat timing and hand-off views; release
-1.0. `signoff/pending` lists each miss with its figure.
+RTL's bench. Open: the top, flat timing, skew, insertion delay and idle
+power on build G; the egress drain ECO's layout at both levels, its
+sign-off, flat timing and hand-off views; release 1.0. `signoff/pending`
+lists each miss with its figure.
 
 ## Using the repository
 
@@ -87,7 +82,7 @@ A step that fails does not stop the ones after it.
 
 | Command | Does |
 |---|---|
-| `make slice-all` | Port slice from the RTL to GDS, in `build/flow/slice`, then its post-route ECO stage (clock tree to SLVT, slew, hold) in `build/flow/slice_eco`, whose result the top and sign-off read, and, when that stage's route leaves a marker, a route of every net within 2 um of it (`slice-eco-window`); `slice-synth` to `slice-final` and `slice-eco` run one stage each |
+| `make slice-all` | Port slice from the RTL to GDS, in `build/flow/slice`, then its post-route ECO stage (clock tree to SLVT, slew, hold) in `build/flow/slice_eco`, whose result the top and sign-off read, and, when that stage's route leaves a marker, a route of every net within 2 um of it (`slice-eco-window`), then the slew pass (`slice-eco-slew`: a larger driver for each net over the stage's slew target, and a buffer at the corner toward the far loads of a net whose global route still runs round a memory); `slice-synth` to `slice-final`, `slice-eco` and `slice-eco-slew` run one stage each |
 | `make top-eco` | Post-route stage of the routed top (clock balance on sign-off's parasitics, port registers, port wires, slew, setup, hold), in two passes: `top-eco-1` on the routed top in `build/top_eco_1`, `top-eco-2` on that in `build/top_eco` |
 | `make eco-slice`, `make eco-top` | The egress drain ECO on the routed slice and top: the patched RTL resynthesized, its changed cones copied into the frozen database, placed, repaired and routed (`eco/stage.tcl`), in `build/eco/slice` and `build/eco/top`; the slice's stage places the fanout counter registers and the numbered gates around them again with the patch (`ECO_SPREAD_WINDOW`, `ECO_SPREAD_REGISTERS`), `eco-slice-closed` runs the slice's stage, its mend with `eco/mend_paths.tcl` and `eco-slice-window` (every net near the last route's markers routed again), as run 11 did; `eco-slice-place-trial` judges a placement of the patch at global route and `eco-slice-resume ECO_SLICE_FROM=patched_raw` places it again from the patched database, `ECO_SLICE_FROM=placed` starts again from the repaired database, `eco-slice-finish ECO_SLICE_CONTINUE=N` finishes from a saved route session's database, routing on N rounds, `eco-slice-mend` repairs a routed result on its own parasitics and routes the changed nets in one session that keeps every wire (with `ECO_MEND_EDITS=eco/mend_paths.tcl` it first puts the cells that detour on the failing setup paths between their neighbours on the path; with `ECO_MEND_EDITS=eco/mend.tcl`, written for run 10c, it moves two of `ingress_valid`'s hold buffers to the branch that needs them and, by `ECO_MEND_SPREAD=bins` or `markers`, pads and spreads the cells of the packed window), `ECO_DIR=build/eco_b` (or another folder) runs any of these, the sign-off, `check-flat-eco` and the ECO hand-off views on another ECO folder, `eco-slice-swap` and `eco-top-swap` run the threshold swap pass, report and GDS alone, `eco-slice-check` compares the result with the new netlist, `eco-slice-signoff` and `eco-top-signoff` run the sign-off command on `signoff/mxs_slice_eco.toml` and `signoff/mxs_top_eco.toml` |
 | `make eco-source eco-bench eco-model eco-four-state` | The egress drain ECO's patches (`eco/`) applied to a copy in `build/eco/src`, and its bench runs, model self-test and four-state check |
