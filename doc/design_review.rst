@@ -245,7 +245,7 @@ grant skew by 8.1 ps and the insertion delay by 59.7 ps.
        ``stopped_reset`` (a core reset of the stopped cluster with every
        source holding beat 0)
      - Both fail on the RTL before c2caa8c and pass on it, and in the
-       sign-off bench and gate-level simulation of slice build F
+       sign-off bench and gate-level simulation of slice build G
    * - S7
      - An input lost one cycle per cell while any one of its VOQs was
        full, since beat 1 waited for space in all eight VOQs rather than in
