@@ -16,7 +16,7 @@ load_timing $spef
 summarize before
 
 # The clock tree's buffers and gates, and its nets
-lassign [clock_tree $block] clock_cells clock_nets
+lassign [slice_clock_tree $block] clock_cells clock_nets
 
 # Swap the tree's buffers and pads to their SLVT twins, which have the same
 # footprint and pins, so the routing stands. Two groups take LVT instead.

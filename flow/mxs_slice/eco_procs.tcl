@@ -108,7 +108,7 @@ proc size_driver {net target} {
 # Walk the clock tree from the clock pin through buffers and gates, down to
 # the registers and memories. Returns the tree's cells, and its nets as a
 # dict with the names as keys.
-proc clock_tree {block} {
+proc slice_clock_tree {block} {
   set clock_cells {}
   set clock_nets [dict create]
   set pending [list [$block findNet clk]]

@@ -27,7 +27,7 @@ summarize routed
 
 # The stage's target: a tenth under the library's 320 ps
 set slew_target [expr {0.9 * 320.0}]
-lassign [clock_tree $block] clock_cells clock_nets
+lassign [slice_clock_tree $block] clock_cells clock_nets
 set slow [nets_over $slew_target $clock_nets]
 file delete $::env(ECO_SLEW_CHANGED)
 if {[llength $slow] == 0} {
