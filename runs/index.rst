@@ -768,3 +768,23 @@ ideal clocks before the clock tree stage.
      - 0
      - 2,724.4 cells
      - slice_route_4.rst
+   * - Top run 9 on build G (make top-all at e4a1480; make top-eco again at ceb3c0b)
+     - top
+     - detailed route to no marker in 6 rounds; post-route stage's first pass repaired and routing when recorded (setup +7.6 ps at SS, hold -21.0 ps at FF after its repair, before its route)
+     - -71.9 (routed, before the stage)
+     - -1,483.3
+     - -0.3 / -59.9 (before the stage)
+     - 0
+     - 0 (route)
+     -
+     - top_route_6.rst
+   * - Slice ECO run 13 on build G (make eco-slice-closed at e4a1480)
+     - slice ECO
+     - stage: 5,223 cells copied, 27 bins over 66% before the spread, 3 after; estimated repair setup +2.5 ps, hold +11.3 ps; patch route at 13 violations after 14 rounds when recorded
+     - +2.5 (estimated)
+     - 0
+     - +35.8 / +11.3 (estimated)
+     -
+     - 13 (round 14)
+     -
+     - eco_slice_6.rst

@@ -1,0 +1,49 @@
+Top run 9 on slice build G
+==========================
+
+Top run 9 is ``make top-all`` at commit e4a1480 (8 threads, from 01:26),
+the first top of the RTL of commit c2caa8c to be routed. It started on the
+slice views written from build G's post-route stage; at 02:29, while the
+top was in its global route, those views were replaced by the ones written
+from build G's slew pass (the abstract LEF byte-identical, the Liberty
+arcs about 0.1 ps apart; ``runs/slice_route_4.rst``). Its floorplan,
+placement, clock tree and global route read the earlier views, its
+detailed route and the later stages these. The slice's drain ECO
+(``make eco-slice-closed``, 6 and 7 threads) and the slice's sign-off ran
+beside it.
+
+Placement to route
+------------------
+
+The clock tree stage's hold repair stopped at the buffer limit (RSZ-0060,
+1,726 hold buffers, warning FLW-0995), as the flow allows. The global
+route had no overflow (M3 38.0%, M5 33.9% used; 648,039 um). Its timing
+repair reached setup +20.0 ps with its 20 ps margin; its hold repair
+inserted 91 buffers and ended with -33.1 ps in its report (RSZ-0064) on
+``u_slice_6/ingress_valid``. The detailed route ran 6 rounds to no marker
+(8,914, 1,635, 1,261, 58, 4, 0), and the final report and GDS followed
+(04:05).
+
+Post-route stage
+----------------
+
+The stage's first pass (``make top-eco``) stopped right after loading, at
+``flow/mxs_top/eco.tcl`` line 81: the slice's procedures, which the top's
+stage sources, had taken the name ``clock_tree`` for the slice's walk in
+commit e4a1480, over the top's own procedure of that name. The slice's
+walk is ``slice_clock_tree`` since commit ceb3c0b, and ``make top-eco``
+was started again at 04:10 (8 threads).
+
+Its figures on the routed top, from sign-off's kind of extraction
+(``before``)::
+
+  setup slow -71.9 ps (TNS -1,483.3 ps), hold slow -0.3 ps, 355 slew misses at SS
+  hold fast -59.9 ps (TNS -1,254.1 ps), 53 slew misses at FF
+  slice pins 337.2 ps at SS (spread 22.0 ps), slice registers 612.0 ps, spine registers 639.8 ps,
+  spine less slice +27.8 ps (top run 7b: +42.1 ps)
+
+and after the first pass's repair (623 hold buffers, 28 slew repeaters,
+31 slew splits, 36 port repeaters, 30 clock port pads, 248 cells resized,
+135 swapped): setup +7.6 ps at SS, hold +17.4 ps at SS and -21.0 ps at FF
+(TNS -185.8 ps), 12 slew misses at SS and 11 at FF, before its route of
+the 1,547 nets whose wires it took off.
