@@ -18,10 +18,14 @@ were over 66% (fullest 104.4%); after it, 3 of 90 (fullest 76.1%). The
 repair on estimated parasitics reached setup +2.5 ps at SS, hold +11.3 ps
 at FF and no slew pin.
 
-The patch route's first session went down from 12,162 violations in its
-first round to 13 in its 13th and 14th (4,372, 4,100, 796, 425, 236, 155,
-124, 94, 56, 35, 35, 13, 13) and was still routing when this record was
-written (04:45). The repair route, the swap pass, the mend
-(``eco/mend_paths.tcl eco/port_holds.tcl``, 20 rounds) and the window
-route follow in ``make eco-slice-closed``; none has run yet, and the run
-has no sign-off.
+The patch route ran 17 rounds (12,162, 4,372, 4,100, 796, 425, 236, 155,
+124, 94, 56, 35, 35, 13, 13, 9, 9, 7) and left 7 markers, which the repair
+route takes up again. On the patch's extracted parasitics (``patched``):
+setup -104.0 ps at SS (TNS -32,702.5 ps), hold +30.5 ps at SS and -39.8 ps
+at FF (TNS -1,182.1 ps), 184 pins over the slew limit, SLVT 15.8% of the
+cells. The repair on those parasitics (drivers sized first, among them
+eleven ``beat_data`` inverters and three ``held_data_q`` registers) and
+its route session (from 05:10) were running when this record was last
+written. The swap pass, the mend (``eco/mend_paths.tcl
+eco/port_holds.tcl``, 20 rounds) and the window route follow in ``make
+eco-slice-closed``; none has run yet, and the run has no sign-off.

@@ -780,11 +780,11 @@ ideal clocks before the clock tree stage.
      - top_route_6.rst
    * - Slice ECO run 13 on build G (make eco-slice-closed at e4a1480)
      - slice ECO
-     - stage: 5,223 cells copied, 27 bins over 66% before the spread, 3 after; estimated repair setup +2.5 ps, hold +11.3 ps; patch route at 13 violations after 14 rounds when recorded
-     - +2.5 (estimated)
-     - 0
-     - +35.8 / +11.3 (estimated)
+     - stage: 5,223 cells copied, 27 bins over 66% before the spread, 3 after; patch route 17 rounds to 7 markers; patched setup -104.0 ps, hold -39.8 ps at FF, 184 slew pins; repair route running when recorded
+     - -104.0 (patched)
+     - -32,702.5
+     - +30.5 / -39.8 (patched)
      -
-     - 13 (round 14)
+     - 7 (patch route)
      -
      - eco_slice_6.rst
