@@ -47,3 +47,19 @@ and after the first pass's repair (623 hold buffers, 28 slew repeaters,
 135 swapped): setup +7.6 ps at SS, hold +17.4 ps at SS and -21.0 ps at FF
 (TNS -185.8 ps), 12 slew misses at SS and 11 at FF, before its route of
 the 1,547 nets whose wires it took off.
+
+The first pass's route ran 5 rounds to no marker (10,488, 525, 268, 18,
+0). Its result (``build/top_eco_1``, ``after``)::
+
+  setup slow -5.4 ps (TNS -10.5 ps), hold slow +17.1 ps, 13 slew misses at SS
+  hold fast -29.8 ps (TNS -328.6 ps), no slew miss at FF; typical: setup +170.4 ps, hold +5.7 ps
+  slice pins 336.4 ps at SS (spread 19.2 ps), slice registers 611.2 ps, spine registers 634.1 ps,
+  spine less slice +22.9 ps; clock slew 36.4 ps at TT, no clock pin over 60 ps
+
+The second pass (``top-eco-2``, on that result, into ``build/top_eco``)
+was starting when this record was last written (05:25), so top run 9 has
+no sign-off, flat timing, idle power or scan shift check yet. Its fast
+hold miss and the 13 slew pins at SS are what that pass repairs. The
+stage's spine register figure, 634.1 ps at SS, is above the 595 ps
+insertion delay limit, which the flat check judges (run 7b: 654.7 ps
+flat), so that miss is likely to stand.
