@@ -770,7 +770,7 @@ ideal clocks before the clock tree stage.
      - slice_route_4.rst
    * - Top run 9 on build G (make top-all at e4a1480; make top-eco again at ceb3c0b)
      - top
-     - detailed route to no marker in 6 rounds; post-route stage's first pass routed to no marker (setup -5.4 ps at SS, hold -29.8 ps at FF, 13 slew pins at SS); second pass starting when recorded
+     - detailed route to no marker in 6 rounds; post-route stage's first pass routed to no marker (setup -5.4 ps at SS, hold -29.8 ps at FF, 13 slew pins at SS); second pass's repair left setup +6.4 ps, hold -37.2 ps at FF, its route running when recorded
      - -71.9 (routed, before the stage)
      - -1,483.3
      - -0.3 / -59.9 (before the stage)

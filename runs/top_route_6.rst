@@ -57,9 +57,15 @@ The first pass's route ran 5 rounds to no marker (10,488, 525, 268, 18,
   spine less slice +22.9 ps; clock slew 36.4 ps at TT, no clock pin over 60 ps
 
 The second pass (``top-eco-2``, on that result, into ``build/top_eco``)
-was starting when this record was last written (05:25), so top run 9 has
-no sign-off, flat timing, idle power or scan shift check yet. Its fast
-hold miss and the 13 slew pins at SS are what that pass repairs. The
-stage's spine register figure, 634.1 ps at SS, is above the 595 ps
-insertion delay limit, which the flat check judges (run 7b: 654.7 ps
-flat), so that miss is likely to stand.
+balanced the spine's taps again: it took a delay buffer out of the tap of
+2,456 registers and padded the tap of 170, which brought the spine
+registers from 634.1 to 617.5 ps at SS (spine less slice +6.2 ps) and hold
+at FF to -38.6 ps. Its repair (56 hold buffers, 3 slew repeaters, 17 cells
+resized) left setup +6.4 ps at SS, hold +27.0 ps at SS and -37.2 ps at FF,
+and no slew pin at SS, and its route of 141 nets was at 280 violations in
+its fourth round when this record was last written (05:50). So top run 9
+has no sign-off, flat timing, idle power or scan shift check yet, and its
+fast hold miss is still open at the end of the stage's repair. The spine
+register figure, 617.5 ps at SS, is above the 595 ps insertion delay
+limit, which the flat check judges (run 7b: 654.7 ps flat), so that miss
+is likely to stand.
