@@ -25,7 +25,27 @@ setup -104.0 ps at SS (TNS -32,702.5 ps), hold +30.5 ps at SS and -39.8 ps
 at FF (TNS -1,182.1 ps), 184 pins over the slew limit, SLVT 15.8% of the
 cells. The repair on those parasitics (drivers sized first, among them
 eleven ``beat_data`` inverters and three ``held_data_q`` registers) and
-its route session (from 05:10) were running when this record was last
-written. The swap pass, the mend (``eco/mend_paths.tcl
+its route sessions followed. The repair reached setup +5.5 ps at SS and
+hold +10.2 ps at FF on the patch's parasitics. Its first route session
+stopped with DRT-1231 on ``u_free_list.free_q[30]/SE``, a scan enable pin
+that the ECO did not touch, as in builds C to E; the second, with that
+net's wires taken off too, was at 280 violations after 4 rounds (5,412,
+952, 781, 280) when this record was last written (05:49). It is rerun by
+``make eco-slice-closed``, which redoes the stage from the start, since
+its input hash is written only at its end. The swap pass, the mend (``eco/mend_paths.tcl
 eco/port_holds.tcl``, 20 rounds) and the window route follow in ``make
 eco-slice-closed``; none has run yet, and the run has no sign-off.
+
+The stage's own lines (the output of ``make eco-slice-closed``)::
+
+  cones: 5223 cells copied, 1509 nets reused, 1002 pins moved, 3475 dead cells to remove
+  [INFO FLW-1420] before the placement: 88 bins of 5 um in the window, 27 over 66%, fullest 104.4%
+  [INFO FLW-1420] after the placement: 90 bins of 5 um in the window, 3 over 66%, fullest 76.1%
+  [WARNING FLW-1208] 7 router markers remain after the route, in .../6_eco_patch_route_drc.rpt
+  [INFO FLW-1220] patched, slow setup: worst slack -104.0 ps, total negative slack -32702.5 ps
+  [INFO FLW-1220] patched, fast hold: worst slack -39.8 ps, total negative slack -1182.1 ps
+  [INFO FLW-1221] patched: 184 pins over the slew limit
+  [INFO FLW-1220] repair, slow setup: worst slack 5.5 ps, total negative slack 0.0 ps
+  [INFO FLW-1220] repair, fast hold: worst slack 10.2 ps, total negative slack 0.0 ps
+  [INFO FLW-1221] repair: 0 pins over the slew limit
+  [ERROR FLW-1231] The route stopped with DRT-1231 on u_free_list.free_q\[30\]$_SDFF_PP1_/SE

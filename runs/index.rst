@@ -770,7 +770,7 @@ ideal clocks before the clock tree stage.
      - slice_route_4.rst
    * - Top run 9 on build G (make top-all at e4a1480; make top-eco again at ceb3c0b)
      - top
-     - detailed route to no marker in 6 rounds; post-route stage's first pass routed to no marker (setup -5.4 ps at SS, hold -29.8 ps at FF, 13 slew pins at SS); second pass's repair left setup +6.4 ps, hold -37.2 ps at FF, its route running when recorded
+     - detailed route to no marker in 6 rounds; post-route stage's first pass routed to no marker (setup -5.4 ps at SS, hold -29.8 ps at FF, 13 slew pins at SS); second pass's repair left setup +6.4 ps, hold -37.2 ps at FF, its route in its first round when recorded
      - -71.9 (routed, before the stage)
      - -1,483.3
      - -0.3 / -59.9 (before the stage)
@@ -780,7 +780,7 @@ ideal clocks before the clock tree stage.
      - top_route_6.rst
    * - Slice ECO run 13 on build G (make eco-slice-closed at e4a1480)
      - slice ECO
-     - stage: 5,223 cells copied, 27 bins over 66% before the spread, 3 after; patch route 17 rounds to 7 markers; patched setup -104.0 ps, hold -39.8 ps at FF, 184 slew pins; repair route running when recorded
+     - stage: 5,223 cells copied, 27 bins over 66% before the spread, 3 after; patch route 17 rounds to 7 markers; patched setup -104.0 ps, hold -39.8 ps at FF, 184 slew pins; repair setup +5.5 ps, hold +10.2 ps; repair route's second session at 280 violations after 4 rounds when recorded (the first stopped with DRT-1231)
      - -104.0 (patched)
      - -32,702.5
      - +30.5 / -39.8 (patched)

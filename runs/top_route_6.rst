@@ -62,8 +62,9 @@ balanced the spine's taps again: it took a delay buffer out of the tap of
 registers from 634.1 to 617.5 ps at SS (spine less slice +6.2 ps) and hold
 at FF to -38.6 ps. Its repair (56 hold buffers, 3 slew repeaters, 17 cells
 resized) left setup +6.4 ps at SS, hold +27.0 ps at SS and -37.2 ps at FF,
-and no slew pin at SS, and its route of 141 nets was at 280 violations in
-its fourth round when this record was last written (05:50). So top run 9
+and no slew pin at SS, and its route of the 141 nets whose wires it took
+off was in its first round when this record was last written (05:49, 445
+violations at 30%). So top run 9
 has no sign-off, flat timing, idle power or scan shift check yet, and its
 fast hold miss is still open at the end of the stage's repair. The spine
 register figure, 617.5 ps at SS, is above the 595 ps insertion delay
