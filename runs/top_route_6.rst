@@ -70,3 +70,36 @@ fast hold miss is still open at the end of the stage's repair. The spine
 register figure, 617.5 ps at SS, is above the 595 ps insertion delay
 limit, which the flat check judges (run 7b: 654.7 ps flat), so that miss
 is likely to stand.
+
+The stage's own lines (output of ``make top-eco``)::
+
+  -- first pass, build/top_eco_1 --
+  [INFO FLW-1340] before: setup slow (ps) -71.9
+  [INFO FLW-1340] before: slew misses slow 355
+  [INFO FLW-1340] before: hold fast (ps) -59.9
+  [INFO FLW-1340] before: spine registers slow (ps) 639.8
+  [INFO FLW-1321] Tap clock_delay21486: removing clock_delay21489 (BUFx24_ASAP7_75t_L), slow 95.7 ps, fast 80.1 ps
+  [INFO FLW-1323] Tap clock_delay21486 balanced: slow -18.3 ps, fast -15.5 ps
+  [INFO FLW-1323] Tap clock_delay21483 balanced: slow +22.7 ps, fast -7.8 ps
+  [INFO FLW-1340] repair: setup slow (ps) 7.6
+  [INFO FLW-1340] repair: slew misses slow 12
+  [INFO FLW-1340] repair: hold fast (ps) -21.0
+  [INFO FLW-1340] repair: spine registers slow (ps) 632.3
+  [INFO FLW-1209] No router marker after the route
+  [INFO FLW-1340] after: setup slow (ps) -5.4
+  [INFO FLW-1340] after: slew misses slow 13
+  [INFO FLW-1340] after: hold fast (ps) -29.8
+  [INFO FLW-1340] after: spine registers slow (ps) 634.1
+  -- second pass, build/top_eco_2 --
+  [INFO FLW-1340] before: setup slow (ps) -5.4
+  [INFO FLW-1340] before: slew misses slow 13
+  [INFO FLW-1340] before: hold fast (ps) -29.8
+  [INFO FLW-1340] before: spine registers slow (ps) 631.4
+  [INFO FLW-1323] Tap clock_delay21486 balanced: slow +6.3 ps, fast -12.0 ps
+  [INFO FLW-1321] Tap clock_delay21483: removing clock_delay21484 (BUFx4f_ASAP7_75t_L), slow 19.9 ps, fast 11.4 ps
+  [INFO FLW-1323] Tap clock_delay21483 balanced: slow +6.2 ps, fast -17.1 ps
+  [INFO FLW-1340] repair: setup slow (ps) 6.4
+  [INFO FLW-1340] repair: slew misses slow 0
+  [INFO FLW-1340] repair: hold fast (ps) -37.2
+  [INFO FLW-1340] repair: spine registers slow (ps) 617.5
+
