@@ -56,7 +56,9 @@ The first pass's route ran 5 rounds to no marker (10,488, 525, 268, 18,
   slice pins 336.4 ps at SS (spread 19.2 ps), slice registers 611.2 ps, spine registers 634.1 ps,
   spine less slice +22.9 ps; clock slew 36.4 ps at TT, no clock pin over 60 ps
 
-The second pass (``top-eco-2``, on that result, into ``build/top_eco``)
+The second of the stage's four passes (``top-eco-2``, on that result, into
+``build/top_eco_2``; then ``top-eco-3``, the last hold pass, in ``build/top_eco_3``, and ``top-eco-4``,
+the threshold swap pass, into ``build/top_eco``)
 balanced the spine's taps again: it took a delay buffer out of the tap of
 2,456 registers and padded the tap of 170, which brought the spine
 registers from 634.1 to 617.5 ps at SS (spine less slice +6.2 ps) and hold
