@@ -33,7 +33,7 @@ TOP_ECO_3_WORK ?= build/top_eco_3
 TOP_ECO_3_RESULTS = $(TOP_ECO_3_WORK)/results/asap7/mxs_top/base
 TOP_ECO_3_DRC = $(subst /results/,/reports/,$(TOP_ECO_3_RESULTS))/6_eco_route_drc.rpt
 TOP_ECO_SCRIPTS = $(TOP_VIEW_FILES) $(TOP_SLICE_VIEWS)/mxs_slice_fast_clock.txt $(TOP_SLICE_VIEWS)/mxs_slice.gds \
-	flow/mxs_top/eco.mk flow/mxs_top/eco.tcl flow/mxs_top/eco_procs.tcl flow/mxs_slice/eco_procs.tcl \
+	flow/mxs_top/eco.mk flow/mxs_top/eco.tcl flow/mxs_top/eco_route.tcl flow/mxs_top/eco_procs.tcl flow/mxs_slice/eco_procs.tcl \
 	flow/common/clock.tcl flow/mxs_top/config.mk flow/mxs_top/global_route.tcl flow/mxs_top/final_rc.tcl \
 	constraints/mxs_top.func.sdc constraints/mxs_top.common.sdc
 top_eco_inputs = $(1)/6_final.odb $(1)/6_final.spef $(1)/1_2_yosys.v $(1)/scan_chains.txt $(2) $(TOP_ECO_SCRIPTS)

@@ -112,27 +112,15 @@ foreach name [dict keys $touched] {
 }
 utl::info FLW 1316 "Wires removed from $destroyed of [dict size $touched] changed nets"
 
+# Route the changed nets globally and save the database with its guides
+# and the figures so far. Detailed routing, fill and extraction follow in
+# sessions of their own (flow/mxs_top/eco_route.tcl), since the router
+# stops a session for good on DRT-1231.
 global_route -end_incremental
-eco_detailed_route $::env(REPORTS_DIR)/6_eco_route_drc.rpt
-if {![design_is_routed]} {
-  utl::error FLW 1317 "Nets left unrouted after the ECO route"
-}
-report_route_markers $::env(REPORTS_DIR)/6_eco_route_drc.rpt
-eco_time "Route" $started
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set eco_spef $::env(OBJECTS_DIR)/eco.spef
-write_spef $eco_spef
-load_top_timing $eco_spef
-dict set figures after [top_figures after]
-report_figures $figures
-
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
-file copy -force $::env(RESULTS_DIR)/6_1_fill.sdc $::env(RESULTS_DIR)/6_final.sdc
+set ::env(ECO_FIGURES) $::env(OBJECTS_DIR)/eco_figures.txt
+set channel [open $::env(ECO_FIGURES) w]
+puts $channel $figures
+close $channel
+write_db $::env(RESULTS_DIR)/6_0_eco_placed.odb
+eco_route_sessions [file dirname [info script]]/eco_route.tcl $::env(RESULTS_DIR)/6_0_eco_placed.odb 4
 eco_time "ECO" $started
