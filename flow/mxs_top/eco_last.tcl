@@ -112,15 +112,6 @@ foreach name [dict keys $touched] {
 }
 utl::info FLW 1316 "Wires removed from $destroyed of [dict size $touched] changed nets"
 
-# Route the changed nets globally and save the database with its guides
-# and the figures so far. Detailed routing, fill and extraction follow in
-# sessions of their own (flow/mxs_top/eco_route.tcl), since the router
-# stops a session for good on DRT-1231.
-global_route -end_incremental
-set ::env(ECO_FIGURES) $::env(OBJECTS_DIR)/eco_figures.txt
-set channel [open $::env(ECO_FIGURES) w]
-puts $channel $figures
-close $channel
-write_db $::env(RESULTS_DIR)/6_0_eco_placed.odb
-eco_route_sessions [file dirname [info script]]/eco_route.tcl $::env(RESULTS_DIR)/6_0_eco_placed.odb 4
+# Route the changed nets, fill and extract
+route_in_sessions $figures
 eco_time "ECO" $started

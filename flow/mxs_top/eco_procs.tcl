@@ -6,6 +6,9 @@ set ::eco_nets {}
 set ::tap_correction [dict create]
 set ::pin_correction [dict create]
 
+# Folder of the stage's scripts
+set ::top_eco_dir [file dirname [file normalize [info script]]]
+
 # Read the constraints with the tree built, then the parasitics. A trial on
 # an unrouted stage estimates them from placement instead. Both are read
 # twice, so that the port budgets count from the mean arrival on these
@@ -880,4 +883,19 @@ proc balance_slice_pins {pins limit} {
     utl::info FLW 1325 [format "Padded slice clock pin %s with %s, %s" $name [$pad getName] \
       [join [dict values [dict map {corner value} $pad_delay { format "%s %.1f ps" $corner $value }]] ", "]]
   }
+}
+
+# End a pass that changed the routed top: route the changed nets globally,
+# save the database with its guides and the figures so far, and run the
+# detailed route, fill and extraction in sessions of their own
+# (flow/mxs_top/eco_route.tcl), since the router stops a session for good
+# on DRT-1231
+proc route_in_sessions {figures} {
+  global_route -end_incremental
+  set ::env(ECO_FIGURES) $::env(OBJECTS_DIR)/eco_figures.txt
+  set channel [open $::env(ECO_FIGURES) w]
+  puts $channel $figures
+  close $channel
+  write_db $::env(RESULTS_DIR)/6_0_eco_placed.odb
+  eco_route_sessions $::top_eco_dir/eco_route.tcl $::env(RESULTS_DIR)/6_0_eco_placed.odb 4
 }
