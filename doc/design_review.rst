@@ -30,7 +30,12 @@ PASS again, and top run 7b on it passes every check that the rows name
 electrical on two crossbar clock pins' slew, so it is not signed off; flat
 timing of run 7b and build E (``make check-flat`` at 7c397c3) meets setup
 and hold in every mode and corner and the request skew, and misses the
-grant skew by 8.1 ps and the insertion delay by 59.7 ps.
+grant skew by 8.1 ps and the insertion delay by 59.7 ps. On the RTL of
+commit c2caa8c, top run 9 on slice build G (``runs/top_route_6.rst``)
+passes every check but slack in its sign-off (SIGNOFF FAIL: setup -4.9 ps
+and hold -26.5 ps at the slices' ingress pins on the views); flat timing
+misses setup by 1.3 ps and hold by 1.4 ps on ``ingress_last``, the request
+and grant skew by 11.7 ps each and the insertion delay by 73.1 ps.
 
 .. list-table::
    :header-rows: 1
@@ -228,7 +233,11 @@ grant skew by 8.1 ps and the insertion delay by 59.7 ps.
        (``runs/top_route_4.rst``). On the rebuilt top run 7b and slice
        build E, the grant half meets setup in the top's sign-off and
        flat (+4.3 ps at SS), the request skew passes (28.0 ps) and the
-       grant skew misses by 8.1 ps (``runs/top_route_5.rst``).
+       grant skew misses by 8.1 ps (``runs/top_route_5.rst``). On top run
+       9 and slice build G (RTL of c2caa8c) port skew passes in the
+       sign-off, the grant half meets setup flat, and the ingress ports
+       miss by 1.3 ps of setup and 1.4 ps of hold flat; the request and
+       grant skew miss by 11.7 ps each (``runs/top_route_6.rst``).
    * - S6
      - A slice acted on its reset pin one cycle late, while ``ingress_ready``
        stayed high in its first reset cycle, and a stopped cluster raised
@@ -245,7 +254,8 @@ grant skew by 8.1 ps and the insertion delay by 59.7 ps.
        ``stopped_reset`` (a core reset of the stopped cluster with every
        source holding beat 0)
      - Both fail on the RTL before c2caa8c and pass on it, and in the
-       sign-off bench and gate-level simulation of slice build G
+       sign-off bench and gate-level simulation of slice build G and of
+       top run 9
    * - S7
      - An input lost one cycle per cell while any one of its VOQs was
        full, since beat 1 waited for space in all eight VOQs rather than in

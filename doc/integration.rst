@@ -14,10 +14,11 @@ place, connect and time the cluster, and to rebuild it from the slice.
 The cluster is not signed off. The RTL changed at commit c2caa8c, and
 both levels are being laid out again from it. Slice build G
 (``runs/slice_route_4.rst``) is signed off at every target of the slice.
-The top and the drain ECO have no finished layout of that RTL yet, so no
-hand-off database of the current RTL exists at the top, and the top's
-figures below come from top run 7b on slice build E, a layout of the RTL
-before c2caa8c, marked so.
+Top run 9 on it (``runs/top_route_6.rst``) passes every sign-off check
+but slack, which misses at the slices' ingress pins (setup -4.9 ps at SS,
+hold -26.5 ps at FF on the slice views; flat, -1.3 and -1.4 ps). ``make
+handoff-top`` builds its 12 hand-off views, which pass the hand-off check.
+The drain ECO has no finished layout of that RTL yet.
 ``signoff/pending`` lists each miss with its figure. Every figure below
 names the run that gave it. A figure from a plan or a trial is marked as
 such.
@@ -230,8 +231,8 @@ below count from that arrival.
      - Run
    * - ``clk`` pin to the slice clock pins
      - 300 ps
-     - About 330 ps at SS
-     - RTL before c2caa8c (``runs/top_route_5.rst``)
+     - 337.9 ps at SS (mean of the eight pins, spread 21.9 ps)
+     - Top run 9, the post-route stage's figures (``runs/top_route_6.rst``)
    * - Slice clock pin to its registers, mean of the late arrival
      - 260 ps
      - 274.8 ps at SS, 220.2 ps at TT, 192.3 ps at FF
@@ -239,17 +240,17 @@ below count from that arrival.
        (``build/top/slice/mxs_slice_*_clock.txt``)
    * - ``clk`` pin to every register, flat, SS with 5% OCV
      - 560 ps, limit 595 ps
-     - Slices' registers 519.7 to 613.4 ps, spine's 561.1 to 654.7 ps
-       (mean 615.4 ps)
-     - ``make check-flat`` on top run 7b and slice build E, RTL before
-       c2caa8c (``runs/top_route_5.rst``)
+     - Slices' registers 514.6 to 643.9 ps, spine's 584.3 to 668.1 ps
+       (mean 617.6 ps)
+     - ``make check-flat`` on top run 9 and slice build G
+       (``runs/top_route_6.rst``)
 
 The late mean is the figure that the top's clock tree pads the spine's
 branches to. It is measured with one corner's Liberty alone on the routed
 parasitics and includes the 5% late derate. The trunk from ``clk`` to the
 slice pins is over its 300 ps share, which with the slices' own tree puts
-the latest spine registers 59.7 ps over the flat limit (RTL before
-c2caa8c). The midway arrival, which the budgets count from, is in each
+the latest spine registers 73.1 ps over the flat limit (top run 9 and
+slice build G). The midway arrival, which the budgets count from, is in each
 level's ``LEVEL.clock.txt``. For any database that you hand off, ``LEVEL.clock.txt`` gives
 the arrival at each corner.
 
@@ -347,10 +348,13 @@ and the budget outside.
 
 In ``scan_shift`` every slice port has 4,500 ps outside, the cluster's 4 ns
 and 500 ps for the wire to the farthest slice. The wire figures are
-estimates from the floorplan. Flat timing of top run 7b with slice build
-E (RTL before c2caa8c) met setup and hold in both modes at every corner
-and the request skew (28.0 ps), and missed the grant skew by 8.1 ps
-(``runs/top_route_5.rst``).
+estimates from the floorplan. Flat timing of top run 9 with slice build
+G misses setup by 1.3 ps at SS and hold by 1.4 ps at FF, both on
+``ingress_last`` into the slices, meets both in ``scan_shift`` at every
+corner, and misses the request and grant skew by 11.7 ps each
+(``runs/top_route_6.rst``). Inside the slice, the ingress inputs need
+139 ps of hold at FF behind the slice pin, which leaves the port path
+little room between setup at SS and hold at FF.
 
 Pin sides and layers
 --------------------
@@ -469,12 +473,12 @@ drops, so the shares add up to the cluster's limit.
    * - Top
      - 2.4%
      - 16.8 mV
-     - 1.644% at most
-     - Sign-off of top run 7b, RTL before c2caa8c (``runs/top_route_5.rst``)
+     - 1.629% at most
+     - Sign-off of top run 9 (``runs/top_route_6.rst``)
    * - Cluster
      - 3.0%
      - 21.0 mV
-     - 2.04% at most, the sum of the two rows above
+     - 2.03% at most, the sum of the two rows above
      -
 
 The slice's grid has M5 strap pairs down its VOQ column and beside bank 0;
@@ -488,14 +492,14 @@ a 20 um pitch over the bumps.
      - Power
      - Run
    * - Workload, all ports at line rate
-     - 55.7 mW a slice; the cluster's total is not measured on c2caa8c
-       (run 6 and build D, RTL before it: 451.9 mW)
-     - Sign-off of slice build G (``runs/slice_route_4.rst``)
+     - 55.7 mW a slice; 454.4 mW for the cluster
+     - Sign-off of slice build G (``runs/slice_route_4.rst``) and of top
+       run 9 (``runs/top_route_6.rst``)
    * - Idle, clocks running, no cells (standard cells)
-     - 17.95% of full load against 15%, most of it the clock trees' own
-       switching
-     - ``make check-idle-power`` on top run 7b and slice build E, RTL
-       before c2caa8c (``runs/top_route_5.rst``)
+     - 19.60% of full load against 15%; the clock trees' own switching is
+       14.0 of the 19.8 idle mW
+     - ``make check-idle-power`` on top run 9 and slice build G
+       (``runs/top_route_6.rst``)
    * - Root clock gate closed
      - Not measured
      -
@@ -607,8 +611,7 @@ and lengths to ``scan_chains.txt`` beside its results.
    * - 16, 17
      - The spine
      - ``clk``
-     - 2,686 flip-flops in chains 16 to 18 together (top run 7b, RTL
-       before c2caa8c)
+     - 1,411 and 1,215 (top run 9; chain 18 has 60)
      - One more, the ECO's ``drained_q`` in the clock control (not yet
        built on c2caa8c)
    * - 18
@@ -624,10 +627,10 @@ netlists, and ``make check-scan-shift-eco`` through those after the drain
 ECO against the ECO's own ``scan_chains.txt``, printing each chain's
 length before and after. The slice's lengths above are build G's
 ``scan_chains.txt`` and, after the ECO, ``scripts/chain_lengths.py`` on
-ECO run 12's stage (build F, the same RTL). Neither shift has run
-on the layouts of c2caa8c yet. On the RTL before it (top run 6 and slice
-build D, commit 47a671f) the frozen shift passed for all 19 chains,
-21,230 flip-flops.
+ECO run 12's stage (build F, the same RTL). The frozen shift
+passes on top run 9 and slice build G for all 19 chains, 21,230
+flip-flops (``runs/top_route_6.rst``); the shift after the ECO has not run
+on the layouts of c2caa8c yet.
 
 After the egress drain ECO
 --------------------------
@@ -660,8 +663,8 @@ models differ inside, since ``sched_free`` now reaches its flip-flop
 through one gate and the phase 6 request leaves out a drained output. The
 port budgets above apply unchanged.
 
-The drain ECO of slice build F (run 12, ``make eco-slice-closed``) had not
-finished when these notes were written, and the top's ECO has not run on
+The drain ECO of slice build G (``make eco-slice-closed``,
+``runs/eco_slice_6.rst``) had not finished when these notes were written, and the top's ECO has not run on
 c2caa8c, so no ``eco`` views of the current RTL exist. Build them with
 ``make handoff-slice-eco handoff-top-eco`` once both ECO sign-off runs
 pass.

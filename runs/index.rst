@@ -770,13 +770,23 @@ ideal clocks before the clock tree stage.
      - slice_route_4.rst
    * - Top run 9 on build G (make top-all at e4a1480; make top-eco again at ceb3c0b)
      - top
-     - detailed route to no marker in 6 rounds; post-route stage's first pass routed to no marker (setup -5.4 ps at SS, hold -29.8 ps at FF, 13 slew pins at SS); second pass's repair left setup +6.4 ps, hold -37.2 ps at FF, its route in its first round when recorded
+     - detailed route to no marker in 6 rounds; post-route stage's first pass routed to no marker (setup -5.4 ps at SS, hold -29.8 ps at FF, 13 slew pins at SS); second pass's route stopped on DRT-1231 (u_spine/u_crossbar/g_input[7].data_q[84]/SE)
      - -71.9 (routed, before the stage)
      - -1,483.3
      - -0.3 / -59.9 (before the stage)
      - 0
      - 0 (route)
      -
+     - top_route_6.rst
+   * - Top run 9, post-route passes 2 to 4 (make top-eco at ec4ff8e, route in sessions), sign-off and checks
+     - top
+     - pass 2 routed in its second session to no marker; pass 3's 21 delay buffers, pass 4's swap; sign-off SIGNOFF FAIL (29 passed, slack failed at the slices' ingress pins; DRC, LVS, IR 1.629%, electrical pass); flat setup -1.3 ps, hold -1.4 ps at FF, skew 41.7 ps, insertion 668.1 ps; idle power 19.60%; scan shift and hand-off views pass
+     - -4.9
+     - -12.9
+     - +27.0 / -26.5
+     - 0
+     - 0 (route), DRC pass
+     - 4,258.2 cells
      - top_route_6.rst
    * - Slice ECO run 13 on build G (make eco-slice-closed at e4a1480)
      - slice ECO

@@ -27,16 +27,16 @@ mxs_top,bench_idle_start_ns,3731.3
 mxs_top,bench_load_end_ns,3232.46
 mxs_top,bench_load_start_ns,1241.55
 mxs_top,bench_throughput_pct,100
-mxs_top,cell_area_um2,4280.13
+mxs_top,cell_area_um2,4258.22
 mxs_top,core_area_um2,163108
 mxs_top,die_area_um2,163266
 mxs_top,excepted_endpoints,236
 mxs_top,exceptions,8
-mxs_top,hold_slack_ns,0.002001
+mxs_top,hold_slack_ns,-0.026471
 mxs_top,max_delays_ns,11.111
 mxs_top,period_ns,1.111
-mxs_top,power_mw,451.941
-mxs_top,setup_slack_ns,0.003346
-mxs_top,synth_cells,16790
+mxs_top,power_mw,454.433
+mxs_top,setup_slack_ns,-0.004872
+mxs_top,synth_cells,16785
 mxs_top,timed_endpoints,17718
-mxs_top,wire_length_um,601259
+mxs_top,wire_length_um,601843
