@@ -44,8 +44,9 @@ DRT-1231 on ``u_free_list.free_q[30]/SE``. Its route sessions went on:
   the 324 nets within 2 um of them;
 - session 3, from session 2's database with those wires off, ended with 4
   markers, its last rounds at 4 violations each, and listed 239 nets;
-- session 4, the last, from session 3's database, was running when this
-  record was written (11:20).
+- session 4, the last, from session 3's database, was at 10 violations
+  after 13 rounds at 11:57, when the session's stop ended it (log
+  ``build/eco/slice/logs/asap7/mxs_slice/base/6_0_eco_route.log``).
 
 The swap pass, the mend (``eco/mend_paths.tcl eco/port_holds.tcl``, 20
 rounds) and the window route follow in ``make eco-slice-closed``; none has

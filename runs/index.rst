@@ -800,7 +800,7 @@ ideal clocks before the clock tree stage.
      - eco_slice_6.rst
    * - Slice ECO run 14 on build G (make eco-slice-closed at ebf518e)
      - slice ECO
-     - stage repeated run 13 up to its route (7 patch-route markers, repair setup +5.5 ps, hold +10.2 ps); repair route sessions: 1 DRT-1231, 2 seven markers, 3 four markers, 4 running when recorded; no swap, mend, window route or sign-off
+     - stage repeated run 13 up to its route (7 patch-route markers, repair setup +5.5 ps, hold +10.2 ps); repair route sessions: 1 DRT-1231, 2 seven markers, 3 four markers, 4 at 10 violations after 13 rounds when the stop ended it; no swap, mend, window route or sign-off
      - +5.5 (repair, before the route)
      - 0
      - +31.8 / +10.2 (repair)
