@@ -286,8 +286,10 @@ and grant skew by 11.7 ps each and the insertion delay by 73.1 ps.
      - ``make check-scan-shift-eco``, and its two-level case in
        ``tests/cases/scan_pair.v`` that must fail on the chain file from
        before the splice
-     - The case passes and fails as required; the check has not run on
-       this build's ECO netlists
+     - The case passes and fails as required. The slice's half passes on
+       slice ECO run 14 (2 chains, 2,329 flip-flops, chain 0 1,159 to
+       1,170; ``runs/eco_slice_6.rst``); the top's half has not run,
+       since the top's ECO on it has not finished
 
 Egress drain ECO
 ----------------
@@ -298,50 +300,21 @@ the specification and the requirements. Findings E1 to E6 come from that
 review. The fixes are in that section and in ``eco/rtl.patch``. The model
 cases run in the self-test of the patched copy (``make eco-model``), and the
 bench runs for the ECO are in its bench patch, ``eco/bench.patch``. ``make
-eco-bench`` (commit ef4d7fd) passed every run at both levels on the
-patched copy, 15 items at the slice and 16 at the top, with
-``FIGURE drain_left_cells 0``. On the routed slice, ECO run 10 on build D
-(``runs/eco_slice_1.rst``) reached a result whose sign-off passes frozen,
-bench (``drain_left_cells`` 0), gate-level simulation and IR drop and
-fails on routing, DRC, LVS and setup in one packed window, each listed in
-``signoff/pending``. Slice run 10b (``runs/eco_slice_2.rst``, route on
-and threshold swap) is not signed off either (SIGNOFF OPEN, 21 passed,
-bench ``drain_left_cells`` 0 among them), nor is run 10c, its mend
-(``runs/eco_slice_3.rst``, sign-off at b12a8a0, bench and gate-level
-simulation passing among its checks), with fewer router markers, shorts
-and slew pins left in the same window, nor run 10d, its second mend
-(``runs/eco_slice_4.rst``, SIGNOFF OPEN with 23 checks passed at
-da4ac82: 13 router markers, 2 DRC findings, 1 short and setup -2.1 ps on
-one endpoint left, with frozen, electrical, bench and gate-level
-simulation passing). Run 11b on slice build E (``runs/eco_slice_5.rst``,
-the fanout counters placed again with their cones, then a mend) passes
-slack, DRC, LVS, electrical, bench (``drain_left_cells`` 0), gate-level
-simulation and mutants in its sign-off, with 7 router markers at two
-memories' edges, the CRC equivalence ``tool:`` row and the record open;
-run 11c, which routes the nets near those markers again, gives SIGNOFF OPEN
-with 27 checks passed, frozen, slack, DRC, LVS, bench
-(``drain_left_cells`` 0), gate-level simulation and mutants among them,
-and 3 router markers, the ``tool:`` row and the record open. The top's ECO
-on run 11c (run 6, ``runs/eco_top_5.rst``) was not finished and has no
-sign-off.
-The top's ECO, run 3 on slice
-run 10 (``runs/eco_top_2.rst``, commit b548cef), gave SIGNOFF FAIL with
-24 checks passed: bench (``drain_left_cells`` 0, every run passing),
-gate-level simulation, equivalence, LVS, routing, slack (setup +0.8 ps,
-hold +9.5 ps) and IR drop among them. Run 4 on slice run 10b
-(``runs/eco_top_3.rst``, sign-off at b12a8a0) passes the frozen, macros,
-electrical and rebuilt checks that run 3 failed, with the bench (every
-run passing, ``drain_left_cells`` 0), gate-level simulation, mutants,
-equivalence, LVS and routing; it misses setup by 17.5 ps at the slices'
-``ingress_valid`` pins, and its DRC findings lie in the slice's packed
-window. Run 5 on slice run 10d (``runs/eco_top_4.rst``, sign-off at
-e6fb596) meets setup (+2.3 ps) and hold (+10.2 ps) and passes 27 checks,
-bench (every run passing, ``drain_left_cells`` 0), gate-level
-simulation, mutants, equivalence, LVS and routing among them; its DRC
-findings are the slice's two, and the levels check reads the slice's
-OPEN sign-off. Each miss is a row of ``signoff/pending``. The bench runs that the rows
-below name therefore ran and passed in the sign-off of both ECO levels as
-well as in ``make eco-bench``.
+eco-bench`` at df21611 passed every run at both levels on the patched
+copy of the current RTL, with ``FIGURE drain_left_cells 0``. On the
+routed slice, ECO run 14 on build G (``runs/eco_slice_6.rst``) gives
+SIGNOFF FAIL with 27 checks passed: frozen, slack (setup +1.1 ps, hold
++2.8 ps), DRC, LVS, electrical, IR drop, bench (``drain_left_cells`` 0,
+every run passing), gate-level simulation and mutants among them. Its
+routing check fails on 6 router markers at two memories' edges, and its
+equivalence check on the CRC's 32 undecided next states (a ``tool:`` row;
+the stage's own cone proof and ``make eco-slice-check`` stand in). The
+top's ECO on it (run 7, ``runs/eco_top_6.rst``) has not finished and has
+no sign-off. The ECO runs on the RTL before c2caa8c are in
+``runs/eco_slice_1.rst`` to ``eco_slice_5.rst`` and ``eco_top_1.rst`` to
+``eco_top_5.rst``. Each miss is a row of ``signoff/pending``. The bench
+runs that the rows below name therefore ran and passed in the slice
+ECO's sign-off as well as in ``make eco-bench``.
 
 .. list-table::
    :header-rows: 1

@@ -1,5 +1,5 @@
-Egress drain ECO of slice build G (run 13)
-==========================================
+Egress drain ECO of slice build G (runs 13 and 14)
+==================================================
 
 Run 13 is ``make eco-slice-closed`` at commit e4a1480 (stage on 6
 threads, from 02:27), on slice build G after its slew pass
@@ -48,17 +48,58 @@ DRT-1231 on ``u_free_list.free_q[30]/SE``. Its route sessions went on:
   after 13 rounds at 11:57, when the session's stop ended it (log
   ``build/eco/slice/logs/asap7/mxs_slice/base/6_0_eco_route.log``).
 
-The swap pass, the mend (``eco/mend_paths.tcl eco/port_holds.tcl``, 20
-rounds) and the window route follow in ``make eco-slice-closed``; none has
-run, and the run has no sign-off. At about five hours to its fourth
-route session, the stage needs a session to itself: ``make
-eco-slice-closed`` redoes it from the start, since its input hash is
-written only at its end. Where ``build/`` survives, ``make
-eco-slice-finish ECO_SLICE_ROUTED=build/eco/slice/objects/asap7/mxs_slice/base/eco_route_from_3.odb
-ECO_SLICE_CONTINUE=20`` routes on from session 3's database in one
-session that keeps every wire, then runs the swap pass, the final report
-and the GDS, and writes the stage's input hash; the mend and window steps
-of ``make eco-slice-closed`` then follow.
+Run 14 went on from route session 3's database, which was kept on disk:
+``make eco-slice-finish
+ECO_SLICE_ROUTED=build/eco/slice/objects/asap7/mxs_slice/base/eco_route_from_3.odb
+ECO_SLICE_CONTINUE=20`` at 7d73b7f (12:22 to 13:09, 6 threads) routed on
+in one session that kept every wire. It stayed at 4 violations in each of
+its 20 rounds and left 4 markers. On its extraction: setup -40.1 ps at SS
+(TNS -3,588.4 ps), hold +31.7 ps at SS and +0.1 ps at FF, no slew pin;
+after the swap pass, setup +0.6 ps at SS, hold +0.4 ps at FF and +17.8 ps
+at TT. The finish wrote the stage's input hash.
+
+``make eco-slice-closed`` then found the stage's inputs unchanged and ran
+its mend and window steps (13:09 to 14:48, 7 threads):
+
+- the mend (``eco/mend_paths.tcl eco/port_holds.tcl``, 20 rounds): on the
+  finish's parasitics, setup -9.3 ps at SS and hold +0.4 ps at FF. No cell
+  lay far off a failing setup path (0 moved on 14 paths). Nine port hold
+  chains moved their second buffer to the branch with the least hold
+  slack (``ingress_data[0]`` to ``[7]`` and ``ingress_last``); the chains
+  on ``cfg_egress_enable[0]`` to ``[4]`` and ``scan_in[0]`` and ``[1]``
+  have no port buffer behind them and stayed. Its repair reached setup
+  +2.2 ps at SS and hold +8.9 ps at FF, and its route (155 nets) went
+  591, 58, 24, 12, 7, 7 and then 4 in each later round, to 4 markers.
+  After its swap pass (1 cell): setup +1.5 ps at SS, hold +1.3 ps at FF.
+- the window route (98 nets within 1 um of the 4 markers, 20 rounds):
+  1,093, 76, 33, 21, 21, 8, 8, 7, 7 and then 6 to the end, so 6 markers,
+  two more than it started from. After its swap pass: setup +1.1 ps at
+  SS, hold +2.8 ps at FF and +17.8 ps at TT, no slew pin.
+
+The 6 markers all lie at memory edges: M4 spacing and end-of-line
+spacing between ``g_bank[0]``'s east edge and ``_01956_`` at (46.29, 90.43)
+um and ``eco_net_633`` at (46.29, 92.74) um, M2 and M3 spacing between
+``g_bank[1]``'s north-east corner and ``net5369`` at (55.29, 94.80) um
+(the spot of run 11c's three), and M4 spacing between ``g_bank[1]`` and
+``net5538`` at (55.24, 61.30) um. The mend's result with 4 markers is kept
+as ``window_from_fill.odb``; it was not signed off.
+
+The ECO raised the slice's mean register clock arrival at SS from 274.8
+to 302.4 ps in its views (``mxs_slice_slow_clock.txt``, 2,318 and 2,329
+registers). The finish's swap pass did it: from setup -40.1 ps at SS it
+swapped 199 cells on the failing paths to faster twins and 14 clock cells
+to slower ones (12 in its first round), delaying the capture clock of
+those paths. A probe with sta on both results' own parasitics (slow
+Liberty, func constraints, ``arrival_max_rise`` at each register clock
+pin) finds 12 of the 375 clock cells LVT in place of SLVT (among them
+``clkbuf_0_u_free_list.free_clk``, ``clkbuf_0_u_fanout.count_clk`` and
+six pads and taps), and the arrival later by 66.6 ps at ``free_q``, 50.8
+ps at ``held_data_q``, 51.9 ps at ``egress_data``, 44.5 ps at the CRC,
+43.9 ps at ``beat_data`` and 35.4 ps at the fanout counters, on
+registers that the patch does not touch; the mean rose from 284.9 to
+312.4 ps on that measure. The top times the slice with the later clock:
+the frozen top with these views starts the top's ECO at setup -35.8 ps at
+SS and hold -29.1 ps at FF (``runs/eco_top_6.rst``).
 
 The stage's own lines (the output of ``make eco-slice-closed``)::
 
@@ -81,3 +122,67 @@ The stage's own lines (the output of ``make eco-slice-closed``)::
   [WARNING FLW-1208] 4 router markers remain after the route, in .../6_eco_route_drc.rpt
   [ERROR FLW-1237] 4 router markers: 239 nets within 2 um of them are routed again in a session of its own
   [INFO FLW-1234] Route session 4 from .../build/eco/slice/objects/asap7/mxs_slice/base/eco_route_from_3.odb
+  (the stop; make eco-slice-finish ... ECO_SLICE_CONTINUE=20 from session 3's database)
+  [WARNING FLW-1208] 4 router markers remain after the route, in .../6_eco_route_drc.rpt
+  [INFO FLW-1220] after swap, slow setup: worst slack 0.6 ps, total negative slack 0.0 ps
+  [INFO FLW-1220] after swap, fast hold: worst slack 0.4 ps, total negative slack 0.0 ps
+  (make eco-slice-closed: mend)
+  [INFO FLW-1431] 0 cells moved onto the failing setup paths of 14
+  [INFO FLW-1434] Port hold chains moved: 9
+  [INFO FLW-1220] repair, slow setup: worst slack 2.2 ps, total negative slack 0.0 ps
+  [INFO FLW-1220] repair, fast hold: worst slack 8.9 ps, total negative slack 0.0 ps
+  [WARNING FLW-1208] 4 router markers remain after the route, in .../6_eco_route_drc.rpt
+  [INFO FLW-1220] after swap, slow setup: worst slack 1.5 ps, total negative slack 0.0 ps
+  (window)
+  [INFO FLW-1442] 98 nets pass within 1.0 um of 4 markers
+  [WARNING FLW-1208] 6 router markers remain after the route, in .../6_eco_route_drc.rpt
+  [INFO FLW-1220] after swap, slow setup: worst slack 1.1 ps, total negative slack 0.0 ps
+  [INFO FLW-1220] after swap, fast hold: worst slack 2.8 ps, total negative slack 0.0 ps
+
+Checks on the result
+--------------------
+
+- ``make eco-slice-check``: every one of the 3,471 endpoints agrees with
+  the new netlist by random patterns (11 added registers renamed or new),
+  and the frozen slice differs, as it must (784 changed, 11 added).
+- ``signoff run signoff/mxs_slice_eco.toml --only frozen`` first failed on
+  8 registers that the repair sized up and legalization moved, and on 5
+  names of ``frozen.except`` that matched no change (build E's). The list
+  now names the nine of this run (the head_valid registers of VOQs 0, 1,
+  3, 4 and 5 and ``match_outputs_q[7]``, SDFHx1 to SDFHx4, and
+  ``held_data_q[116]``, ``[118]`` and ``[126]``, SDFHx1 to SDFHx2): most
+  moved one to three sites; head_valid of VOQ 0 moved 3.9 um east and 2.7
+  um south, of VOQ 5 6.0 um west and 3.0 um north, and
+  ``match_outputs_q[7]`` 3.1 um west and one row north. Then frozen
+  passes (6 of 6 items).
+- ``signoff run signoff/mxs_slice_eco.toml -D eco=build/eco --out
+  build/eco/signoff_slice -j 3 --record`` (15:00 to 15:37)::
+
+    SIGNOFF FAIL mxs_slice_eco (not signed off): 27 passed; failed: equiv, routing; not applicable: antenna, rebuilt, levels, faults, record
+    figures: bench_throughput_pct=100 ... bench_idle_latency_cycles=20 bench_drain_left_cells=0 ... synth_cells=16517
+             cell_area_um2=2989 wire_length_um=2.1588e+05 power_mw=56.02 setup_slack_ns=0.00108 hold_slack_ns=0.002827
+
+  Slack passes (36 of 36: setup +1.1 ps, hold +2.8 ps at worst over the
+  corners), as do frozen, DRC, LVS, electrical, IR drop (0.441% against
+  0.6%), the bench (``drain_left_cells`` 0, throughput 100%), gate-level
+  simulation, coverage and mutants. Routing fails on the 6 markers above.
+  The equivalence check's ``tool:`` row was tried again: it leaves the
+  same 32 ``u_crc.term_q`` next states undecided (5 of 6 items), while
+  the stage's own cone proof found the pairs equal (functional reduction
+  11,615 of 12,942 pairs, BDDs the rest after 242 retries). The rows of
+  ``signoff/pending`` for both were written after this run.
+- Scan shift through the ECO's chains (``scripts/scan_shift.py --level
+  mxs_slice`` on the result's netlist and ``scan_chains.txt``, the slice
+  half of ``make check-scan-shift-eco``)::
+
+    scan_shift: chain 0: scan_out[0] returns scan_in[0] after 1170 cycles, not inverted
+    scan_shift: chain 1: scan_out[1] returns scan_in[1] after 1159 cycles, inverted
+    scan_shift: PASS mxs_slice: 2 chains, 2329 flip-flops shifted and checked
+
+  ``scripts/chain_lengths.py``: chain 0 1,159 to 1,170 flip-flops (+11),
+  chain 1 1,159 to 1,159. The top half needs the top's ECO.
+
+.. image:: eco_slice_final.png
+
+Run 14's result (``flow/mxs_slice/picture.tcl`` on its ``6_final.odb``):
+the counter window at the north-west, the banks below it.

@@ -798,13 +798,23 @@ ideal clocks before the clock tree stage.
      - 7 (patch route)
      -
      - eco_slice_6.rst
-   * - Slice ECO run 14 on build G (make eco-slice-closed at ebf518e)
+   * - Slice ECO run 14 on build G (make eco-slice-closed at ebf518e, finished by make eco-slice-finish from route session 3 and make eco-slice-closed's mend and window at 7d73b7f)
      - slice ECO
-     - stage repeated run 13 up to its route (7 patch-route markers, repair setup +5.5 ps, hold +10.2 ps); repair route sessions: 1 DRT-1231, 2 seven markers, 3 four markers, 4 at 10 violations after 13 rounds when the stop ended it; no swap, mend, window route or sign-off
-     - +5.5 (repair, before the route)
+     - stage as run 13; route sessions 1 to 3 to 4 markers, one more session of 20 rounds kept 4; mend (9 port hold chains moved) kept 4, window route 6; sign-off SIGNOFF FAIL, 27 passed, routing (6 memory-edge markers) and equiv (CRC tool: row) failed; DRC, LVS, frozen, IR 0.441%, bench (drain_left_cells 0), mutants pass; slice scan shift through the ECO's chains passes (chain 0 1,159 to 1,170)
+     - +1.1
      - 0
-     - +31.8 / +10.2 (repair)
+     - +25.0 / +2.8
      -
-     - 4 (route session 3)
-     -
+     - 6 (route), DRC pass
+     - 2,989.0 cells
      - eco_slice_6.rst
+   * - Slice ingress hold trial on build G (make slice-eco at 7d73b7f with the slice's ingress hold constraint changed, separate checkout)
+     - slice
+     - trial A (all ingress inputs -min -50 ps): 540 hold buffers, incremental global route over two hours, stopped; trial B (ingress_valid and ingress_last only): 55 hold buffers, repair setup +5.7 ps, hold +9.0 ps at FF
+     - +5.7 (repair, trial B)
+     - 0
+     - +43.7 / +9.0 (repair)
+     -
+     -
+     -
+     - slice_eco_2.rst

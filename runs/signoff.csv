@@ -19,6 +19,27 @@ mxs_slice,setup_slack_ns,0.007979
 mxs_slice,synth_cells,16162
 mxs_slice,timed_endpoints,11544
 mxs_slice,wire_length_um,179150
+mxs_slice_eco,bench_apb_ready_after_reset_ns,169.4
+mxs_slice_eco,bench_cycles,9229
+mxs_slice_eco,bench_drain_left_cells,0
+mxs_slice_eco,bench_idle_end_ns,5953.3
+mxs_slice_eco,bench_idle_latency_cycles,20
+mxs_slice_eco,bench_idle_start_ns,3731.3
+mxs_slice_eco,bench_load_end_ns,3232.46
+mxs_slice_eco,bench_load_start_ns,1241.55
+mxs_slice_eco,bench_throughput_pct,100
+mxs_slice_eco,cell_area_um2,2988.97
+mxs_slice_eco,core_area_um2,15929.9
+mxs_slice_eco,die_area_um2,16481.6
+mxs_slice_eco,excepted_endpoints,0
+mxs_slice_eco,exceptions,2
+mxs_slice_eco,hold_slack_ns,0.002827
+mxs_slice_eco,period_ns,1.111
+mxs_slice_eco,power_mw,56.0203
+mxs_slice_eco,setup_slack_ns,0.00108
+mxs_slice_eco,synth_cells,16517
+mxs_slice_eco,timed_endpoints,11588
+mxs_slice_eco,wire_length_um,215877
 mxs_top,bench_apb_ready_after_reset_ns,169.4
 mxs_top,bench_cycles,9229
 mxs_top,bench_idle_end_ns,5953.3

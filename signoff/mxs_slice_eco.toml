@@ -20,16 +20,18 @@ gds = "$eco/slice/results/asap7/mxs_slice/base/6_final.gds"
 # that only they fed, all of which carry Yosys's or the repair's numbered
 # names, and places the fanout counter registers again with their new
 # cones, while every other cell is locked in place. The repair after the
-# route sizes a few registers up, and legalization moves each by one to
-# three sites or one row (run 11b, runs/eco_slice_5.rst).
+# route sizes a few registers up, and legalization moves each beside its
+# place (run 14, runs/eco_slice_6.rst).
 [frozen]
 start = "build/flow/slice_eco/results/asap7/mxs_slice/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["_*_", "place*", "hold*", "u_fanout.count_q*", "u_buffer.held_data_q*117*$_DFF_P_",
-          "u_buffer.held_data_q*125*$_DFF_P_", "g_voq*4*.u_voq.head_valid$_SDFF_PP0_",
-          "u_ingress.finish_bitmap_q*4*$_DFF_P_", "u_ingress.finish_bitmap_q*6*$_DFF_P_",
-          "u_scheduler.match_outputs_q*1*$_SDFFE_PP0N_"]
-reason = "the patch replaces the logic cones of the registers that the drain changes and sweeps the gates and buffers left without loads; the drain changes the input of every fanout counter, so the 512 counter registers are placed again with their new cones and the numbered gates around them (ECO_SPREAD_WINDOW), since the cones kept beside the counters' frozen places packed the rows past routing (runs/eco_slice_1.rst); the repair after the route sized six registers up, held_data_q[117] and [125], g_voq[4]'s head_valid, finish_bitmap_q[4] and [6] and match_outputs_q[1] (SDFHx1 to SDFHx2 or SDFHx4), and legalization put each larger register one to three sites west, or held_data_q[117] one row up"
+except = ["_*_", "place*", "hold*", "u_fanout.count_q*",
+          "g_voq*0*.u_voq.head_valid$_SDFF_PP0_", "g_voq*1*.u_voq.head_valid$_SDFF_PP0_",
+          "g_voq*3*.u_voq.head_valid$_SDFF_PP0_", "g_voq*4*.u_voq.head_valid$_SDFF_PP0_",
+          "g_voq*5*.u_voq.head_valid$_SDFF_PP0_", "u_buffer.held_data_q*116*$_DFF_P_",
+          "u_buffer.held_data_q*118*$_DFF_P_", "u_buffer.held_data_q*126*$_DFF_P_",
+          "u_scheduler.match_outputs_q*7*$_SDFFE_PP0N_"]
+reason = "the patch replaces the logic cones of the registers that the drain changes and sweeps the gates and buffers left without loads; the drain changes the input of every fanout counter, so the 512 counter registers are placed again with their new cones and the numbered gates around them (ECO_SPREAD_WINDOW), since the cones kept beside the counters' frozen places packed the rows past routing (runs/eco_slice_1.rst); the repair after the route sized nine registers up, the head_valid registers of VOQs 0, 1, 3, 4 and 5 and match_outputs_q[7] (SDFHx1 to SDFHx4) and held_data_q[116], [118] and [126] (SDFHx1 to SDFHx2), and legalization put each larger register one to three sites west, or, for head_valid of VOQ 0, 3.9 um east and 2.7 um south, of VOQ 5, 6.0 um west and 3.0 um north, and match_outputs_q[7] 3.1 um west and one row north"
 
 [[goal]]
 figure = "bench_drain_left_cells"

@@ -1,0 +1,36 @@
+Egress drain ECO of the top on slice ECO run 14 (run 7)
+=======================================================
+
+Run 7 of the top's ECO is ``make eco-top`` at 7d73b7f (6 threads, from
+14:50), with ``signoff/mxs_slice_eco.toml``'s new exception list beside
+it, which the stage does not read. The frozen top is top run 9
+(``runs/top_route_6.rst``, ``build/top_eco``); the slice views come from
+slice ECO run 14 (``runs/eco_slice_6.rst``), one corner a session
+(``make eco-top-views``).
+
+Stage
+-----
+
+The spine's patch repeats run 6's on the earlier RTL: one register input
+changed and one register added (``u_spine/u_clock_control/drained_q``),
+28 cells copied, 83 nets reused, 29 cells added and 2 removed, 118 nets
+touched, of which 89 lost their wires for the patch route. The patched
+netlist agrees with the new synthesis at all 6,163 endpoints::
+
+  cones: 6163 endpoints: 1 changed, 1 added, 0 removed
+  cones: functional reduction: 26063 of 26064 pairs equal
+  [INFO FLW-1306] Patch: 29 cells added, 2 removed, 118 nets touched, 2 nets dropped
+  cones: PASS: every endpoint agrees
+
+The frozen top, timed with the ECO'd slice's views before the patch::
+
+  [INFO FLW-1220] frozen, slow setup: worst slack -35.8 ps, total negative slack -213.0 ps
+  [INFO FLW-1220] frozen, fast hold: worst slack -29.1 ps, total negative slack -831.4 ps
+  [INFO FLW-1221] frozen: 0 pins over the slew limit
+
+Top run 9's own sign-off had setup -4.9 ps and hold -26.5 ps on build
+G's views. The slice's ECO put its registers' clock 27.6 ps later on
+average at SS (274.8 to 302.4 ps in the views), by the 14 clock cells
+that its swap pass made slower (``runs/eco_slice_6.rst``); the top's
+paths from the slices' outputs lose that much setup, and its hold at the
+slices' inputs gets worse.

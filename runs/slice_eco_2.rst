@@ -1,0 +1,100 @@
+Slice ingress hold trial: the cluster's early ingress data held inside the slice
+===============================================================================
+
+Top run 9 (``runs/top_route_6.rst``) fails slack only at the slices'
+``ingress_last`` and ``ingress_valid`` pins: hold -26.5 ps at FF and setup
+-4.9 ps at SS on the slice views, and -1.4 and -1.3 ps flat. A probe of
+its sign-off database with sta (the top's func constraints, its FF and SS
+parasitics, the views of ``build/top/slice``) gave the same figures::
+
+  u_slice_2/ingress_last (mxs_slice)    422.60  396.13  -26.47 (VIOLATED)   hold, FF
+  u_slice_2/ingress_valid (mxs_slice)   425.89  409.48  -16.40 (VIOLATED)   hold, FF
+  u_slice_7/ingress_last (mxs_slice)   1226.22 1231.09   -4.87 (VIOLATED)   setup, SS
+
+and, on slice build G's sign-off database alone (its func constraints,
+FF parasitics), the ingress paths that set those checks::
+
+  u_ingress.beat_valid$_DFF_P_/D      hold  +10.26 ps at FF: ingress_valid, input157, hold5629, hold3267, AND3
+  u_ingress.beat_last$_DFF_P_/D       hold  +12.43 ps at FF: ingress_last, hold2958, input156, hold2959
+  u_ingress.ingress_ready$_SDFF_PP0_/D setup +58.68 ps at SS from ingress_last (input delay 600 ps)
+
+The slice times its ingress inputs' hold from ``-min 0`` after its own
+mean register arrival (``at_mean_arrival clk``): 170.2 ps behind its clock
+pin at FF, while the registers that capture ``beat_valid`` and
+``beat_last`` sit at 205.9 and 210.0 ps. In the cluster the data on
+``u_slice_2/ingress_last`` reaches the pin at 384.1 ps (launch at 366.5
+ps, 17.6 ps of port path), and the slice's clock pin at 255.5 ps: about
+42 ps before the slice's mean arrival (255.5 + 170.2 = 425.7 ps). The
+slice's constraint therefore asks for less hold path than the cluster
+needs, and the top cannot add it: a delay cell at the pin costs about
+twice at SS what it gives at FF, and the same pins have about 40 ps of
+setup at SS.
+
+The trial changes only ``constraints/mxs_slice.func.sdc``, in a separate
+checkout of 7d73b7f with its own build folder, and runs ``make slice-eco
+NUM_CORES=8`` (the slice's post-route stage, ``flow/mxs_slice/eco.tcl``)
+on slice build G's routed database: the stage repairs hold at FF from the
+constraints, so the new buffers go on the branches that need them.
+
+Trial A: every ingress input held for 50 ps
+-------------------------------------------
+
+``set_input_delay {*}$outside -min -50`` on ``ingress_valid``,
+``ingress_last`` and ``ingress_data*``::
+
+  [INFO FLW-1220] clock swap, fast hold: worst slack -38.4 ps, total negative slack -3187.4 ps
+  [INFO RSZ-0046] Found 164 endpoints with hold violations.
+  [INFO RSZ-0032] Inserted 540 hold buffers.
+  [INFO FLW-1220] sizing and hold repair, slow setup: worst slack 5.7 ps, total negative slack 0.0 ps
+  [INFO FLW-1220] sizing and hold repair, fast hold: worst slack 9.0 ps, total negative slack 0.0 ps
+
+The repair closed hold, but the incremental global route of the 1,287
+changed nets then ran for more than two hours on one thread in FastRoute's
+maze routing (``mazeRouteMSMD`` under ``updateDirtyRoutes``, read with
+gdb) and was stopped. Why that route took so long was not looked into;
+the data bits miss no hold check at the top, so trial B leaves them out.
+
+Trial B: ingress_valid and ingress_last held for 50 ps
+------------------------------------------------------
+
+The data bits keep ``-min 0``; ``ingress_valid`` and ``ingress_last``,
+which reach the slice's control registers by short paths, get ``-min
+-50``::
+
+  [INFO FLW-1220] clock swap, fast hold: worst slack -38.4 ps, total negative slack -178.0 ps
+  [INFO RSZ-0032] Inserted 55 hold buffers.
+  [INFO FLW-1220] sizing and hold repair, slow setup: worst slack 5.7 ps, total negative slack 0.0 ps
+  [INFO FLW-1220] sizing and hold repair, slow hold: worst slack 43.7 ps, total negative slack 0.0 ps
+  [INFO FLW-1220] sizing and hold repair, fast hold: worst slack 9.0 ps, total negative slack 0.0 ps
+  [INFO FLW-1204] Wires removed from 232 of 318 changed nets
+
+With ``-min 0`` the same stage on build G repaired to setup +9.5 ps at
+SS and hold +9.0 ps at FF (``build/flow/slice_eco``, 223 of 295 nets).
+The route's first session stopped on DRT-1231 at two SI pins
+(``u_regs.u_sent.value[2]``, ``u_free_list.free_q[19]``); the second,
+with their nets' wires off, left 1 marker, and the third routed the 89
+nets within 2 um of it again to no marker (498, 167, 155, 13, 3, 3, 1 ...
+0). On its extraction::
+
+  [INFO FLW-1220] after, slow setup: worst slack -38.3 ps, total negative slack -82.5 ps
+  [INFO FLW-1220] after, slow hold: worst slack 44.3 ps, total negative slack 0.0 ps
+  [INFO FLW-1220] after, fast hold: worst slack 9.7 ps, total negative slack 0.0 ps
+  [INFO FLW-1221] after: 12 pins over the slew limit
+  mean_register_latency_ps 274.9 2318
+
+where build G's same stage had setup +8.7 ps and 10 slew pins (the slew
+pass of ``make slice-all`` follows it). The three failing endpoints are
+all behind ``ingress_valid`` (sta on the result, SS)::
+
+  u_ingress.u_gate_stamp.u_icg/ENA          -39.42 ps
+  u_ingress.stat_ingress_busy$_DFF_P_/D     -32.52 ps
+  u_ingress.ingress_ready$_SDFF_PP0_/D      -13.89 ps
+
+  ingress_valid (in) -> hold5722 -> hold5714 -> hold5723 -> input157 -> hold5715
+    -> _15320_ (AND2x2, fanout 10) -> _22032_ (AND5x2) -> u_gate_stamp ENA
+
+The repair put three of its hold buffers between the port and the port
+buffer, on the segment that the long paths share with the short ones,
+and a fourth behind the port buffer, where its net has a single load:
+125 ps at SS on every path from ``ingress_valid``. Its estimate before
+the route (+5.7 ps) hid what the routed wires then cost.
