@@ -18,7 +18,10 @@ Top run 9 on it (``runs/top_route_6.rst``) passes every sign-off check
 but slack, which misses at the slices' ingress pins (setup -4.9 ps at SS,
 hold -26.5 ps at FF on the slice views; flat, -1.3 and -1.4 ps). ``make
 handoff-top`` builds its 12 hand-off views, which pass the hand-off check.
-The drain ECO has no finished layout of that RTL yet.
+The slice's drain ECO on build G (run 14, ``runs/eco_slice_6.rst``) has a
+finished layout, with 6 router markers at memory edges and 12 hand-off
+views that pass the hand-off check; the top's ECO on it (run 7,
+``runs/eco_top_6.rst``) has not finished.
 ``signoff/pending`` lists each miss with its figure. Every figure below
 names the run that gave it. A figure from a plan or a trial is marked as
 such.
@@ -602,7 +605,7 @@ and lengths to ``scan_chains.txt`` beside its results.
      - The south half of slice *p*'s flip-flops
      - ``clk``
      - 1,159 (slice build G)
-     - 1,170, with the ECO's 11 new flip-flops (slice ECO run 12's stage)
+     - 1,170, with the ECO's 11 new flip-flops (slice ECO run 14)
    * - 2\ *p* + 1
      - The north half of slice *p*'s flip-flops
      - ``clk``
@@ -612,8 +615,8 @@ and lengths to ``scan_chains.txt`` beside its results.
      - The spine
      - ``clk``
      - 1,411 and 1,215 (top run 9; chain 18 has 60)
-     - One more, the ECO's ``drained_q`` in the clock control (not yet
-       built on c2caa8c)
+     - One more, the ECO's ``drained_q`` in the clock control (the top's
+       ECO on c2caa8c has not finished)
    * - 18
      - The APB slave
      - ``pclk``
@@ -627,10 +630,11 @@ netlists, and ``make check-scan-shift-eco`` through those after the drain
 ECO against the ECO's own ``scan_chains.txt``, printing each chain's
 length before and after. The slice's lengths above are build G's
 ``scan_chains.txt`` and, after the ECO, ``scripts/chain_lengths.py`` on
-ECO run 12's stage (build F, the same RTL). The frozen shift
-passes on top run 9 and slice build G for all 19 chains, 21,230
-flip-flops (``runs/top_route_6.rst``); the shift after the ECO has not run
-on the layouts of c2caa8c yet.
+slice ECO run 14. The frozen shift passes on top run 9 and slice build G
+for all 19 chains, 21,230 flip-flops (``runs/top_route_6.rst``). After the
+ECO, the slice's 2 chains (2,329 flip-flops) shift through on run 14
+(``runs/eco_slice_6.rst``); the top's chains after its ECO have not been
+shifted, since that ECO has not finished.
 
 After the egress drain ECO
 --------------------------
@@ -663,8 +667,12 @@ models differ inside, since ``sched_free`` now reaches its flip-flop
 through one gate and the phase 6 request leaves out a drained output. The
 port budgets above apply unchanged.
 
-The drain ECO of slice build G (``make eco-slice-closed``,
-``runs/eco_slice_6.rst``) had not finished when these notes were written, and the top's ECO has not run on
-c2caa8c, so no ``eco`` views of the current RTL exist. Build them with
-``make handoff-slice-eco handoff-top-eco`` once both ECO sign-off runs
-pass.
+The slice's drain ECO on build G (run 14, ``runs/eco_slice_6.rst``) is
+laid out: ``make handoff-slice-eco`` builds its 12 views, which pass the
+hand-off check with the frozen slice's outline and 623 pins. Its sign-off
+fails routing on 6 router markers at memory edges and the equivalence
+check's ``tool:`` row. The ECO puts the slice's registers' clock 27.6 ps
+later on average at SS (302.4 ps behind the pin, against 274.8 ps), so the
+top's paths at the slice pins change with it. The top's ECO (run 7,
+``runs/eco_top_6.rst``) has not finished, so there are no ``eco`` views of
+the top; build them with ``make handoff-top-eco`` once it has.

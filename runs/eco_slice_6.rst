@@ -97,9 +97,12 @@ six pads and taps), and the arrival later by 66.6 ps at ``free_q``, 50.8
 ps at ``held_data_q``, 51.9 ps at ``egress_data``, 44.5 ps at the CRC,
 43.9 ps at ``beat_data`` and 35.4 ps at the fanout counters, on
 registers that the patch does not touch; the mean rose from 284.9 to
-312.4 ps on that measure. The top times the slice with the later clock:
-the frozen top with these views starts the top's ECO at setup -35.8 ps at
-SS and hold -29.1 ps at FF (``runs/eco_top_6.rst``).
+312.4 ps on that measure. The frozen top with this run's views starts the top's ECO at setup
+-35.8 ps at SS and hold -29.1 ps at FF; its failing setup endpoints are
+the slices' ``ingress_valid`` pins, behind a hold buffer (``hold6315``)
+that this run's repair put between that port and its port buffer, which
+the mend's ``eco/port_holds.tcl`` does not move (it moves chains of two
+or more) (``runs/eco_top_6.rst``).
 
 The stage's own lines (the output of ``make eco-slice-closed``)::
 
@@ -181,6 +184,10 @@ Checks on the result
 
   ``scripts/chain_lengths.py``: chain 0 1,159 to 1,170 flip-flops (+11),
   chain 1 1,159 to 1,159. The top half needs the top's ECO.
+- ``make handoff-slice-eco HANDOFF_THREADS=2``::
+
+    handoff check: outline and 623 pins the same as in build/handoff/mxs_slice/frozen/mxs_slice.lef
+    handoff check: 12 views of mxs_slice pass
 
 .. image:: eco_slice_final.png
 

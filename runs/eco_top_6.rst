@@ -29,8 +29,23 @@ The frozen top, timed with the ECO'd slice's views before the patch::
   [INFO FLW-1221] frozen: 0 pins over the slew limit
 
 Top run 9's own sign-off had setup -4.9 ps and hold -26.5 ps on build
-G's views. The slice's ECO put its registers' clock 27.6 ps later on
-average at SS (274.8 to 302.4 ps in the views), by the 14 clock cells
-that its swap pass made slower (``runs/eco_slice_6.rst``); the top's
-paths from the slices' outputs lose that much setup, and its hold at the
-slices' inputs gets worse.
+G's views. A probe with sta on top run 9's sign-off database with the
+ECO'd slice's views (``build/eco/top_views``, func, SS parasitics) puts
+every failing setup endpoint at the slices' ``ingress_valid`` pins::
+
+  u_slice_5/ingress_valid (mxs_slice)  1223.32 1259.45  -36.13 (VIOLATED)
+  u_slice_6/ingress_valid (mxs_slice)  1219.66 1254.47  -34.81 (VIOLATED)
+  u_slice_2/ingress_valid (mxs_slice)  1239.35 1257.50  -18.16 (VIOLATED)
+  u_slice_7/ingress_last (mxs_slice)   1227.02 1223.12    3.90 (MET)
+
+On build G's views the same pins had +0.1 ps (u_slice_5) to +2.8 ps
+(u_slice_6). The slice's ECO put a hold buffer (``hold6315``, BUFx2)
+between ``ingress_valid`` and its port buffer ``input157``, on the
+segment that the pin's long paths share with its short ones, where build
+G had none (the slice's result netlist, read from the port). Its mend's
+``eco/port_holds.tcl`` moves only chains of two or more hold buffers that
+end on a port buffer (it moved those of ``ingress_data[0]`` to ``[7]``
+and ``ingress_last``), so this one stayed. The slice's
+clock also comes 27.6 ps later on average at SS (274.8 to 302.4 ps in the
+views), by the 14 clock cells that its swap pass made slower
+(``runs/eco_slice_6.rst``).

@@ -1,5 +1,5 @@
 Slice ingress hold trial: the cluster's early ingress data held inside the slice
-===============================================================================
+================================================================================
 
 Top run 9 (``runs/top_route_6.rst``) fails slack only at the slices'
 ``ingress_last`` and ``ingress_valid`` pins: hold -26.5 ps at FF and setup
@@ -59,7 +59,13 @@ Trial B: ingress_valid and ingress_last held for 50 ps
 
 The data bits keep ``-min 0``; ``ingress_valid`` and ``ingress_last``,
 which reach the slice's control registers by short paths, get ``-min
--50``::
+-50``. The trial's ``constraints/mxs_slice.func.sdc`` against 7d73b7f::
+
+  -set_input_delay {*}$outside -min 0 [get_ports {ingress_valid ingress_last ingress_data*}]
+  +set_input_delay {*}$outside -min 0 [get_ports ingress_data*]
+  +set_input_delay {*}$outside -min -50 [get_ports {ingress_valid ingress_last}]
+
+(with a comment giving the reason). The stage's lines::
 
   [INFO FLW-1220] clock swap, fast hold: worst slack -38.4 ps, total negative slack -178.0 ps
   [INFO RSZ-0032] Inserted 55 hold buffers.
@@ -98,3 +104,55 @@ buffer, on the segment that the long paths share with the short ones,
 and a fourth behind the port buffer, where its net has a single load:
 125 ps at SS on every path from ``ingress_valid``. Its estimate before
 the route (+5.7 ps) hid what the routed wires then cost.
+
+Trial B mended
+--------------
+
+``make eco-slice-mend ECO_SLICE_WORK=build/mend_trial ECO_SLICE_THREADS=8
+ECO_MEND_EDITS=eco/port_holds.tcl ECO_MEND_ROUNDS=20`` on a copy of trial
+B's result: ``eco/port_holds.tcl`` moved 2 of ``ingress_last``'s 3 hold
+buffers to its short branch (``hold5727/A``); ``ingress_valid``'s chain
+stayed, since its port buffer drives a single load (a fourth hold
+buffer). The mend's repair sized three cells on the failing paths to
+faster twins, and its route went 592, 144, 116, 4, 0. After its swap
+pass: setup +8.8 ps at SS, hold +10.0 ps at FF, no slew pin, no marker,
+mean register clock arrival 275.0 ps in the views (build G: 274.8 ps).
+
+The top on trial B's views
+--------------------------
+
+``make top-abstract`` on the mended result (one corner a session, 4
+threads), then the probe above on top run 9's sign-off database with
+these views in place of build G's. Top run 9 keeps its 21 delay buffers in
+front of the slices' ingress pins::
+
+  hold, FF:   u_slice_2/ingress_data[1] (mxs_slice)  401.19  400.93   -0.26 (VIOLATED)
+              u_slice_0/ingress_data[1] (mxs_slice)  399.71  399.65   -0.06 (VIOLATED)
+  setup, SS:  u_slice_5/ingress_valid (mxs_slice)  1171.50 1252.73  -81.23 (VIOLATED)
+              u_slice_2/ingress_valid (mxs_slice)  1187.53 1250.79  -63.26 (VIOLATED)
+              u_slice_7/ingress_last (mxs_slice)   1197.99 1222.75  -24.76 (VIOLATED)
+
+Hold at ``ingress_last`` and ``ingress_valid`` closes (from -26.5 ps),
+and setup at the same pins opens by up to 81 ps. The slice meets its own
+setup budget on those paths (``-max 600`` from its mean arrival; +8.8 ps
+at worst over the slice after the mend), yet at the top they miss: the
+top adds 40 ps of setup uncertainty at the slice pins for what the views
+leave out, keeps its 21 delay buffers there, and the hold delay sits in
+front of the long paths (4 buffers before ``ingress_valid``'s first branch, one on
+``ingress_last``). How far past the 600 ps budget the cluster's data
+arrives at each pin was not measured.
+
+Outcome
+-------
+
+The slice can hold ``ingress_valid`` and ``ingress_last`` long enough for
+the top's hold check, but not with the flow's hold repair as it stands,
+which puts the delay on the segment that the long paths share. A fix
+needs both halves of the port budget taken from the cluster: ``-min`` as
+in trial B and ``-max`` at the cluster's real arrival, so that the repair
+cannot spend the long paths' setup, and the hold buffers behind the port
+buffer on the short branches alone (``eco/port_holds.tcl`` handles only
+chains in front of a port buffer whose net branches). None of this is in
+the committed constraints: the trial's files differ from 7d73b7f in
+``constraints/mxs_slice.func.sdc`` alone, as quoted in trial B, and both
+levels and the drain ECO would have to be laid out again on it.
