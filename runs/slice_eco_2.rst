@@ -142,17 +142,59 @@ front of the long paths (4 buffers before ``ingress_valid``'s first branch, one 
 ``ingress_last``). How far past the 600 ps budget the cluster's data
 arrives at each pin was not measured.
 
+The cluster's ingress arrival at the slice pins
+-----------------------------------------------
+
+The same probe on top run 9 with build G's views, reading the latest
+arrival at SS and the earliest at FF of four ingress pins and of each
+slice's ``clk`` pin, less the views' mean register latency (274.8 ps at
+SS, 192.3 ps at FF): the data's arrival in the terms of the slice's
+``set_input_delay``, with top run 9's 21 delay buffers in place::
+
+  SS (budget -max 600)  ingress_valid +646.9 to +666.1   ingress_last +614.1 to +630.0
+                        ingress_data[0] +656.8 to +672.1 ingress_data[1] +609.9 to +626.7
+  FF (budget -min 0)    ingress_valid -7.8 to +7.5       ingress_last -20.9 to -5.6
+                        ingress_data[0] -5.7 to +9.0     ingress_data[1] -16.8 to -11.2
+
+and on pass 2's result, before those buffers (its own flow SPEF; on pass
+4's result the flow SPEF gives the same figures as sign-off's)::
+
+  SS  ingress_valid +615.0 to +637.7   ingress_last +583.0 to +595.5   ingress_data[1] +601.4 to +622.6
+  FF  ingress_valid -19.7 to -2.2      ingress_last -32.6 to -19.0     ingress_data[1] -27.0 to -10.2
+
+The slice's own constraints count from the register that
+``at_mean_arrival`` picks, 284.5 ps behind the pin at SS and 170.2 ps at
+FF on build G, not from the views' mean: in those terms each SS figure
+above is 9.7 ps smaller and each FF figure 22.1 ps larger.
+Slices 4 to 7, whose ``clk`` pins the trunk reaches 15 to 22 ps sooner,
+see the latest data. In the slice's own terms, before top run 9's
+buffers, the cluster's data reaches the pins up to 10.5 ps before the
+hold budget (``ingress_last``; ``ingress_valid`` 2.4 ps after it) and up
+to 62 ps after the setup budget (``ingress_data[0]``, whose paths in the
+slice are short, 28 ps on ``ingress_valid``). The slice's own hold check
+of ``beat_last`` has +12.4 ps at FF, so by these figures the cluster's
+data would still meet hold there (+1.9 ps); flat timing finds -1.4 ps
+with the top's buffers in place, and the views,
+with their 20 ps of margin, -26.5 ps after the top's buffers. Most of the
+top's hold miss is thus the views' and the margin's, not the slice's;
+how the views' hold at the ingress pins differs from the slice's own
+check was not traced.
+
 Outcome
 -------
 
 The slice can hold ``ingress_valid`` and ``ingress_last`` long enough for
-the top's hold check, but not with the flow's hold repair as it stands,
-which puts the delay on the segment that the long paths share. A fix
-needs both halves of the port budget taken from the cluster: ``-min`` as
-in trial B and ``-max`` at the cluster's real arrival, so that the repair
-cannot spend the long paths' setup, and the hold buffers behind the port
-buffer on the short branches alone (``eco/port_holds.tcl`` handles only
-chains in front of a port buffer whose net branches). None of this is in
-the committed constraints: the trial's files differ from 7d73b7f in
-``constraints/mxs_slice.func.sdc`` alone, as quoted in trial B, and both
-levels and the drain ECO would have to be laid out again on it.
+the top's hold check on the views, but not with the flow's hold repair as
+it stands, which puts the delay on the segment that the long paths share
+and spends the setup that the cluster's late data needs. Flat timing
+misses hold there by 1.4 ps, the views by 26.5 ps. A fix needs the hold
+delay on the short branches alone (``eco/port_holds.tcl`` handles only
+chains of two or more buffers in front of a port buffer whose net
+branches), no more of it than the check that judges the top asks for,
+and the ingress setup budget at the cluster's arrival (above), so that
+the repair cannot spend the long paths' setup; or views whose hold at the
+ingress pins agrees with flat timing, so that the top's margin there can
+shrink. None of this is in the committed constraints: the trial's files
+differ from 7d73b7f in ``constraints/mxs_slice.func.sdc`` alone, as
+quoted in trial B, and both levels and the drain ECO would have to be
+laid out again on such a change.
