@@ -167,18 +167,19 @@ The slice's own constraints count from the register that
 FF on build G, not from the views' mean: in those terms each SS figure
 above is 9.7 ps smaller and each FF figure 22.1 ps larger.
 Slices 4 to 7, whose ``clk`` pins the trunk reaches 15 to 22 ps sooner,
-see the latest data. In the slice's own terms, before top run 9's
+see the latest data. These figures take the early arrival at each
+slice's ``clk`` pin. The top's hold check takes the late one for the
+capture: at ``u_slice_2`` at FF, 255.5 ps against 224.3 ps early, 31 ps of
+the trunk's OCV that the slice's own budget, counted from an ideal clock
+at its pin, leaves out. In the slice's own terms, before top run 9's
 buffers, the cluster's data reaches the pins up to 10.5 ps before the
 hold budget (``ingress_last``; ``ingress_valid`` 2.4 ps after it) and up
 to 62 ps after the setup budget (``ingress_data[0]``, whose paths in the
-slice are short, 28 ps on ``ingress_valid``). The slice's own hold check
-of ``beat_last`` has +12.4 ps at FF, so by these figures the cluster's
-data would still meet hold there (+1.9 ps); flat timing finds -1.4 ps
-with the top's buffers in place, and the views,
-with their 20 ps of margin, -26.5 ps after the top's buffers. Most of the
-top's hold miss is thus the views' and the margin's, not the slice's;
-how the views' hold at the ingress pins differs from the slice's own
-check was not traced.
+slice are short; 28 ps on ``ingress_valid``). With the 31 ps of spread
+and the views' 20 ps of margin, the slice's +12.4 ps at ``beat_last``
+comes to about -38 ps at the top, where the views report -26.5 ps after
+the top's buffers and flat timing -1.4 ps; the differences between the
+three were not traced.
 
 Outcome
 -------
@@ -188,7 +189,8 @@ the top's hold check on the views, but not with the flow's hold repair as
 it stands, which puts the delay on the segment that the long paths share
 and spends the setup that the cluster's late data needs. Flat timing
 misses hold there by 1.4 ps, the views by 26.5 ps. A fix needs the hold
-delay on the short branches alone (``eco/port_holds.tcl`` handles only
+budget of these pins to count the trunk's spread, the hold delay on the
+short branches alone (``eco/port_holds.tcl`` handles only
 chains of two or more buffers in front of a port buffer whose net
 branches), no more of it than the check that judges the top asks for,
 and the ingress setup budget at the cluster's arrival (above), so that
