@@ -49,3 +49,28 @@ and ``ingress_last``), so this one stayed. The slice's
 clock also comes 27.6 ps later on average at SS (274.8 to 302.4 ps in the
 views), by the 14 clock cells that its swap pass made slower
 (``runs/eco_slice_6.rst``).
+
+Patch route and repair
+----------------------
+
+The patch route (89 nets, 6 threads) ran 6 rounds to no marker (2,931,
+77, 31, 2, 2, 0). On the patch's extracted parasitics::
+
+  [INFO FLW-1220] patched, slow setup: worst slack -147.3 ps, total negative slack -461.6 ps
+  [INFO FLW-1220] patched, fast hold: worst slack -26.5 ps, total negative slack -604.3 ps
+  [INFO FLW-1221] patched: 49 pins over the slew limit
+
+The repair on them (drivers sized for slew and setup, then 193 hold
+buffers, its margin not met at ``u_slice_2/ingress_valid``)::
+
+  [INFO FLW-1220] repair, slow setup: worst slack -5.2 ps, total negative slack -11.2 ps
+  [INFO FLW-1220] repair, fast hold: worst slack -35.7 ps, total negative slack -413.2 ps
+  [INFO FLW-1221] repair: 26 pins over the slew limit
+  [INFO FLW-1314] Repair: 682 nets routed again
+
+The hold left at ``ingress_valid`` is the same window as top run 9's at
+``ingress_last`` (``runs/slice_eco_2.rst``): the pin's setup at SS leaves
+no room for the delay that its hold at FF asks for.
+
+The repair route's first session (from 16:07, 6 threads) ended its first
+round with 9,000 violations after about 35 minutes.
