@@ -286,10 +286,9 @@ and grant skew by 11.7 ps each and the insertion delay by 73.1 ps.
      - ``make check-scan-shift-eco``, and its two-level case in
        ``tests/cases/scan_pair.v`` that must fail on the chain file from
        before the splice
-     - The case passes and fails as required. The slice's half passes on
-       slice ECO run 14 (2 chains, 2,329 flip-flops, chain 0 1,159 to
-       1,170; ``runs/eco_slice_6.rst``); the top's half has not run,
-       since the top's ECO on it has not finished
+     - The case passes and fails as required, and ``make
+       check-scan-shift-eco`` passes on top ECO run 7 and slice ECO run
+       14: 19 chains, 21,319 flip-flops (``runs/eco_top_6.rst``)
 
 Egress drain ECO
 ----------------
@@ -309,8 +308,9 @@ every run passing), gate-level simulation and mutants among them. Its
 routing check fails on 6 router markers at two memories' edges, and its
 equivalence check on the CRC's 32 undecided next states (a ``tool:`` row;
 the stage's own cone proof and ``make eco-slice-check`` stand in). The
-top's ECO on it (run 7, ``runs/eco_top_6.rst``) has not finished and has
-no sign-off. The ECO runs on the RTL before c2caa8c are in
+top's ECO on it (run 7, ``runs/eco_top_6.rst``) is laid out, with hold
+-38.4 ps at FF in its stage at the slices' ingress pins; its sign-off was
+running when this was written. The ECO runs on the RTL before c2caa8c are in
 ``runs/eco_slice_1.rst`` to ``eco_slice_5.rst`` and ``eco_top_1.rst`` to
 ``eco_top_5.rst``. Each miss is a row of ``signoff/pending``. The bench
 runs that the rows below name therefore ran and passed in the slice

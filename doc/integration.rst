@@ -21,7 +21,8 @@ handoff-top`` builds its 12 hand-off views, which pass the hand-off check.
 The slice's drain ECO on build G (run 14, ``runs/eco_slice_6.rst``) has a
 finished layout, with 6 router markers at memory edges and 12 hand-off
 views that pass the hand-off check; the top's ECO on it (run 7,
-``runs/eco_top_6.rst``) has not finished.
+``runs/eco_top_6.rst``) is laid out and misses hold at the slices'
+ingress pins (-38.4 ps at FF in its stage).
 ``signoff/pending`` lists each miss with its figure. Every figure below
 names the run that gave it. A figure from a plan or a trial is marked as
 such.
@@ -615,8 +616,8 @@ and lengths to ``scan_chains.txt`` beside its results.
      - The spine
      - ``clk``
      - 1,411 and 1,215 (top run 9; chain 18 has 60)
-     - One more, the ECO's ``drained_q`` in the clock control (the top's
-       ECO on c2caa8c has not finished)
+     - 1,412 and 1,215: one more in chain 16, the ECO's ``drained_q`` in
+       the clock control (top ECO run 7)
    * - 18
      - The APB slave
      - ``pclk``
@@ -632,9 +633,9 @@ length before and after. The slice's lengths above are build G's
 ``scan_chains.txt`` and, after the ECO, ``scripts/chain_lengths.py`` on
 slice ECO run 14. The frozen shift passes on top run 9 and slice build G
 for all 19 chains, 21,230 flip-flops (``runs/top_route_6.rst``). After the
-ECO, the slice's 2 chains (2,329 flip-flops) shift through on run 14
-(``runs/eco_slice_6.rst``); the top's chains after its ECO have not been
-shifted, since that ECO has not finished.
+ECO, ``make check-scan-shift-eco`` shifts all 19 chains, 21,319
+flip-flops, through top ECO run 7 on slice ECO run 14
+(``runs/eco_top_6.rst``).
 
 After the egress drain ECO
 --------------------------
@@ -674,5 +675,5 @@ fails routing on 6 router markers at memory edges and the equivalence
 check's ``tool:`` row. The ECO puts the slice's registers' clock 27.6 ps
 later on average at SS (302.4 ps behind the pin, against 274.8 ps), so the
 top's paths at the slice pins change with it. The top's ECO (run 7,
-``runs/eco_top_6.rst``) has not finished, so there are no ``eco`` views of
-the top; build them with ``make handoff-top-eco`` once it has.
+``runs/eco_top_6.rst``) is laid out; ``make handoff-top-eco`` builds its
+views (see that record for the run).

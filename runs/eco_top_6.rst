@@ -72,5 +72,50 @@ The hold left at ``ingress_valid`` is the same window as top run 9's at
 ``ingress_last`` (``runs/slice_eco_2.rst``): the pin's setup at SS leaves
 no room for the delay that its hold at FF asks for.
 
-The repair route's first session (from 16:07, 6 threads) ended its first
-round with 9,000 violations after about 35 minutes.
+The repair route's first session (from 16:07, 6 threads) routed to no
+marker in 5 rounds (9,000, 362, 162, 2, 0). On its extraction, and after
+the swap pass (3.6 minutes; no cell to a faster twin, 2 clock cells to
+slower ones)::
+
+  [INFO FLW-1220] after, slow setup: worst slack -1.2 ps, total negative slack -2.1 ps
+  [INFO FLW-1220] after, fast hold: worst slack -38.4 ps, total negative slack -480.4 ps
+  [INFO FLW-1220] after swap, slow setup: worst slack 10.0 ps, total negative slack 0.0 ps
+  [INFO FLW-1220] after swap, fast hold: worst slack -38.4 ps, total negative slack -523.0 ps
+  [INFO FLW-1220] after swap, typical hold: worst slack -0.6 ps, total negative slack -0.6 ps
+  [INFO FLW-1221] after swap: 0 pins over the slew limit
+
+The stage ended at 17:36 with its report and GDS and wrote its input
+hash.
+
+Checks on the result
+--------------------
+
+- ``make check-scan-shift-eco`` (17:37 to 17:44): chain lengths before
+  and after the ECO, then the shift through both levels' ECO netlists
+  against the ECO's own ``scan_chains.txt``, and the two-level case,
+  which passes with its spliced chain file and fails with the one from
+  before the splice, as it must::
+
+    mxs_top      chain   frozen     eco  change  through
+                     0     1159    1170     +11  u_slice_0 chain 0
+                     1     1159    1159      +0  u_slice_0 chain 1
+                    ...    (chains 2 to 15 likewise, +11 on each slice's chain 0)
+                    16     1411    1412      +1
+                    17     1215    1215      +0
+                    18       60      60      +0
+                   all    21230   21319     +89
+    scan_shift: PASS mxs_slice: 2 chains, 2329 flip-flops shifted and checked
+    scan_shift: PASS mxs_top: 19 chains, 21319 flip-flops shifted and checked
+
+- ``signoff run signoff/mxs_top_eco.toml -D eco=build/eco --out
+  build/eco/signoff_top -j 8 --record`` started at 17:37. Its slack check
+  had ended when this was written (setup passes at every corner)::
+
+    FAIL  slack        28 of 30 items passed, 301 s
+          fail hold/func/FF: -0.037666 ns (at least 0), ingress_valid[2] to u_slice_2/ingress_valid; 33 of 7746 endpoints miss, by 0.4983 ns in all
+          fail hold/scan_shift/FF: -0.037666 ns (at least 0), ingress_valid[2] to u_slice_2/ingress_valid; 33 of 7746 endpoints miss, by 0.4983 ns in all
+
+  Lock, rebuilt, size, structure, equivalence, bench (16 of 16),
+  placement, design, coverage, RTL, crossings, frozen, parasitics,
+  electrical, corners, grid and gate-level simulation had passed by then; DRC, LVS, routing, IR drop,
+  mutants and the rest were running.

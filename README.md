@@ -22,8 +22,9 @@ SIGNOFF PASS, setup +8.0 ps, hold +8.5 ps, IR drop 0.399%. Top run 9 on it
 (`runs/top_route_6.rst`) fails slack alone. The slice's drain ECO on build
 G (run 14, `runs/eco_slice_6.rst`) fails routing on 6 router markers and
 the CRC equivalence `tool:` row; the top's ECO on it (run 7,
-`runs/eco_top_6.rst`) has not finished. Their state is in
-`signoff/pending`. Figures marked "RTL before c2caa8c" below are from
+`runs/eco_top_6.rst`) is laid out, with setup +10.0 ps and hold -38.4 ps
+at FF in its own stage, and its sign-off was running when this was
+written. Their state is in `signoff/pending`. Figures marked "RTL before c2caa8c" below are from
 slice build E and top run 7b, whose layouts are of the earlier RTL and no
 longer at hand.
 
@@ -36,8 +37,8 @@ Each figure names the run and commit that made it.
 | Workload throughput (lowest of 16 ports) | at least 99% | 100.00% (sign-off bench of slice build G, d7e9fec) | 100% (`make eco-bench` at df21611, both levels, RTL; sign-off bench of slice ECO run 14, 7d73b7f) | bench `workload`, runs/slice_route_4.rst |
 | Idle latency, last ingress beat to first egress beat | at most 25 cycles | 20 (sign-off bench of slice build G) | 20 (`make eco-bench`, RTL; sign-off bench of slice ECO run 14) | bench `idle_latency` |
 | Buffer cells left after a disabled port drains | at most 0 | - | 0 (`FIGURE drain_left_cells`, both levels, RTL, `make eco-bench` at df21611; slice ECO run 14's sign-off bench) | `make eco-bench` |
-| Setup at 900 MHz, SS with 5% OCV | slack at least 0 | slice +8.0 ps (build G sign-off); top run 9 -4.9 ps on the slice views with their 40 ps margin, flat -1.3 ps (ingress_last[7] and [6] into the slices) | slice ECO run 14 +1.1 ps (its sign-off, 7d73b7f); top ECO run 7 not finished (the frozen top with the ECO'd slice's views: -35.8 ps before its repair) | runs/slice_route_4.rst, runs/top_route_6.rst, runs/eco_slice_6.rst |
-| Hold, SS and FF | slack at least 0 | slice +8.5 ps (build G sign-off); top run 9 -26.5 ps at FF on the slice views with their 20 ps margin, flat -1.4 ps at FF (ingress_last[2] and [3]) in func, +11.0 ps in scan shift | slice ECO run 14 +2.8 ps at FF (its sign-off); top ECO run 7 not finished (frozen top with the ECO'd views: -29.1 ps at FF) | runs/slice_route_4.rst, runs/top_route_6.rst, runs/eco_slice_6.rst |
+| Setup at 900 MHz, SS with 5% OCV | slack at least 0 | slice +8.0 ps (build G sign-off); top run 9 -4.9 ps on the slice views with their 40 ps margin, flat -1.3 ps (ingress_last[7] and [6] into the slices) | slice ECO run 14 +1.1 ps (its sign-off, 7d73b7f); top ECO run 7 +10.0 ps in its stage (sign-off not finished) | runs/slice_route_4.rst, runs/top_route_6.rst, runs/eco_slice_6.rst |
+| Hold, SS and FF | slack at least 0 | slice +8.5 ps (build G sign-off); top run 9 -26.5 ps at FF on the slice views with their 20 ps margin, flat -1.4 ps at FF (ingress_last[2] and [3]) in func, +11.0 ps in scan shift | slice ECO run 14 +2.8 ps at FF (its sign-off); top ECO run 7 -38.4 ps at FF in its stage (sign-off not finished), the same window at the slices' ingress pins as top run 9 | runs/slice_route_4.rst, runs/top_route_6.rst, runs/eco_slice_6.rst |
 | Request and grant skew, flat at SS | within 30 ps | request -19.8 to 41.7 ps, grant -41.7 to 24.8 ps (top run 9 and build G, flat) | not measured on c2caa8c | `make check-flat`, runs/top_route_6.rst |
 | Starting slice utilization | 53% | 53.0% (slice v3; the outline is unchanged, and build G's sign-off gives 16,482 um2 against the die area goal of 16,490 um2) | kept by the ECO's frozen outline | `make check-slice`, run v3 |
 | Widest plain channel in the slice | at most 10 um | 9.7 um (slice v3; the macro placement is unchanged) | kept | `make check-slice`, run v3 |
@@ -55,11 +56,13 @@ ps and hold -26.5 ps at the slices' ingress pins on the views), and its
 scan chains shift through. Slice ECO run 14 passes slack, DRC, LVS, IR
 drop, the bench and the shift through its chains, and fails routing (6
 router markers at memory edges) and the CRC equivalence `tool:` row.
-Open: the top's slack, flat timing at the ingress ports (-1.3 ps setup,
--1.4 ps hold), skew, insertion delay and idle power on build G; the
-slice ECO's router markers; the top's ECO (run 7, not finished), its
-sign-off, flat timing, scan shift and hand-off views after the ECO;
-release 1.0. `signoff/pending` lists each miss with its figure.
+Both levels' scan chains shift through after the drain ECO (`make
+check-scan-shift-eco`: 19 chains, 21,319 flip-flops). Open: the top's
+slack, flat timing at the ingress ports (-1.3 ps setup, -1.4 ps hold),
+skew, insertion delay and idle power on build G; the slice ECO's router
+markers; the top ECO's hold at the slices' ingress pins (-38.4 ps at FF
+in its stage), its sign-off, flat timing and hand-off views after the
+ECO; release 1.0. `signoff/pending` lists each miss with its figure.
 
 ## Using the repository
 
