@@ -676,4 +676,6 @@ check's ``tool:`` row. The ECO puts the slice's registers' clock 27.6 ps
 later on average at SS (302.4 ps behind the pin, against 274.8 ps), so the
 top's paths at the slice pins change with it. The top's ECO (run 7,
 ``runs/eco_top_6.rst``) is laid out; ``make handoff-top-eco`` builds its
-views (see that record for the run).
+12 views, which pass the hand-off check with the frozen top's outline and
+2,222 pins. Its sign-off misses hold at the slices' ``ingress_valid`` pins
+(-37.7 ps at FF).

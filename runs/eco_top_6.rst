@@ -107,6 +107,12 @@ Checks on the result
     scan_shift: PASS mxs_slice: 2 chains, 2329 flip-flops shifted and checked
     scan_shift: PASS mxs_top: 19 chains, 21319 flip-flops shifted and checked
 
+- ``make handoff-top-eco HANDOFF_THREADS=2`` (17:44 to 18:00), on the
+  ECO'd slice's views::
+
+    handoff check: outline and 2222 pins the same as in build/handoff/mxs_top/frozen/mxs_top.lef
+    handoff check: 12 views of mxs_top pass
+
 - ``signoff run signoff/mxs_top_eco.toml -D eco=build/eco --out
   build/eco/signoff_top -j 8 --record`` started at 17:37. Its slack check
   had ended when this was written (setup passes at every corner)::
@@ -117,5 +123,6 @@ Checks on the result
 
   Lock, rebuilt, size, structure, equivalence, bench (16 of 16),
   placement, design, coverage, RTL, crossings, frozen, parasitics,
-  electrical, corners, grid and gate-level simulation had passed by then; DRC, LVS, routing, IR drop,
-  mutants and the rest were running.
+  electrical, corners, grid, gate-level simulation, power, macros,
+  exceptions, clocks, constraints and LVS had passed by 18:00; DRC,
+  routing, IR drop, mutants and the rest were running.

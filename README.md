@@ -61,8 +61,8 @@ check-scan-shift-eco`: 19 chains, 21,319 flip-flops). Open: the top's
 slack, flat timing at the ingress ports (-1.3 ps setup, -1.4 ps hold),
 skew, insertion delay and idle power on build G; the slice ECO's router
 markers; the top ECO's hold at the slices' ingress pins (-38.4 ps at FF
-in its stage), its sign-off, flat timing and hand-off views after the
-ECO; release 1.0. `signoff/pending` lists each miss with its figure.
+in its stage and -37.7 ps in its sign-off's slack check), the rest of
+that sign-off and flat timing after the ECO; release 1.0. `signoff/pending` lists each miss with its figure.
 
 ## Using the repository
 
