@@ -810,7 +810,7 @@ ideal clocks before the clock tree stage.
      - eco_slice_6.rst
    * - Slice ingress hold trial on build G (make slice-eco at 7d73b7f with the slice's ingress hold constraint changed, separate checkout)
      - slice
-     - trial A (all ingress inputs -min -50 ps): 540 hold buffers, incremental global route over two hours, stopped; trial B (ingress_valid and ingress_last only): 55 hold buffers, routed setup -38.3 ps behind ingress_valid's shared hold buffers; its mend +8.8 ps, hold +10.0 ps, no marker; top run 9 on its views: hold at the ingress pins closes (worst -0.26 ps at ingress_data[1]), setup -81.2 ps at ingress_valid
+     - trial A (all ingress inputs -min -50 ps): 540 hold buffers, incremental global route over two hours, stopped; trial B (ingress_valid and ingress_last only): 55 hold buffers, routed setup -38.3 ps behind ingress_valid's shared hold buffers; its mend +8.8 ps, hold +10.0 ps, no marker; top run 9 on its views: hold at the ingress pins closes (worst -0.26 ps at ingress_data[1]), setup -81.2 ps at ingress_valid; trial C (-max 640 ps on ingress_valid, -min -45 ps on both): routed setup -23.8 ps behind ingress_valid, top hold closes (+0.96 ps), setup -77.6 ps
      - +8.8 (trial B mended)
      - 0
      - +44.3 / +10.0

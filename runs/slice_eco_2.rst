@@ -181,6 +181,35 @@ comes to about -38 ps at the top, where the views report -26.5 ps after
 the top's buffers and flat timing -1.4 ps; the differences between the
 three were not traced.
 
+Trial C: both halves of the budget from the cluster
+---------------------------------------------------
+
+The same stage with ``-max 640`` on ``ingress_valid`` (the cluster's
+arrival on pass 2, in the slice's own terms, is up to 628 ps) and ``-min
+-45`` on ``ingress_valid`` and ``ingress_last`` (the trunk's 31 ps of
+spread and the views' margin on top of the cluster's early data), the
+rest as at 7d73b7f::
+
+  [INFO RSZ-0032] Inserted 47 hold buffers.
+  [INFO FLW-1220] sizing and hold repair, slow setup: worst slack 9.5 ps, total negative slack 0.0 ps
+  [INFO FLW-1220] sizing and hold repair, fast hold: worst slack 9.0 ps, total negative slack 0.0 ps
+  route sessions: DRT-1231 on the same two SI pins; 1 marker; 0 markers
+  [INFO FLW-1220] after, slow setup: worst slack -23.8 ps, total negative slack -50.0 ps
+  [INFO FLW-1220] after, fast hold: worst slack 9.8 ps, total negative slack 0.0 ps
+  [INFO FLW-1221] after: 6 pins over the slew limit
+
+The repair's estimate kept setup (+9.5 ps, as build G's stage), but the
+routed result misses by 26.2 ps at ``u_gate_stamp``'s enable, again behind
+``ingress_valid``: a hold buffer (``hold5714``) between the port and its
+port buffer and another (``hold5715``) behind it, before the first
+branch. On top run 9 with this result's views (no mend), hold at the
+ingress pins closes (worst +0.96 ps, at ``ingress_data[1]``) and setup
+misses by up to 77.6 ps at ``ingress_valid`` and 70.9 ps at
+``ingress_last``. The setup budget alone does not keep the repair off the
+shared segment, since it judges setup on estimated wires and the route
+costs more; the hold buffers must be put on the short branches by the
+flow itself.
+
 Outcome
 -------
 
@@ -193,10 +222,11 @@ budget of these pins to count the trunk's spread, the hold delay on the
 short branches alone (``eco/port_holds.tcl`` handles only
 chains of two or more buffers in front of a port buffer whose net
 branches), no more of it than the check that judges the top asks for,
-and the ingress setup budget at the cluster's arrival (above), so that
-the repair cannot spend the long paths' setup; or views whose hold at the
+and the ingress setup budget at the cluster's arrival (above), which
+trial C shows does not keep the repair off the shared segment by itself;
+or views whose hold at the
 ingress pins agrees with flat timing, so that the top's margin there can
 shrink. None of this is in the committed constraints: the trial's files
 differ from 7d73b7f in ``constraints/mxs_slice.func.sdc`` alone, as
-quoted in trial B, and both levels and the drain ECO would have to be
+quoted in trial B and set out in trial C, and both levels and the drain ECO would have to be
 laid out again on such a change.
