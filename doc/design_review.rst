@@ -308,9 +308,11 @@ every run passing), gate-level simulation and mutants among them. Its
 routing check fails on 6 router markers at two memories' edges, and its
 equivalence check on the CRC's 32 undecided next states (a ``tool:`` row;
 the stage's own cone proof and ``make eco-slice-check`` stand in). The
-top's ECO on it (run 7, ``runs/eco_top_6.rst``) is laid out, with hold
--38.4 ps at FF in its stage at the slices' ingress pins; its sign-off was
-running when this was written. The ECO runs on the RTL before c2caa8c are in
+top's ECO on it (run 7, ``runs/eco_top_6.rst``) gives SIGNOFF FAIL with
+28 checks passed, DRC, LVS, IR drop, equivalence, bench
+(``drain_left_cells`` 0, every run passing), gate-level simulation and
+mutants among them; it misses hold at the slices' ingress pins (-37.7 ps
+at FF), and its levels check reads the slice's FAIL. The ECO runs on the RTL before c2caa8c are in
 ``runs/eco_slice_1.rst`` to ``eco_slice_5.rst`` and ``eco_top_1.rst`` to
 ``eco_top_5.rst``. Each miss is a row of ``signoff/pending``. The bench
 runs that the rows below name therefore ran and passed in the slice

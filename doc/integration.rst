@@ -21,8 +21,8 @@ handoff-top`` builds its 12 hand-off views, which pass the hand-off check.
 The slice's drain ECO on build G (run 14, ``runs/eco_slice_6.rst``) has a
 finished layout, with 6 router markers at memory edges and 12 hand-off
 views that pass the hand-off check; the top's ECO on it (run 7,
-``runs/eco_top_6.rst``) is laid out and misses hold at the slices'
-ingress pins (-38.4 ps at FF in its stage).
+``runs/eco_top_6.rst``) is laid out and its sign-off misses hold at the
+slices' ingress pins (-37.7 ps at FF).
 ``signoff/pending`` lists each miss with its figure. Every figure below
 names the run that gave it. A figure from a plan or a trial is marked as
 such.
@@ -678,4 +678,6 @@ top's paths at the slice pins change with it. The top's ECO (run 7,
 ``runs/eco_top_6.rst``) is laid out; ``make handoff-top-eco`` builds its
 12 views, which pass the hand-off check with the frozen top's outline and
 2,222 pins. Its sign-off misses hold at the slices' ``ingress_valid`` pins
-(-37.7 ps at FF).
+(-37.7 ps at FF on the views); flat timing after the ECO (``make
+check-flat-eco``) misses the same ports by 8.3 ps of setup and 2.4 ps of
+hold, with the insertion delay at 694.1 ps.

@@ -114,15 +114,40 @@ Checks on the result
     handoff check: 12 views of mxs_top pass
 
 - ``signoff run signoff/mxs_top_eco.toml -D eco=build/eco --out
-  build/eco/signoff_top -j 8 --record`` started at 17:37. Its slack check
-  had ended when this was written (setup passes at every corner)::
+  build/eco/signoff_top -j 8 --record`` (17:37 to 18:48)::
 
     FAIL  slack        28 of 30 items passed, 301 s
           fail hold/func/FF: -0.037666 ns (at least 0), ingress_valid[2] to u_slice_2/ingress_valid; 33 of 7746 endpoints miss, by 0.4983 ns in all
           fail hold/scan_shift/FF: -0.037666 ns (at least 0), ingress_valid[2] to u_slice_2/ingress_valid; 33 of 7746 endpoints miss, by 0.4983 ns in all
+    FAIL  levels       0 of 1 items passed, 0 s
+          fail mxs_slice: build/eco/signoff_slice/report.json says FAIL
+    FAIL  goals        5 of 6 items passed, 0 s
+          fail hold_slack_ns: -0.037666 (at least 0)
+    SIGNOFF FAIL mxs_top_eco (not signed off): 28 passed; failed: slack, levels, goals; not applicable: antenna, faults, record
+    figures: ... bench_drain_left_cells=0 ... cell_area_um2=4302.2 wire_length_um=6.1159e+05 power_mw=457.36
+             setup_slack_ns=0.009715 hold_slack_ns=-0.037666
 
-  Lock, rebuilt, size, structure, equivalence, bench (16 of 16),
-  placement, design, coverage, RTL, crossings, frozen, parasitics,
-  electrical, corners, grid, gate-level simulation, power, macros,
-  exceptions, clocks, constraints and LVS had passed by 18:00; DRC,
-  routing, IR drop, mutants and the rest were running.
+  Setup passes at every corner (+9.7 ps). DRC (258 rules), LVS,
+  routing, IR drop (1.408% VDD, 1.639% VSS against 2.4%), electrical,
+  equivalence, frozen, bench (16 of 16, ``drain_left_cells`` 0), gate-level
+  simulation, mutants and the rest pass. Slack and the hold goal fail on
+  the hold at the slices' ingress pins above; levels fails because the
+  slice ECO's sign-off (run 14) fails routing and its equivalence
+  ``tool:`` row. The 22 figures went to ``runs/signoff.csv``.
+- ``make check-flat-eco`` (18:49 to 19:11), flat timing of top ECO run 7
+  with all eight slices of slice ECO run 14 from both sign-off runs'
+  netlists and parasitics::
+
+    func slow:    setup wns -8.3 tns -27.1 violations 4   (ingress_data[129] -> u_slice_1/u_ingress.ingress_ready, ingress_last[0] -> u_slice_0 ...)
+                  hold wns 25.0
+    func fast:    setup wns 228.5, hold wns -2.4 tns -4.5 violations 3   (ingress_valid[2] -> u_slice_2/u_ingress.beat_valid$_DFF_P_/D)
+    func typical: setup wns 147.3, hold wns 17.8, pass
+    scan_shift:   pass at every corner (hold 11.1 ps at worst, at FF)
+    insertion: spine 584.6 to 670.0 ps, slices up to 683.5 to 694.1 ps; worst 694.1 against 595
+    skew: request -29.2 to 19.4 ps; grant -19.4 to 35.7 ps, over the 30 ps target
+
+  Flat timing misses by 8.3 ps of setup and 2.4 ps of hold at the same
+  ingress ports where the views, with their margins, miss hold by 37.7
+  ps. The insertion delay rose from 668.1 ps (top run 9 and build G) by
+  the slice ECO's later clock.
+

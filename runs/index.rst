@@ -820,11 +820,11 @@ ideal clocks before the clock tree stage.
      - slice_eco_2.rst
    * - Top ECO run 7 on slice ECO run 14 (make eco-top at 7d73b7f)
      - top ECO
-     - frozen top on the ECO'd views: setup -35.8 ps at the slices' ingress_valid pins, hold -29.1 ps; patch (one register added) agrees at all 6,163 endpoints; patch route 6 rounds to no marker; repair setup -5.2 ps, hold -35.7 ps (193 hold buffers, margin not met at u_slice_2/ingress_valid); repair route 5 rounds to no marker; after the swap pass setup +10.0 ps, hold -38.4 ps at FF; make check-scan-shift-eco passes (19 chains, 21,319 flip-flops)
-     - +10.0
+     - frozen top on the ECO'd views: setup -35.8 ps at the slices' ingress_valid pins, hold -29.1 ps; patch (one register added) agrees at all 6,163 endpoints; patch route 6 rounds to no marker; repair setup -5.2 ps, hold -35.7 ps (193 hold buffers, margin not met at u_slice_2/ingress_valid); repair route 5 rounds to no marker; after the swap pass setup +10.0 ps, hold -38.4 ps at FF; make check-scan-shift-eco passes (19 chains, 21,319 flip-flops); hand-off views pass; sign-off SIGNOFF FAIL, 28 passed (slack: hold -37.7 ps at FF at the ingress pins; levels; goals), DRC, LVS, IR 1.639%, bench, mutants pass; flat setup -8.3 ps, hold -2.4 ps, grant skew 35.7 ps, insertion 694.1 ps
+     - +9.7 (sign-off)
      - 0
-     - +27.1 / -38.4
+     - +27.1 / -37.7 (sign-off)
      -
-     - 0 (route)
-     -
+     - 0 (route), DRC pass
+     - 4,302.2 cells
      - eco_top_6.rst

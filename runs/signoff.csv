@@ -61,3 +61,25 @@ mxs_top,setup_slack_ns,-0.004872
 mxs_top,synth_cells,16785
 mxs_top,timed_endpoints,17718
 mxs_top,wire_length_um,601843
+mxs_top_eco,bench_apb_ready_after_reset_ns,169.4
+mxs_top_eco,bench_cycles,9229
+mxs_top_eco,bench_drain_left_cells,0
+mxs_top_eco,bench_idle_end_ns,5953.3
+mxs_top_eco,bench_idle_latency_cycles,20
+mxs_top_eco,bench_idle_start_ns,3731.3
+mxs_top_eco,bench_load_end_ns,3232.46
+mxs_top_eco,bench_load_start_ns,1241.55
+mxs_top_eco,bench_throughput_pct,100
+mxs_top_eco,cell_area_um2,4302.18
+mxs_top_eco,core_area_um2,163108
+mxs_top_eco,die_area_um2,163266
+mxs_top_eco,excepted_endpoints,236
+mxs_top_eco,exceptions,8
+mxs_top_eco,hold_slack_ns,-0.037666
+mxs_top_eco,max_delays_ns,11.111
+mxs_top_eco,period_ns,1.111
+mxs_top_eco,power_mw,457.359
+mxs_top_eco,setup_slack_ns,0.009715
+mxs_top_eco,synth_cells,16825
+mxs_top_eco,timed_endpoints,17722
+mxs_top_eco,wire_length_um,611594

@@ -22,9 +22,9 @@ SIGNOFF PASS, setup +8.0 ps, hold +8.5 ps, IR drop 0.399%. Top run 9 on it
 (`runs/top_route_6.rst`) fails slack alone. The slice's drain ECO on build
 G (run 14, `runs/eco_slice_6.rst`) fails routing on 6 router markers and
 the CRC equivalence `tool:` row; the top's ECO on it (run 7,
-`runs/eco_top_6.rst`) is laid out, with setup +10.0 ps and hold -38.4 ps
-at FF in its own stage, and its sign-off was running when this was
-written. Their state is in `signoff/pending`. Figures marked "RTL before c2caa8c" below are from
+`runs/eco_top_6.rst`) fails slack and the hold goal alone among its own
+checks (hold -37.7 ps at FF at the slices' ingress pins; SIGNOFF FAIL, 28
+passed, with the levels check reading the slice ECO's FAIL). Their state is in `signoff/pending`. Figures marked "RTL before c2caa8c" below are from
 slice build E and top run 7b, whose layouts are of the earlier RTL and no
 longer at hand.
 
@@ -37,15 +37,15 @@ Each figure names the run and commit that made it.
 | Workload throughput (lowest of 16 ports) | at least 99% | 100.00% (sign-off bench of slice build G, d7e9fec) | 100% (`make eco-bench` at df21611, both levels, RTL; sign-off bench of slice ECO run 14, 7d73b7f) | bench `workload`, runs/slice_route_4.rst |
 | Idle latency, last ingress beat to first egress beat | at most 25 cycles | 20 (sign-off bench of slice build G) | 20 (`make eco-bench`, RTL; sign-off bench of slice ECO run 14) | bench `idle_latency` |
 | Buffer cells left after a disabled port drains | at most 0 | - | 0 (`FIGURE drain_left_cells`, both levels, RTL, `make eco-bench` at df21611; slice ECO run 14's sign-off bench) | `make eco-bench` |
-| Setup at 900 MHz, SS with 5% OCV | slack at least 0 | slice +8.0 ps (build G sign-off); top run 9 -4.9 ps on the slice views with their 40 ps margin, flat -1.3 ps (ingress_last[7] and [6] into the slices) | slice ECO run 14 +1.1 ps (its sign-off, 7d73b7f); top ECO run 7 +10.0 ps in its stage (sign-off not finished) | runs/slice_route_4.rst, runs/top_route_6.rst, runs/eco_slice_6.rst |
-| Hold, SS and FF | slack at least 0 | slice +8.5 ps (build G sign-off); top run 9 -26.5 ps at FF on the slice views with their 20 ps margin, flat -1.4 ps at FF (ingress_last[2] and [3]) in func, +11.0 ps in scan shift | slice ECO run 14 +2.8 ps at FF (its sign-off); top ECO run 7 -38.4 ps at FF in its stage (sign-off not finished), the same window at the slices' ingress pins as top run 9 | runs/slice_route_4.rst, runs/top_route_6.rst, runs/eco_slice_6.rst |
-| Request and grant skew, flat at SS | within 30 ps | request -19.8 to 41.7 ps, grant -41.7 to 24.8 ps (top run 9 and build G, flat) | not measured on c2caa8c | `make check-flat`, runs/top_route_6.rst |
+| Setup at 900 MHz, SS with 5% OCV | slack at least 0 | slice +8.0 ps (build G sign-off); top run 9 -4.9 ps on the slice views with their 40 ps margin, flat -1.3 ps (ingress_last[7] and [6] into the slices) | slice ECO run 14 +1.1 ps (its sign-off, 7d73b7f); top ECO run 7 +9.7 ps (its sign-off, 7d73b7f), flat -8.3 ps (ingress_data[129] and ingress_last[0] into the slices) | runs/slice_route_4.rst, runs/top_route_6.rst, runs/eco_slice_6.rst, runs/eco_top_6.rst |
+| Hold, SS and FF | slack at least 0 | slice +8.5 ps (build G sign-off); top run 9 -26.5 ps at FF on the slice views with their 20 ps margin, flat -1.4 ps at FF (ingress_last[2] and [3]) in func, +11.0 ps in scan shift | slice ECO run 14 +2.8 ps at FF (its sign-off); top ECO run 7 -37.7 ps at FF (its sign-off: ingress_valid[2] to u_slice_2/ingress_valid, 33 endpoints), flat -2.4 ps at FF (ingress_valid[2] to beat_valid) | runs/slice_route_4.rst, runs/top_route_6.rst, runs/eco_slice_6.rst, runs/eco_top_6.rst |
+| Request and grant skew, flat at SS | within 30 ps | request -19.8 to 41.7 ps, grant -41.7 to 24.8 ps (top run 9 and build G, flat) | request -29.2 to 19.4 ps, grant -19.4 to 35.7 ps (top ECO run 7 and slice ECO run 14, flat, `make check-flat-eco`) | `make check-flat`, runs/top_route_6.rst, runs/eco_top_6.rst |
 | Starting slice utilization | 53% | 53.0% (slice v3; the outline is unchanged, and build G's sign-off gives 16,482 um2 against the die area goal of 16,490 um2) | kept by the ECO's frozen outline | `make check-slice`, run v3 |
 | Widest plain channel in the slice | at most 10 um | 9.7 um (slice v3; the macro placement is unchanged) | kept | `make check-slice`, run v3 |
 | SLVT share of cells | at most 25% | slice 9.40%, top 1.46%, 8.24% in all (`make check-slvt-final` on build G and top run 9, ec4ff8e) | not measured on c2caa8c | `make check-slvt-final` |
-| Insertion delay, `clk` to registers, SS with OCV | at most 595 ps | 668.1 ps (top run 9 and build G, flat: spine 584.3 to 668.1 ps, slices up to 643.9 ps) | not measured on c2caa8c | `make check-flat`, runs/top_route_6.rst |
+| Insertion delay, `clk` to registers, SS with OCV | at most 595 ps | 668.1 ps (top run 9 and build G, flat: spine 584.3 to 668.1 ps, slices up to 643.9 ps) | 694.1 ps (top ECO run 7 and slice ECO run 14, flat: spine up to 670.0 ps, slices up to 694.1 ps) | `make check-flat`, runs/top_route_6.rst, runs/eco_top_6.rst |
 | Idle standard-cell power, share of full load | at most 15% | 19.60% (top run 9 and build G; clock switching 14.0 of 19.8 idle mW) | not run | `make check-idle-power`, runs/top_route_6.rst |
-| Static IR drop, per rail | at most 3% (slice 0.6%, top 2.4%) | slice 0.325% VDD, 0.399% VSS (build G sign-off); top 1.629% (run 9 sign-off) | slice ECO run 14 0.396% VDD, 0.441% VSS (its sign-off); top not run | runs/slice_route_4.rst, runs/top_route_6.rst, runs/eco_slice_6.rst |
+| Static IR drop, per rail | at most 3% (slice 0.6%, top 2.4%) | slice 0.325% VDD, 0.399% VSS (build G sign-off); top 1.629% (run 9 sign-off) | slice ECO run 14 0.396% VDD, 0.441% VSS; top ECO run 7 1.408% VDD, 1.639% VSS (their sign-offs) | runs/slice_route_4.rst, runs/top_route_6.rst, runs/eco_slice_6.rst, runs/eco_top_6.rst |
 
 Closed against their limits on c2caa8c: every target of the slice
 (build G's SIGNOFF PASS); the throughput, latency, utilization, channel,
@@ -60,9 +60,10 @@ Both levels' scan chains shift through after the drain ECO (`make
 check-scan-shift-eco`: 19 chains, 21,319 flip-flops). Open: the top's
 slack, flat timing at the ingress ports (-1.3 ps setup, -1.4 ps hold),
 skew, insertion delay and idle power on build G; the slice ECO's router
-markers; the top ECO's hold at the slices' ingress pins (-38.4 ps at FF
-in its stage and -37.7 ps in its sign-off's slack check), the rest of
-that sign-off and flat timing after the ECO; release 1.0. `signoff/pending` lists each miss with its figure.
+markers; the top ECO's hold at the slices' ingress pins (-37.7 ps at FF
+in its sign-off, which passes DRC, LVS, IR drop, the bench and every
+other check of its own; flat, -8.3 ps setup and -2.4 ps hold at the same
+ports), and the skew and insertion delay after the ECO; release 1.0. `signoff/pending` lists each miss with its figure.
 
 ## Using the repository
 
