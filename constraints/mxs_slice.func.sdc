@@ -21,8 +21,25 @@ set outside [at_mean_arrival clk]
 
 # Ingress, east edge. The cluster's 550 ps, plus 30 ps for the port buffer in
 # the strip and its wire, plus 20 ps of skew between slices.
-set_input_delay {*}$outside -max 600 [get_ports {ingress_valid ingress_last ingress_data*}]
-set_input_delay {*}$outside -min 0 [get_ports {ingress_valid ingress_last ingress_data*}]
+set_input_delay {*}$outside -max 600 [get_ports ingress_data*]
+set_input_delay {*}$outside -min 0 [get_ports ingress_data*]
+
+# Valid, last and the destination bitmap (bits 7 to 0) reach the ready
+# flip-flop within the cycle by long paths and the beat registers by short
+# ones, and the top can delay neither without failing the other. Read on
+# top run 9 (runs/slice_eco_2.rst), the cluster's data reach these pins up
+# to 628 ps after the slice's mean register arrival at SS, in this file's
+# terms, and up to 10.5 ps before it at FF. The top checks the slice's pins
+# against the pin's late clock, 31 ps of the trunk's spread at FF that a
+# clock ideal at the pin leaves out, and against its views with 40 ps more
+# setup and 20 ps more hold uncertainty (constraints/mxs_top.common.sdc).
+# The slice therefore meets these pins' setup from 680 ps and their hold
+# from 60 ps before its mean arrival, and keeps the hold delay on the
+# branches to the short paths (flow/mxs_slice/ingress_holds.tcl).
+set ingress_control [get_ports {ingress_valid ingress_last ingress_data[0] ingress_data[1]
+  ingress_data[2] ingress_data[3] ingress_data[4] ingress_data[5] ingress_data[6] ingress_data[7]}]
+set_input_delay {*}$outside -max 680 $ingress_control
+set_input_delay {*}$outside -min -60 $ingress_control
 set_output_delay {*}$outside -max 600 [get_ports ingress_ready]
 set_output_delay {*}$outside -min 0 [get_ports ingress_ready]
 

@@ -7,6 +7,15 @@ set ::eco_dir [file dirname [file normalize [info script]]]
 source $::eco_dir/../flow/mxs_slice/eco_procs.tcl
 source $::eco_dir/patch.tcl
 source $::eco_dir/bins.tcl
+source $::eco_dir/../flow/mxs_slice/ingress_holds.tcl
+
+# The slice's ingress control ports take their hold delay on the short
+# branches before the hold repair, as in the slice's own flow
+proc ingress_holds_of_slice {block margin refresh_command} {
+  if {[$block getName] eq "mxs_slice"} {
+    ingress_holds $margin $refresh_command
+  }
+}
 
 # Half-perimeter wire length of every signal net, in um
 proc total_hpwl {block} {
@@ -292,6 +301,7 @@ if {![info exists ::env(ECO_RESUME_PLACED)] && ![info exists ::env(ECO_RESUME)] 
       # iteration on, and 2,800 more iterations took 25 minutes for the total
       # alone, which the repair after routing takes up again
       repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -max_iterations 1200 -verbose
+      ingress_holds_of_slice $block $::env(HOLD_SLACK_MARGIN) {estimate_parasitics -placement}
       repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
       summarize "estimated repair"
       legalize_changed $block $placed
@@ -373,6 +383,7 @@ if {$post_repair} {
   # or removed here is timed with no wire until the repair route (as on the
   # top, where two split buffers took 128.6 ps on a grant path)
   repair_timing -setup -setup_margin 5 -skip_gate_cloning -skip_buffering -skip_buffer_removal -verbose
+  ingress_holds_of_slice $block 10 {}
   repair_timing -hold -hold_margin 10 -verbose
   summarize "repair"
 

@@ -129,6 +129,43 @@ proc failing_capture_clock_cells {} {
   return [lmap entry [lsort -integer -decreasing -index 1 $ordered] { lindex $entry 0 }]
 }
 
+# The insertion delay as the pass found it: the latest register clock
+# arrival, and at a top the latest arrival at a hardened block's clock pin
+proc latest_arrival {pins} {
+  set latest 0.0
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne "" && $arrival > $latest} {
+      set latest $arrival
+    }
+  }
+  return $latest
+}
+set register_clocks {}
+foreach pin [get_pins */CLK] {
+  if {[get_property $pin is_register_clock]} {
+    lappend register_clocks $pin
+  }
+}
+set ::block_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend ::block_clocks [get_pins [$inst getName]/clk]
+  }
+}
+set ::insertion_cap [latest_arrival $register_clocks]
+set ::block_insertion_cap [latest_arrival $::block_clocks]
+utl::info FLW 1394 [format "Latest clock arrival before the pass: %.1f ps at a register, %.1f ps at a block" \
+  $::insertion_cap $::block_insertion_cap]
+
+# A clock cell slowed for setup must leave every register below it, and
+# every hardened block's clock pin, clocked no later than the latest one
+# was before the pass, so that the insertion delay does not rise
+proc insertion_kept {inst} {
+  return [expr {[latest_arrival [registers_below $inst]] <= $::insertion_cap + 1e-3
+    && [latest_arrival $::block_clocks] <= $::block_insertion_cap + 1e-3}]
+}
+
 # Swap one instance to its faster (or slower) twin and keep it if the test
 # holds and no pin goes over the slew limit that was not
 proc try_faster {inst test {direction faster}} {
@@ -141,7 +178,8 @@ proc try_faster {inst test {direction faster}} {
   $inst swapMaster $twin
   # The test reads the figures against those last kept, which are renewed
   # only once every condition holds
-  if {[sta::max_slew_violation_count] <= $slew_count && [hold_kept] && [{*}$test]} {
+  if {[sta::max_slew_violation_count] <= $slew_count && [hold_kept] && [{*}$test]
+      && ($direction ne "slower" || [insertion_kept $inst])} {
     lassign [setup_figures] ::worst_before ::total_before
     set ::slew_before [sta::max_slew_violation_count]
     return 1

@@ -70,7 +70,7 @@ export SETUP_SLACK_MARGIN = 20
 export HOLD_SLACK_MARGIN = 20
 
 # Global route
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_stage.tcl
 
 # Detailed route. The mouths of the bank channels need every M3 to M5
 # track, and the router's last iterations there run on one thread at about

@@ -14,7 +14,7 @@ SLICE_ECO_INPUTS = $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.spef $(
 	$(SLICE_RESULTS)/scan_chains.txt $(SLICE_ECO_DRC) \
 	flow/mxs_slice/eco.mk flow/mxs_slice/eco.tcl flow/mxs_slice/eco_route.tcl flow/mxs_slice/eco_procs.tcl \
 	flow/mxs_slice/eco_slew.tcl flow/mxs_slice/config.mk \
-	flow/mxs_slice/global_route.tcl flow/common/clock.tcl flow/common/rename_clock_nets.tcl \
+	flow/mxs_slice/global_route.tcl flow/mxs_slice/ingress_holds.tcl flow/common/clock.tcl flow/common/rename_clock_nets.tcl \
 	flow/mxs_top/abstract.tcl constraints/mxs_slice.func.sdc constraints/mxs_slice.common.sdc
 
 # Mean register clock latency at SS on the routed parasitics, measured as the

@@ -70,8 +70,11 @@ foreach net $unsized {
   split_loads $net 16
 }
 
-# Repair hold at the fast corner. The margin covers the new wires, which are
-# not extracted yet.
+# Repair hold at the fast corner, the ingress control ports' on their short
+# branches first. The margin covers the new wires, which are not extracted
+# yet.
+source [file dirname [info script]]/ingress_holds.tcl
+ingress_holds 10 {}
 repair_timing -hold -hold_margin 10 -verbose
 summarize "sizing and hold repair"
 

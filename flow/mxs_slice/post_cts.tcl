@@ -22,6 +22,11 @@ set ::clock_tree_built 1
 read_sdc $::env(MXS_SDC)
 estimate_parasitics -placement
 
+# Hold delay of the ingress control ports on their short branches, ahead of
+# the repair, which would put it on the port's net
+source $::env(FLOW_DIR)/ingress_holds.tcl
+ingress_holds $::env(HOLD_SLACK_MARGIN) {estimate_parasitics -placement}
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose
