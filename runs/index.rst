@@ -828,3 +828,23 @@ ideal clocks before the clock tree stage.
      - 0 (route), DRC pass
      - 4,302.2 cells
      - eco_top_6.rst
+   * - Slice build H (make slice-synth to slice-eco-slew stage by stage at b31a0d3 and its global route fix)
+     - slice
+     - sign-off: SIGNOFF FAIL, 27 passed, IR drop 0.655% VDD and 0.764% VSS under a column of nine BUFx24 clock cells at the VOQ column's west row ends; ingress budgets -max 680 and -min -60 ps, ingress hold step 116 + 16 + 8 buffers, no hold buffer on a port's shared segment
+     - +2.3
+     - 0
+     - +2.6 (worst of both)
+     -
+     - 0
+     - 2,749.6 cells
+     - slice_route_5.rst
+   * - Slice build I (build H's flow with a strap pair inside the rows west of the VOQ column)
+     - slice
+     - sign-off: SIGNOFF PASS (28 passed); IR 0.376% VDD, 0.403% VSS; ingress hold step 124 + 8 + 3 buffers; post-route stage and slew pass routed to no marker; views' mean register latency 240.5 ps at SS
+     - +17.4
+     - 0
+     - +7.1 (worst of both)
+     -
+     - 0
+     - 2,743.5 cells
+     - slice_route_5.rst

@@ -7,18 +7,18 @@ mxs_slice,bench_idle_start_ns,3731.3
 mxs_slice,bench_load_end_ns,3232.46
 mxs_slice,bench_load_start_ns,1241.55
 mxs_slice,bench_throughput_pct,100
-mxs_slice,cell_area_um2,2724.36
+mxs_slice,cell_area_um2,2743.53
 mxs_slice,core_area_um2,15929.9
 mxs_slice,die_area_um2,16481.6
 mxs_slice,excepted_endpoints,0
 mxs_slice,exceptions,2
-mxs_slice,hold_slack_ns,0.008505
+mxs_slice,hold_slack_ns,0.007104
 mxs_slice,period_ns,1.111
-mxs_slice,power_mw,55.6635
-mxs_slice,setup_slack_ns,0.007979
+mxs_slice,power_mw,55.5454
+mxs_slice,setup_slack_ns,0.017439
 mxs_slice,synth_cells,16162
 mxs_slice,timed_endpoints,11544
-mxs_slice,wire_length_um,179150
+mxs_slice,wire_length_um,179749
 mxs_slice_eco,bench_apb_ready_after_reset_ns,169.4
 mxs_slice_eco,bench_cycles,9229
 mxs_slice_eco,bench_drain_left_cells,0

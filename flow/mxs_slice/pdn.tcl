@@ -42,6 +42,15 @@ set bank_row_offset [expr {$bank_row_start + 0.5 - $core_x0}]
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 \
   -offset [format %.3f $bank_row_offset] -number_of_straps 1
 
+# Add the same pair 0.5 um inside the rows that end at the VOQ column's
+# west edge. Their rails are fed from the west only, the nearest regular
+# pair standing 3.3 um short of their end, and the clock tree stacked nine
+# BUFx24 pads at x = 19.3 um there (build H: 0.655% on VDD, 0.764% on VSS).
+set row_end [expr {$voq_x - $halo}]
+set west_row_offset [expr {$row_end - 0.5 - (0.12 + 0.072 + 0.12) - $core_x0}]
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 \
+  -offset [format %.3f $west_row_offset] -number_of_straps 1
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
