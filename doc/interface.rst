@@ -639,9 +639,14 @@ mode every port has 4.5 ns outside.
    * - Ports
      - Outside, ps
      - Taken by
-   * - ``ingress_*`` in and out
+   * - ``ingress_data[127:8]`` in, ``ingress_ready`` out
      - 600
      - The cluster's 550 ps, the strip buffer and 20 ps of skew
+   * - ``ingress_valid``, ``ingress_last``, ``ingress_data[7:0]`` in
+     - 680, and held from 60 ps before the mean arrival
+     - The cluster's arrival at the slice pins with the trunk's spread and
+       the top's view uncertainty: these reach the ready flip-flop within
+       the cycle, so the slice, not the top, takes both margins
    * - ``egress_*``
      - 550
      - The cluster's 500 ps and the same

@@ -750,11 +750,20 @@ from the registers at the spine's south end. Repeated wire costs about
      - Outside (ps)
      - Left inside (ps)
      - The outside covers
-   * - ``ingress_*``, in and out
+   * - ``ingress_data[127:8]`` in, ``ingress_ready`` out
      - 600
      - 481
      - The cluster's 550 ps, 30 ps for the strip buffer and its wire, and
        20 ps of skew between slices
+   * - ``ingress_valid``, ``ingress_last``, ``ingress_data[7:0]`` in
+     - 680 (hold from -60)
+     - 401
+     - The cluster's data read on top run 9 up to 628 ps after the slice's
+       mean arrival at SS and 10.5 ps before it at FF, the trunk's 31 ps of
+       spread at FF and the top's 40 ps setup and 20 ps hold uncertainty at
+       the slice pins; these reach the ready flip-flop within the cycle
+       and the beat registers by short paths, so the slice holds them on
+       the short branches (``flow/mxs_slice/ingress_holds.tcl``)
    * - ``egress_*``
      - 550
      - 531

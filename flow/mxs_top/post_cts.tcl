@@ -12,6 +12,13 @@ insert_buffer -net scan_en -buffer_cell BUFx4f_ASAP7_75t_L \
 estimate_parasitics -placement
 repair_design -verbose
 
+# Legalize repair_design's buffers with a long reach: a buffer on a wire
+# that crosses a slice can stand over it, farther from a row than the
+# legalizer's default reach (run 10: u_spine/g_credit[6].u_credit_counter's
+# wire21512 stopped the tree's stage with DPL-0036)
+detailed_placement -max_displacement {3000 600}
+estimate_parasitics -placement
+
 # Build the top of the tree over the spine's gates and the slices
 source [file dirname [info script]]/clock_top.tcl
 
