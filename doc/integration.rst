@@ -12,17 +12,21 @@ and floorplan behind them in the plan. This guide gives what you need to
 place, connect and time the cluster, and to rebuild it from the slice.
 
 The cluster is not signed off. The RTL changed at commit c2caa8c, and
-both levels are being laid out again from it. Slice build G
-(``runs/slice_route_4.rst``) is signed off at every target of the slice.
-Top run 9 on it (``runs/top_route_6.rst``) passes every sign-off check
-but slack, which misses at the slices' ingress pins (setup -4.9 ps at SS,
-hold -26.5 ps at FF on the slice views; flat, -1.3 and -1.4 ps). ``make
-handoff-top`` builds its 12 hand-off views, which pass the hand-off check.
-The slice's drain ECO on build G (run 14, ``runs/eco_slice_6.rst``) has a
-finished layout, with 6 router markers at memory edges and 12 hand-off
-views that pass the hand-off check; the top's ECO on it (run 7,
-``runs/eco_top_6.rst``) is laid out and its sign-off misses hold at the
-slices' ingress pins (-37.7 ps at FF).
+both levels are being laid out again from it. Slice build I
+(``runs/slice_route_5.rst``) is signed off at every target of the slice;
+it closes its ingress control ports against the cluster's arrival
+(Timing budgets, Slice ports). Top run 10 on it
+(``runs/top_route_7.rst``) is routed and was in its post-route stage when
+this was written. The last finished top, run 9 on slice build G
+(``runs/top_route_6.rst``), passes every sign-off check but slack, which
+misses at the slices' ingress pins (setup -4.9 ps at SS, hold -26.5 ps at
+FF on the slice views; flat, -1.3 and -1.4 ps). The drain ECO's last
+finished layouts are on build G: the slice's (run 14,
+``runs/eco_slice_6.rst``), with 6 router markers at memory edges, and the
+top's (run 7, ``runs/eco_top_6.rst``), whose sign-off misses hold at the
+slices' ingress pins (-37.7 ps at FF). Build G's and run 9's databases are
+no longer at hand, so the figures below that name them describe those
+layouts, not build I's.
 ``signoff/pending`` lists each miss with its figure. Every figure below
 names the run that gave it. A figure from a plan or a trial is marked as
 such.

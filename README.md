@@ -15,18 +15,27 @@ slices of about 16,000 cells and 12 SRAMs each, around a spine of about
 
 The design is not signed off. The RTL changed at commit c2caa8c (ingress
 ready during a reset, line rate beside a full VOQ, assertions in scan
-shift), so both levels are being laid out again from it. Slice build G
-(`make slice-all` at fc0337d, its post-route stage resumed at dbf0226 and
-`make slice-eco-slew` at e4a1480; `runs/slice_route_4.rst`) is signed off:
-SIGNOFF PASS, setup +8.0 ps, hold +8.5 ps, IR drop 0.399%. Top run 9 on it
-(`runs/top_route_6.rst`) fails slack alone. The slice's drain ECO on build
-G (run 14, `runs/eco_slice_6.rst`) fails routing on 6 router markers and
-the CRC equivalence `tool:` row; the top's ECO on it (run 7,
-`runs/eco_top_6.rst`) fails slack and the hold goal alone among its own
-checks (hold -37.7 ps at FF at the slices' ingress pins; SIGNOFF FAIL, 28
-passed, with the levels check reading the slice ECO's FAIL). Their state is in `signoff/pending`. Figures marked "RTL before c2caa8c" below are from
-slice build E and top run 7b, whose layouts are of the earlier RTL and no
-longer at hand.
+shift), so both levels are being laid out again from it. The slice now
+closes its ingress control ports (`ingress_valid`, `ingress_last` and the
+bitmap bits `ingress_data[7:0]`) against the cluster's arrival, from 680 ps
+at SS and 60 ps before its mean register arrival at FF, and puts their
+hold delay on the short branches alone (`flow/mxs_slice/ingress_holds.tcl`,
+`runs/slice_route_5.rst`). Slice build I (`make slice-floorplan` to
+`make slice-eco-slew` at 346e855's flow) is signed off: SIGNOFF PASS,
+setup +17.4 ps, hold +7.1 ps, IR drop 0.403%. Top run 10 on it
+(`runs/top_route_7.rst`) is routed to no marker and was in its post-route
+stage when this was written; the last finished top is run 9 on slice
+build G (`make top-eco` at ec4ff8e, `runs/top_route_6.rst`), which fails
+slack alone at the slices' ingress pins. The drain ECO's last finished
+layouts are slice ECO run 14 and top ECO run 7 on build G (7d73b7f,
+`runs/eco_slice_6.rst`, `runs/eco_top_6.rst`): the slice's fails routing
+on 6 router markers and the CRC equivalence `tool:` row, the top's fails
+slack and the hold goal alone among its own checks (hold -37.7 ps at FF
+at the slices' ingress pins; SIGNOFF FAIL, 28 passed, with the levels
+check reading the slice ECO's FAIL). Build G's and run 9's databases are
+no longer at hand. Their state is in `signoff/pending`. Figures marked
+"RTL before c2caa8c" below are from slice build E and top run 7b, whose
+layouts are of the earlier RTL and no longer at hand.
 
 ## Targets
 
@@ -34,36 +43,35 @@ Each figure names the run and commit that made it.
 
 | Target | Limit | Frozen design | After the drain ECO | Run |
 |---|---|---|---|---|
-| Workload throughput (lowest of 16 ports) | at least 99% | 100.00% (sign-off bench of slice build G, d7e9fec) | 100% (`make eco-bench` at df21611, both levels, RTL; sign-off bench of slice ECO run 14, 7d73b7f) | bench `workload`, runs/slice_route_4.rst |
-| Idle latency, last ingress beat to first egress beat | at most 25 cycles | 20 (sign-off bench of slice build G) | 20 (`make eco-bench`, RTL; sign-off bench of slice ECO run 14) | bench `idle_latency` |
+| Workload throughput (lowest of 16 ports) | at least 99% | 100.00% (sign-off bench of slice build I, 346e855) | 100% (`make eco-bench` at df21611, both levels, RTL; sign-off bench of slice ECO run 14, 7d73b7f) | bench `workload`, runs/slice_route_4.rst |
+| Idle latency, last ingress beat to first egress beat | at most 25 cycles | 20 (sign-off bench of slice build I) | 20 (`make eco-bench`, RTL; sign-off bench of slice ECO run 14) | bench `idle_latency` |
 | Buffer cells left after a disabled port drains | at most 0 | - | 0 (`FIGURE drain_left_cells`, both levels, RTL, `make eco-bench` at df21611; slice ECO run 14's sign-off bench) | `make eco-bench` |
-| Setup at 900 MHz, SS with 5% OCV | slack at least 0 | slice +8.0 ps (build G sign-off); top run 9 -4.9 ps on the slice views with their 40 ps margin, flat -1.3 ps (ingress_last[7] and [6] into the slices) | slice ECO run 14 +1.1 ps (its sign-off, 7d73b7f); top ECO run 7 +9.7 ps (its sign-off, 7d73b7f), flat -8.3 ps (ingress_data[129] and ingress_last[0] into the slices) | runs/slice_route_4.rst, runs/top_route_6.rst, runs/eco_slice_6.rst, runs/eco_top_6.rst |
-| Hold, SS and FF | slack at least 0 | slice +8.5 ps (build G sign-off); top run 9 -26.5 ps at FF on the slice views with their 20 ps margin, flat -1.4 ps at FF (ingress_last[2] and [3]) in func, +11.0 ps in scan shift | slice ECO run 14 +2.8 ps at FF (its sign-off); top ECO run 7 -37.7 ps at FF (its sign-off: ingress_valid[2] to u_slice_2/ingress_valid, 33 endpoints), flat -2.4 ps at FF (ingress_valid[2] to beat_valid) | runs/slice_route_4.rst, runs/top_route_6.rst, runs/eco_slice_6.rst, runs/eco_top_6.rst |
+| Setup at 900 MHz, SS with 5% OCV | slack at least 0 | slice +17.4 ps (build I sign-off); top run 9 on build G -4.9 ps on the slice views with their 40 ps margin, flat -1.3 ps (ingress_last[7] and [6] into the slices) | slice ECO run 14 +1.1 ps (its sign-off, 7d73b7f); top ECO run 7 +9.7 ps (its sign-off, 7d73b7f), flat -8.3 ps (ingress_data[129] and ingress_last[0] into the slices) | runs/slice_route_5.rst, runs/top_route_6.rst, runs/eco_slice_6.rst, runs/eco_top_6.rst |
+| Hold, SS and FF | slack at least 0 | slice +7.1 ps (build I sign-off); top run 9 on build G -26.5 ps at FF on the slice views with their 20 ps margin, flat -1.4 ps at FF (ingress_last[2] and [3]) in func, +11.0 ps in scan shift | slice ECO run 14 +2.8 ps at FF (its sign-off); top ECO run 7 -37.7 ps at FF (its sign-off: ingress_valid[2] to u_slice_2/ingress_valid, 33 endpoints), flat -2.4 ps at FF (ingress_valid[2] to beat_valid) | runs/slice_route_5.rst, runs/top_route_6.rst, runs/eco_slice_6.rst, runs/eco_top_6.rst |
 | Request and grant skew, flat at SS | within 30 ps | request -19.8 to 41.7 ps, grant -41.7 to 24.8 ps (top run 9 and build G, flat) | request -29.2 to 19.4 ps, grant -19.4 to 35.7 ps (top ECO run 7 and slice ECO run 14, flat, `make check-flat-eco`) | `make check-flat`, runs/top_route_6.rst, runs/eco_top_6.rst |
-| Starting slice utilization | 53% | 53.0% (slice v3; the outline is unchanged, and build G's sign-off gives 16,482 um2 against the die area goal of 16,490 um2) | kept by the ECO's frozen outline | `make check-slice`, run v3 |
+| Starting slice utilization | 53% | 53.0% (slice v3; the outline is unchanged, and build I's sign-off gives 16,482 um2 against the die area goal of 16,490 um2) | kept by the ECO's frozen outline | `make check-slice`, run v3 |
 | Widest plain channel in the slice | at most 10 um | 9.7 um (slice v3; the macro placement is unchanged) | kept | `make check-slice`, run v3 |
 | SLVT share of cells | at most 25% | slice 9.40%, top 1.46%, 8.24% in all (`make check-slvt-final` on build G and top run 9, ec4ff8e) | not measured on c2caa8c | `make check-slvt-final` |
 | Insertion delay, `clk` to registers, SS with OCV | at most 595 ps | 668.1 ps (top run 9 and build G, flat: spine 584.3 to 668.1 ps, slices up to 643.9 ps) | 694.1 ps (top ECO run 7 and slice ECO run 14, flat: spine up to 670.0 ps, slices up to 694.1 ps) | `make check-flat`, runs/top_route_6.rst, runs/eco_top_6.rst |
 | Idle standard-cell power, share of full load | at most 15% | 19.60% (top run 9 and build G; clock switching 14.0 of 19.8 idle mW) | not run | `make check-idle-power`, runs/top_route_6.rst |
-| Static IR drop, per rail | at most 3% (slice 0.6%, top 2.4%) | slice 0.325% VDD, 0.399% VSS (build G sign-off); top 1.629% (run 9 sign-off) | slice ECO run 14 0.396% VDD, 0.441% VSS; top ECO run 7 1.408% VDD, 1.639% VSS (their sign-offs) | runs/slice_route_4.rst, runs/top_route_6.rst, runs/eco_slice_6.rst, runs/eco_top_6.rst |
+| Static IR drop, per rail | at most 3% (slice 0.6%, top 2.4%) | slice 0.376% VDD, 0.403% VSS (build I sign-off); top 1.629% (run 9 sign-off, on build G) | slice ECO run 14 0.396% VDD, 0.441% VSS; top ECO run 7 1.408% VDD, 1.639% VSS (their sign-offs) | runs/slice_route_5.rst, runs/top_route_6.rst, runs/eco_slice_6.rst, runs/eco_top_6.rst |
 
 Closed against their limits on c2caa8c: every target of the slice
-(build G's SIGNOFF PASS); the throughput, latency, utilization, channel,
-SLVT and IR rows above, and the drain's buffer cells left in the patched
-RTL's bench and in slice ECO run 14's sign-off bench. The top (run 9 on
-build G) passes every sign-off check but slack (SIGNOFF FAIL: setup -4.9
-ps and hold -26.5 ps at the slices' ingress pins on the views), and its
-scan chains shift through. Slice ECO run 14 passes slack, DRC, LVS, IR
-drop, the bench and the shift through its chains, and fails routing (6
+(build I's SIGNOFF PASS); the throughput, latency, utilization, channel
+and IR rows above, and the drain's buffer cells left in the patched RTL's
+bench and in slice ECO run 14's sign-off bench. The last finished top (run
+9 on build G) passes every sign-off check but slack (SIGNOFF FAIL: setup
+-4.9 ps and hold -26.5 ps at the slices' ingress pins on the views), and
+its scan chains shift through. Slice ECO run 14 passes slack, DRC, LVS,
+IR drop, the bench and the shift through its chains, and fails routing (6
 router markers at memory edges) and the CRC equivalence `tool:` row.
 Both levels' scan chains shift through after the drain ECO (`make
-check-scan-shift-eco`: 19 chains, 21,319 flip-flops). Open: the top's
-slack, flat timing at the ingress ports (-1.3 ps setup, -1.4 ps hold),
-skew, insertion delay and idle power on build G; the slice ECO's router
-markers; the top ECO's hold at the slices' ingress pins (-37.7 ps at FF
-in its sign-off, which passes DRC, LVS, IR drop, the bench and every
-other check of its own; flat, -8.3 ps setup and -2.4 ps hold at the same
-ports), and the skew and insertion delay after the ECO; release 1.0. `signoff/pending` lists each miss with its figure.
+check-scan-shift-eco` on build G's ECO runs: 19 chains, 21,319
+flip-flops). Open: the top's sign-off on build I (run 10), flat timing,
+skew, insertion delay, idle power and the SLVT share on build I and run
+10; the drain ECO on build I and run 10 (the slice's was in its patch
+route when this was written) with its sign-off, flat timing, scan shift
+and hand-off views; release 1.0. `signoff/pending` lists each miss with its figure.
 
 ## Using the repository
 
@@ -103,7 +111,7 @@ A step that fails does not stop the ones after it.
 
 | Command | Does |
 |---|---|
-| `make slice-all` | Port slice from the RTL to GDS, in `build/flow/slice`, then its post-route ECO stage (clock tree to SLVT, slew, hold) in `build/flow/slice_eco`, whose result the top and sign-off read, and, when that stage's route leaves a marker, a route of every net within 2 um of it (`slice-eco-window`), then the slew pass (`slice-eco-slew`: a larger driver for each net over the stage's slew target, and a buffer at the corner toward the far loads of a net whose global route still runs round a memory); `slice-synth` to `slice-final`, `slice-eco` and `slice-eco-slew` run one stage each |
+| `make slice-all` | Port slice from the RTL to GDS, in `build/flow/slice`, with the ingress control ports' hold delay put on their short branches ahead of each hold repair (`flow/mxs_slice/ingress_holds.tcl`), then its post-route ECO stage (clock tree to SLVT, slew, hold) in `build/flow/slice_eco`, whose result the top and sign-off read, and, when that stage's route leaves a marker, a route of every net within 2 um of it (`slice-eco-window`), then the slew pass (`slice-eco-slew`: a larger driver for each net over the stage's slew target, and a buffer at the corner toward the far loads of a net whose global route still runs round a memory); `slice-synth` to `slice-final`, `slice-eco` and `slice-eco-slew` run one stage each |
 | `make top-eco` | Post-route stage of the routed top (clock balance on sign-off's parasitics, port registers, port wires, slew, setup, hold), in four passes, each on the last one's result: `top-eco-1` on the routed top in `build/top_eco_1`, `top-eco-2` in `build/top_eco_2`, `top-eco-3` in `build/top_eco_3` (sizing for setup, hold repair, then a delay buffer in front of each endpoint that still misses hold, `flow/mxs_top/eco_last.tcl`) and `top-eco-4` (threshold swap pass, `flow/mxs_top/eco_swap.tcl`), the last in `build/top_eco`; the first three route their changed nets in OpenROAD sessions of their own (`flow/mxs_top/eco_route.tcl`), since the router ends a session on DRT-1231, and a session so stopped hands that pin's net to the next; a pass whose inputs' content is unchanged is skipped |
 | `make eco-slice`, `make eco-top` | The egress drain ECO on the routed slice and top: the patched RTL resynthesized, its changed cones copied into the frozen database, placed, repaired and routed (`eco/stage.tcl`), in `build/eco/slice` and `build/eco/top`; the slice's stage places the fanout counter registers and the numbered gates around them again with the patch (`ECO_SPREAD_WINDOW`, `ECO_SPREAD_REGISTERS`), `eco-slice-closed` runs the slice's stage, its mend with `eco/mend_paths.tcl` and `eco-slice-window` (every net near the last route's markers routed again), as run 11 did; `eco-slice-place-trial` judges a placement of the patch at global route and `eco-slice-resume ECO_SLICE_FROM=patched_raw` places it again from the patched database, `ECO_SLICE_FROM=placed` starts again from the repaired database, `eco-slice-finish ECO_SLICE_CONTINUE=N` finishes from a saved route session's database, routing on N rounds, `eco-slice-mend` repairs a routed result on its own parasitics and routes the changed nets in one session that keeps every wire (with `ECO_MEND_EDITS=eco/mend_paths.tcl` it first puts the cells that detour on the failing setup paths between their neighbours on the path; with `ECO_MEND_EDITS=eco/mend.tcl`, written for run 10c, it moves two of `ingress_valid`'s hold buffers to the branch that needs them and, by `ECO_MEND_SPREAD=bins` or `markers`, pads and spreads the cells of the packed window), `ECO_DIR=build/eco_b` (or another folder) runs any of these, the sign-off, `check-flat-eco` and the ECO hand-off views on another ECO folder, `eco-slice-swap` and `eco-top-swap` run the threshold swap pass, report and GDS alone, `eco-slice-check` compares the result with the new netlist, `eco-slice-signoff` and `eco-top-signoff` run the sign-off command on `signoff/mxs_slice_eco.toml` and `signoff/mxs_top_eco.toml` |
 | `make eco-source eco-bench eco-model eco-four-state` | The egress drain ECO's patches (`eco/`) applied to a copy in `build/eco/src`, and its bench runs, model self-test and four-state check |
