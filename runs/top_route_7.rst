@@ -51,3 +51,11 @@ ps and hold -59.9 ps, with its misses at the slices' ingress pins. The
 first pass's first route session stopped with DRT-1231 on
 ``u_spine/u_crossbar/g_input[2].last_q``'s SE pin, and its second session
 took that net's wire off and routed again.
+
+The first pass (``top-eco-1``, 52 minutes) added 99 cells (15 hold
+buffers, 25 slew repeaters, 23 split buffers, 36 port repeaters), resized
+227 and swapped 47, and its second route session routed the 1,055 changed
+nets to no marker. On its own extraction::
+
+  after: setup slow +4.2 ps, hold fast -3.4 ps, hold typical +16.5 ps, 1 slew miss at SS
+         slice pins 333.2 ps at SS (spread 10.0 ps), slice registers 573.7 ps, spine registers 598.8 ps
