@@ -16,11 +16,14 @@ both levels are being laid out again from it. Slice build I
 (``runs/slice_route_5.rst``) is signed off at every target of the slice;
 it closes its ingress control ports against the cluster's arrival
 (Timing budgets, Slice ports). Top run 10 on it
-(``runs/top_route_7.rst``) is routed and was in its post-route stage when
-this was written. The last finished top, run 9 on slice build G
-(``runs/top_route_6.rst``), passes every sign-off check but slack, which
-misses at the slices' ingress pins (setup -4.9 ps at SS, hold -26.5 ps at
-FF on the slice views; flat, -1.3 and -1.4 ps). The drain ECO's last
+(``runs/top_route_7.rst``) meets slack in every mode and corner on the
+slice views and fails sign-off on clocks alone (one port register 0.3 ps
+over the port skew limit at SS; DRC not run on it); flat, it misses
+between spine and slices (setup -8.9 ps, hold -2.0 ps, skew up to 98.5
+ps, insertion delay 739.9 ps), since the spine's registers are clocked
+about 53 ps after the slices'. Top run 9 on slice build G
+(``runs/top_route_6.rst``) missed slack at the slices' ingress pins.
+The drain ECO's last
 finished layouts are on build G: the slice's (run 14,
 ``runs/eco_slice_6.rst``), with 6 router markers at memory edges, and the
 top's (run 7, ``runs/eco_top_6.rst``), whose sign-off misses hold at the

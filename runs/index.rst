@@ -848,3 +848,13 @@ ideal clocks before the clock tree stage.
      - 0
      - 2,743.5 cells
      - slice_route_5.rst
+   * - Top run 10 on build I (make top-all at 346e855, then make top-cts to top-eco at f6f0e0f)
+     - top
+     - tree stage's first try stopped with DPL-0036 (a repair buffer over a slice), legalized with a long reach; detailed route to no marker in 5 rounds; post-route passes routed to no marker (setup +4.7 ps, hold +2.0 ps on the flow's extraction); sign-off without drc SIGNOFF FAIL, 28 passed, clocks failed (port skew 55.9 ps against 55.55 ps), slack, LVS, IR 1.568%, bench, mutants pass; flat setup -8.9 ps, hold -2.0 ps at FF, skew 98.5 ps, insertion 739.9 ps, no miss at the ingress ports
+     - +4.7 (sign-off)
+     - 0
+     - +7.2 / +2.0 (sign-off)
+     - 0
+     - 0 (route), DRC not run
+     - 4,273.5 cells
+     - top_route_7.rst
