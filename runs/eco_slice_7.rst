@@ -23,6 +23,14 @@ registers). The mend (``eco/mend_paths.tcl``, ``eco/port_holds.tcl``)
 found no failing setup path and no port hold chain to move (none of the
 ingress ports has one), sized drivers, and its route ended with 1 marker
 at setup +1.9 ps and hold +10.4 ps. The window route round that marker
-(``make eco-slice-window``) was running when this record was written; the
-ECO's sign-off, ``make eco-slice-check`` and the top's ECO on it have not
-run.
+(``make eco-slice-window``, ended 04:52) kept one marker, at the east edge
+of ``u_buffer.g_bank[1]``, as runs 13 and 14 on build G kept theirs at
+the memories' edges::
+
+  violation type: Metal Spacing
+    srcs: net:_01518_ inst:u_buffer.g_bank\[1\].u_ram.u_ram
+    bbox = (55.2350, 87.8880) - (55.2900, 87.9120) on Layer M4
+  after: setup +1.8 ps at SS, hold +10.4 ps at FF, no slew pin
+
+The ECO's sign-off, ``make eco-slice-check`` and the top's ECO on it have
+not run.

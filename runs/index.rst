@@ -860,11 +860,11 @@ ideal clocks before the clock tree stage.
      - top_route_7.rst
    * - Slice ECO run 15 on build I (make eco-slice-closed at 346e855)
      - slice ECO
-     - stage: 5,234 cells copied, 25 bins over 66% before the spread, 3 after; patch route 17 rounds to 40 markers; patched setup -56.3 ps, hold -28.6 ps; repair route to 1 marker (setup 0.0 ps, hold +10.3 ps); swap pass swapped nothing; mend moved no port hold chain, 1 marker, setup +1.9 ps, hold +10.4 ps; window route running when recorded; no sign-off
+     - stage: 5,234 cells copied, 25 bins over 66% before the spread, 3 after; patch route 17 rounds to 40 markers; patched setup -56.3 ps, hold -28.6 ps; repair route to 1 marker (setup 0.0 ps, hold +10.3 ps); swap pass swapped nothing; mend moved no port hold chain, 1 marker, setup +1.9 ps, hold +10.4 ps; window route kept 1 marker at g_bank[1]'s edge (setup +1.8 ps, hold +10.4 ps); no sign-off
      - +1.9 (mend)
      - 0
      - +43.4 / +10.4 (mend)
      -
-     - 1 (mend route)
+     - 1 (window route)
      -
      - eco_slice_7.rst

@@ -73,7 +73,7 @@ Open: run 10's clocks and DRC, flat timing, skew and insertion delay of
 run 10 and build I (worse than run 9's, as the spine's tree now arrives
 after the slices'), idle power and the SLVT share on them, the scan shift
 and hand-off views of run 10 and build I; the drain ECO on build I and
-run 10 (the slice's, run 15 in `runs/eco_slice_7.rst`, was in its last route when this was written) with
+run 10 (the slice's, run 15 in `runs/eco_slice_7.rst`, is routed with one router marker and has no sign-off yet) with
 its sign-off, flat timing, scan shift and hand-off views; release 1.0. `signoff/pending` lists each miss with its figure.
 
 ## Using the repository
