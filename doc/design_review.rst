@@ -35,7 +35,13 @@ commit c2caa8c, top run 9 on slice build G (``runs/top_route_6.rst``)
 passes every check but slack in its sign-off (SIGNOFF FAIL: setup -4.9 ps
 and hold -26.5 ps at the slices' ingress pins on the views); flat timing
 misses setup by 1.3 ps and hold by 1.4 ps on ``ingress_last``, the request
-and grant skew by 11.7 ps each and the insertion delay by 73.1 ps.
+and grant skew by 11.7 ps each and the insertion delay by 73.1 ps. Top run
+10 on slice build I (``runs/top_route_7.rst``, f6f0e0f) meets slack in
+its sign-off (setup +4.7 ps, hold +2.0 ps) and fails clocks alone (port
+skew 0.3 ps over at the spine's reset synchronizer; drc not run); flat,
+no path from the ingress ports misses, but setup misses by 8.9 ps and hold
+by 2.0 ps between spine and slices, the request and grant skew by up to
+68.5 ps and the insertion delay by 144.9 ps.
 
 .. list-table::
    :header-rows: 1
@@ -237,7 +243,12 @@ and grant skew by 11.7 ps each and the insertion delay by 73.1 ps.
        9 and slice build G (RTL of c2caa8c) port skew passes in the
        sign-off, the grant half meets setup flat, and the ingress ports
        miss by 1.3 ps of setup and 1.4 ps of hold flat; the request and
-       grant skew miss by 11.7 ps each (``runs/top_route_6.rst``).
+       grant skew miss by 11.7 ps each (``runs/top_route_6.rst``). On top
+       run 10 and slice build I port skew fails in the sign-off by 0.3 ps
+       at the spine's reset synchronizer, the grant half misses setup flat
+       by 8.9 ps, and the request and grant skew miss by up to 68.5 ps, as
+       the spine's registers now arrive about 53 ps after the slices'
+       (``runs/top_route_7.rst``).
    * - S6
      - A slice acted on its reset pin one cycle late, while ``ingress_ready``
        stayed high in its first reset cycle, and a stopped cluster raised
@@ -255,7 +266,8 @@ and grant skew by 11.7 ps each and the insertion delay by 73.1 ps.
        source holding beat 0)
      - Both fail on the RTL before c2caa8c and pass on it, and in the
        sign-off bench and gate-level simulation of slice build G and of
-       top run 9
+       top run 9, and of slice build I and top run 10
+       (``runs/slice_route_5.rst``, ``runs/top_route_7.rst``)
    * - S7
      - An input lost one cycle per cell while any one of its VOQs was
        full, since beat 1 waited for space in all eight VOQs rather than in
@@ -266,7 +278,9 @@ and grant skew by 11.7 ps each and the insertion delay by 73.1 ps.
        from a flip-flop.
      - Bench run ``full_voq_rate`` (100 cells to one output beside a full
        VOQ, timed at the port)
-     - Fails before c2caa8c (8 beats in 9 cycles), passes on it
+     - Fails before c2caa8c (8 beats in 9 cycles), passes on it, and in
+       the sign-off bench and gate-level simulation of slice build I and
+       top run 10
    * - S8
      - The slice's immediate assertions fired during a scan shift, which
        leaves the function undefined until the next reset.
@@ -275,7 +289,9 @@ and grant skew by 11.7 ps each and the insertion delay by 73.1 ps.
        No netlist changes.
      - Bench run ``scan_shift`` (400 cycles of shift at 100 MHz with
        random ``scan_in``, then a reset and traffic)
-     - Fails before c2caa8c (``decrement_in_range``), passes on it
+     - Fails before c2caa8c (``decrement_in_range``), passes on it, and
+       in the sign-off bench and gate-level simulation of slice build I
+       and top run 10
    * - S9
      - No check shifted through the chains that the drain ECO links again
        (slice chain 0 and one spine chain).
@@ -288,7 +304,8 @@ and grant skew by 11.7 ps each and the insertion delay by 73.1 ps.
        before the splice
      - The case passes and fails as required, and ``make
        check-scan-shift-eco`` passes on top ECO run 7 and slice ECO run
-       14: 19 chains, 21,319 flip-flops (``runs/eco_top_6.rst``)
+       14: 19 chains, 21,319 flip-flops (``runs/eco_top_6.rst``); not run
+       on build I's ECO (run 15, not signed off) or a top ECO on run 10
 
 Egress drain ECO
 ----------------

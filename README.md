@@ -47,18 +47,18 @@ Each figure names the run and commit that made it.
 
 | Target | Limit | Frozen design | After the drain ECO | Run |
 |---|---|---|---|---|
-| Workload throughput (lowest of 16 ports) | at least 99% | 100.00% (sign-off bench of slice build I, 346e855) | 100% (`make eco-bench` at df21611, both levels, RTL; sign-off bench of slice ECO run 14, 7d73b7f) | bench `workload`, runs/slice_route_4.rst |
-| Idle latency, last ingress beat to first egress beat | at most 25 cycles | 20 (sign-off bench of slice build I) | 20 (`make eco-bench`, RTL; sign-off bench of slice ECO run 14) | bench `idle_latency` |
+| Workload throughput (lowest of 16 ports) | at least 99% | 100.00% (sign-off bench of slice build I, 346e855) | 100% (`make eco-bench` at df21611, both levels, RTL; sign-off bench of slice ECO run 14, 7d73b7f) | bench `workload`, runs/slice_route_5.rst |
+| Idle latency, last ingress beat to first egress beat | at most 25 cycles | 20 (sign-off bench of slice build I, 346e855, and of top run 10, f6f0e0f) | 20 (`make eco-bench`, RTL; sign-off bench of slice ECO run 14) | bench `idle_latency` |
 | Buffer cells left after a disabled port drains | at most 0 | - | 0 (`FIGURE drain_left_cells`, both levels, RTL, `make eco-bench` at df21611; slice ECO run 14's sign-off bench) | `make eco-bench` |
-| Setup at 900 MHz, SS with 5% OCV | slack at least 0 | slice +17.4 ps (build I sign-off); top run 10 +4.7 ps on the slice views with their 40 ps margin (its sign-off, f6f0e0f), flat -8.9 ps (u_spine/u_slot_timer/phase[0] to the slices' free_q[2]) | slice ECO run 14 +1.1 ps (its sign-off, 7d73b7f); top ECO run 7 +9.7 ps (its sign-off, 7d73b7f), flat -8.3 ps (ingress_data[129] and ingress_last[0] into the slices) | runs/slice_route_5.rst, runs/top_route_7.rst, runs/eco_slice_6.rst, runs/eco_top_6.rst |
-| Hold, SS and FF | slack at least 0 | slice +7.1 ps (build I sign-off); top run 10 +2.0 ps at FF on the slice views with their 20 ps margin (its sign-off), flat -2.0 ps at FF (u_slice_2 xbar_tx_data[127] to the crossbar) in func, scan shift passes | slice ECO run 14 +2.8 ps at FF (its sign-off); top ECO run 7 -37.7 ps at FF (its sign-off: ingress_valid[2] to u_slice_2/ingress_valid, 33 endpoints), flat -2.4 ps at FF (ingress_valid[2] to beat_valid) | runs/slice_route_5.rst, runs/top_route_7.rst, runs/eco_slice_6.rst, runs/eco_top_6.rst |
-| Request and grant skew, flat at SS | within 30 ps | request +73.0 to +98.4 ps, grant -98.5 to -18.6 ps (top run 10 and build I, flat) | request -29.2 to 19.4 ps, grant -19.4 to 35.7 ps (top ECO run 7 and slice ECO run 14, flat, `make check-flat-eco`) | `make check-flat`, runs/top_route_7.rst, runs/eco_top_6.rst |
+| Setup at 900 MHz, SS with 5% OCV | slack at least 0 | slice +17.4 ps (build I sign-off, 346e855); top run 10 +4.7 ps on the slice views with their 40 ps margin (its sign-off, f6f0e0f), flat -8.9 ps (u_spine/u_slot_timer/phase[0] to the slices' free_q[2]) | slice ECO run 14 on build G +1.1 ps (its sign-off, 7d73b7f); top ECO run 7 on it +9.7 ps (its sign-off, 7d73b7f), flat -8.3 ps (ingress_data[129] and ingress_last[0] into the slices) | runs/slice_route_5.rst, runs/top_route_7.rst, runs/eco_slice_6.rst, runs/eco_top_6.rst |
+| Hold, SS and FF | slack at least 0 | slice +7.1 ps (build I sign-off, 346e855); top run 10 +2.0 ps at FF on the slice views with their 20 ps margin (its sign-off, f6f0e0f), flat -2.0 ps at FF (u_slice_2 xbar_tx_data[127] to the crossbar) in func, scan shift passes | slice ECO run 14 on build G +2.8 ps at FF (its sign-off, 7d73b7f); top ECO run 7 on it -37.7 ps at FF (its sign-off: ingress_valid[2] to u_slice_2/ingress_valid, 33 endpoints), flat -2.4 ps at FF (ingress_valid[2] to beat_valid) | runs/slice_route_5.rst, runs/top_route_7.rst, runs/eco_slice_6.rst, runs/eco_top_6.rst |
+| Request and grant skew, flat at SS | within 30 ps | request +73.0 to +98.4 ps, grant -98.5 to -18.6 ps (top run 10 and build I, flat, f6f0e0f) | request -29.2 to 19.4 ps, grant -19.4 to 35.7 ps (top ECO run 7 and slice ECO run 14 on build G, flat, `make check-flat-eco` at 7d73b7f) | `make check-flat`, runs/top_route_7.rst, runs/eco_top_6.rst |
 | Starting slice utilization | 53% | 53.0% (slice v3; the outline is unchanged, and build I's sign-off gives 16,482 um2 against the die area goal of 16,490 um2) | kept by the ECO's frozen outline | `make check-slice`, run v3 |
 | Widest plain channel in the slice | at most 10 um | 9.7 um (slice v3; the macro placement is unchanged) | kept | `make check-slice`, run v3 |
 | SLVT share of cells | at most 25% | not run on build I and top run 10; slice 9.40%, top 1.46%, 8.24% in all on build G and top run 9 (`make check-slvt-final`, ec4ff8e) | not measured on c2caa8c | `make check-slvt-final` |
-| Insertion delay, `clk` to registers, SS with OCV | at most 595 ps | 739.9 ps (top run 10 and build I, flat: spine 546.1 to 739.9 ps, slices up to 600.5 ps) | 694.1 ps (top ECO run 7 and slice ECO run 14, flat: spine up to 670.0 ps, slices up to 694.1 ps) | `make check-flat`, runs/top_route_7.rst, runs/eco_top_6.rst |
+| Insertion delay, `clk` to registers, SS with OCV | at most 595 ps | 739.9 ps (top run 10 and build I, flat at f6f0e0f: spine 546.1 to 739.9 ps, slices up to 600.5 ps) | 694.1 ps (top ECO run 7 and slice ECO run 14 on build G, flat at 7d73b7f: spine up to 670.0 ps, slices up to 694.1 ps) | `make check-flat`, runs/top_route_7.rst, runs/eco_top_6.rst |
 | Idle standard-cell power, share of full load | at most 15% | not run on top run 10 and build I; 19.60% on top run 9 and build G (clock switching 14.0 of 19.8 idle mW) | not run | `make check-idle-power`, runs/top_route_6.rst |
-| Static IR drop, per rail | at most 3% (slice 0.6%, top 2.4%) | slice 0.376% VDD, 0.403% VSS (build I sign-off); top 1.366% VDD, 1.568% VSS (run 10 sign-off) | slice ECO run 14 0.396% VDD, 0.441% VSS; top ECO run 7 1.408% VDD, 1.639% VSS (their sign-offs) | runs/slice_route_5.rst, runs/top_route_7.rst, runs/eco_slice_6.rst, runs/eco_top_6.rst |
+| Static IR drop, per rail | at most 3% (slice 0.6%, top 2.4%) | slice 0.376% VDD, 0.403% VSS (build I sign-off, 346e855); top 1.366% VDD, 1.568% VSS (run 10 sign-off, f6f0e0f) | slice ECO run 14 0.396% VDD, 0.441% VSS; top ECO run 7 1.408% VDD, 1.639% VSS (their sign-offs on build G, 7d73b7f) | runs/slice_route_5.rst, runs/top_route_7.rst, runs/eco_slice_6.rst, runs/eco_top_6.rst |
 
 Closed against their limits on c2caa8c: every target of the slice
 (build I's SIGNOFF PASS); the top's slack in every mode and corner and
